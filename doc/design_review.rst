@@ -78,5 +78,20 @@ The plan was checked before design work by working concrete cases through it and
      - high
      - The east channel is 30 um. This change to the plan has not yet been reviewed as the plan was.
      - ``routing`` at the top, ``runs/`` record of the top's back end
+   * - DR-14
+     - Found by a second reading of the plan, after it was fixed. Turning every tap and the NCO's phase by one angle leaves the symbols unchanged, so nothing fixed the taps' common phase, and a steady phase error let the LMS turn the taps while the NCO took up the rest. The copy in the last-locked memory was written only on entry to adaptive lock and after a narrowing, so while the largest mean stayed between ``Nth`` and ``2 Nth`` it aged without limit. Taps saved 10 degrees ago would turn a 1024-QAM constellation well past a corner's decision margin of about 1.8 degrees on a rollback.
+     - high
+     - The LMS leaves the Q half of the main tap, named by ``MU.MAIN``, alone, so the NCO carries the whole common phase. The engine saves at the end of every iteration that does not roll back, so a restore is at most one iteration old.
+     - ``restore`` (the main tap's Q half after adapting to a turned constellation, and a rollback that restores the state saved at the end of the last iteration that did not narrow), ``limits``, model tests
+   * - DR-15
+     - Found by the same reading. At initial lock the loop filter took the retuned amount off at the edge of the ``LF_ADJUST`` write, while the new centre word reached the accumulator three edges later (the top loads it two edges after the acknowledge and the NCO registers it), so for three cycles the NCO ran short by the whole offset (about 18 mrad at 1 MHz, against a 1024-QAM corner's margin of about 32 mrad). The filter itself was not at risk, since the adjust is subtracted inside its own update rather than by a read and a write over ``cfg_``.
+     - medium
+     - The channel holds the adjust and subtracts it three edges after the write, on the edge at which the retuned centre word enters the NCO's register, so the accumulator's step does not change. The boost waits for the end of the retune, since a boost applied while the filter still held the offset would scale it.
+     - ``retune`` (``PHASE`` across the retune, with a boost), model tests
+   * - DR-16
+     - Found by the same reading. ``hresetn`` reaches the slave's registers through a synchronizer, so they stay in reset for two ``hclk`` edges after the pin rises, and a write in the first cycle after the release would be lost. The plan's slave already took such an address phase and waited, but it read the synchronizer's first stage to do so, which a reset synchronizer must not feed (the first whole sign-off of the top failed ``crossings`` on it).
+     - high
+     - AHB-Lite releases ``hresetn`` synchronously to ``hclk`` and masters drive IDLE during reset, so the slave's transfer state reads ``hresetn`` as a timed input of the ``hclk`` domain: an address phase in the two edges after the release is taken and waits until the internal reset ends, and one that ``hresetn`` cuts again is dropped.
+     - ``rst_bus`` (an access in the first cycle after ``hresetn`` ends, and one cut by a second ``hresetn``), ``crossings`` at the top
 
 The phase loop's stage table sums to 11 cycles, which leaves two spare against the bound of 13.

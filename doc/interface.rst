@@ -297,7 +297,7 @@ Offsets within a channel window. The broadcast window has only the sine table.
      - ``MU``
      - RW
      - 12
-     - [4:0] SHIFT
+     - [4:0] SHIFT, [10:8] MAIN (the main tap, whose Q half the LMS leaves unchanged; values of ``N_TAPS`` or more hold no tap)
    * - 0x00C
      - ``LOOP``
      - RW
@@ -312,7 +312,7 @@ Offsets within a channel window. The broadcast window has only the sine table.
      - ``LF_ADJUST``
      - WO, reads 0
      -
-     - subtracted from the loop filter state once
+     - subtracted from the loop filter state once, three edges after the write is taken
    * - 0x018
      - ``PHASE``
      - RO

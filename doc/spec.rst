@@ -178,7 +178,9 @@ The loop filter is a single pole at ``1 - 2^-s`` with unity DC gain, where s is 
 
 ``lf <- lf + (((el <<< 16) - lf) >>> s) - adjust``
 
-where ``adjust`` is the value of a write to ``LF_ADJUST`` in that cycle and 0 otherwise. A write to ``LF_STATE`` replaces ``lf``. While ``CTRL.LOOP`` is 0 the state is held at zero.
+where ``adjust`` is the value of a write to ``LF_ADJUST`` taken at the third edge before this one, and 0 otherwise. A write to ``LF_STATE`` replaces ``lf``, and an adjust due on the same edge is lost. While ``CTRL.LOOP`` is 0 the state is held at zero, and an adjust that is written or waiting in that time is lost.
+
+The adjust waits three edges so that it meets the retuned centre word. The write is taken at edge A, where ``cfg_ack`` rises; the top loads the centre word, retuned on that acknowledge, at A+2, and the NCO registers ``lck_centre`` at A+3. At A+3 ``lf`` drops by ``avg 2^16``, so from A+4 on ``lf >>> (16 - g)`` is ``avg 2^g`` lower while ``centre`` is ``avg 2^g`` higher, and the accumulator's step is unchanged. The top's accesses are at least four edges apart, so no second adjust arrives while one waits.
 
 The NCO phase accumulator advances every cycle:
 
@@ -223,7 +225,9 @@ The LMS updates one tap per valid symbol, round robin, while ``CTRL.ADAPT`` is 1
 - the slicer error is rotated back into the FFE's frame by the operand pair (cos, sin) that the derotator applied to it: ``e'i = sat13(round(ei cos - eq sin, 14))``, ``e'q = sat13(round(ei sin + eq cos, 14))``;
 - the history file gives ``x = x[2m+1-k]`` (pair ``m - floor(k/2)``, sample 1 for even k, 0 for odd);
 - ``Pi = e'i xi + e'q xq`` and ``Pq = e'q xi - e'i xq`` (the product with ``conj(x)``);
-- ``ci <- sat23(ci - ((2 Pi) >>> mu))`` and ``cq <- sat23(cq - ((2 Pq) >>> mu))``, with mu from ``MU.SHIFT`` (values below 1 act as 1).
+- ``ci <- sat23(ci - ((2 Pi) >>> mu))`` and ``cq <- sat23(cq - ((2 Pq) >>> mu))``, with mu from ``MU.SHIFT`` (values below 1 act as 1), except that the LMS leaves ``cq`` of the main tap, ``k = MU.MAIN``, as it stands.
+
+Turning every tap and the NCO's phase by the same angle leaves the symbols unchanged, so nothing else would fix the taps' common phase: the LMS would turn the taps while the NCO takes up the rest, and a rollback to saved taps would then turn the constellation. The LMS therefore keeps the main tap real, and the NCO carries the whole common phase. Software sets ``MU.MAIN`` to the tap that holds the cursor (0 after reset, where the walk puts the unit tap). With ``MU.MAIN`` at ``N_TAPS`` or more no tap is held. A write through the tap window still sets any half of any tap.
 
 The tap file's word is written at edge E+12, and the working tap is loaded at the same edge, so the update is first used by the pair captured at E+12. A tap's read, add and write take two cycles, so with at least 4 taps every update is written before that tap is read again.
 
@@ -237,7 +241,7 @@ Mean accumulator
 Reset, walk, enable and adaptation
 ----------------------------------
 
-The partition's ``rst_n`` is a synchronous reset, registered at the top so that all four partitions leave reset on the same edge. After reset the channel runs a walk of 64 cycles. It writes zero into every word of the history file, the unit tap (``ci = 2^20``, ``cq = 0``) into entry 0 of the tap file and zeros into entries 1 to 31. Until the walk ends, no sample is accepted and no ``cfg_`` request is acknowledged, so no unknown memory word can reach the taps or the loop. ``STATUS.READY`` then rises.
+The partition's ``rst_n`` is a synchronous reset, registered at the top so that all four partitions leave reset on the same edge. The partition registers the pin once more at its edge, so that the pin sets up as any register input does and the reset's fan-out to every register has a cycle of its own; the channel's registers see the reset one edge after the pin. After reset the channel runs a walk of 64 cycles. It writes zero into every word of the history file, the unit tap (``ci = 2^20``, ``cq = 0``) into entry 0 of the tap file and zeros into entries 1 to 31. Until the walk ends, no sample is accepted and no ``cfg_`` request is acknowledged, so no unknown memory word can reach the taps or the loop. ``STATUS.READY`` then rises.
 
 A disable (``CTRL.ENABLE`` to 0) acts at the input register. The pipeline drains, and only then does the data path's clock gate close and ``STATUS.IDLE`` rise. The valids and ``sym_valid`` are on the free clock with a synchronous clear, so no symbol is repeated and none is stale after a re-enable. The sine table's clock gate opens while the channel runs or a ``cfg_`` access to the table is pending. The LMS's gradient pipeline has its own gate, closed while adaptation is off. The tap file's ports, the working-copy refresh and the walk run on a clock that is enabled whenever adaptation is on, the walk is running or a tap access is pending.
 
@@ -249,12 +253,12 @@ These details follow from the pipeline above and are given for verification.
 - ``cfg_`` inputs are registered at the partition's edge. A request first sampled high at edge X is taken at X+1. Register writes take effect at X+1, where ``cfg_ack`` rises for register accesses and refused accesses. Tap and table writes are acknowledged at X+2, and tap and table reads at X+3. A ``CTRL`` write with ``ADAPT`` 0 is acknowledged at X+2 or later, once no LMS update is in flight. ``cfg_rdata`` is 0 except in the acknowledge of a successful read, and a register read gives the value held before X+1.
 - ``sym_i`` and ``sym_q`` are 0 in cycles with ``sym_valid`` 0.
 - ``lck_centre``, ``lck_boost``, ``lck_ul`` and ``lck_ll`` are used one cycle after they arrive, and ``lck_ack`` at once. A mean completed at the edge that samples ``lck_ack`` keeps ``lck_valid`` high and is no overrun.
-- Symbol m takes part in adaptation when ``ADAPT`` is 1 in every cycle from edge E+6 to E+10. Its tap k counts such symbols since ``ADAPT`` was last 0. ``ORDER`` is taken in the cycle before E+7 and ``MU.SHIFT`` in the cycle before E+11.
+- Symbol m takes part in adaptation when ``ADAPT`` is 1 in every cycle from edge E+6 to E+10. Its tap k counts such symbols since ``ADAPT`` was last 0. ``ORDER`` is taken in the cycle before E+7, ``MU.SHIFT`` in the cycle before E+11 and ``MU.MAIN`` in the cycle before E+12.
 - A mean step runs in cycles with ``ENABLE`` and ``READY``, and otherwise its count and sum are cleared. It sums the ``ep`` held in each cycle. ``NMC`` is read every cycle, and a step ends when its count reaches 2^n - 1 for the current n.
 - The limiter, loop filter and NCO advance every cycle, also while the channel is disabled. ``lf`` wraps modulo 2^32. While ``LOOP`` is 0, writes of ``LF_STATE`` and ``LF_ADJUST`` are lost.
 - The quadrant map negates in 16 bits.
 - ``IDLE`` means that ``ENABLE`` is 0 and no pair is in the 11 stages after capture.
-- When ``rst_n`` is first sampled high at edge R, ``READY`` rises at R+63, and the first pair or request is taken at R+64.
+- When ``rst_n`` is first sampled high at edge R, ``READY`` rises at R+64, and the first pair or request is taken at R+65. A low ``rst_n`` sampled at edge R resets the channel's registers at R+1.
 - A tap access with k of ``N_TAPS`` or more is acknowledged without error.
 - If a ``CTRL`` write and a new overrun fall on the same edge, ``OVERRUN`` stays set.
 - The history file is written only for accepted pairs.
@@ -268,13 +272,17 @@ Each channel has a state (off, search, boost, adaptive), a stability count, the 
 
 **Search.** Limits are released (``UL = 32767``, ``LL = -32768``) and ``lck_boost`` is 0. A mean that differs from the previous one by less than 100 dL increments the stability count, and any other mean clears it. The first mean after entering search only sets the previous mean. When the count reaches 50 the engine declares initial lock. It averages the last 50 means, ``avg = round(1311 sum, 16)``, reads the channel's ``LOOP.GAIN`` g through ``cfg_``, sets ``centre <- sat32(centre + avg 2^g)``, and writes ``avg 2^16`` to the channel's ``LF_ADJUST``, so that the NCO sees no frequency step. It then raises ``IRQ_STATUS.LOCK`` and enters boost.
 
-**Boost.** ``lck_boost`` is ``ENG_BOOST.SHIFT`` for ``ENG_BOOST.STEPS`` steps. The engine then enters adaptive lock with ``Nth = Nprev = ENG_NSTART``, sets ``UL = Nth`` and ``LL = -Nth``, saves the channel's taps and loop state into the last-locked memory, and sets the saved flag.
+**Boost.** ``lck_boost`` is ``ENG_BOOST.SHIFT`` for ``ENG_BOOST.STEPS`` steps. It rises on the edge after the channel's retune sequence ends (A+3 in the loop filter's terms), so the NCO, which registers it at A+4, applies the boost only to a filter state that the retuned amount has already left; a boost that came earlier would scale the whole offset still held in the filter and step the NCO's frequency. When the boost ends, the NCO's step changes only by the part of the settled filter state that the boost added.
+
+The loop's stability depends on ``LOOP.GAIN`` plus ``ENG_BOOST.SHIFT`` and on the share of symbols that drive the detector. With the detector working on every symbol, the reference model's loop oscillated at a sum of 15 or more, so software keeps the sum lower. The engine then enters adaptive lock with ``Nth = Nprev = ENG_NSTART``, sets ``UL = Nth`` and ``LL = -Nth``, saves the channel's taps and loop state into the last-locked memory, and sets the saved flag.
 
 **Adaptive lock.** Each iteration is 50 steps, over which the engine keeps the largest ``|mean|`` (``mvmax``). A mean with ``lck_sat`` set leaves adaptive lock at once. At the end of an iteration:
 
 - if ``mvmax > 2 Nth``, the engine rolls back. If ``Nth`` is below ``ENG_NSTART`` (it has been narrowed) it sets ``Nth <- Nprev`` and ``Nprev <- ENG_NSTART``. If ``Nth`` is already ``ENG_NSTART`` and the start-failure flag is set, adaptive lock is left; otherwise the flag is set. A rollback that does not leave restores the taps and the loop filter state when the saved flag is set, and changes only ``Nth`` while it is clear. It raises ``IRQ_STATUS.ROLLBACK``.
 - else if ``mvmax < Nth`` and ``Nth > ENG_NMIN``, the engine narrows: ``Nprev <- Nth``, ``Nth <- max(ENG_NMIN, (3 Nth) >> 2)``, then it saves taps and loop state and sets the saved flag. The start-failure flag is cleared.
-- otherwise nothing changes but the start-failure flag, which is cleared.
+- otherwise the engine saves taps and loop state and sets the saved flag, and clears the start-failure flag.
+
+Every iteration that does not roll back saves, so a restore is never more than one iteration (50 steps) old. A copy that aged without limit while ``mvmax`` stayed between ``Nth`` and ``2 Nth`` would hold taps and a filter state from a carrier that has since moved.
 
 Leaving adaptive lock returns the channel to search with the limits released, clears the saved flag, and raises ``IRQ_STATUS.REACQ``. Reset, a cleared ``ENG_CTRL.EN`` bit and a return to search clear the saved flag.
 
@@ -293,7 +301,7 @@ These details follow from the algorithm above and are given for verification.
 - The limits are ``UL = min(Nth, 32767)`` and ``LL = -min(Nth, 32768)``.
 - A rollback that leaves adaptive lock raises only ``REACQ`` and counts as a return to search, not as a rollback.
 - ``CH_STATE[31:16]`` counts the boost steps in boost and the step within the iteration in adaptive lock. The stability count stays at 50 after lock until the next search. ``CH_MEAN[31:16]`` is also updated by an iteration that ends by leaving.
-- The retune adds ``avg 2^g`` to the centre word as it stands when ``LF_ADJUST`` is acknowledged. The engine wins over a host write of ``CH_CENTRE`` in the same cycle.
+- The retune adds ``avg 2^g`` to the centre word as it stands when ``LF_ADJUST`` is acknowledged, and loads it on the second edge after the edge where ``cfg_ack`` rises (A+2 in the loop filter's terms). The engine wins over a host write of ``CH_CENTRE`` in the same cycle.
 - Each channel's save, restore or retune runs in a sequencer of its own while the engine takes the next mean, and a channel's mean waits while its own sequence runs. A save takes about 60 cycles at 4 taps, so four channels finish within about 120 cycles of the 512-cycle step (114 measured).
 - An event in the same cycle as a write-one-to-clear of its ``IRQ_STATUS`` bit stays set. The engine's own ``CTRL`` writes clear the channel's ``STATUS.OVERRUN``, as host writes do.
 
@@ -307,7 +315,7 @@ Accesses cross to ``clk`` through a four-phase request and acknowledge bridge wi
 Resets of one domain alone
 --------------------------
 
-``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Each is synchronized at the top, and ``scan_mode`` holds both synchronized resets inactive. The partitions receive a registered synchronous reset. Either reset resets the whole bridge. Each side's reset is carried into the other by a handshake that keeps the other side in reset until it has been seen there, so a reset shorter than an ``hclk`` period is never lost. The core side serves only a request that rose after its own reset ended.
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Each is synchronized at the top, and ``scan_mode`` holds both synchronized resets inactive. ``hresetn`` asserts asynchronously and, as AHB-Lite requires, is released synchronously to ``hclk``, while masters drive IDLE: it is timed as an input of the ``hclk`` domain, and besides its synchronizer only the slave's transfer state reads it, to drop a waiting address phase when ``hresetn`` falls again. The partitions receive a registered synchronous reset. Either reset resets the whole bridge. Each side's reset is carried into the other by a handshake that keeps the other side in reset until it has been seen there, so a reset shorter than an ``hclk`` period is never lost. The core side serves only a request that rose after its own reset ended.
 
 .. list-table::
    :header-rows: 1
