@@ -5,6 +5,7 @@ N_TAPS = 4
 TAP_FILE_WORDS = 32
 SINE_WORDS = 256
 WALK_CYCLES = 64
+ADJUST_DELAY = 3
 
 # register structure
 SAMPLE_STAGES = (
@@ -218,6 +219,7 @@ class Channel:
 
         self.limited = 0
         self.filter_state = 0
+        self.adjusts = [0] * ADJUST_DELAY
         self.phase = 0
         self.sine_read = (0, 0)
         self.operand = (0, 0)
@@ -260,6 +262,10 @@ class Channel:
     @property
     def mu_shift(self):
         return max(1, self.mu & 31)
+
+    @property
+    def main_tap(self):
+        return (self.mu >> 8) & 7
 
     @property
     def pole(self):
@@ -310,7 +316,7 @@ class Channel:
                 self.gradient = [None] * len(self.gradient)
                 self.round_robin = 0
         elif offset == MU:
-            self.mu = data & 31
+            self.mu = data & 0x71F
         elif offset == LOOP:
             self.loop = data & 0x1F0F
         elif offset == LF_STATE:
@@ -318,7 +324,7 @@ class Channel:
                 self.filter_state = wrap(data, 32)
         elif offset == LF_ADJUST:
             if self.looping:
-                self.filter_state = wrap(self.filter_state - wrap(data, 32), 32)
+                self.adjusts[0] = wrap(data, 32)
         elif TAP_BASE <= offset < TAP_END and offset % 4 == 0:
             if self.adapting:
                 raise AccessError("tap access while adapting")
@@ -462,7 +468,10 @@ class Channel:
     def write_tap(self, stage):
         k, ci, cq = stage
         self.load_tap(k, ci, 0)
-        self.load_tap(k, cq, 1)
+
+        # the main tap stays real, so the nco alone carries the common phase
+        if k != self.main_tap:
+            self.load_tap(k, cq, 1)
 
     # one rising edge of clk
     def step(self, valid=0, i0=0, q0=0, i1=0, q1=0, ack=0):
@@ -476,8 +485,8 @@ class Channel:
         stepping = self.enabled
         ep = self.detector[-1] or 0
         if self.running:
-            self.clock_datapath(valid and self.enabled, (i0, q0, i1, q1), ep,
-                                centre, boost, upper, lower)
+            self.clock_datapath(valid and self.enabled, (i0, q0, i1, q1))
+        self.clock_loop(ep, centre, boost, upper, lower)
         self.clock_mean(stepping, ep, upper, lower, ack)
 
         out = self.sample[-1]
@@ -508,7 +517,7 @@ class Channel:
                 new.append(function(previous) if function else previous)
         return new
 
-    def clock_datapath(self, accept, pair, ep, centre, boost, upper, lower):
+    def clock_datapath(self, accept, pair):
         written = self.gradient[-1]
         new_gradient = self.clock_gradient(self.detector[0])
 
@@ -532,24 +541,33 @@ class Channel:
         }
         new_sample = self.shift(self.sample, SAMPLE_STAGES, captured, sample_work)
 
-        # limiter, loop filter and nco
-        new_limited = min(max(ep, lower), upper)
-        if self.looping:
-            new_state = loop_filter_step(self.filter_state, self.limited, self.pole)
-        else:
-            new_state = 0
-        gain = min(16, self.gain + boost)
-        new_phase = (self.phase + centre + (self.filter_state >> (16 - gain))) & MASK32
+        # sine table and quadrant map
         new_read = (self.sine[(self.phase >> 22) & 0xFF], self.phase >> 30)
         new_operand = quadrant_map(*self.sine_read)
 
         self.sample, self.detector, self.gradient = new_sample, new_detector, new_gradient
-        self.limited, self.filter_state, self.phase = new_limited, new_state, new_phase
         self.sine_read, self.operand = new_read, new_operand
 
         # tap write lands after the equalizer has read the working taps of this edge
         if written is not None:
             self.write_tap(written)
+
+    # limiter, loop filter and nco run on every edge, also while the data path's clock is gated
+    def clock_loop(self, ep, centre, boost, upper, lower):
+        # an adjust is taken off on the third edge after its write, where the retuned centre
+        # word reaches the nco, and one still waiting when the loop is turned off is dropped
+        adjust = self.adjusts[-1]
+        new_limited = min(max(ep, lower), upper)
+        if self.looping:
+            new_state = wrap(loop_filter_step(self.filter_state, self.limited, self.pole) - adjust, 32)
+            self.adjusts = [0] + self.adjusts[:-1]
+        else:
+            new_state = 0
+            self.adjusts = [0] * ADJUST_DELAY
+        gain = min(16, self.gain + boost)
+        new_phase = (self.phase + centre + (self.filter_state >> (16 - gain))) & MASK32
+
+        self.limited, self.filter_state, self.phase = new_limited, new_state, new_phase
 
     def clock_mean(self, stepping, ep, upper, lower, ack):
         if ack:

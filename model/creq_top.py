@@ -84,6 +84,7 @@ class Top:
 
     # one rising edge of clk
     def step(self, pairs):
+        self.engine.clock()
         symbols = []
         for c, channel in enumerate(self.channels):
             ack = 0

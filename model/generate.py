@@ -87,7 +87,7 @@ def configuration(case):
         writes.append((ENGINE_BASE + ENGINE_CHANNEL_BASE + ENGINE_STRIDE * c + CH_CENTRE, 0))
     for c, link in enumerate(case.links):
         base = CHANNEL_BASE + CHANNEL_STRIDE * c
-        writes.append((base + MU, link.mu))
+        writes.append((base + MU, link.mu | (link.main_tap or 0) << 8))
         writes.append((base + LOOP, link.pole | link.gain << 8))
         if link.main_tap is not None:
             for k in range(N_TAPS):
@@ -289,9 +289,9 @@ def readme(results):
                          "walk" if link.main_tap is None else str(link.main_tap),
                          echoes, "%.2g" % link.offset, "%g" % link.valid])
     lines += ["The unit tap is either left from the walk (tap 0) or written through the tap window",
-              "at the index given. Echoes are T/2 away from the main path and given relative to it.",
-              "The offset is in turns per clock cycle.", ""]
-    lines += table(["case", "channel", "ORDER", "ADAPT", "LOOP", "MU", "GAIN", "POLE", "unit tap",
+              "at the index given, and ``MU.MAIN`` is set to it. Echoes are T/2 away from the main",
+              "path and given relative to it. The offset is in turns per clock cycle.", ""]
+    lines += table(["case", "channel", "ORDER", "ADAPT", "LOOP", "MU.SHIFT", "GAIN", "POLE", "unit tap",
                     "echoes", "offset", "valid"], rows)
     lines += [
         "Symbol quality",

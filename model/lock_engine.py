@@ -13,6 +13,7 @@ ITERATION_STEPS = 50
 HISTORY_WORDS = 64
 SAVED_WORDS = 32
 LF_WORD = 8
+RETUNE_EDGES = 2
 
 # engine register offsets
 ENG_CTRL = 0x000
@@ -52,7 +53,6 @@ class ChannelState:
         self.failure = False
         self.upper = 32767
         self.lower = -32768
-        self.boost = 0
 
     def search(self):
         self.mode = SEARCH
@@ -64,7 +64,6 @@ class ChannelState:
         self.failure = False
         self.upper = 32767
         self.lower = -32768
-        self.boost = 0
 
 
 class LockEngine:
@@ -75,6 +74,7 @@ class LockEngine:
         self.nmin = 2
         self.boost_word = 0x1002
         self.centre = [0] * len(channels)
+        self.retunes = [None] * len(channels)
         self.irq_status = 0
         self.irq_enable = 0
         self.history = [[0] * HISTORY_WORDS for _ in channels]
@@ -100,7 +100,8 @@ class LockEngine:
 
     def outputs(self, c):
         state = self.state[c]
-        return self.centre[c] & MASK32, state.boost, state.upper, state.lower
+        boosting = state.mode == BOOST and self.retunes[c] is None
+        return self.centre[c] & MASK32, self.boost_shift if boosting else 0, state.upper, state.lower
 
     # register access
     def write(self, offset, data):
@@ -189,19 +190,17 @@ class LockEngine:
             return
 
         # initial lock
-        average = rnd(1311 * sum(state.window), 16)
+        average = sat(rnd(1311 * sum(state.window), 16), 16)
         gain = min(16, (self.channels[c].read(LOOP) >> 8) & 31)
-        self.centre[c] = sat(self.centre[c] + (average << gain), 32)
         self.channels[c].write(LF_ADJUST, (average << 16) & MASK32)
+        self.retunes[c] = (0, sat(self.centre[c] + (average << gain), 32))
         self.raise_irq(IRQ_LOCK, c)
         state.mode = BOOST
         state.steps = 0
-        state.boost = self.boost_shift
         self.trace.append((c, "lock", average))
 
     def enter_adaptive(self, c, state):
         state.mode = ADAPTIVE
-        state.boost = 0
         state.steps = 0
         state.mvmax = 0
         state.failure = False
@@ -238,15 +237,14 @@ class LockEngine:
             self.rollbacks[c] += 1
             self.raise_irq(IRQ_ROLLBACK, c)
             self.trace.append((c, "rollback", state.nth))
-        elif mvmax < state.nth and state.nth > self.floor:
-            state.nprev = state.nth
-            state.nth = max(self.floor, (3 * state.nth) >> 2)
+        else:
+            if mvmax < state.nth and state.nth > self.floor:
+                state.nprev = state.nth
+                state.nth = max(self.floor, (3 * state.nth) >> 2)
+                self.narrowings[c] += 1
+                self.trace.append((c, "narrow", state.nth))
             self.save(c)
             state.saved = True
-            state.failure = False
-            self.narrowings[c] += 1
-            self.trace.append((c, "narrow", state.nth))
-        else:
             state.failure = False
         self.set_limits(state)
 
@@ -259,6 +257,20 @@ class LockEngine:
     def set_limits(self, state):
         state.upper = sat(state.nth, 16)
         state.lower = sat(-state.nth, 16)
+
+    # one rising edge of clk
+    def clock(self):
+        for c, retune in enumerate(self.retunes):
+            if retune is None:
+                continue
+            edges, word = retune
+            edges += 1
+            if edges == RETUNE_EDGES:
+                self.centre[c] = word
+
+            # the sequence ends one edge after the load, and the boost waits for that, so
+            # that it never scales the retuned amount while the filter still holds it
+            self.retunes[c] = (edges, word) if edges <= RETUNE_EDGES else None
 
     def raise_irq(self, base, c):
         self.irq_status |= 1 << (base + c)

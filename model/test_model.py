@@ -1,5 +1,6 @@
 import cmath
 import filecmp
+import math
 import os
 import random
 from dataclasses import replace
@@ -9,11 +10,11 @@ import pytest
 import creq_model as model
 import generate
 from creq_model import (
-    CTRL, CTRL_ADAPT, CTRL_ENABLE, CTRL_LOOP, LOOP, MU, Channel, AccessError,
-    decide, phase_error, point_class, sine_table,
+    CTRL, CTRL_ADAPT, CTRL_ENABLE, CTRL_LOOP, LF_ADJUST, LF_STATE, LOOP, MU, TAP_BASE, Channel,
+    AccessError, decide, phase_error, point_class, sine_table,
 )
 from creq_top import BROADCAST_SINE, Top
-from lock_engine import ADAPTIVE, BOOST, SEARCH, LockEngine
+from lock_engine import ADAPTIVE, BOOST, ITERATION_STEPS, LF_WORD, SEARCH, LockEngine
 
 SPEC_CONSTANTS = {
     1: {model.CORNER: (-65536, 0)},
@@ -174,6 +175,54 @@ def test_loop_filter_unity_dc_gain():
             assert abs(state - (level << 16)) < 1 << pole
 
 
+def test_lf_adjust_lands_on_third_edge():
+    channel = running_channel(CTRL_LOOP | ORDER5, loop=8 << 8 | 1)
+    channel.write(LF_ADJUST, 5 << 16)
+    states = []
+    for _ in range(4):
+        channel.step()
+        states.append(channel.filter_state)
+    assert states == [0, 0, -(5 << 16), -(5 << 15)]
+
+    # a state write on the due edge wins
+    channel.write(LF_ADJUST, 7 << 16)
+    for _ in range(3):
+        channel.step()
+    channel.write(LF_STATE, 1234)
+    channel.step()
+    assert channel.filter_state == 617
+
+    # lost while the loop is off, whether written then or still waiting
+    channel.write(CTRL, ORDER5)
+    channel.step()
+    channel.write(LF_ADJUST, 9 << 16)
+    channel.step()
+    channel.write(CTRL, CTRL_LOOP | ORDER5)
+    for _ in range(4):
+        channel.step()
+    assert channel.filter_state == 0
+
+    channel.write(LF_ADJUST, 11 << 16)
+    channel.step()
+    channel.write(CTRL, ORDER5)
+    channel.step()
+    channel.write(CTRL, CTRL_LOOP | ORDER5)
+    for _ in range(4):
+        channel.step()
+    assert channel.filter_state == 0
+
+
+def test_loop_and_nco_run_while_disabled():
+    channel = running_channel(CTRL_LOOP | ORDER5, loop=8 << 8 | 2)
+    channel.write(LF_STATE, 1 << 20)
+    channel.set_lock_inputs(centre=1000)
+    for _ in range(3):
+        channel.step()
+    assert channel.idle
+    assert channel.filter_state == 442368
+    assert channel.phase == 4096 + (1000 + 3072) + (1000 + 2304)
+
+
 # lms
 def test_lms_landing():
     channel = running_channel(CTRL_ENABLE | CTRL_ADAPT | ORDER5, mu=1)
@@ -188,13 +237,13 @@ def test_lms_landing():
         working.append(channel.working_tap(0))
         full.append((channel.tap_i[0], channel.tap_q[0]))
 
-    # e = (200 - 224, 0 - 32) on tap 0 with x = 100 and mu 1
+    # e = (200 - 224, 0 - 32) on tap 0 with x = 100 and mu 1, the q half held
     landed = next(edge for edge, tap in enumerate(working) if tap != (2048, 0))
     assert landed == model.LMS_LANDING
-    assert full[landed] == ((1 << 20) + 2400, 3200)
-    assert working[landed] == (2053, 6)
+    assert full[landed] == ((1 << 20) + 2400, 0)
+    assert working[landed] == (2053, 0)
     assert symbols[model.LMS_LANDING - 1] == (992, 992)
-    assert symbols[model.LMS_LANDING] == (992, 997)
+    assert symbols[model.LMS_LANDING] == (994, 994)
 
 
 def test_adapt_restarts_round_robin():
@@ -227,8 +276,60 @@ def test_tap_window_refused_while_adapting():
     assert channel.working_tap(2) == (0, 0)
 
 
+def test_main_tap_field():
+    channel = running_channel(CTRL_ENABLE | ORDER5)
+    assert channel.read(MU) == 12 and channel.main_tap == 0
+    channel.write(MU, 0xFFFFFFFF)
+    assert channel.read(MU) == 0x71F
+    channel.write(MU, 3 << 8 | 9)
+    assert channel.read(MU) == 0x309
+    assert (channel.main_tap, channel.mu_shift) == (3, 9)
+
+
+# the cursor sits on tap 2, as in the adapting cases, and a main tap past the last holds nothing
+@pytest.mark.parametrize("main", [2, 4, 7])
+def test_main_tap_stays_real_under_rotation(main):
+    ctrl = CTRL_ENABLE | 2 << 4 | 9 << 8
+    channel = running_channel(ctrl, mu=6 | main << 8)
+    written = -(1 << 15)
+    channel.write(TAP_BASE, 0)
+    channel.write(TAP_BASE + 16, 1 << 20)
+    channel.write(TAP_BASE + 20, written & 0x7FFFFF)
+    channel.write(CTRL, ctrl | CTRL_ADAPT)
+    start = [(channel.tap_i[k], channel.tap_q[k]) for k in range(model.N_TAPS)]
+
+    link = generate.Link(order=2, phase=0.1, snr=40)
+    _, pairs, _, _ = generate.stimulus(link, 3000, random.Random(5))
+    for pair in pairs:
+        channel.step(1, *pair)
+        if main < model.N_TAPS:
+            assert channel.tap_q[main] == written
+            assert channel.working_q[main] == -64
+
+    for k in range(model.N_TAPS):
+        assert channel.tap_i[k] != start[k][0], k
+        assert (channel.tap_q[k] == start[k][1]) == (k == main), k
+
+
+# the update of tap 0 lands at E+12 and reads MU.MAIN in the cycle before
+@pytest.mark.parametrize("written_after, held", [
+    (model.LMS_LANDING - 2, False),
+    (model.LMS_LANDING - 1, False),
+    (model.LMS_LANDING, True),
+])
+def test_main_tap_taken_before_tap_write(written_after, held):
+    channel = running_channel(CTRL_ENABLE | CTRL_ADAPT | ORDER5, mu=1)
+    for edge in range(model.LMS_LANDING + 1):
+        channel.step(1, *((0, 0, 100, 0) if edge == 0 else (0, 0, 496, 496)))
+        if edge == written_after:
+            channel.write(MU, 1 | 1 << 8)
+    assert channel.tap_i[0] == (1 << 20) + 2400
+    assert channel.tap_q[0] == (0 if held else 3200)
+
+
 # walk and enable
 def test_walk():
+    # step n is edge R+n of the reset pin, since the partition registers the pin once more
     channel = Channel()
     for _ in range(model.WALK_CYCLES - 1):
         channel.step(1, 1, 1, 1, 1)
@@ -290,14 +391,21 @@ def test_engine_sequence():
         engine.take(0, 20 + step % 3, 0)
     assert engine.state[0].mode == BOOST
     average = model.rnd(1311 * sum(20 + step % 3 for step in range(1, 51)), 16)
-    assert engine.centre[0] == average << 12
+    boosts = [engine.outputs(0)[1]]
+    centres = [engine.centre[0]]
+    for _ in range(4):
+        engine.clock()
+        boosts.append(engine.outputs(0)[1])
+        centres.append(engine.centre[0])
+    assert centres == [0, 0] + [average << 12] * 3
+    assert boosts == [0, 0, 0, 2, 2]
     assert (model.LF_ADJUST, average << 16) in channels[0].writes
     assert engine.irq_status & 1
 
     for _ in range(16):
         engine.take(0, 0, 0)
     assert engine.state[0].mode == ADAPTIVE
-    assert (engine.state[0].upper, engine.state[0].lower) == (64, -64)
+    assert engine.outputs(0)[1:] == (0, 64, -64)
 
     for _ in range(50):
         engine.take(0, 10, 0)
@@ -309,6 +417,18 @@ def test_engine_sequence():
 
     engine.take(0, 0, 1)
     assert engine.state[0].mode == SEARCH and engine.irq_status & 1 << 4
+
+
+def test_lock_average_saturates():
+    channels = [FakeChannel() for _ in range(4)]
+    engine = LockEngine(channels)
+    engine.write(0x000, 1)
+    for _ in range(51):
+        engine.take(0, 32767, 0)
+    assert (model.LF_ADJUST, 32767 << 16) in channels[0].writes
+    engine.clock()
+    engine.clock()
+    assert engine.centre[0] == 32767 << 12
 
 
 def test_engine_locks_on_carrier_offset():
@@ -338,6 +458,81 @@ def test_engine_locks_on_carrier_offset():
     assert ser == 0
 
 
+# every symbol is a corner, so the detector runs at full rate, and gain 11 keeps the loop stable
+# with the boost at 2 as gain 13 without it; the long pole keeps the loop's own pull-in after
+# the retune well inside the bound on the step
+@pytest.mark.parametrize("shift", [0, 2])
+def test_retune_leaves_nco_step_unchanged(shift):
+    offset = 1e-4
+    top = Top()
+    top.walk()
+    for address, word in enumerate(sine_table()):
+        top.write(BROADCAST_SINE + 4 * address, word)
+    top.write(0x5000 + LOOP, 11 << 8 | 6)
+    top.write(0x5000 + CTRL, CTRL_ENABLE | CTRL_LOOP | 1 << 4 | 9 << 8)
+    top.write(0x100C, 0x0400 | shift)
+    top.write(0x1000, 0x2)
+
+    # a corner point turning at the offset, so the increment barely moves between means
+    phases = []
+    lock = adaptive = None
+    for t in range(40000):
+        z = 256 * (1 + 1j) * cmath.exp(2j * math.pi * offset * t)
+        top.step([(), (1,) + (round(z.real), round(z.imag)) * 2, (), ()])
+        phases.append(top.channels[1].phase)
+        mode = top.engine.state[1].mode
+        if lock is None and mode == BOOST:
+            lock = t
+            centre = top.engine.centre[1]
+        if adaptive is None and mode == ADAPTIVE:
+            adaptive = t
+        if adaptive is not None and t == adaptive + 40:
+            break
+    assert lock is not None and adaptive is not None
+
+    # from before the retune to after the boost ends
+    retune = top.engine.centre[1] - centre
+    assert retune > 1 << 18
+    increments = [model.wrap(after - before, 32) for before, after in zip(phases, phases[1:])]
+    around = increments[lock - 40:adaptive + 40]
+    assert max(abs(after - before) for before, after in zip(around, around[1:])) < retune // 4
+
+
+def test_engine_saves_every_iteration():
+    channels = [Channel() for _ in range(4)]
+    for channel in channels:
+        for _ in range(model.WALK_CYCLES):
+            channel.step()
+    channel = channels[0]
+    channel.write(CTRL, CTRL_LOOP | ORDER5)
+    engine = LockEngine(channels)
+    engine.write(0x000, 1)
+    for _ in range(51 + 16):
+        engine.take(0, 0, 0)
+    state = engine.state[0]
+    assert state.mode == ADAPTIVE
+    nth = state.nth
+    words = engine.saved_words[0]
+
+    # largest mean between Nth and 2 Nth
+    for iteration in range(1, 4):
+        channel.write(LF_STATE, 1000 * iteration)
+        channel.write(TAP_BASE + 8, iteration << 12)
+        for _ in range(ITERATION_STEPS):
+            engine.take(0, 3 * nth // 2, 0)
+        assert words[LF_WORD] == 1000 * iteration
+        assert words[1] == iteration << 12
+        assert state.saved and state.nth == nth and engine.narrowings[0] == 0
+
+    channel.write(LF_STATE, 0x5555)
+    channel.write(TAP_BASE + 8, 7)
+    for _ in range(ITERATION_STEPS):
+        engine.take(0, 3 * nth, 0)
+    assert engine.rollbacks[0] == 1 and state.mode == ADAPTIVE
+    assert channel.read(LF_STATE) == 3000
+    assert channel.read(TAP_BASE + 8) == 3 << 12
+
+
 # vectors
 def short_case(name, cycles):
     case = next(case for case in generate.CASES if case.name == name)
@@ -347,6 +542,17 @@ def short_case(name, cycles):
 def test_vectors_do_not_depend_on_idle_gap():
     case = short_case("orders", 600)
     assert generate.simulate(case, idle=16)[2] == generate.simulate(case, idle=53)[2]
+
+
+def test_adapting_links_name_their_cursor():
+    for case in generate.CASES:
+        writes = dict(generate.configuration(case))
+        for c, link in enumerate(case.links):
+            if not link.adapt:
+                continue
+            base = generate.CHANNEL_BASE + generate.CHANNEL_STRIDE * c
+            cursor = [k for k in range(model.N_TAPS) if writes.get(base + TAP_BASE + 8 * k, 0) == 1 << 20]
+            assert (writes[base + MU] >> 8) & 7 == (cursor[0] if cursor else 0), (case.name, c)
 
 
 def test_bad_workload_fails_quality_check():
