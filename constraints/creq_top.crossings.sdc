@@ -4,11 +4,9 @@
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 941
 # the asynchronous rst_n has no hold check
 set_false_path -hold -from [get_ports rst_n]
-# hresetn asserts asynchronously and is released through its reset synchronizer,
-# so its wire is bounded by one hclk period
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] 4000
-# the asynchronous hresetn has no hold check
-set_false_path -hold -from [get_ports hresetn]
+# hresetn asserts asynchronously, and AHB releases it synchronously to hclk: it is
+# timed as a bus input (creq_top.func.sdc), into its synchronizer's clears and into
+# the slave's address-phase capture, and has no exception
 
 # bridge between clk and hclk
 # clk and hclk are asynchronous, and every path between them ends at a two-flop

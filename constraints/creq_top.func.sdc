@@ -36,7 +36,7 @@ set_output_delay {*}$core -max 424 $symbols
 set_output_delay {*}$core -min 0 $symbols
 
 # ahb-lite and interrupt, north edge
-set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
+set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hresetn}]
 set_input_delay {*}$bus -max 2000 $bus_inputs
 set_input_delay {*}$bus -min 0 $bus_inputs
 set bus_outputs [get_ports {hreadyout hresp hrdata* irq}]

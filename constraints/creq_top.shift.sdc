@@ -27,7 +27,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set bus [at_mean_arrival hclk]
 
-set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in[17]}]
+set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hresetn scan_in[17]}]
 set bus_outputs [get_ports {hreadyout hresp hrdata* irq scan_out[17]}]
 set core_inputs [delete_from_list [all_inputs] [concat [get_ports {clk hclk rst_n hresetn}] $bus_inputs]]
 set core_outputs [delete_from_list [all_outputs] $bus_outputs]

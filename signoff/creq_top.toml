@@ -73,12 +73,6 @@ reason = "rst_n asserts asynchronously and is released through its reset synchro
 
 [[crossing]]
 scheme = "reset"
-from = ["hresetn"]
-to = ["u_reset_bus.held", "u_reset_bus.meta"]
-reason = "hresetn asserts asynchronously and is released through its reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
 from = ["u_reset_core.held"]
 reason = "the core's synchronized reset reaches the bus side through a two-flop synchronizer of its own"
 

@@ -24,6 +24,7 @@ module chan_regs #(
   output logic [2:0]  order,
   output logic [3:0]  nmc,
   output logic [4:0]  mu,
+  output logic [2:0]  main_tap,
   output logic [3:0]  pole,
   output logic [4:0]  gain,
   output logic        run,
@@ -176,10 +177,13 @@ module chan_regs #(
     end
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n) begin
       mu <= 5'd12;
-    else if (accept && !refused && write && select_mu)
+      main_tap <= 3'd0;
+    end else if (accept && !refused && write && select_mu) begin
       mu <= write_data[4:0];
+      main_tap <= write_data[10:8];
+    end
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -210,7 +214,7 @@ module chan_regs #(
       3'd1:
         register_data = {28'd0, overrun_flag, !enable && drained, !adapt && !in_flight, ready};
       3'd2:
-        register_data = {27'd0, mu};
+        register_data = {21'd0, main_tap, 3'd0, mu};
       3'd3:
         register_data = {19'd0, gain, 4'd0, pole};
       3'd4:

@@ -43,6 +43,7 @@ module creq_chan #(
   logic [2:0]                order;
   logic [3:0]                nmc;
   logic [4:0]                mu;
+  logic [2:0]                main_tap;
   logic [3:0]                pole;
   logic [4:0]                gain;
   logic                      run;
@@ -87,14 +88,21 @@ module creq_chan #(
   logic signed [31:0]        lf;
   logic [31:0]               phase;
   logic                      overrun;
+  logic                      reset_n;
 
   assign scan_out = 4'd0;
+
+  // the reset pin loads one flop at the partition's edge, so that the pin sets up as any
+  // register input and the fan-out to every register has a cycle of its own; all four
+  // partitions still leave reset on the same edge, one edge after their pins rise
+  always_ff @(posedge clk)
+    reset_n <= rst_n;
 
   // clock gates
   // reset opens the gates that have synchronous resets behind them
   clock_gate u_gate_datapath (
     .clk         (clk),
-    .enable      (enable | ~drained | walking | ~rst_n),
+    .enable      (enable | ~drained | walking | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
@@ -115,7 +123,7 @@ module creq_chan #(
 
   clock_gate u_gate_taps (
     .clk         (clk),
-    .enable      (adapt | in_flight | walking | tap_access | ~rst_n),
+    .enable      (adapt | in_flight | walking | tap_access | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (tap_clk)
   );
@@ -124,7 +132,7 @@ module creq_chan #(
     .N_TAPS (N_TAPS)
   ) u_regs (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .cfg_req         (cfg_req),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),
@@ -146,6 +154,7 @@ module creq_chan #(
     .order           (order),
     .nmc             (nmc),
     .mu              (mu),
+    .main_tap        (main_tap),
     .pole            (pole),
     .gain            (gain),
     .run             (run),
@@ -166,7 +175,7 @@ module creq_chan #(
   ) u_in (
     .clk          (clk),
     .datapath_clk (datapath_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .run          (run),
     .smp_valid    (smp_valid),
     .smp_i0       (smp_i0),
@@ -184,7 +193,7 @@ module creq_chan #(
   ) u_ffe (
     .clk          (datapath_clk),
     .tap_clk      (tap_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .pairs        (pairs),
     .load_i       (load_i),
     .load_q       (load_q),
@@ -198,7 +207,7 @@ module creq_chan #(
   // a reset clears the symbol on the edge that clears its valid
   derot u_derot (
     .clk         (datapath_clk),
-    .valid       (valid[6] && rst_n),
+    .valid       (valid[6] && reset_n),
     .y_i         (y_i),
     .y_q         (y_q),
     .cosine_next (cosine_next),
@@ -236,7 +245,7 @@ module creq_chan #(
 
   limiter u_limiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .lck_ul  (lck_ul),
     .lck_ll  (lck_ll),
     .ep      (ep),
@@ -246,7 +255,7 @@ module creq_chan #(
 
   loop_filter u_loop_filter (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .loop_on      (loop_on),
     .pole         (pole),
     .el           (el),
@@ -259,7 +268,7 @@ module creq_chan #(
   nco u_nco (
     .clk              (clk),
     .sine_clk         (table_clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .lck_centre       (lck_centre),
     .lck_boost        (lck_boost),
     .gain             (gain),
@@ -281,9 +290,10 @@ module creq_chan #(
     .datapath_clk   (datapath_clk),
     .gradient_clk   (gradient_clk),
     .tap_clk        (tap_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .adapt          (adapt),
     .mu             (mu),
+    .main_tap       (main_tap),
     .pair_valid     (valid[0]),
     .pair_address   (pair_address),
     .pair           (pairs[0]),
@@ -309,7 +319,7 @@ module creq_chan #(
 
   mean_acc u_mean (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .run       (run),
     .nmc       (nmc),
     .ep        (ep),

@@ -8,6 +8,7 @@ module lms #(
   input  logic               rst_n,
   input  logic               adapt,
   input  logic [4:0]         mu,
+  input  logic [2:0]         main_tap,
   input  logic               pair_valid,
   input  logic [5:0]         pair_address,
   input  logic [39:0]        pair,
@@ -248,10 +249,12 @@ module lms #(
       write_data = {tap_write_data, tap_write_data};
       write_mask = tap_half ? {{23{1'b1}}, 23'd0} : {23'd0, {23{1'b1}}};
     end else begin
+      // the main tap stays real: the LMS writes only its I half, so that the taps hold no
+      // common phase of their own and the NCO carries all of it
       write_enable = gradient_valid[11];
       write_address = 5'(tap_11);
       write_data = {tap_new_q, tap_new_i};
-      write_mask = {46{1'b1}};
+      write_mask = (tap_11 == main_tap) ? {23'd0, {23{1'b1}}} : {46{1'b1}};
     end
 
   mem_taps u_taps (

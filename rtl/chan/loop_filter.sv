@@ -15,6 +15,8 @@ module loop_filter (
   logic signed [31:0] fraction;
   logic               exact;
   logic [31:0]        adjust;
+  logic [31:0]        adjust_held;
+  logic [2:0]         adjust_due;
 
   // single pole at 1 - 2^-s
   assign shift = (pole == 4'd0) ? 4'd1 : pole;
@@ -25,7 +27,20 @@ module loop_filter (
   assign target = 32'(el) <<< (5'd16 - 5'(shift));
   assign fraction = ~lf >>> shift;
   assign exact = (lf & ((32'sd1 <<< shift) - 32'sd1)) == 32'sd0;
-  assign adjust = adjust_write ? write_data : 32'd0;
+  // an accepted LF_ADJUST is held and taken off lf on the third edge after the accepting
+  // one, the edge on which the centre word that the top retuned on its acknowledge enters
+  // the NCO's register, so that the accumulator sees no frequency step
+  always_ff @(posedge clk)
+    if (!rst_n || !loop_on)
+      adjust_due <= '0;
+    else
+      adjust_due <= {adjust_due[1:0], adjust_write};
+
+  always_ff @(posedge clk)
+    if (adjust_write)
+      adjust_held <= write_data;
+
+  assign adjust = adjust_due[2] ? adjust_held : 32'd0;
 
   always_ff @(posedge clk)
     if (!rst_n || !loop_on)

@@ -2,8 +2,7 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic synced_rst_n,
-  output logic early_rst_n
+  output logic synced_rst_n
 );
 
   logic meta;
@@ -21,8 +20,5 @@ module reset_sync (
   end
 
   assign synced_rst_n = held | scan_mode;
-
-  // high one edge before the release, and read only after it has settled for a whole cycle
-  assign early_rst_n = meta | scan_mode;
 
 endmodule

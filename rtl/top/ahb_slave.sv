@@ -1,7 +1,7 @@
 module ahb_slave (
   input  logic        hclk,
   input  logic        rst_n,
-  input  logic        early_rst_n,
+  input  logic        hresetn,
 
   input  logic        hsel,
   input  logic [15:0] haddr,
@@ -137,12 +137,14 @@ module ahb_slave (
   assign launch = rst_n && (state == LAUNCH) && !hold_bus && !ack_sync && !hold_core && ready_sync;
 
   // transfer sequence
-  // the synchronized reset ends two edges after hresetn, so an address phase in that window
-  // is taken and held through the last reset edge, and any other access is dropped
+  // the synchronized reset ends two edges after hresetn rises, so an address phase in that
+  // window is taken and waits until it ends. AHB releases hresetn synchronously to hclk and
+  // masters drive IDLE while it is low, so hresetn is read here as a timed input of the
+  // hclk domain: a wait that hresetn cuts again is dropped on the next edge
   always_ff @(posedge hclk) begin
     case (state)
       LAUNCH: begin
-        if (!rst_n && !early_rst_n) begin
+        if (!rst_n && !hresetn) begin
           state <= IDLE;
         end else if (!rst_n) begin
           state <= LAUNCH;
@@ -164,7 +166,7 @@ module ahb_slave (
         end
       end
       ERROR_FIRST: begin
-        if (!rst_n && !early_rst_n) begin
+        if (!rst_n && !hresetn) begin
           state <= IDLE;
         end else begin
           state <= ERROR_SECOND;

@@ -69,7 +69,6 @@ module creq_top (
 
   logic                core_rst_n;
   logic                bus_rst_n;
-  logic                bus_early_rst_n;
   logic [3:0]          chan_rst_n;
 
   logic                bus_req;
@@ -135,16 +134,14 @@ module creq_top (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
-    .synced_rst_n (core_rst_n),
-    .early_rst_n  ()
+    .synced_rst_n (core_rst_n)
   );
 
   reset_sync u_reset_bus (
     .clk          (hclk),
     .rst_n        (hresetn),
     .scan_mode    (scan_mode),
-    .synced_rst_n (bus_rst_n),
-    .early_rst_n  (bus_early_rst_n)
+    .synced_rst_n (bus_rst_n)
   );
 
   // one flop a partition, all loaded on the same edge
@@ -156,7 +153,7 @@ module creq_top (
   ahb_slave u_slave (
     .hclk           (hclk),
     .rst_n          (bus_rst_n),
-    .early_rst_n    (bus_early_rst_n),
+    .hresetn        (hresetn),
     .hsel           (hsel),
     .haddr          (haddr),
     .htrans         (htrans),

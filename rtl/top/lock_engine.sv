@@ -229,7 +229,7 @@ module lock_engine #(
                 if ({1'b0, work.mvmax} > nth_double) begin
                   job_start <= work.saved;
                 end else begin
-                  job_start <= (work.mvmax < work.nth) && (work.nth > nmin_floor);
+                  job_start <= 1'b1;
                 end
               end
             end
@@ -383,13 +383,15 @@ module lock_engine #(
                     work.fail <= 1'b1;
                   end
                 end else begin
+                  // every iteration that does not roll back saves, so that a restore is
+                  // never more than one iteration old
                   work.fail <= 1'b0;
+                  work.saved <= 1'b1;
+                  job <= KIND_SAVE;
                   if ((work.mvmax < work.nth) && (work.nth > nmin_floor)) begin
                     work.nprev <= work.nth;
                     work.nth <= (nth_narrow[15:0] > nmin_floor) ? nth_narrow[15:0] : nmin_floor;
                     raise_narrow <= 1'b1;
-                    work.saved <= 1'b1;
-                    job <= KIND_SAVE;
                   end
                 end
               end
@@ -564,7 +566,9 @@ module lock_engine #(
         lck_ul[c] <= 16'h7FFF;
         lck_ll[c] <= 16'h8000;
       end else begin
-        lck_boost[c] <= (enable[c] && (bank[c].state == BOOST)) ? boost_shift : 2'd0;
+        // the boost waits for the retune to end, so that it scales the filter state only
+        // after the retuned amount has left it
+        lck_boost[c] <= (enable[c] && (bank[c].state == BOOST) && !job_busy[c]) ? boost_shift : 2'd0;
         if (enable[c] && (bank[c].state == ADAPTIVE)) begin
           lck_ul[c] <= bank[c].nth[15] ? 16'h7FFF : bank[c].nth;
           lck_ll[c] <= bank[c].nth[15] ? 16'h8000 : (16'd0 - bank[c].nth);
