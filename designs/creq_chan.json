@@ -45,6 +45,7 @@
       "+test=rst_bus",
       "+test=restore",
       "+test=gain",
+      "+test=retune",
       "+test=limits"
     ]
   },

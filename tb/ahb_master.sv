@@ -29,6 +29,7 @@ module ahb_master
   int unsigned protocol_errors = 0;
   string       protocol_message = "";
   int          last_wait_cycles = 0;
+  real         address_ns = 0.0;
   logic [31:0] side_data = 32'h5a5a_0f0f;
   logic [2:0]  burst_value = 3'd0;
   logic [3:0]  prot_value = 4'b0011;
@@ -151,6 +152,7 @@ module ahb_master
     end
     resets = reset_events;
     drive_address(write0, addr0, size0, NONSEQ);
+    address_ns = $realtime;
     @(negedge hclk);
     go_idle();
     hwdata = write0 ? wdata0 : side_data;

@@ -417,7 +417,7 @@ module creq_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
     case (test_name)
-      "workload", "orders", "lock", "regs", "boot", "disable", "rst_core", "rst_bus", "restore", "gain", "limits": selected = 1'b1;
+      "workload", "orders", "lock", "regs", "boot", "disable", "rst_core", "rst_bus", "restore", "gain", "retune", "limits": selected = 1'b1;
       default: fail($sformatf("no run named %s", test_name));
     endcase
   end
@@ -432,6 +432,7 @@ module creq_tb;
   initial begin wait (selected); if (test_name == "rst_bus") begin run_rst_bus(); pass(); end end
   initial begin wait (selected); if (test_name == "restore") begin run_restore(); pass(); end end
   initial begin wait (selected); if (test_name == "gain") begin run_gain(); pass(); end end
+  initial begin wait (selected); if (test_name == "retune") begin run_retune(); pass(); end end
   initial begin wait (selected); if (test_name == "limits") begin run_limits(); pass(); end end
 
 endmodule

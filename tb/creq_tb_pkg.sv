@@ -88,6 +88,10 @@ package creq_tb_pkg;
     return value;
   endfunction
 
+  function automatic longint magnitude(input longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
   function automatic longint sign_extend(input logic [63:0] value, input int bits);
     logic [63:0] shifted;
     shifted = value << (64 - bits);
@@ -148,6 +152,17 @@ package creq_tb_pkg;
     state ^= state >> 17;
     state ^= state << 5;
     return state;
+  endfunction
+
+  // phase error of a symbol at order 1, where every point is a corner
+  function automatic longint corner_error(input longint zi, input longint zq);
+    longint si;
+    longint sq;
+    longint tq;
+    si = round_shift(zi * zi - zq * zq, 6);
+    sq = round_shift(2 * zi * zq, 6);
+    tq = round_shift(2 * si * sq, 12);
+    return saturate(round_shift(-65536 * tq, 20), 16);
   endfunction
 
   // decision level of order b for index idx

@@ -266,9 +266,9 @@
       expect_read(chan(c, CH_CTRL), 32'h0000_0520, "CTRL pattern");
       write_ok(chan(c, CH_CTRL), CTRL_RESET);
       write_ok(chan(c, CH_MU), 32'hffff_ffff);
-      expect_read(chan(c, CH_MU), 32'h1f, "MU all ones");
-      write_ok(chan(c, CH_MU), 32'h15);
-      expect_read(chan(c, CH_MU), 32'h15, "MU pattern");
+      expect_read(chan(c, CH_MU), 32'h71f, "MU all ones");
+      write_ok(chan(c, CH_MU), 32'h5a15);
+      expect_read(chan(c, CH_MU), 32'h215, "MU pattern");
       write_ok(chan(c, CH_MU), 32'd12);
       write_ok(chan(c, CH_LOOP), 32'hffff_ffff);
       expect_read(chan(c, CH_LOOP), 32'h1f0f, "LOOP all ones");
@@ -281,7 +281,9 @@
       write_ok(chan(c, CH_CTRL), CTRL_RESET | CTRL_ENABLE);
       write_ok(chan(c, CH_LF_STATE), 32'hffff_8001);
       expect_read(chan(c, CH_LF_STATE), 32'h0, "LF_STATE held at zero with LOOP 0");
+      write_ok(chan(c, CH_LF_ADJUST), 32'h0000_1234);
       write_ok(chan(c, CH_CTRL), CTRL_RESET | CTRL_ENABLE | CTRL_LOOP);
+      expect_read(chan(c, CH_LF_STATE), 32'h0, "LF_STATE after an LF_ADJUST written with LOOP 0");
       write_ok(chan(c, CH_LF_STATE), 32'hffff_8001);
       expect_read(chan(c, CH_LF_STATE), 32'hffff_8001, "LF_STATE");
       write_ok(chan(c, CH_LF_ADJUST), 32'hffff_8002);
@@ -562,6 +564,40 @@
     wait_ready("after rst_n with the bus idle");
     lanes_idle();
 
+    // An address phase in the first hclk cycle after rst_n ends gets ERROR and changes
+    // nothing, and once core-ready is back the same access is served.
+    for (int trial = 0; trial < 4; trial++) begin
+      logic write;
+      logic [15:0] addr;
+      logic [31:0] reset_value;
+      real released;
+      write = trial[0];
+      addr = trial[1] ? chan(1, CH_MU) : TOP_IRQ_ENABLE;
+      reset_value = trial[1] ? 32'd12 : 32'h0;
+      @(negedge hclk);
+      rst_n = 1'b0;
+      @(posedge hclk);
+      #0.7;
+      rst_n = 1'b1;
+      released = $realtime;
+      bus.access(write, addr, 32'h0000_0019, 3'd2, data, outcome);
+      if (bus.address_ns - released > hclk_period)
+        fail($sformatf("%s after rst_n: address phase %0.2f ns after the release, not in the first cycle",
+                       write ? "write" : "read", bus.address_ns - released));
+      if (outcome != ERROR_DONE)
+        fail($sformatf("first-cycle %s of 0x%04h after rst_n got %s", write ? "write" : "read", addr, outcome.name()));
+      wait_ready("after a first-cycle access");
+      expect_read(addr, reset_value, "register after a refused first-cycle access");
+      bus.access(write, addr, 32'h0000_0019, 3'd2, data, outcome);
+      if (outcome != OKAY_DONE || (!write && data !== reset_value))
+        fail($sformatf("%s of 0x%04h after core-ready: %s 0x%08h", write ? "write" : "read", addr, outcome.name(),
+                       data));
+      if (write) begin
+        expect_read(addr, 32'h0000_0019, "register written after core-ready");
+        write_ok(addr, reset_value);
+      end
+    end
+
     // A pulse of 2.8 ns is swept across one access, a write or a read, to a top or a channel
     // register. An access overlapped by the pulse ends with ERROR, and no write lands after it.
     bus.write(chan(2, CH_MU), 32'd5, outcome);
@@ -607,11 +643,12 @@
         if (outcome == ERROR_DONE && done <= pulse_start)
           fail($sformatf("access to 0x%04h got ERROR before rst_n", addr));
 
-        // The first access after the pulse must be refused while the walk of 64 cycles runs,
-        // and an access that waited longer than that may be served.
+        // The walk of 64 cycles starts behind the synchronizer, the top's reset register and
+        // the partition's own, so an access that starts within 66 clk periods of the pulse's
+        // end must be refused, and one that waited longer may be served.
         first_start = $realtime;
         bus.write(TOP_IRQ_ENABLE, 32'h0000_0fff, outcome);
-        if (outcome != ERROR_DONE && first_start - (pulse_start + 2.8) < 60.0)
+        if (outcome != ERROR_DONE && first_start - (pulse_start + 2.8) < 66.0 * clk_period)
           fail($sformatf("first write after rst_n (offset %0.2f ns) got %s", offset, outcome.name()));
         wait_ready("after rst_n across an access");
         expect_read(addr, reset_value, $sformatf("register after rst_n at offset %0.2f ns", offset));
@@ -721,6 +758,67 @@
       if (second_outcome != OKAY_DONE || second !== 32'h0b)
         fail($sformatf("read after two hresetn pulses: %s 0x%08h", second_outcome.name(), second));
     end
+
+    // hresetn released just after a rising edge, as AHB-Lite releases it, with an address
+    // phase in the first cycle after it: a write lands and a read gets its data. A second
+    // hresetn during the wait drops the access with hreadyout 1 and OKAY, and a dropped
+    // write changes nothing.
+    for (int trial = 0; trial < 8; trial++) begin
+      logic write;
+      logic cut;
+      int edges;
+      logic [31:0] value;
+      logic [31:0] kept;
+      logic dropped_okay;
+      real released;
+      write = trial[0];
+      cut = trial[1];
+      edges = trial[2] ? 2 : 1;
+      value = 32'h0000_0004 + 32'(trial);
+      read_ok(chan(2, CH_MU), kept);
+      @(negedge hclk);
+      hresetn = 1'b0;
+      wait_hclk(2);
+      #0.5;
+      hresetn = 1'b1;
+      released = $realtime;
+      dropped_okay = 1'b1;
+      fork
+        bus.access(write, write ? chan(2, CH_MU) : chan(3, CH_MU), value, 3'd2, data, outcome);
+        if (cut) begin
+          wait_hclk(edges);
+          #0.5;
+          hresetn = 1'b0;
+          @(posedge hclk);
+          @(negedge hclk);
+          if (hreadyout !== 1'b1 || hresp !== 1'b0) dropped_okay = 1'b0;
+          wait_hclk(1);
+          #0.5;
+          hresetn = 1'b1;
+        end
+      join
+      if (bus.address_ns - released > hclk_period)
+        fail($sformatf("%s after hresetn: address phase %0.2f ns after the release, not in the first cycle",
+                       write ? "write" : "read", bus.address_ns - released));
+      if (cut) begin
+        if (outcome != ABORTED) fail($sformatf("first-cycle %s cut by hresetn ended %s", write ? "write" : "read",
+                                               outcome.name()));
+        if (!dropped_okay)
+          fail($sformatf("first-cycle %s cut by hresetn %0d edges on: hreadyout %b hresp %b after the edge",
+                         write ? "write" : "read", edges, hreadyout, hresp));
+        if (write) expect_read(chan(2, CH_MU), kept, "MU after a first-cycle write cut by hresetn");
+      end else begin
+        if (outcome != OKAY_DONE)
+          fail($sformatf("first-cycle %s after hresetn ended %s", write ? "write" : "read", outcome.name()));
+        if (write) expect_read(chan(2, CH_MU), value, "MU after a first-cycle write");
+        else if (data !== 32'h0b) fail($sformatf("first-cycle read after hresetn returned 0x%08h", data));
+      end
+      bus.read(chan(3, CH_MU), second, second_outcome);
+      if (second_outcome != OKAY_DONE || second !== 32'h0b)
+        fail($sformatf("read after a first-cycle %s: %s 0x%08h", write ? "write" : "read", second_outcome.name(),
+                       second));
+    end
+    write_ok(chan(2, CH_MU), 32'h13);
 
     // a pulse across the first cycle of an ERROR ends the response with OKAY
     for (int trial = 0; trial < 3; trial++) begin
@@ -895,28 +993,35 @@
     $display("FIGURE symbols_per_cycle %0.4f", lowest);
   endtask
 
-  // DR-1: a rollback restore while adaptation runs
-  function automatic void restore_tap_set(input int c, input logic disturbed,
-                                          output longint ci [0:MAX_TAPS-1], output longint cq [0:MAX_TAPS-1]);
-    real angle;
+  // DR-1: the taps' common phase is left to the NCO, and a rollback restores the taps and the
+  // loop state saved at the end of the last iteration that did not roll back
+  localparam real ACC_PER_RADIAN = 683565275.5764316;
+
+  // Offsets within half a working-tap step tell the sets apart and leave every symbol as it is.
+  function automatic void rollback_tap_set(input int c, input int set, output longint ci [0:MAX_TAPS-1],
+                                           output longint cq [0:MAX_TAPS-1]);
     for (int k = 0; k < MAX_TAPS; k++) begin
-      ci[k] = 0;
-      cq[k] = 0;
+      ci[k] = 37 * set + 11 * k + 5 * c - 120;
+      cq[k] = 90 - 29 * set + 13 * k - 7 * c;
     end
-    // A main tap turned by a multiple of 90 degrees keeps every symbol on the grid, so the
-    // error is zero and the taps hold. The disturbed set turns it by 0.1 rad more and adds
-    // echoes, and sample 0 carries random data through the odd taps as noise.
-    angle = 1.5707963267948966 * (c == 3 ? 1 : c + 1) + (disturbed ? 0.1 : 0.0);
-    ci[0] = longint'($floor($cos(angle) * 1048576.0 + 0.5));
-    cq[0] = longint'($floor($sin(angle) * 1048576.0 + 0.5));
-    if (disturbed) begin
-      ci[1] = 125829;
-      cq[1] = -20000 - 1000 * c;
-      ci[2] = 52429;
-      cq[2] = 26214;
-      ci[3] = -83886;
-      cq[3] = 31457 + 777 * c;
+    ci[0] += longint'(1) << 20;
+  endfunction
+
+  // small negative states, which a pole of 2^-15 holds while the error is zero
+  function automatic longint rollback_filter(input int c, input int set);
+    return -(1000 + 2000 * set + 100 * c);
+  endfunction
+
+  // the set, if any, that holds this value of tap k (half 0 for I, 1 for Q) or of the filter (k < 0)
+  function automatic string rollback_origin(input int c, input int k, input int half, input longint value);
+    longint ci [0:MAX_TAPS-1];
+    longint cq [0:MAX_TAPS-1];
+    for (int set = 3; set >= 0; set--) begin
+      rollback_tap_set(c, set, ci, cq);
+      if ((k < 0 && value == rollback_filter(c, set)) || (k >= 0 && value == (half == 0 ? ci[k] : cq[k])))
+        return set == 0 ? "the value saved on entry to adaptive lock" : $sformatf("the value of iteration %0d", set);
     end
+    return "no value the bench wrote";
   endfunction
 
   task automatic read_tap_file(input int c, output longint ci [0:MAX_TAPS-1], output longint cq [0:MAX_TAPS-1]);
@@ -933,39 +1038,131 @@
     end
   endtask
 
+  // the tap window refuses access while ADAPT is set, so the caller clears it first
+  task automatic write_rollback_state(input int c, input int set, input logic [31:0] adapting);
+    longint ci [0:MAX_TAPS-1];
+    longint cq [0:MAX_TAPS-1];
+    rollback_tap_set(c, set, ci, cq);
+    write_taps(c, ci, cq);
+    write_ok(chan(c, CH_LF_STATE), 32'(rollback_filter(c, set)));
+    expect_taps(c, ci, cq, $sformatf("set %0d as written", set));
+    expect_read(chan(c, CH_LF_STATE), 32'(rollback_filter(c, set)),
+                $sformatf("ch%0d LF_STATE of set %0d as written", c, set));
+    write_ok(chan(c, CH_CTRL), adapting);
+  endtask
+
+  // the constellation turned by angle, odd channels the other way, with a uniform jitter
+  task automatic lanes_turned(input int mask, input real angle, input real spread);
+    for (int c = 0; c < 4; c++) begin
+      if (mask[c]) begin
+        `LANE(c, carrier_freq = 0)
+        `LANE(c, carrier_phase = 32'(longint'($floor((c % 2 == 0 ? angle : -angle) * ACC_PER_RADIAN + 0.5))))
+        `LANE(c, carrier_jitter = int'(spread * ACC_PER_RADIAN))
+        `LANE(c, source = SRC_CARRIER)
+      end
+    end
+  endtask
+
+  task automatic wait_iteration_step(input int c, input int least, input string what);
+    logic [31:0] data;
+    for (int polls = 0; polls < 200; polls++) begin
+      read_ok(eng_channel(c, 0), data);
+      if (data[1:0] != 2'(STATE_ADAPTIVE))
+        fail($sformatf("%s: ch%0d left adaptive lock (CH_STATE 0x%08h)", what, c, data));
+      if (int'(data[31:16]) >= least) return;
+      wait_clk(256);
+    end
+    fail($sformatf("%s: ch%0d never reached step %0d of its iteration", what, c, least));
+  endtask
+
   task automatic run_restore();
+    localparam logic [31:0] HELD = 32'h0915;
+    localparam logic [31:0] ADAPTING = 32'h0917;
+    localparam int NTH = 128;
     longint ci [0:MAX_TAPS-1];
     longint cq [0:MAX_TAPS-1];
     longint first_i [0:MAX_TAPS-1];
     longint first_q [0:MAX_TAPS-1];
+    longint written_i [0:MAX_TAPS-1];
+    longint written_q [0:MAX_TAPS-1];
+    longint kept_i [0:3][0:MAX_TAPS-1];
+    longint kept_q [0:3][0:MAX_TAPS-1];
+    longint kept_filter [0:3];
+    longint filter;
+    real turn [0:3];
+    longint main_q [0:3];
+    int main_tap [0:3];
     logic [31:0] data;
-    logic [31:0] running;
     int polls;
     logic done;
     start_run("restore", 1.5e6);
-    running = 32'h0900 | 32'h0020 | CTRL_ADAPT | CTRL_ENABLE;
 
-    // grid symbols of corners and inner points only
+    // The LMS adapts to a constellation turned by a steady angle, with the loop off. It may
+    // scale the main tap but must leave its Q half as written. Channel 2 has its cursor and
+    // MU.MAIN on tap 2, and channel 3 names a main tap beyond the FFE, so none is held.
+    main_tap[0] = 0;
+    main_tap[1] = 0;
+    main_tap[2] = 2;
+    main_tap[3] = taps < 8 ? taps : 0;
+    turn[0] = 0.15;
+    turn[1] = 0.12;
+    turn[2] = 0.2;
+    turn[3] = 0.18;
+    main_q[0] = -30000;
+    main_q[1] = 0;
+    main_q[2] = 25000;
+    main_q[3] = 52000;
+    for (int c = 0; c < 4; c++) begin
+      int cursor;
+      cursor = main_tap[c] < taps ? main_tap[c] : 0;
+      unit_tap_set(ci, cq);
+      ci[0] = 0;
+      ci[cursor] = longint'(1) << 20;
+      cq[cursor] = main_q[c];
+      write_taps(c, ci, cq);
+      write_ok(chan(c, CH_MU), 32'(main_tap[c] << 8) | 32'd12);
+      `LANE(c, seed = 32'h7e57_0000 + 32'(c))
+      `LANE(c, order = 2)
+      `LANE(c, check = CHK_OFF)
+      lanes_turned(1 << c, turn[c], 0.0);
+    end
+    enable_channels(4'hf, 32'h0920 | CTRL_ADAPT);
+    wait_clk(3000);
+
+    // a freeze waits for the updates in flight, so the taps hold once it is acknowledged
+    for (int c = 0; c < 4; c++) begin
+      int cursor;
+      cursor = main_tap[c] < taps ? main_tap[c] : 0;
+      write_ok(chan(c, CH_CTRL), 32'h0921);
+      read_tap_file(c, first_i, first_q);
+      if (main_tap[c] < taps && first_q[cursor] != main_q[c])
+        fail($sformatf("ch%0d: TAP_Q[%0d] %0d after adapting to a constellation turned by %0.2f rad, %0d written", c,
+                       cursor, first_q[cursor], c % 2 == 0 ? turn[c] : -turn[c], main_q[c]));
+      if (main_tap[c] >= taps && first_q[cursor] == main_q[c])
+        fail($sformatf("ch%0d: TAP_Q[%0d] held with MU.MAIN %0d, which names no tap", c, cursor, main_tap[c]));
+      if (first_i[cursor] == longint'(1) << 20)
+        fail($sformatf("ch%0d: the LMS left TAP_I[%0d] as written", c, cursor));
+      wait_clk(200);
+      read_ok(chan(c, CH_STATUS), data);
+      if (data[1] !== 1'b1) fail($sformatf("ch%0d not FROZEN after ADAPT was cleared", c));
+      expect_taps(c, first_i, first_q, "taps after a freeze");
+    end
+
+    // Zero samples give zero updates and zero error, so the taps and a small negative filter
+    // state hold. The engine locks on zero means and saves set 0 on entry to adaptive lock.
+    write_ok(ENG_NSTART, 32'(NTH));
     write_ok(ENG_BOOST, 32'h0100);
     write_ok(TOP_IRQ_ENABLE, 32'h0fff);
     for (int c = 0; c < 4; c++) begin
-      restore_tap_set(c, 1'b0, ci, cq);
-      write_taps(c, ci, cq);
-      `LANE(c, seed = 32'h7e57_0000 + 32'(c))
-      `LANE(c, order = 2)
-      `LANE(c, no_neighbours = 1'b1)
-      `LANE(c, zero_sample0 = 1'b0)
+      `LANE(c, order = 1)
       `LANE(c, valid_percent = 100)
-      `LANE(c, source = SRC_GRID)
-      `LANE(c, check = CHK_MODEL)
-      `LANE(c, set_phase(0))
-      `LANE(c, clear_history())
-      set_policy(c, ACCEPT_NONE);
+      `LANE(c, source = SRC_ZERO)
+      write_ok(chan(c, CH_MU), 32'd12);
+      write_ok(chan(c, CH_LOOP), 32'h000f);
+      write_ok(chan(c, CH_CTRL), HELD);
     end
+    for (int c = 0; c < 4; c++) write_rollback_state(c, 0, ADAPTING);
     write_ok(ENG_CTRL, 32'hf);
-    enable_channels(4'hf, running & ~CTRL_ENABLE);
-
-    // zero error, so the taps hold while the engine locks and saves them on entry
     done = 1'b0;
     for (polls = 0; polls < 70 && !done; polls++) begin
       wait_clk(1000);
@@ -977,91 +1174,89 @@
     end
     if (!done) fail("channels never reached adaptive lock with their taps saved");
 
-    // other taps, so the LMS works on a rotation, echoes and noise until the rollback
-    for (int c = 0; c < 4; c++) begin
-      write_ok(chan(c, CH_CTRL), running & ~CTRL_ADAPT);
-      read_ok(chan(c, CH_STATUS), data);
-      if (data[1] !== 1'b1) fail($sformatf("ch%0d not FROZEN after ADAPT was cleared", c));
-      `LANE(c, check = CHK_OFF)
+    // Each iteration turns the symbols for about two steps and then writes its own set with
+    // adaptation on. Iterations 1 and 2 end with mvmax between Nth and 2 Nth, which saves,
+    // and iteration 3 goes past 2 Nth, which rolls back to what iteration 2 saved. The jitter
+    // keeps some errors inside the limits, so no step counts as saturated.
+    for (int set = 1; set <= 3; set++) begin
+      wait_iteration_step(0, 8, $sformatf("iteration %0d", set));
+      for (int c = 0; c < 4; c++) write_ok(chan(c, CH_CTRL), HELD);
+      lanes_turned(4'hf, set < 3 ? 0.067 : 0.146, set < 3 ? 0.08 : 0.146);
+      mark($sformatf("iteration %0d turned", set));
+      wait_clk(1300);
+      for (int c = 0; c < 4; c++) `LANE(c, source = SRC_ZERO)
+      wait_clk(40);
+      for (int c = 0; c < 4; c++) write_rollback_state(c, set, ADAPTING);
 
-      // the noise goes in before the rotation, or a step of clamped errors would end the lock
-      restore_tap_set(c, 1'b1, ci, cq);
-      for (int k = taps - 1; k >= 0; k--) begin
-        write_ok(tap_i_addr(c, k), 32'(ci[k]));
-        write_ok(tap_q_addr(c, k), 32'(cq[k]));
-      end
-      write_ok(chan(c, CH_CTRL), running);
-    end
-
-    // a freeze waits for the updates in flight, so the taps hold once it is acknowledged
-    wait_clk(3000);
-    for (int c = 0; c < 4; c += 2) begin
-      write_ok(chan(c, CH_CTRL), running & ~CTRL_ADAPT);
-      read_tap_file(c, first_i, first_q);
-      wait_clk(200);
-      read_ok(chan(c, CH_STATUS), data);
-      if (data[1] !== 1'b1) fail($sformatf("ch%0d not FROZEN after ADAPT was cleared", c));
-      expect_taps(c, first_i, first_q, "taps after a freeze");
-      restore_tap_set(c, 1'b1, ci, cq);
-      if (first_i[0] == ci[0] && first_q[0] == cq[0] && first_i[2] == ci[2])
-        fail($sformatf("ch%0d: the LMS did not move the disturbed taps", c));
-      write_ok(chan(c, CH_CTRL), running);
-    end
-
-    // Zero samples make every LMS update zero, so the restored taps must read back exactly.
-    // A write held across the freeze would still land its old tap value.
-    done = 1'b0;
-    for (polls = 0; polls < 120 && !done; polls++) begin
-      wait_clk(400);
-      read_ok(eng_channel(0, 0), data);
-      if (data[1:0] != 2'(STATE_ADAPTIVE)) fail($sformatf("ch0 left adaptive lock (CH_STATE 0x%08h)", data));
-      if (data[31:16] >= 16'd47) done = 1'b1;
-    end
-    if (!done) fail("the first iteration never came near its end");
-    for (int c = 0; c < 4; c++) `LANE(c, source = SRC_ZERO)
-    mark("zero samples before the end of the iteration");
-
-    done = 1'b0;
-    for (polls = 0; polls < 40 && !done; polls++) begin
-      wait_clk(200);
+      // past the end of the iteration and its save or restore
+      polls = 0;
+      do begin
+        wait_clk(1000);
+        read_ok(eng_channel(0, 0), data);
+        polls++;
+      end while (data[1:0] == 2'(STATE_ADAPTIVE) && data[31:16] >= 16'd8 && polls < 40);
+      wait_clk(600);
+      mark($sformatf("iteration %0d ended", set));
       read_ok(TOP_IRQ_STATUS, data);
-      if (data[11:8] == 4'hf) done = 1'b1;
-      if (data[7:4] != 4'h0) fail($sformatf("a channel returned to search (IRQ_STATUS 0x%08h)", data));
+      if (data[11:4] != (set < 3 ? 8'h00 : 8'hf0))
+        fail($sformatf("IRQ_STATUS 0x%08h after iteration %0d", data, set));
+      for (int c = 0; c < 4; c++) begin
+        string what;
+        what = $sformatf("ch%0d, iteration %0d", c, set);
+        read_ok(eng_channel(c, 0), data);
+        if (data[3:0] != (set < 3 ? 4'b0111 : 4'b1111) || data[31:16] >= 16'd8)
+          fail($sformatf("%s: CH_STATE 0x%08h at the start of the next iteration", what, data));
+        read_ok(eng_channel(c, 16), data);
+        if (set < 3 && (data[31:16] <= 16'(NTH) || data[31:16] > 16'(2 * NTH)))
+          fail($sformatf("%s: mvmax %0d, the scenario needs it above Nth %0d and at most 2 Nth", what, data[31:16],
+                         NTH));
+        if (set == 3 && data[31:16] <= 16'(2 * NTH))
+          fail($sformatf("%s: mvmax %0d, the scenario needs it above 2 Nth %0d", what, data[31:16], 2 * NTH));
+        expect_read(eng_channel(c, 20), set < 3 ? 32'h0 : 32'h1, $sformatf("%s: CH_EVENTS", what));
+        expect_read(eng_channel(c, 8), {16'(NTH), 16'(NTH)}, $sformatf("%s: CH_NTH", what));
+
+        // the taps and the filter as they stand, with adaptation frozen
+        write_ok(chan(c, CH_CTRL), HELD);
+        read_tap_file(c, ci, cq);
+        read_ok(chan(c, CH_LF_STATE), data);
+        filter = longint'($signed(data));
+        if (set < 3) begin
+          rollback_tap_set(c, set, written_i, written_q);
+          for (int k = 0; k < taps; k++)
+            if (ci[k] != written_i[k] || cq[k] != written_q[k])
+              fail($sformatf("%s: tap %0d (%0d, %0d) at the end, (%0d, %0d) written", what, k, ci[k], cq[k],
+                             written_i[k], written_q[k]));
+          if (filter != rollback_filter(c, set))
+            fail($sformatf("%s: LF_STATE %0d at the end, %0d written", what, filter, rollback_filter(c, set)));
+          kept_i[c] = ci;
+          kept_q[c] = cq;
+          kept_filter[c] = filter;
+        end else begin
+          for (int k = 0; k < taps; k++) begin
+            if (ci[k] != kept_i[c][k])
+              fail($sformatf("%s: TAP_I[%0d] %0d after the rollback, %0d at the end of iteration 2; %0d is %s", what,
+                             k, ci[k], kept_i[c][k], ci[k], rollback_origin(c, k, 0, ci[k])));
+            if (cq[k] != kept_q[c][k])
+              fail($sformatf("%s: TAP_Q[%0d] %0d after the rollback, %0d at the end of iteration 2; %0d is %s", what,
+                             k, cq[k], kept_q[c][k], cq[k], rollback_origin(c, k, 1, cq[k])));
+          end
+          if (filter != kept_filter[c])
+            fail($sformatf("%s: LF_STATE %0d after the rollback, %0d at the end of iteration 2; %0d is %s", what,
+                           filter, kept_filter[c], filter, rollback_origin(c, -1, 0, filter)));
+        end
+      end
     end
-    if (!done) fail($sformatf("no rollback on every channel (IRQ_STATUS 0x%08h)", data));
     if (irq !== 1'b1) fail("irq low with ROLLBACK pending and enabled");
-    for (int c = 0; c < 4; c++) begin
-      read_ok(eng_channel(c, 0), data);
-      if (data[3:0] != 4'b1111)
-        fail($sformatf("ch%0d CH_STATE 0x%08h after a rollback at the starting Nth", c, data));
-      read_ok(eng_channel(c, 20), data);
-      if (data[7:0] != 8'd1) fail($sformatf("ch%0d CH_EVENTS 0x%08h after one rollback", c, data));
-      expect_read(eng_channel(c, 8), {16'd64, 16'd64}, "CH_NTH after a rollback at the starting Nth");
-    end
-    for (int c = 0; c < 4; c++) begin
-      write_ok(chan(c, CH_CTRL), running & ~CTRL_ADAPT);
-      restore_tap_set(c, 1'b0, ci, cq);
-      expect_taps(c, ci, cq, "taps after the rollback restore");
-      expect_read(chan(c, CH_LF_STATE), 32'h0, "LF_STATE after the restore");
-      for (int k = 0; k < taps; k++) `LANE(c, set_tap(k, ci[k], cq[k]))
-      set_policy(c, ACCEPT_ALL);
-      `LANE(c, check = CHK_MODEL)
-      `LANE(c, source = SRC_GRID)
-      write_ok(chan(c, CH_CTRL), running);
-    end
-    wait_clk(300);
+    for (int c = 0; c < 4; c++) write_ok(chan(c, CH_CTRL), ADAPTING);
     write_ok(TOP_IRQ_STATUS, 32'h0fff);
     expect_read(TOP_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
     wait_hclk(8);
     if (irq !== 1'b0) fail("irq still high after IRQ_STATUS was cleared");
 
-    // DR-5: channel 0's symbols turned by 0.2 rad without noise make every corner's error
-    // clamp, and a step with every nonzero error clamped leaves adaptive lock at once
-    `LANE(0, check = CHK_OFF)
-    `LANE(0, zero_sample0 = 1'b1)
-    write_ok(chan(0, CH_CTRL), running & ~CTRL_ADAPT);
-    write_ok(tap_i_addr(0, 0), 32'(longint'($floor($cos(1.7707963267948966) * 1048576.0 + 0.5))));
-    write_ok(tap_q_addr(0, 0), 32'(longint'($floor($sin(1.7707963267948966) * 1048576.0 + 0.5))));
+    // DR-5: channel 0's symbols turned by 0.2 rad without jitter make every error clamp, and a
+    // step with every nonzero error clamped leaves adaptive lock at once
+    write_ok(chan(0, CH_CTRL), HELD);
+    lanes_turned(4'h1, 0.2, 0.0);
     done = 1'b0;
     for (polls = 0; polls < 16 && !done; polls++) begin
       wait_clk(256);
@@ -1313,6 +1508,7 @@
               model.start_fail = 0;
               model.narrowings++;
             end else begin
+              model.saved = 1'b1;
               model.start_fail = 0;
             end
             model.last_mvmax = model.mvmax;
@@ -1649,6 +1845,142 @@
     end
   endtask
 
+  // Retune at initial lock. Each channel rests with a constant symbol that clamps the
+  // detector, a loop filter state at that error and a centre word that cancels it, so PHASE
+  // stands still until the lock. The retune moves the filter's share of the step into the
+  // centre word, and an adjust or a boost (of 1 here) one cycle out of step with it would move
+  // PHASE by that share.
+  localparam int RETUNE_GAIN = 6;
+  localparam int RETUNE_BOOST = 1;
+
+  task automatic run_retune();
+    longint ci [0:MAX_TAPS-1];
+    longint cq [0:MAX_TAPS-1];
+    longint error [0:3];
+    longint share [0:3];
+    logic [31:0] rest [0:3];
+    logic [31:0] data;
+    int engines;
+    start_run("retune", 2.0e5);
+    write_ok(ENG_BOOST, 32'h0100 | 32'(RETUNE_BOOST));
+    lanes_idle();
+
+    // one channel every four steps or so, so that their locks can be watched in turn
+    engines = 0;
+    for (int c = 0; c < 4; c++) begin
+      int sample_q;
+      longint yi;
+      longint yq;
+      longint zi;
+      longint zq;
+      sample_q = (c % 2 == 0) ? 106 : -106;
+      unit_tap_set(ci, cq);
+      ci[0] = longint'(8191) <<< 9;
+      write_taps(c, ci, cq);
+      yi = saturate(round_shift(working_tap(ci[0]) * 256, 10), 14);
+      yq = saturate(round_shift(working_tap(ci[0]) * sample_q, 10), 14);
+      derotate(yi, yq, 0, zi, zq);
+      error[c] = corner_error(zi, zq);
+      share[c] = error[c] <<< RETUNE_GAIN;
+      engines |= 1 << c;
+      write_ok(ENG_CTRL, 32'(engines));
+      write_ok(chan(c, CH_LOOP), 32'(RETUNE_GAIN << 8) | 32'd15);
+      write_ok(chan(c, CH_CTRL), 32'h0914);
+      write_ok(eng_channel(c, 4), 32'(-share[c]));
+      write_ok(chan(c, CH_LF_STATE), 32'(error[c] <<< 16));
+      `LANE(c, order = 1)
+      `LANE(c, constant_i = 256)
+      `LANE(c, constant_q = sample_q)
+      `LANE(c, source = SRC_CONSTANT)
+      `LANE(c, check = CHK_OFF)
+      set_policy(c, ACCEPT_ALL);
+      write_ok(chan(c, CH_CTRL), 32'h0915);
+
+      // the state written again once the symbols hold the error, and PHASE then stands still
+      write_ok(chan(c, CH_LF_STATE), 32'(error[c] <<< 16));
+      read_ok(chan(c, CH_PHASE), rest[c]);
+      derotate(yi, yq, int'(rest[c][31:22]), zi, zq);
+      if (corner_error(zi, zq) != error[c])
+        fail($sformatf("ch%0d: error %0d at PHASE 0x%08h, %0d at zero", c, corner_error(zi, zq), rest[c], error[c]));
+      `LANE(c, set_phase(0))
+      `LANE(c, phase_offset = int'(rest[c][31:22]))
+      `LANE(c, check = CHK_MODEL)
+      wait_clk(300);
+      expect_read(chan(c, CH_PHASE), rest[c], $sformatf("ch%0d PHASE with the loop at rest", c));
+      wait_clk(1500);
+    end
+
+    for (int c = 0; c < 4; c++) begin
+      logic [31:0] centre;
+      longint average;
+      longint size;
+      longint retuned;
+      longint delta;
+      longint allowed;
+      longint filter;
+      longint expected;
+      int resting;
+      int last;
+      int age;
+      int climb;
+      int polls;
+
+      // the step before the lock
+      polls = 0;
+      do begin
+        wait_clk(128);
+        read_ok(eng_channel(c, 0), data);
+        polls++;
+      end while (data[1:0] == 2'(STATE_SEARCH) && data[15:8] < 8'd48 && polls < 400);
+      if (data[1:0] != 2'(STATE_SEARCH) || data[15:8] < 8'd48)
+        fail($sformatf("ch%0d: CH_STATE 0x%08h, not one step short of the lock", c, data));
+      `LANE(c, check = CHK_OFF)
+
+      // PHASE until it leaves its rest, which it does in the second cycle after the retune
+      resting = -1;
+      for (polls = 0; polls < 64; polls++) begin
+        int first;
+        first = now_tick();
+        read_ok(chan(c, CH_PHASE), data);
+        last = now_tick();
+        if (data !== rest[c]) break;
+        resting = first;
+      end
+      if (data === rest[c]) fail($sformatf("ch%0d: PHASE still at rest after %0d polls", c, polls));
+      if (resting < 0) fail($sformatf("ch%0d: PHASE 0x%08h at the first poll, 0x%08h at rest", c, data, rest[c]));
+
+      // After the retune the filter climbs back towards the error by at most 2 |avg| + 1 a
+      // cycle, which moves PHASE by at most about share 2^boost n^2 / 2^16 in n cycles.
+      average = saturate(round_shift(1311 * 50 * error[c], 16), 16);
+      size = magnitude(average);
+      delta = longint'($signed(data - rest[c]));
+      age = last - resting + 2;
+      allowed = (size + 1) * (longint'(1) <<< (RETUNE_GAIN + RETUNE_BOOST)) * age * age / 65536 +
+                (size << RETUNE_GAIN) / 16;
+      if (allowed >= (size << RETUNE_GAIN) / 2)
+        fail($sformatf("ch%0d: %0d cycles from the last PHASE at rest to the first after the retune, too many", c, age));
+      if (magnitude(delta) > allowed)
+        fail($sformatf("ch%0d: PHASE moved by %0d across the retune, %0d at most %0d cycles on, share %0d a cycle",
+                       c, delta, allowed, age, share[c]));
+
+      // the centre word took the share, and the filter dropped by avg 2^16
+      retuned = saturate(-share[c] + (average <<< RETUNE_GAIN), 32);
+      expect_read(eng_channel(c, 4), 32'(retuned), $sformatf("ch%0d CH_CENTRE after the lock", c));
+      read_ok(chan(c, CH_LF_STATE), data);
+      climb = now_tick() - resting + 2;
+      expected = longint'($signed(32'((error[c] <<< 16) - (average <<< 16))));
+      filter = longint'($signed(data)) - expected;
+      if (magnitude(filter) > (2 * size + 1) * climb)
+        fail($sformatf("ch%0d: LF_STATE 0x%08h %0d cycles after the retune, 0x%08h after the adjust", c, data, climb,
+                       32'(expected)));
+      read_ok(eng_channel(c, 0), data);
+      if (data[1:0] != 2'(STATE_BOOST)) fail($sformatf("ch%0d: CH_STATE 0x%08h after the retune", c, data));
+      $display("retune: ch%0d share %0d a cycle, PHASE %0d from rest within %0d cycles", c, share[c], delta, age);
+      engines &= ~(1 << c);
+      write_ok(ENG_CTRL, 32'(engines));
+    end
+    disable_all("retune");
+  endtask
 
   // the clamps of the data path, the detector, the mean and the tap update
   task automatic disable_all(input string what);
@@ -1719,8 +2051,9 @@
 
     // With C = S = -32768 a symbol of (+-2000, +-2000) at order 1 turns its error of 1488 on
     // each axis into 5952 on one axis of the FFE's frame, which clamps. With MU 19 taps 0 and 2
-    // then move by exactly 3 or 4 at each update. They start at the edge of their working
-    // value's rounding range, so the working taps and the symbols stay the same throughout.
+    // then move by exactly 3 or 4 at each update, except the Q half of tap 0, which the LMS
+    // holds. They start at the edge of their working value's rounding range, so the working
+    // taps and the symbols stay the same throughout.
     write_ok(BROADCAST_SINE, 32'h8000_8000);
     for (int c = 0; c < 4; c++) begin
       unit_tap_set(ci, cq);
@@ -1762,13 +2095,19 @@
       int fewest;
       int most;
       step = (c % 2 == 0) ? -3 : 4;
-      read_ok(c < 2 ? tap_q_addr(c, 0) : tap_i_addr(c, 0), data);
-      moved = longint'($signed(data)) - start[c];
+      if (c < 2) begin
+        expect_read(tap_q_addr(c, 0), 32'(start[c]), "TAP_Q[0] with the main tap turned by 90 degrees");
+        read_ok(tap_q_addr(c, 2), data);
+        moved = longint'($signed(data)) - ((c % 2 == 0) ? 240 : -240);
+      end else begin
+        read_ok(tap_i_addr(c, 0), data);
+        moved = longint'($signed(data)) - start[c];
+      end
       fewest = (off_first[c] - on_last[c] - 14) / 4;
       most = (off_last[c] - on_first[c] + 4) / 4;
       if (moved % step != 0 || moved / step < fewest || moved / step > most)
-        fail($sformatf("ch%0d: tap 0 moved by %0d, not %0d a symbol over %0d to %0d updates", c, moved, step,
-                       fewest, most));
+        fail($sformatf("ch%0d: tap %0d moved by %0d, not %0d a symbol over %0d to %0d updates", c, c < 2 ? 2 : 0,
+                       moved, step, fewest, most));
     end
     disable_all("clamped frame error");
     check_symbols(500, "clamped frame error");
