@@ -236,15 +236,17 @@ The partition's grid has rails on M1 and M2 along the rows and straps on M5 and 
    * - M8
      - horizontal
      - top mesh
-     - 1.6
-     - 25
+     - 2.0
+     - 12.5
    * - M9
      - vertical
      - top mesh, bump connection
-     - 1.6
-     - 25
+     - 2.0
+     - 12.5
 
 The vias between M6 and M7 and between M7 and M8 are placed at a cut pitch of 0.078 um, and those between M8 and M9 at 0.114 um, because the generator's default arrays break the deck's cut spacing. The kit gives M8 and M9 no resistance, so the flow's drop analysis sets them to the extraction rules' 8.4e-3 and 8.9e-3 ohm per square.
+
+The mesh was first planned as 1.6 um straps every 25 um. The first routed top dropped 3.9% from the bumps with it, against its share of 2.0%. The grid generator takes straps of at most 2 um on M8 and M9, so the mesh is 2.0 um straps every 12.5 um, which read 1.63% on VDD and 2.00% on VSS in the first whole sign-off of the top.
 
 The top is fed through the chip's bumps, one every 50 um for each rail, about 30 a rail over the block. For the IR check each bump is modelled as source points on the M9 straps under its 16 um pad. The M8 and M9 straps are sized against the power of the sustained workload. The split of the drop between the levels is derived under `IR drop`_.
 

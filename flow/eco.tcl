@@ -57,12 +57,18 @@ proc violations {corners} {
 set source [read_parasitics $repair_corners]
 timing_reports $dir/before.rpt $repair_corners
 set found [violations $repair_corners]
+set found_before $found
 puts "eco: parasitics $source, violations: [expr {$found eq {} ? "none" : $found}]"
 
 set resized 0
 set added 0
+set rounds 0
 set markers [dict get [read_summary $level_dir/route/summary.txt] drc_markers]
-if {$found ne {}} {
+
+# each round's new wires can detour round a crowded spot, so the repair is
+# judged again on fresh parasitics, for a fixed number of rounds at most
+while {$found ne {} && $rounds < $eco_rounds} {
+    incr rounds
     remove_fillers
 
     # cells that stand are locked, so that only new and resized cells move
@@ -106,8 +112,12 @@ if {$found ne {}} {
     filler_placement $fill_masters
     connect_supplies
     check_placement -verbose
+
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+    set found [violations $repair_corners]
+    puts "eco: round $rounds, violations: [expr {$found eq {} ? "none" : $found}]"
 }
-puts "eco: $resized cells resized, $added added"
+puts "eco: $resized cells resized, $added added in $rounds rounds"
 
 finish_stage eco 1
 
@@ -116,5 +126,5 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 timing_reports $dir/timing.rpt $repair_corners
 set left [violations $repair_corners]
 write_summary $dir/summary.txt [concat [cell_figures] [timing_figures $repair_corners] \
-    [list drc_markers $markers parasitics $source violations_before [llength $found] violations_after [llength $left] \
-        resized $resized added $added]]
+    [list drc_markers $markers parasitics $source violations_before [llength $found_before] violations_after [llength $left] \
+        resized $resized added $added rounds $rounds]]

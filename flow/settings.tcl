@@ -17,9 +17,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* 
 set site asap7sc7p5t
 set row_height 0.27
 set utilization 0.52
-# growth from the scan netlist to routing: the first four-tap partition grew
-# 22% by placement alone, and the clock tree and hold buffers come on top
-set growth 0.30
+# growth from the scan netlist to routing: the partition's first routed layout
+# (whole sign-off run 5) grew 18% and sat at 47.3% with 30% allowed; 19% puts
+# the routed partition near the 52% target
+set growth 0.19
 set aspect 2.0
 
 # outlines step with the sites and M5 tracks across, and with rows and M4 tracks up
@@ -130,6 +131,8 @@ set slew_margin 10
 set cap_margin 10
 # hold is closed 6 ps past zero, because flat timing of the top reads it 4 to 6 ps worse
 set hold_margin 6
+# the top's first ECO left 33 of 278 slew misses where its new wires detoured
+set eco_rounds 3
 
 # routing
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
