@@ -65,9 +65,155 @@ set added 0
 set rounds 0
 set markers [dict get [read_summary $level_dir/route/summary.txt] drc_markers]
 
+# a faster flavour of the same cell, which has the same size and pins
+proc faster_master {master} {
+    set name [$master getName]
+    foreach {from to} {_R _L _L _SL} {
+        if {[regsub "${from}\$" $name $to faster_name]} {
+            set faster [[ord::get_db] findMaster $faster_name]
+            if {$faster ne "NULL" && [$faster getWidth] == [$master getWidth] && [$faster getHeight] == [$master getHeight]} {
+                return $faster
+            }
+        }
+    }
+    return ""
+}
+
+# the next drive strength of the same cell and flavour
+proc larger_master {master} {
+    if {![regexp {^(.*x)(\d+)f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> stem drive flavour]} {
+        return ""
+    }
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {[regexp {^(.*x)(\d+)f?(_ASAP7_75t_[A-Z]+)$} [$candidate getName] -> other_stem other_drive other_flavour]
+                && $other_stem eq $stem && $other_flavour eq $flavour && $other_drive > $drive
+                && ($best eq "" || $other_drive < $best_drive)} {
+                set best $candidate
+                set best_drive $other_drive
+            }
+        }
+    }
+    return $best
+}
+
+# drivers of the pins over the slew limit, and the cells on failing setup paths
+proc eco_targets {{with_setup 1}} {
+    set targets {}
+    tee -variable report {report_check_types -max_slew -max_capacitance -violators -format end}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-} $line -> name pin]} {
+            set pin [get_pins $name/$pin]
+            if {[get_property $pin direction] ne "output"} {
+                set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            }
+            foreach driver $pin {
+                lappend targets [get_full_name [get_property $driver instance]]
+            }
+        }
+    }
+    if {!$with_setup} {
+        return [lsort -unique $targets]
+    }
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                lappend targets [get_full_name [get_property $pin instance]]
+            }
+        }
+    }
+    return [lsort -unique $targets]
+}
+
+# at the top every repair that moved or added cells round the east channel's
+# mouth left the incremental route 15 to 100 faults after 15 minutes, and a
+# whole new route detoured afresh (288 slew and 15 setup misses after it); the
+# top's ECO therefore swaps cells to a faster flavour of the same size, which
+# changes neither placement nor wires, and grows only what that leaves
+if {$eco_mode($level) eq "swap"} {
+    while {$found ne {} && $rounds < $eco_rounds} {
+        incr rounds
+        set swapped 0
+        foreach name [eco_targets] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set faster [faster_master [$inst getMaster]]
+            if {$faster ne ""} {
+                $inst swapMaster $faster
+                incr swapped
+            }
+        }
+        incr resized $swapped
+        set found [violations $repair_corners]
+        puts "eco: round $rounds, $swapped cells swapped, violations: [expr {$found eq {} ? "none" : $found}]"
+        if {$swapped == 0} {
+            break
+        }
+    }
+
+    # a driver that is already of the fastest flavour gets the next size up,
+    # legalized with every other cell held, and only its own nets are routed again
+    if {[lsearch -exact $found slew] >= 0 || [lsearch -exact $found capacitance] >= 0} {
+        remove_fillers
+        read_tool_hooks
+        route_nets_on_layers [lmap net [clock_trunk_nets] {$net getName}] [lindex $trunk_layers 0]-[lindex $trunk_layers end]
+        global_route -start_incremental
+        set grown {}
+        foreach name [eco_targets 0] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [faster_master [$inst getMaster]] ne ""} {
+                continue
+            }
+            set larger [larger_master [$inst getMaster]]
+            if {$larger ne ""} {
+                $inst swapMaster $larger
+                lappend grown $inst
+            }
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[lsearch -exact $grown $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        connect_supplies
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+        set touched 0
+        foreach inst $grown {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr touched
+                }
+            }
+        }
+        global_route -end_incremental
+        set route_limit [route_time_limit 900]
+        tee -variable log [list detailed_route -output_drc $dir/drc.rpt -verbose 1 {*}$route_limit]
+        set markers [router_markers $log]
+        filler_placement $fill_masters
+        connect_supplies
+        check_placement -verbose
+        extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+        incr resized [llength $grown]
+        set found [violations $repair_corners]
+        puts "eco: [llength $grown] cells grown, $touched nets routed again, violations: [expr {$found eq {} ? "none" : $found}]"
+    }
+}
+
 # each round's new wires can detour round a crowded spot, so the repair is
 # judged again on fresh parasitics, for a fixed number of rounds at most
-while {$found ne {} && $rounds < $eco_rounds} {
+while {$eco_mode($level) eq "repair" && $found ne {} && $rounds < $eco_rounds} {
     incr rounds
     remove_fillers
 
@@ -83,6 +229,10 @@ while {$found ne {} && $rounds < $eco_rounds} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    if {[worst_slack -max -corner [lindex $repair_corners 0]] < $setup_margin} {
+        repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+    }
 
     set locked {}
     foreach inst [$block getInsts] {

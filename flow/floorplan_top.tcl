@@ -84,6 +84,18 @@ foreach inst [$block getInsts] {
 }
 puts "fenced [llength [$group getInsts]] cells into the north block"
 
+# the mouth of the east channel
+# all four partitions' buses turn into the north block over u_chan0's north-east
+# corner, where global routing asked 119% of what detailed routing can fill and
+# repair's buffers then failed the slew limit on detours; global placement
+# leaves the corner to the wires and to repair's buffers, and the blockage is
+# soft because the corner's taps are fixed
+set chan0_box [[lindex $partitions 0] getBBox]
+set mouth [list [um [expr {[$chan0_box xMax] - [dbu $mouth_overlap]}]] [um $north_y] \
+    [um [$core xMax]] [um [expr {$north_y + [dbu $mouth_depth]}]]]
+create_blockage -region $mouth -soft
+puts "mouth of the east channel at $mouth, kept clear by global placement"
+
 # rows, taps and hold room; the strips and channels are short rows that
 # the stock tap step would leave without taps
 foreach macro [list $means $locked] {

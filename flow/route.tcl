@@ -49,12 +49,17 @@ if {$overflow > 0} {
 # repair on the global routes
 estimate_parasitics -global_routing
 # repair only what misses its margin, since the timer sizes every cell once asked
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $route_slew_margin($level) -cap_margin $cap_margin
 if {[worst_slack -max -corner [lindex $repair_corners 0]] < $setup_margin} {
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 }
 if {[tcl::mathfunc::min {*}[lmap corner $repair_corners {worst_slack -min -corner $corner}]] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
+    # hold buffers legalized away from a crowded sink drive long wires of their own
+    repair_design -slew_margin $route_slew_margin($level) -cap_margin $cap_margin
+    if {[worst_slack -max -corner [lindex $repair_corners 0]] < $setup_margin} {
+        repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+    }
 }
 connect_supplies
 detailed_placement

@@ -44,6 +44,9 @@ set north_block 50.0
 # capacity once the partition's link pins moved to its south-east corner
 set east_channel 30.0
 set west_strip 10.0
+# the corner of the north block over the channel's mouth, left to the wires
+set mouth_overlap 15.0
+set mouth_depth 14.0
 set partition_halo 0.54
 
 # tracks: layer, x offset, x pitch, y offset, y pitch
@@ -128,11 +131,16 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 30
 set setup_margin 5
 set slew_margin 10
+# the top's detailed routes detour round the channel's mouth, and its first
+# routed layout read 77 slew misses after a repair on global routes at 10%
+array set route_slew_margin {creq_chan 10 creq_top 25}
 set cap_margin 10
 # hold is closed 6 ps past zero, because flat timing of the top reads it 4 to 6 ps worse
 set hold_margin 6
 # the top's first ECO left 33 of 278 slew misses where its new wires detoured
 set eco_rounds 3
+# the partition's ECO repairs and routes again, the top's swaps flavours only
+array set eco_mode {creq_chan repair creq_top swap}
 
 # routing
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
