@@ -31,8 +31,11 @@ STAMP_synth_creq_chan = tools/synth.tcl designs/creq_chan.json $(RTL_CHAN) const
 	constraints/creq_chan.func.sdc build/grade/grade.tcl
 STAMP_synth_creq_top = tools/synth.tcl designs/creq_top.json $(RTL_TOP) constraints/common.sdc \
 	constraints/creq_top.func.sdc constraints/creq_top.crossings.sdc build/grade/grade.tcl \
-	$(wildcard $(SYNTH_CHAN_LIB))
+	$(SYNTH_CHAN_LIB)
 $(STAMPS)/synth_creq_chan.sha $(STAMPS)/synth_creq_top.sha: $(GRADED)
+# the top is synthesized against the placed partition's timing view, so that
+# a clean build and an incremental one give the same netlist
+$(STAMPS)/synth_creq_top.sha: $(SYNTH_CHAN_LIB)
 
 # model and vectors
 .PHONY: model-test vectors
