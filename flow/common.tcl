@@ -145,6 +145,11 @@ proc read_tree_constraints {} {
         # and holds still in both modes at sign-off, so the layout repairs its
         # slew and the shift paths' hold but not its own setup
         set_false_path -setup -from [get_ports $::scan_enable]
+        # scan_mode takes the same way to the reset synchronizers, and its
+        # repeaters went unrepaired while the layout held it constant, so the
+        # first sign-off of the run read 108 ps of slew on them
+        unset_case_analysis [get_ports $::scan_mode]
+        set_false_path -setup -from [get_ports $::scan_mode]
     }
 }
 

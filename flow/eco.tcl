@@ -156,23 +156,63 @@ if {$eco_mode($level) eq "swap"} {
     }
 
     # a driver that is already of the fastest flavour gets the next size up,
-    # legalized with every other cell held, and only its own nets are routed again
-    if {[lsearch -exact $found slew] >= 0 || [lsearch -exact $found capacitance] >= 0} {
+    # legalized with every other cell held, and only its own nets are routed
+    # again; a grown cell loads its own inputs more, so this takes rounds too
+    set passes 0
+    while {([lsearch -exact $found slew] >= 0 || [lsearch -exact $found capacitance] >= 0) && $passes < $eco_rounds} {
+        incr passes
         remove_fillers
         read_tool_hooks
         route_nets_on_layers [lmap net [clock_trunk_nets] {$net getName}] [lindex $trunk_layers 0]-[lindex $trunk_layers end]
         global_route -start_incremental
         set grown {}
+        set splits {}
+        set touched_nets {}
         foreach name [eco_targets 0] {
             set inst [$block findInst $name]
             if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [faster_master [$inst getMaster]] ne ""} {
                 continue
             }
             set larger [larger_master [$inst getMaster]]
-            if {$larger ne ""} {
+            if {$larger ne "" && [regexp {x(\d+)} [[$inst getMaster] getName] -> drive] && $drive < $eco_split_drive} {
                 $inst swapMaster $larger
                 lappend grown $inst
+            } else {
+                lappend splits $inst
             }
+        }
+
+        puts "eco: [llength $grown] drivers grown, [llength $splits] kept for a split"
+        # a strong driver on a long wire keeps its size, and a buffer takes the
+        # loads over the limit, placed among them
+        tee -variable report {report_check_types -max_slew -violators -format end}
+        set far {}
+        foreach line [split $report \n] {
+            if {[regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-} $line -> name pin]
+                && [get_property [get_pins $name/$pin] direction] eq "input"} {
+                set net [get_nets -of_objects [get_pins $name/$pin]]
+                set driver [get_property [get_pins -of_objects $net -filter "direction == output"] instance]
+                if {[lsearch -exact $splits [$block findInst [get_full_name $driver]]] >= 0} {
+                    dict lappend far [get_full_name $net] $name/$pin
+                }
+            }
+        }
+        dict for {net pins} $far {
+            set xs {}
+            set ys {}
+            foreach pin $pins {
+                set box [[$block findInst [file dirname $pin]] getBBox]
+                lappend xs [um [$box xMin]]
+                lappend ys [um [$box yMin]]
+            }
+            set at [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+            puts "eco: [llength $pins] loads of $net split off at $at"
+            set buffer [insert_buffer -buffer_cell $eco_split_buffer -load_pins [get_pins $pins] -location $at \
+                -buffer_name eco_split -net_name eco_split]
+            lappend grown [$block findInst [get_full_name $buffer]]
+            lappend touched_nets [$block findNet $net]
+            incr added
         }
         set locked {}
         foreach inst [$block getInsts] {
@@ -190,11 +230,13 @@ if {$eco_mode($level) eq "swap"} {
         set touched 0
         foreach inst $grown {
             foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr touched
-                }
+                lappend touched_nets [$iterm getNet]
+            }
+        }
+        foreach net [lsort -unique $touched_nets] {
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr touched
             }
         }
         global_route -end_incremental
@@ -205,9 +247,9 @@ if {$eco_mode($level) eq "swap"} {
         connect_supplies
         check_placement -verbose
         extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
-        incr resized [llength $grown]
+        incr resized [expr {[llength $grown] - [dict size $far]}]
         set found [violations $repair_corners]
-        puts "eco: [llength $grown] cells grown, $touched nets routed again, violations: [expr {$found eq {} ? "none" : $found}]"
+        puts "eco: [expr {[llength $grown] - [dict size $far]}] cells grown, [dict size $far] nets split, $touched nets routed again, violations: [expr {$found eq {} ? "none" : $found}]"
     }
 }
 

@@ -102,9 +102,10 @@ set m5_memory_strap {0.12 0.072 1.08 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.2 10.8 1.0}
 # the top's mesh of 1.6 um straps every 25 um dropped 3.9% from the bumps;
-# the generator takes at most 2 um on M8 and M9, so the pitch is halved
-set m8_strap {2.0 1.0 12.5 2.0}
-set m9_strap {2.0 1.0 12.5 2.0}
+# the generator takes at most 2 um on M8 and M9, so the pitch is halved, and
+# halved again after mem_locked's corner, 30 um from the nearest bump, read 2.02%
+set m8_strap {2.0 1.0 6.25 2.0}
+set m9_strap {2.0 1.0 6.25 2.0}
 
 # upper vias need wider cut spacing than the generator takes by default
 array set cut_pitch {M6-M7 0.078 M7-M8 0.078 M8-M9 0.114}
@@ -118,6 +119,7 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 array set scan_chains {creq_chan 4 creq_top 2}
 array set scan_first_port {creq_chan 0 creq_top 16}
 set scan_enable scan_en
+set scan_mode scan_mode
 
 # corners for repair after placement, and for the timing views
 set repair_corners {SS FF}
@@ -141,6 +143,10 @@ set hold_margin 6
 set eco_rounds 3
 # the partition's ECO repairs and routes again, the top's swaps flavours only
 array set eco_mode {creq_chan repair creq_top swap}
+# from this drive on, a slew miss on a long wire is split by a buffer, since a
+# larger driver barely sharpens an edge at the far end of the wire
+set eco_split_drive 8
+set eco_split_buffer BUFx4_ASAP7_75t_SL
 
 # routing
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
