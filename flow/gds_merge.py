@@ -108,7 +108,11 @@ def main():
     if errors:
         sys.exit(f"gds_merge: {errors} faults, no GDS written")
 
-    merged.write(args.output)
+    # no time stamps, so that a rebuild gives the same file, which sign-off
+    # checks against the partition's own run
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.output, options)
     print(f"gds_merge: wrote {args.output}, {merged.cells()} cells")
 
 
