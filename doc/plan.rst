@@ -10,7 +10,7 @@ Partition floorplan
 Outline
 -------
 
-The partition core is twice as wide as tall and is sized for 52% utilization on the routed database. Utilization counts the standard cells with taps and ties, but without fill and decap, plus the macros, over the core area. The build computes the outline from the measured scan netlist as derived under `Partition outline`_, in steps of two rows (0.54 um) up and eight sites (0.432 um) across. The die adds 1.296 um at the west and east sides and 2.16 um at the south and north. The planned core is 155.5 by 77.8 um. The outline is frozen at RTL freeze, and the frozen figures will be given here then.
+The partition core is twice as wide as tall and is sized for 52% utilization on the routed database. Utilization counts the standard cells with taps and ties, but without fill and decap, plus the macros, over the core area. The build computes the outline from the measured scan netlist as derived under `Partition outline`_, in steps of two rows (0.54 um) up and eight sites (0.432 um) across. The die adds 1.296 um at the west and east sides and 2.16 um at the south and north. The planned core was 155.5 by 77.8 um. The outline was frozen at RTL freeze with the growth of 18% measured on the first routed partition (19% allowed): the core is 136.080 by 68.040 um (9,258.9 um2) and the die 138.672 by 72.360 um (10,034.3 um2), and the routed partition fills 51.0% of its core.
 
 Data flows from west to east. The input registers and the history file sit at the west edge, the FFE's products fill the middle, and the derotator, slicer, phase detector, limiter, loop filter and NCO sit at the east beside the sine table. The LMS lies between the FFE's tap registers and the error path, with the tap file on the south edge beside it. The channel registers sit at the east edge behind the ``cfg_`` pins.
 
@@ -121,7 +121,7 @@ The top stacks the four partitions in one column, ``u_chan0`` at the north and `
      - 50 north block + 4 x 82.1 partition die + 3 x 8 channels
      - about 402
 
-The top's outline follows the partition's and is frozen with it.
+The top's outline follows the partition's and is frozen with it, at a core of 179.280 by 363.960 um (65,250.7 um2) and a die of 181.872 by 368.280 um (66,979.8 um2), with the 30 um east channel of finding DR-13.
 
 The engine's memories sit in the corners of the north block, flush with its north edge, with the AHB-Lite pins between them.
 
@@ -237,16 +237,16 @@ The partition's grid has rails on M1 and M2 along the rows and straps on M5 and 
      - horizontal
      - top mesh
      - 2.0
-     - 12.5
+     - 6.25
    * - M9
      - vertical
      - top mesh, bump connection
      - 2.0
-     - 12.5
+     - 6.25
 
 The vias between M6 and M7 and between M7 and M8 are placed at a cut pitch of 0.078 um, and those between M8 and M9 at 0.114 um, because the generator's default arrays break the deck's cut spacing. The kit gives M8 and M9 no resistance, so the flow's drop analysis sets them to the extraction rules' 8.4e-3 and 8.9e-3 ohm per square.
 
-The mesh was first planned as 1.6 um straps every 25 um. The first routed top dropped 3.9% from the bumps with it, against its share of 2.0%. The grid generator takes straps of at most 2 um on M8 and M9, so the mesh is 2.0 um straps every 12.5 um, which read 1.63% on VDD and 2.00% on VSS in the first whole sign-off of the top.
+The mesh was first planned as 1.6 um straps every 25 um. The first routed top dropped 3.9% from the bumps with it, against its share of 2.0%. The grid generator takes straps of at most 2 um on M8 and M9, so the mesh became 2.0 um straps every 12.5 um, which read 1.63% on VDD and 2.00% on VSS in the first whole sign-off of the top. With the smaller partitions of the frozen outline, ``mem_locked`` in the north-east corner lies 30 um from the nearest VDD bump and read 2.02%, so the straps now come every 6.25 um. M8 and M9 carry no signals, so the denser mesh costs no routing.
 
 The top is fed through the chip's bumps, one every 50 um for each rail, about 30 a rail over the block. For the IR check each bump is modelled as source points on the M9 straps under its 16 um pad. The M8 and M9 straps are sized against the power of the sustained workload. The split of the drop between the levels is derived under `IR drop`_.
 

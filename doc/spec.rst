@@ -364,3 +364,31 @@ Clocks, resets and modes
      - AHB-Lite slave, bus side of the bridge, ``irq``
 
 There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` and ``scan_mode`` are 1. Every chain stays in one clock domain, so no lockup latch is needed. ASAP7's scan flip-flops have no asynchronous reset, so every register has a synchronous reset or none, and only the reset synchronizers hold asynchronous flip-flops, which stay out of the chains. Clock gates (``ICGx1_ASAP7_75t_R``) take ``scan_en`` as their test enable.
+
+Outlines and RTL freeze
+=======================
+
+The RTL is frozen at commit c8a524c. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, written in its commit.
+
+The partition's outline is derived from the specification's 52% utilization of the routed partition. Synthesis and scan give 3,449 um2 of cells, which grew by 18% to routing in the first routed layout, so the outline allows 19% of growth over the cells, the taps and the three memories. The routed partition fills 51.0% of its core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core (um)
+     - core (um2)
+     - die (um)
+     - die (um2)
+   * - ``creq_chan``
+     - 136.080 x 68.040
+     - 9,258.9
+     - 138.672 x 72.360
+     - 10,034.3
+   * - ``creq_top``
+     - 179.280 x 363.960
+     - 65,250.7
+     - 181.872 x 368.280
+     - 66,979.8
+
+The top's outline follows from four partition dies in one column with 8 um channels between them, a 50.4 um north block, a 30.2 um east channel and a 10.4 um west strip.

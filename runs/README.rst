@@ -187,3 +187,99 @@ Every run of the layout flow that decided something has a row here, and the rows
      - core 69,292 um2
      - utilization 68.4%, 74 slew misses
      - :doc:`004-top-back-end`
+   * - 15
+     - ``creq_chan``, outline for 52%
+     - c24cfb5, RTL of c8a524c
+     - GDS and views
+     - +25.6
+     - 0
+     - +7.4 / +5.4
+     - 0
+     - 0
+     - 30,642
+     - core 9,259 um2, utilization 0.510
+     - :doc:`005-outline-and-top-closure`
+   * - 16
+     - ``creq_chan`` whole sign-off run 6, recorded
+     - layout of run 15, bench of f5ff90e
+     - whole sign-off, SIGNOFF PASS
+     - +38.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 30,642
+     - cell area 3,977 um2, utilization 0.510
+     - :doc:`005-outline-and-top-closure`
+   * - 17
+     - ``creq_top`` on the partition of run 15
+     - c24cfb5
+     - route; ECO stopped
+     - -3.4
+     - -3.8
+     - +31.4 / +6.1
+     - 0
+     - 0
+     - 23,378
+     - core 65,251 um2, 77 slew misses
+     - :doc:`005-outline-and-top-closure`
+   * - 18
+     - ``creq_top``, mouth kept clear, slew margin 25%
+     - before 614c14d
+     - route; ECO stopped
+     - +0.2
+     - 0
+     - +31.6 / +7.0
+     - 0
+     - 0
+     - 23,127
+     - 58 slew misses
+     - :doc:`005-outline-and-top-closure`
+   * - 19
+     - ``creq_top``, slew repair after hold, ECO by flavour swap
+     - 614c14d
+     - GDS; whole sign-off
+     - +0.3 (sign-off +4.2)
+     - 0
+     - +6.9 (sign-off +7.1)
+     - 0
+     - 0
+     - 23,378
+     - 5 slew misses and 2.02% VDD drop at sign-off
+     - :doc:`005-outline-and-top-closure`
+   * - 20
+     - ``creq_top``, ``scan_mode`` repaired, mesh every 6.25 um, ECO splits long wires
+     - 269621b
+     - GDS; whole sign-off
+     - +6.9 (sign-off +3.8)
+     - 0
+     - +31.7 / +6.3 (sign-off +6.6)
+     - 0
+     - 0
+     - 23,902
+     - core 65,251 um2, utilization 0.679
+     - :doc:`005-outline-and-top-closure`
+   * - 21
+     - ``creq_chan`` whole sign-off run 7 on the GDS written without time stamps
+     - layout of run 15 (same DEF), 269621b
+     - whole sign-off, SIGNOFF PASS
+     - +38.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 30,642
+     - cell area 3,977 um2, utilization 0.510
+     - :doc:`005-outline-and-top-closure`
+   * - 22
+     - ``creq_top`` whole sign-off run 3, recorded
+     - layout of run 20, 269621b
+     - whole sign-off, SIGNOFF PASS
+     - +3.8
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 23,902
+     - cell area 3,218 um2, power 72.3 mW
+     - :doc:`005-outline-and-top-closure`

@@ -2,34 +2,38 @@
 
 Flamenco-CREQ is the four-channel adaptive equalizer and carrier recovery core of a microwave backhaul QAM demodulator. Each channel takes two complex 10-bit T/2 samples per cycle and delivers one equalized, derotated 12-bit I/Q symbol per cycle at 1.0625 GHz, which is 1.0625 GBd at up to 1024-QAM. A channel holds a T/2-spaced FFE with a decision-directed LMS, a derotator fed by an NCO and a quarter-wave sine table, a fourth-power phase detector on the 12 outermost points, a bounded limiter and a single-pole loop filter. The top shares one lock and limit-estimation engine between the channels and holds a 32-bit AHB-Lite slave. The block is built on ASAP7 at the long-life grade, as four copies of the partition `creq_chan` inside the top `creq_top`, with 14 SRAM macros.
 
-![routed partition creq_chan](doc/images/creq_chan_routed.png)
+![routed top creq_top](doc/images/creq_top_routed.png) ![routed partition creq_chan](doc/images/creq_chan_routed.png)
 
-The routed partition `creq_chan` (141.7 by 70.7 um core) of whole sign-off runs 4 and 5, drawn by `flow/picture.tcl`: the history file at the west edge, the tap file on the south edge, the sine table at the east edge.
+The routed top `creq_top` (179.3 by 364.0 um core) with its four partitions in one column, the north block with the lock engine and the AHB-Lite slave, and the east channel that carries the `cfg_` and `lck_` buses; and the routed partition `creq_chan` (136.1 by 68.0 um core) with the history file at the west edge, the tap file on the south edge and the sine table at the east edge. Both are the layouts of the whole sign-off runs below, drawn by `flow/picture.tcl`.
 
 ## Status
 
-The partition `creq_chan` gives **SIGNOFF PASS** in its whole sign-off run 5 (recorded in `runs/signoff.csv`, on the layout built by the flow of commit 3c0bd8f from the RTL of fc8baa8, with the bench of fb9de87). Its routed utilization of 47.3% misses the plan's 52%, so the project's floorplan check on the routed partition still fails, and the partition is not signed off as a whole.
+The RTL is frozen at commit c8a524c, with the outlines that the specification gives under *Outlines and RTL freeze*.
 
-The top `creq_top` is **not signed off**. Its clock tree, routing, ECO and GDS with the four partitions merged run, and the whole sign-off run on top flow run 14 gives SIGNOFF FAIL: 26 checks pass (levels, DRC, LVS, routing, IR at 1.63% VDD and 2.00% VSS against 2.0%, clocks, power 72.5 mW among them), crossings fails on the hresetn synchronizer, and slack (-297.5 ps at SS on 14 endpoints into the partitions' reset and link pins), electrical (73 slew misses at SS) and record are open. RTL freeze has not been declared. `signoff/pending` lists every open item with its figure.
+The partition `creq_chan` gives **SIGNOFF PASS** in its whole sign-off runs 6 (recorded in `runs/signoff.csv`) and 7, on the layout built from the RTL of c8a524c with the bench of f5ff90e; run 7 judged the GDS that the flow of commit 269621b writes, from the same DEF as run 6. The project's floorplan check passes on the routed partition (51.0% utilization).
+
+The top `creq_top` gives **SIGNOFF PASS** in its whole sign-off run 3 (recorded in `runs/signoff.csv`), on the layout of top flow run 20, built by the flow of commit 269621b from the RTL of c8a524c, with the four partitions of partition run 7 (also SIGNOFF PASS, on the same GDS). The project's own checks pass on the same layouts: scan shift through every chain, the four-state simulation, the clock wiring report, skew, the SLVT share, clock slew and flat timing.
+
+A clean checkout of commit 269621b rebuilt both levels byte for byte: every DEF, netlist, timing view and GDS equals the one signed off. @MAKE_SIGNOFF@ `signoff/pending` lists what is open: the 30 um east channel (finding DR-13) still lacks the independent review that the rest of the plan had.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| clock | 941 ps (1.0625 GHz) | partition setup +35.2 ps at SS with OCV, aging derate and uncertainty, hold +12.7 ps at FF; top setup -297.5 ps (run 14; -28.2 ps on run 10), hold +6.5 ps; flat -289.6 ps | partition sign-off run 5; top sign-off on top flow runs 10 and 14; flat timing script |
-| shift mode | 10 ns | partition setup +5.80 ns, hold +12.7 ps | partition sign-off run 5 |
+| clock | 941 ps (1.0625 GHz) | partition setup +38.6 ps at SS with OCV, aging derate and uncertainty, hold +7.4 ps; top setup +3.8 ps at SS, hold +6.6 ps; flat setup +8.2 ps at SS, hold +6.3 ps at FF | partition sign-off runs 6 and 7; top sign-off run 3 on top flow run 20; flat timing script |
+| shift mode | 10 ns | setup and hold met at both levels | sign-off slack checks |
 | symbols per cycle, lowest channel | 1.0 | 1.0 | bench `workload` |
 | sample-in to symbol-out | at most 13 cycles, equal on all channels | 8 cycles, spread 0 | bench `workload` |
 | phase loop | at most 13 cycles | 11 cycles | bench `workload` |
-| cells | about 30,000 per partition, 12,000 at the top | partition 31,386 placed and routed (25,425 synthesized), top 18,089 placed (12,822 synthesized) | partition sign-off run 5, `runs/` run 5 |
-| partition utilization | 52% | 47.3% (open) | partition sign-off run 5, floorplan check |
-| partition aspect | 2 to 1 | 2.003 to 1 (core 141.7 by 70.7 um) | floorplan check |
+| cells | about 30,000 per partition, 12,000 at the top | partition 30,642 placed and routed (25,483 synthesized), top 23,902 routed (12,725 synthesized) | flow runs 15 and 20 |
+| partition utilization | 52% | 51.0% | floorplan check on the routed partition |
+| partition aspect | 2 to 1 | 2.000 to 1 (core 136.080 by 68.040 um) | floorplan check |
 | channels between partitions | at most 10 um | 8 um | floorplan check, top placement |
-| SLVT share | at most 25% of cells | partition 13.6%, top 15.2% | SLVT check on the routed levels |
-| maximum transition | 80 ps data, 50 ps clock | partition: electrical check passes, clock pins 44.2 ps worst at SS; top: 74 data pins over at SS (open), clock pins 49.9 ps worst | partition sign-off run 5, top sign-off electrical on run 10, clock slew check |
-| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 0.0 um of trunk off its layers at both levels (top 98.4% of 1,644 um on M6-M7, the rest pin access) | clock wiring report on partition run 11 and top run 10 |
-| static IR drop | 0.5% in the partition, 2.0% at the top | partition 0.32% (2.2 mV); top 1.63% VDD, 2.00% VSS | partition sign-off run 5, top sign-off on top flow run 14 |
-| DRC, LVS | clean | partition clean (0 violations; markers of rules that stock blocks also break are not judged) | partition sign-off run 5 |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | 100% of lines and 99% of branches at both levels; 29 of 30 and 17 (partition) or 20 (top) of 20 | `--only coverage,mutants` runs |
-| power | | partition 14.8 mW on the workload, 10.3 mW of it in the memories (typical-only views: estimate) | partition sign-off run 5 |
+| SLVT share | at most 25% of cells | partition 15.3%, top 12.1% | SLVT check on the routed levels |
+| maximum transition | 80 ps data, 50 ps clock | electrical checks pass at both levels; clock pins 42.4 ps (partition) and 45.8 ps (top) worst at SS | sign-off electrical, clock slew check |
+| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 0.0 um of trunk off its layers (partition 99.6% of 1,411 um on M5-M6, top 98.7% of 1,838 um on M6-M7, the rest pin access) | clock wiring report |
+| static IR drop | 0.5% in the partition, 2.0% at the top | partition 0.3%; top 1.33% VDD, 1.20% VSS (from the check's drop map) | sign-off ir |
+| DRC, LVS | clean | clean at both levels (markers of rules that stock blocks also break are not judged; ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins) | sign-off drc and lvs |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | coverage and mutants pass at both levels | sign-off coverage and mutants |
+| power | | partition 14.8 mW, top 72.3 mW on the workload (memories from typical-only views: estimates) | sign-off power |
 
 ## Layout of the repository
 
