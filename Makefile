@@ -58,7 +58,13 @@ early: $(CHAN)/place/place.def $(TOP)/synth/synth.v
 	$(SIGNOFF) run signoff/creq_chan.toml -j $(SIGNOFF_CORES) --early $(CHAN)/place/place.def
 	$(SIGNOFF) run signoff/creq_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/synth/synth.v
 
-signoff: signoff-creq_chan signoff-creq_top
+# every level from its sources to GDS, the partition's run first, since the
+# top's checks the partition's GDS against it, then the project's own checks
+signoff: signoff-creq_top
+	$(MAKE) checks check-floorplan-routed
+
+signoff-creq_chan: $(CHAN)/final/final.gds $(CHAN_VIEWS)
+signoff-creq_top: $(TOP)/final/final.gds signoff-creq_chan
 
 signoff-creq_chan signoff-creq_top: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
