@@ -123,3 +123,9 @@ The GDS files are now written without time stamps. Partition run 7 on that GDS g
 A clean checkout of 269621b rebuilt both levels to the same bytes: every DEF, netlist, timing view and GDS equal to those signed off.
 
 **Project checks on run 20.** Scan shift through all 4 and 18 chains, the four-state simulation, the clock wiring report (top trunk 98.7% of 1,838 um on M6-M7, partition 99.6% of 1,411 um on M5-M6), skew, the SLVT share (12.1% top, 15.3% partition), clock slew (45.8 ps worst) and flat timing all pass. Flat timing with all four partitions' netlists and extracted parasitics gives setup +8.2 ps at SS and hold +6.3 ps at FF, against +6.9 and +6.3 ps for the top alone and +25.6 ps and +7.2 ps for the partition alone.
+
+**Surviving mutants.** The bars are met at both levels, and four mutants survived the runs of this record. None has a test yet, and each stands here as a known gap:
+
+- partition 12, the table's clock gate with its test enable held at 1, and partition 98, the data path's gate with ``enable | ~drained`` held at 1: both only keep a clock running, which the ports cannot see; the power check would.
+- partition 97, ``adjust_held`` loaded in every cycle rather than on the ``LF_ADJUST`` write: reasoning, not a proof, says that no legal ``cfg_`` sequence can change the registered write data before the held adjust is applied, since the top's accesses are at least four edges apart, so the bench cannot tell them apart.
+- top 23, the history file's write enable held at 1 in ``u_chan0``: the wrapper then rewrites the held pair at its own address in cycles without a new pair, which the reasoning here takes to be harmless; it was not traced further.

@@ -14,7 +14,7 @@ The partition `creq_chan` gives **SIGNOFF PASS** in its whole sign-off runs 6 (r
 
 The top `creq_top` gives **SIGNOFF PASS** in its whole sign-off run 3 (recorded in `runs/signoff.csv`), on the layout of top flow run 20, built by the flow of commit 269621b from the RTL of c8a524c, with the four partitions of partition run 7 (also SIGNOFF PASS, on the same GDS). The project's own checks pass on the same layouts: scan shift through every chain, the four-state simulation, the clock wiring report, skew, the SLVT share, clock slew and flat timing.
 
-A clean checkout of commit 269621b rebuilt both levels byte for byte: every DEF, netlist, timing view and GDS equals the one signed off. @MAKE_SIGNOFF@ `signoff/pending` lists what is open: the 30 um east channel (finding DR-13) still lacks the independent review that the rest of the plan had.
+A clean checkout of commit 269621b rebuilt both levels byte for byte: every DEF, netlist, timing view and GDS equals the one signed off. `make signoff` from a clean checkout of commit 08e11d1 built both levels to GDS and gave **SIGNOFF PASS** for `creq_chan` (28 checks) and for `creq_top` (29 checks), and every project check passed (`runs/signoff/make-signoff-08e11d1.txt`). `signoff/pending` lists what is open: the 30 um east channel (finding DR-13) still lacks the independent review that the rest of the plan had.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -62,4 +62,4 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the grade script's self-test, the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow of both levels through placement with the floorplan and scan check, the equivalence of the partition's placed netlist with the RTL, `signoff run --early` at both levels, and the scan shift and four-state simulations with their self-tests.
 
-Other targets: `make place` (both levels through placement), `make signoff` (whole sign-off runs), `make checks` (the project's own checks on the latest databases), `make check-floorplan-routed` (the floorplan targets on the routed partition), `make vectors` (the model's vectors).
+Other targets: `make place` (both levels through placement), `make signoff` (every level built to GDS, whole sign-off runs of the partition and then the top, then the project's checks), `make checks` (the project's own checks on the latest databases), `make check-floorplan-routed` (the floorplan targets on the routed partition), `make vectors` (the model's vectors).
