@@ -87,4 +87,4 @@ equiv-placed: $(CHAN)/place/place.def
 	$(MAKE) equiv-creq_chan EQ_NETLIST=$(CHAN)/place/place.v
 
 ci: grade-test model-test bench $(CHAN)/place/place.def check-floorplan-chan check-floorplan-selftest \
-	equiv-placed early check-scan-creq_chan check-scan-selftest check-xprop check-xprop-selftest
+	equiv-placed early check-scan-creq_chan check-scan-selftest check-xprop check-xprop-selftest check-port-budgets-selftest

@@ -17,6 +17,33 @@ proc stage_failed {message} {
     exit 1
 }
 
+# the partition's port budgets by group, as its functional constraints set
+# them: a list of direction (in or out), port patterns and budget in ps
+proc port_budget_table {} {
+    set sdc $::constraints_dir/creq_chan.func.sdc
+    if {![file exists $sdc]} {
+        error "no constraints at $sdc"
+    }
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    # the table runs from its opening line to the first closing brace in column 0
+    if {![regexp {\nset port_budgets \{(.*?)\n\}} $text -> table]} {
+        error "no port_budgets table in $sdc"
+    }
+    if {[catch {llength $table} count] || $count == 0 || $count % 3} {
+        error "port_budgets in $sdc is not a list of direction, ports and budget"
+    }
+    set entries {}
+    foreach {direction patterns budget} $table {
+        if {$direction ni {in out} || ![string is double -strict $budget] || ![llength $patterns]} {
+            error "unreadable port_budgets entry: $direction {$patterns} $budget"
+        }
+        lappend entries [list $direction $patterns $budget]
+    }
+    return $entries
+}
+
 proc um {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -72,8 +99,26 @@ proc read_libraries {} {
         read_liberty $lib
     }
     if {$::level eq "creq_top"} {
-        read_liberty $::build_dir/creq_chan/views/creq_chan_$::corner.lib
+        read_liberty [partition_view_lib $::corner]
     }
+}
+
+# the routed partition's timing view of a corner; the repair stages of the top
+# set partition_budget_view and read the budget view at SS, in which the arcs
+# of each pin with a port budget are lengthened by that pin's slack in the
+# partition, so that the top's side of each such path is held to the
+# partition's budget (DR-18)
+set partition_budget_view 0
+proc partition_view_lib {corner} {
+    if {$::partition_budget_view && $corner eq "SS"} {
+        set view $::build_dir/creq_chan/views/budget/creq_chan_SS.lib
+    } else {
+        set view $::build_dir/creq_chan/views/creq_chan_$corner.lib
+    }
+    if {![file exists $view]} {
+        stage_failed "no timing view of the routed partition at $view"
+    }
+    return $view
 }
 
 # several corners in one session, each with its own graded views
@@ -94,11 +139,7 @@ proc read_corner_libraries {corners} {
             read_liberty -corner $corner $lib
         }
         if {$::level eq "creq_top"} {
-            set view $::build_dir/creq_chan/views/creq_chan_$corner.lib
-            if {![file exists $view]} {
-                stage_failed "no timing view of the routed partition at $view"
-            }
-            read_liberty -corner $corner $view
+            read_liberty -corner $corner [partition_view_lib $corner]
         }
     }
 }

@@ -1,5 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
+# the top repairs its side of the link paths against the partition's budgets
+set partition_budget_view 1
 
 read_corner_libraries $repair_corners
 read_db $level_dir/route/route.odb
@@ -160,6 +162,27 @@ if {$eco_mode($level) eq "swap"} {
     # again; a grown cell loads its own inputs more, so this takes rounds too
     set passes 0
     while {([lsearch -exact $found slew] >= 0 || [lsearch -exact $found capacitance] >= 0) && $passes < $eco_rounds} {
+        # a rerouted net can leave a driver of a slower flavour over the limit
+        # (top flow run 39: two misses left behind a BUFx3 of the regular
+        # flavour); it is swapped first, which moves no wire and takes no pass
+        set swapped 0
+        foreach name [eco_targets 0] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set faster [faster_master [$inst getMaster]]
+            if {$faster ne ""} {
+                $inst swapMaster $faster
+                incr swapped
+            }
+        }
+        if {$swapped} {
+            incr resized $swapped
+            set found [violations $repair_corners]
+            puts "eco: $swapped drivers swapped to a faster flavour, violations: [expr {$found eq {} ? "none" : $found}]"
+            continue
+        }
         incr passes
         remove_fillers
         read_tool_hooks

@@ -67,8 +67,10 @@ $(CHAN)/final/final.odb $(CHAN)/final/final.def $(CHAN)/final/final.v $(CHAN)/fi
 
 # timing views of the routed partition, one corner a session
 VIEW_CORNERS := SS TT FF
-CHAN_VIEWS := $(CHAN)/views/creq_chan.lef $(VIEW_CORNERS:%=$(CHAN)/views/creq_chan_%.lib)
-STAMP_views_creq_chan = $(CHAN)/final/final.odb flow/views.tcl $(FLOW_SETTINGS) $(CHAN_SDC)
+# and the budget view at SS, for the top's repair stages
+CHAN_VIEWS := $(CHAN)/views/creq_chan.lef $(VIEW_CORNERS:%=$(CHAN)/views/creq_chan_%.lib) \
+	$(CHAN)/views/budget/creq_chan_SS.lib
+STAMP_views_creq_chan = $(CHAN)/final/final.odb flow/views.tcl flow/budget_view.py $(FLOW_SETTINGS) $(CHAN_SDC)
 $(STAMPS)/views_creq_chan.sha: $(CHAN)/final/final.odb
 $(CHAN_VIEWS) &: $(STAMPS)/views_creq_chan.sha
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
@@ -78,6 +80,9 @@ $(CHAN_VIEWS) &: $(STAMPS)/views_creq_chan.sha
 		LEVEL=creq_chan VIEW_CORNER=$$corner BUILD_DIR=$(BUILD) $(PNR) flow/views.tcl > $(CHAN)/views/views_$$corner.log 2>&1 \
 			|| { tail -n 40 $(CHAN)/views/views_$$corner.log; echo "creq_chan views failed, see $(CHAN)/views/views_$$corner.log"; exit 1; }; \
 	done
+	@mkdir -p $(CHAN)/views/budget
+	$(PYTHON) flow/budget_view.py --lib $(CHAN)/views/creq_chan_SS.lib --slacks $(CHAN)/views/port_slack_SS.txt \
+		--out $(CHAN)/views/budget/creq_chan_SS.lib
 
 # this view of the placed partition serves the top's synthesis
 STAMP_abstract_creq_chan = $(CHAN)/place/place.odb flow/abstract.tcl $(FLOW_SETTINGS) $(CHAN_SDC)
@@ -111,8 +116,8 @@ $(STAMPS)/pdn_creq_top.sha: $(TOP)/scan/scan.odb
 $(TOP)/pdn/pdn.odb: $(STAMPS)/pdn_creq_top.sha
 	$(call layout_stage,creq_top,pdn_top,pdn)
 
-STAMP_place_creq_top = $(TOP)/pdn/pdn.odb flow/place.tcl $(FLOW_SETTINGS) $(TOP_SDC)
-$(STAMPS)/place_creq_top.sha: $(TOP)/pdn/pdn.odb
+STAMP_place_creq_top = $(TOP)/pdn/pdn.odb flow/place.tcl $(FLOW_SETTINGS) $(TOP_SDC) $(CHAN_VIEWS)
+$(STAMPS)/place_creq_top.sha: $(TOP)/pdn/pdn.odb $(CHAN_VIEWS)
 $(TOP)/place/place.odb $(TOP)/place/place.def &: $(STAMPS)/place_creq_top.sha
 	$(call layout_stage,creq_top,place,place)
 

@@ -1,5 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
+# the top repairs its side of the link paths against the partition's budgets
+set partition_budget_view 1
 
 read_libraries
 read_db $level_dir/pdn/pdn.odb

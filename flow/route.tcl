@@ -1,5 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
+# the top repairs its side of the link paths against the partition's budgets
+set partition_budget_view 1
 
 read_corner_libraries $repair_corners
 read_db $level_dir/cts/cts.odb
@@ -60,6 +62,12 @@ if {[tcl::mathfunc::min {*}[lmap corner $repair_corners {worst_slack -min -corne
     if {[worst_slack -max -corner [lindex $repair_corners 0]] < $setup_margin} {
         repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
     }
+}
+# the setup repair above inserts and shrinks cells without holding every
+# slew: in top flow run 35 it added 771 buffers after the last slew repair
+# and left 113 slew misses on the routed top
+if {[sta::max_slew_violation_count]} {
+    repair_design -slew_margin $route_slew_margin($level) -cap_margin $cap_margin
 }
 connect_supplies
 detailed_placement

@@ -23,4 +23,33 @@ if {$corner eq [lindex $view_corners 0]} {
     write_abstract_lef -bloat_occupied_layers $dir/$level.lef
 }
 write_timing_model -library_name ${level}_[string tolower $corner] $dir/${level}_$corner.lib
-write_summary $dir/summary_$corner.txt [timing_figures [list $corner]]
+
+# at SS, each budgeted port's worst setup slack against its budget, and the
+# mean clock arrival at the registers from which the budgets count: the
+# budget view of the top's repair stages lengthens each port's arcs by its
+# slack, and the top's port budget check places the budgets on that mean
+if {$corner eq "SS"} {
+    set slacks [open $dir/port_slack_SS.txt w]
+    puts $slacks "# port direction budget_ps slack_ps, worst setup at SS against the port's budget"
+    puts $slacks [format "mean_arrival_ps %.2f" [mean_clock_arrival clk]]
+    foreach entry [port_budget_table] {
+        lassign $entry direction patterns budget
+        set ports [get_ports -quiet $patterns]
+        if {![llength $ports]} {
+            stage_failed "no ports match the budget group {$patterns}"
+        }
+        foreach port $ports {
+            if {$direction eq "in"} {
+                set ends [find_timing_paths -from $port -path_delay max]
+            } else {
+                set ends [find_timing_paths -to $port -path_delay max]
+            }
+            if {![llength $ends]} {
+                stage_failed "no timed path through port [get_full_name $port]"
+            }
+            puts $slacks [format "%s %s %s %.2f" [get_full_name $port] $direction $budget \
+                [get_property [lindex $ends 0] slack]]
+        }
+    }
+    close $slacks
+}

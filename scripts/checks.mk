@@ -10,10 +10,11 @@ CHECK_LEVEL_ENV = LEVEL=$* BUILD_DIR=$(BUILD)
 
 .PHONY: checks checks-selftest
 
-checks: check-scan check-xprop check-clock-wiring check-clock-skew check-flat-timing check-slvt check-clock-slew
+checks: check-scan check-xprop check-clock-wiring check-clock-skew check-flat-timing check-slvt check-clock-slew \
+	check-port-budgets
 
 checks-selftest: check-scan-selftest check-xprop-selftest check-clock-wiring-selftest check-flat-timing-selftest \
-	check-slvt-selftest check-clock-slew-selftest
+	check-slvt-selftest check-clock-slew-selftest check-port-budgets-selftest
 
 # scan shift
 # the chains' lengths come from the layout, and the netlist of the same stage is shifted
@@ -193,9 +194,38 @@ check-clock-slew-selftest: $(GRADED)
 		$(CHECKS)/cells/selftest/clock_slew_run.log
 	@echo "check-clock-slew-selftest: PASS"
 
+# port budgets (design review DR-18): the top's side of the paths through
+# each partition's samples, symbols, cfg_, lck_ and rst_n pins against the
+# group budgets in the partition's constraints, and the partition's side
+# against what they leave of the cycle
+.PHONY: check-port-budgets check-port-budgets-creq_chan check-port-budgets-creq_top check-port-budgets-selftest
+
+check-port-budgets: check-port-budgets-creq_chan check-port-budgets-creq_top
+
+check-port-budgets-creq_chan check-port-budgets-creq_top: check-port-budgets-%: $(GRADED)
+	$(CHECK_LEVEL_ENV) CHECK_DB=$(FINAL_DB_$*) SPEF="$(FINAL_SPEF_$*)" CHECK_DIR=$(CHECKS)/ports \
+		$(RUN_CHECK) --name port-budgets-$* --log $(CHECKS)/ports/port_budgets_$*.log \
+		--show $(CHECKS)/ports/port_budgets_$*.rpt -- $(PNR) scripts/port_budgets.tcl
+
+# must fail on the partition with the cfg_ read-back group's budget raised
+# to 900 ps, which leaves the partition 13 ps of the cycle
+PORT_BAD := $(CHECKS)/ports/selftest
+check-port-budgets-selftest: $(GRADED)
+	@rm -rf $(PORT_BAD) && mkdir -p $(PORT_BAD)/constraints
+	cp constraints/*.sdc $(PORT_BAD)/constraints/
+	ln -s $(abspath $(BUILD)) $(PORT_BAD)/build
+	perl -pi -e 's/^(\s*out \{cfg_ack cfg_err cfg_rdata\*\}) \d+$$/$$1 900/' $(PORT_BAD)/constraints/creq_chan.func.sdc
+	! cmp -s constraints/creq_chan.func.sdc $(PORT_BAD)/constraints/creq_chan.func.sdc
+	! LEVEL=creq_chan BUILD_DIR=$(BUILD) CHECK_DB=$(SELFTEST_DB) CHECK_DIR=$(PORT_BAD) CONSTRAINTS_DIR=$(PORT_BAD)/constraints \
+		$(RUN_CHECK) --name port-budgets-creq_chan --log $(PORT_BAD)/port_budgets.log \
+		-- $(PNR) scripts/port_budgets.tcl > $(PORT_BAD)/port_budgets_run.log 2>&1
+	grep -q "^CHECK port-budgets-creq_chan: FAIL [0-9]* of [0-9]* groups over their limit: .*cfg_rdata [0-9.]* ps over 12.8" \
+		$(PORT_BAD)/port_budgets_run.log
+	@echo "check-port-budgets-selftest: PASS"
+
 # link buses at the top, a report for the run record: wire by layer of each
 # partition's cfg_, lck_ and rst_n nets, their repeaters, their worst setup slack
-# at SS and the top's side of the paths against the partition's budgets
+# at SS and the top's side of the paths from the top's own mean clock arrival
 LINK_DB ?= $(firstword $(wildcard $(TOP)/final/final.odb $(TOP)/route/route.odb) $(TOP)/final/final.odb)
 
 .PHONY: link-report

@@ -9,14 +9,12 @@ set parasitics [load_timing $name $database SS func]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the partition's budgets for the top's side of its link paths
+# the uncertainty that the partition's budgets leave out of the cycle
 set sdc [open $constraints_dir/creq_chan.func.sdc]
 set text [read $sdc]
 close $sdc
-if {![regexp {set_input_delay \{\*\}\$core -max ([\d.]+) \$link_inputs} $text -> input_budget]
-    || ![regexp {set_output_delay \{\*\}\$core -max ([\d.]+) \$link_outputs} $text -> output_budget]
-    || ![regexp {set_clock_uncertainty -setup ([\d.]+)} $text -> uncertainty]} {
-    cannot_run $name "no link budgets or uncertainty in creq_chan.func.sdc"
+if {![regexp {set_clock_uncertainty -setup ([\d.]+)} $text -> uncertainty]} {
+    cannot_run $name "no setup uncertainty in creq_chan.func.sdc"
 }
 set period [get_property [get_clocks clk] period]
 set mean [mean_clock_arrival clk]
@@ -77,7 +75,7 @@ set layers [lmap layer [[[ord::get_db] getTech] getLayers] {
 }]
 set report [open $check_dir/link_report.rpt w]
 puts $report "link nets of each partition (cfg_, lck_ and rst_n, through their buffers) in [file tail $database], $parasitics"
-puts $report "top's side at SS against the partition's budgets of $input_budget ps in and $output_budget ps out; routed wire in um"
+puts $report "top's side at SS from the top's own mean clock arrival, the worst pin of each partition (make check-port-budgets counts from each partition's mean arrival, as its budgets do); routed wire in um"
 puts $report [format "%-8s %5s %9s %8s %8s %8s %8s  %s" partition nets repeaters wire_um slack_ps in_ps out_ps [join $layers " "]]
 foreach partition {u_chan0 u_chan1 u_chan2 u_chan3} {
     if {[$block findInst $partition] eq "NULL"} {
