@@ -67,8 +67,18 @@ signoff: signoff-creq_top
 signoff-creq_chan: $(CHAN)/final/final.gds $(CHAN_VIEWS)
 signoff-creq_top: $(TOP)/final/final.gds signoff-creq_chan
 
+# SIGNOFF_FLAGS=--release holds every check to the release bars, with nothing open
+SIGNOFF_FLAGS ?=
+
 signoff-creq_chan signoff-creq_top: signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# a release: every level built and signed off at the release bars, the
+# project's checks, then the hand-off set of both levels
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff
 
 # the floorplan and scan targets on the routed partition
 .PHONY: check-floorplan-routed

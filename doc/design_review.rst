@@ -99,10 +99,10 @@ The plan was checked before design work by working concrete cases through it and
      - The top's side of the symbol outputs is 45 ps (wire and port buffer), and the partition's ``sym_*`` output delay is 500 ps (424 + 45 + 30 = 499), so the partition's side from register to pin is 941 - 28 - 106 - 500 = 307 ps. The partition is laid out and signed off against it.
      - partition whole sign-off run 8 (``sym_*`` timed at 500 ps), flat timing of the top
    * - DR-18
-     - Found by the same review. Repeated lines at SS with the derates and the 80 ps limit give about 51 ps per 100 um on M7, 67 on M5 and 85 on M3, so the 340 um path to ``u_chan3`` costs 172, 227 or 288 ps against the plan's 190, and on M5 the ``cfg_`` input comes to 106 + 227 + 30 = 363 ps against the partition's 330 ps budget. Nothing in the flow kept the far partitions' 163 wires each off M3 and M5. Measured on the routed top, the top's side of the link paths is larger still, up to 459 to 597 ps into the partitions and 640 to 683 ps out of them (the worst of each partition), because the plan's figure also left out the clock of the north block's registers (up to 47 ps after the mean), their run across the north block to the channel's mouth and the logic behind them, and because repair puts a small repeater, about 30 ps at SS, every 35 to 50 um of the channel. Both levels still meet timing together, bit by bit, since the partitions register their link pins and their own side takes 172 to 240 ps; but the worst top side and the worst partition side of ``cfg_rdata`` (683 and 232 ps, on different bits) already add to 2 ps more than the 913 ps after uncertainty.
+     - Found by the same review. Repeated lines at SS with the derates and the 80 ps limit give about 51 ps per 100 um on M7, 67 on M5 and 85 on M3, so the 340 um path to ``u_chan3`` costs 172, 227 or 288 ps against the plan's 190, and on M5 the ``cfg_`` input comes to 106 + 227 + 30 = 363 ps against the partition's 330 ps budget. Nothing in the flow kept the far partitions' 163 wires each off M3 and M5. Measured on the routed top, the top's side of the link paths is larger still, up to 459 to 597 ps into the partitions and 640 to 683 ps out of them (the worst of each partition), because the plan's figure also left out the clock of the north block's registers (up to 47 ps after the mean), their run across the north block to the channel's mouth and the logic behind them, and because repair puts a small repeater, about 30 ps at SS, every 35 to 50 um of the channel. Both levels still meet timing together, bit by bit, since the partitions register their link pins and their own side takes 172 to 240 ps; but the worst top side and the worst partition side of ``cfg_rdata`` (683 and 232 ps, on different bits) already add to 2 ps more than the 913 ps after uncertainty. The samples and symbols showed the same on the routed top: their paths also carry the top's port buffer and, on the samples, hold buffers (70 to 130 ps together, where the plan gave 30 and 45), and their budgets count from the top's reference register, whose early and late arrivals differ by about 95 ps at SS under the grade's derates.
      - serious
-     - Still open, listed in ``signoff/pending``. Held layers were tried on the routed top: the far buses on M7 alone or on M6 and M7 left the router with 41,652 and 54,523 markers in the channel, and planned repeaters every 100 um on M4 to M7 routed clean but left 389 to 598 slew misses on the held wires, with the top's side at 543 to 601 ps in and 599 to 667 ps out. The budgets have to be set again per group of link signals from these figures, so that both sides keep a margin, with faster repeated lines in the channel.
-     - link report of the routed top (wire by layer, repeaters, worst setup slack and the top's side against the budgets, in ``runs/``), top whole sign-off run 4 and flat timing, which time both sides together
+     - Fixed. The partition's constraints set its port budgets per group in one table, each counted from the partition's mean clock arrival and set from the two sides as measured on the routed levels: samples 525 ps, symbols 545, ``cfg_``, ``lck_`` and ``rst_n`` inputs 630, ``cfg_ack``, ``cfg_err`` and ``cfg_rdata`` 735, ``lck_`` outputs 580. The partition is laid out against them (``cfg_rdata`` asks it for 178 ps). The top's placement, tree, route and ECO stages time each partition by a budget view, its SS view with the arcs of each budgeted pin lengthened by that pin's slack in the partition, so that the top's repair aims at its own side of each budget. ``make check-port-budgets`` measures each level's side against the table; on top flow run 44 and partition flow run 43 every group is within its budget, with least margins of 7.3 ps (the top's side of ``smp_valid``) and 3.2 ps (the partition's side of ``cfg_rdata``). Held layers and planned repeaters (runs 23 to 29) and taking chains of repair buffers out before the global route (run 45) were tried and did not shorten the top's side.
+     - ``make check-port-budgets`` on the routed levels (self-test: fails with one group raised to 900 ps); partition whole sign-off run 11 and top whole sign-off run 5, and flat timing, which time both sides together
    * - DR-19
      - Found by the same review. The kit's extraction rules give M8 0.00845 and M9 0.00889 kohm per um at their 0.04 um minimum width (0.338 and 0.356 ohm per square). The flow set 8.4e-3 and 8.9e-3 and the plan called them ohm per square; a drop analysis that took them so would model a 2 um strap at 0.004 ohm per um in place of 0.17, and the top's readings and the choice of the strap pitch would leave out most of the mesh's own drop.
      - serious

@@ -263,7 +263,7 @@ Clock plan
 
 The partition's clock pin sits at the centre of its north edge. Its tree runs a trunk on M5 and M6 from the pin down to the leaf buffers. The SRAMs' clock pins stay on their gated branches and are taken by the tree builder as sinks of the register tree rather than a separate macro tree, so that the memories are clocked with the flip-flops around them (within 6 ps of the registers' mean on the routed partition). The clock tree stage fails if a memory lies more than 30 ps from that mean. The tree aims at 30 ps of skew, which the stage budget assumes.
 
-The top's root sits in the north block, below the ``clk`` pin. Its trunk runs on M7 down over the column and on M6 in the 8 um channels, to each partition's clock pin and to the top's leaf buffers. The top's tree allows for each partition's insertion delay, taken from the routed partition's timing views at each corner, so that the top's registers and the partitions' registers see the same mean arrival within the 30 ps that the port budgets assume. ``hclk`` has a small tree of its own in the north block under the same layer rule.
+The top's root sits in the north block, below the ``clk`` pin. Its trunk runs on M7 down over the column and on M6 in the 8 um channels, to each partition's clock pin and to the top's leaf buffers. The top's tree allows for each partition's insertion delay, taken from the routed partition's timing views at each corner, so that the top's registers and the partitions' registers see nearly the same mean arrival; the partitions' port budgets hold the offset that remains, since they are set from the routed levels (finding DR-18). ``hclk`` has a small tree of its own in the north block under the same layer rule.
 
 A clock net from a clock pin down to the inputs of the leaf buffers is a trunk net. The nets that the leaf buffers drive are leaf nets and may use any signal layer. The clock wiring report lists, for every clock at each level, the routed wire length on each layer for trunk nets and for leaf nets. It fails when a trunk net has wire below its layers (M5 in the partition, M6 at the top) beyond the via stacks and pin access at its buffers.
 
@@ -397,7 +397,7 @@ The FFE's products and sums are split into stages that fit 740 ps. An SRAM read 
 Port budgets
 ------------
 
-Each partition budget is the top's budget outside the block, plus the top's path to the partition's edge, plus 30 ps of skew between the top's registers and the partition's. The samples and symbols pass no register of the top. The ``cfg_`` and ``lck_`` buses are registered in the north block. The path to the farthest partition (``u_chan3``) runs up to 340 um down the east channel with repeaters, at about 55 ps per 100 um at SS under the grade's derates, which gives 190 ps. ``rst_n`` is registered at the top and routed like ``cfg_``.
+The partition's budgets count from its own mean clock arrival at its registers, and hold the top's side of each path together with the offset between the top's registers and the partition's. They were first derived from the top's budget outside the block, plus the top's path to the partition's edge, plus 30 ps of skew (column *first set* below). The samples and symbols pass no register of the top. The ``cfg_`` and ``lck_`` buses are registered in the north block, and the path to the farthest partition (``u_chan3``) was estimated at 190 ps down the east channel with repeaters (about 55 ps per 100 um at SS under the grade's derates). ``rst_n`` is registered at the top and routed like ``cfg_``. The routed levels did not hold these estimates (finding DR-18), and the budgets are now set from the two sides as measured, in five groups (column *set now*).
 
 .. list-table::
    :header-rows: 1
@@ -406,38 +406,38 @@ Each partition budget is the top's budget outside the block, plus the top's path
      - outside the top
      - top path
      - skew
-     - sum
-     - set (ps)
+     - first set (ps)
+     - set now (ps)
    * - ``smp_*`` in
      - 376 input delay
      - 30 port buffer and west strip
      - 30
-     - 436
      - 440
+     - 525
    * - ``sym_*`` out
      - 424 output delay
      - 45 wire across the east channel (31.5 um) and port buffer
      - 30
-     - 499
      - 500
-   * - ``cfg_``, ``lck_`` in
+     - 545
+   * - ``cfg_``, ``lck_``, ``rst_n`` in
      - 106 top register clock to output
      - 190 east channel
      - 30
-     - 326
      - 330
-   * - ``cfg_``, ``lck_`` out
+     - 630
+   * - ``cfg_ack``, ``cfg_err``, ``cfg_rdata`` out
      - 32 top register setup
      - 190 east channel
      - 30
-     - 252
      - 260
-   * - ``rst_n`` in
-     - as ``cfg_``
-     -
-     -
-     -
-     - 330
+     - 735
+   * - ``lck_valid``, ``lck_mean``, ``lck_sat`` out
+     - 32 top register setup
+     - 190 east channel
+     - 30
+     - 260
+     - 580
    * - scan pins, functional mode
      - 100 at the top
      - 200 up the channels
@@ -448,7 +448,7 @@ Each partition budget is the top's budget outside the block, plus the top's path
      - 3,000
      - 330
      -
-     -
+     - 3,350
      - 3,350
 
 The minimum delays are 0 at every partition port. The partition keeps the rest of the cycle for its own side of each path.
@@ -459,20 +459,55 @@ The minimum delays are 0 at every partition port. The partition keeps the rest o
    * - partition path
      - arithmetic
      - ps
-   * - sample pin to input register
-     - 941 - 28 - 440 - 32
-     - 441
-   * - output register to symbol pin
-     - 941 - 28 - 106 - 500
-     - 307
-   * - ``cfg_``, ``lck_`` pin to register
-     - 941 - 28 - 330 - 32
-     - 551
-   * - register to ``cfg_``, ``lck_`` pin
-     - 941 - 28 - 106 - 260
-     - 547
+   * - sample pin to input register, setup included
+     - 941 - 28 - 525
+     - 388
+   * - output register to symbol pin, clock to output included
+     - 941 - 28 - 545
+     - 368
+   * - ``cfg_``, ``lck_``, ``rst_n`` pin to register, setup included
+     - 941 - 28 - 630
+     - 283
+   * - register to ``cfg_ack``, ``cfg_err``, ``cfg_rdata`` pin, clock to output included
+     - 941 - 28 - 735
+     - 178
+   * - register to ``lck_valid``, ``lck_mean``, ``lck_sat`` pin, clock to output included
+     - 941 - 28 - 580
+     - 333
 
-The top's budgets outside the block are 376 ps on the samples and 424 ps on the symbols in ``clk``, 2.0 ns each way on the AHB-Lite ports and ``irq`` in ``hclk``, and 3.0 ns each way on every port in the shift mode. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. The 190 ps of the east channel was an estimate before the first top placement, and the routed top does not hold it (finding DR-18): its side of the link paths, from the mean clock arrival to a partition's input pin or from an output pin to the top's register and its setup, is up to 459 to 597 ps in and 640 to 683 ps out at SS, the worst of each partition. The two levels still close together, because the partitions register their link pins and take 172 to 240 ps of their own, but the budgets of the ``cfg_`` and ``lck_`` ports are open until they are set again from these figures.
+The top's budgets outside the block are 376 ps on the samples and 424 ps on the symbols in ``clk``, 2.0 ns each way on the AHB-Lite ports and ``irq`` in ``hclk``, and 3.0 ns each way on every port in the shift mode. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
+
+The routed top did not hold the first budgets (finding DR-18). Its side of the link paths reached 459 to 597 ps in and 640 to 683 ps out at SS (top flow run 32, counted from the top's own mean arrival): the estimate had left out the clock of the north block's registers, their run across the north block to the channel's mouth, the bridge's read multiplexer behind the output pins and the small repeaters that repair puts every 35 to 50 um. The samples and symbols carry the top's port buffer and, on the samples, the hold buffers that the 0 ps minimum input delay calls for (70 to 130 ps together, where 30 and 45 were planned), and their budgets count from the top's reference register, whose early and late arrivals differ by about 95 ps at SS under the grade's derates. The partitions register their link pins, and their own side took 172 to 240 ps on partition flow run 33.
+
+The budgets are now set per group in one table of the partition's constraints (``port_budgets``), from the two sides as measured on the routed levels, each leaving both sides a margin where the figures allow it. ``cfg_rdata`` had none: the top's worst side (683 to 710 ps in flow runs 32 to 38, counted from the top's mean arrival, and 731 ps in run 42, counted from the partition's) and the partition's (232 ps) added to more than the 913 ps after uncertainty, on different bits, so its group's budget of 735 ps asks the partition to bring its side to 178 ps. The partition is laid out against the table. The top's placement, tree, route and ECO stages time each partition by a budget view, a copy of its SS view in which the arcs of each budgeted pin are lengthened by that pin's slack in the partition, so that the top's repair aims at its own side of each budget rather than at the slack that the partition leaves. ``make check-port-budgets`` measures each level's side against the table, the top's from each partition's mean arrival as the top clocks it. On partition flow run 43 and top flow run 44:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget (ps)
+     - top's side, least margin
+     - partition's side, least margin
+   * - ``smp_*`` in
+     - 525
+     - 517.7 (``smp_valid``), 7.3
+     - 383.0 (``smp_valid``), 4.8
+   * - ``sym_*`` out
+     - 545
+     - 526.9 (``sym_q``), 18.1
+     - 231.1 (``sym_q``), 136.6
+   * - ``cfg_``, ``lck_``, ``rst_n`` in
+     - 630
+     - 532.1 (``lck_centre``), 97.9
+     - 273.8 (``lck_ack``), 8.9
+   * - ``cfg_ack``, ``cfg_err``, ``cfg_rdata`` out
+     - 735
+     - 669.7 (``cfg_rdata``), 65.3
+     - 174.6 (``cfg_rdata``), 3.2
+   * - ``lck_valid``, ``lck_mean``, ``lck_sat`` out
+     - 580
+     - 414.9 (``lck_mean``), 165.1
+     - 227.8 (``lck_mean``), 105.0
 
 IR drop
 -------

@@ -415,3 +415,147 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 30,714
      - utilization 0.510, IR 0.32%
      - :doc:`006-east-channel-review-and-cells`
+   * - 34
+     - ``creq_chan``, link budgets by group (630 in, 690 ``cfg_`` out, 580 ``lck_`` out)
+     - work tree on 65424af
+     - GDS; whole sign-off run 10, SIGNOFF PASS
+     - sign-off +18.0
+     - 0
+     - sign-off +42.5 / +12.4
+     - 0
+     - 0
+     - 31,243 placed (sign-off)
+     - link check: partition's ``cfg_rdata`` 190 ps against 223
+     - :doc:`007-port-budgets-and-release`
+   * - 35
+     - ``creq_top`` on 34
+     - work tree on 65424af
+     - GDS
+     - +5.3
+     - 0
+     - +30.9 / +6.9
+     - 0
+     - 0
+     - 22,018
+     - 6 slew misses: 771 buffers of the last setup repair came after the last slew repair
+     - :doc:`007-port-budgets-and-release`
+   * - 36
+     - ``creq_top``, slew repaired after the last setup repair
+     - work tree on 65424af
+     - GDS
+     - +4.9
+     - 0
+     - +31.0 / +6.9
+     - 0
+     - 0
+     - 22,217
+     - link check fails: top's ``cfg_rdata`` 693.2 ps against 690
+     - :doc:`007-port-budgets-and-release`
+   * - 37
+     - ``creq_chan``, ``cfg_`` outputs 710 ps
+     - work tree on 65424af
+     - GDS
+     - +15.1
+     - 0
+     - +45.7 / not recorded
+     - 0
+     - 0
+     - 30,581
+     - utilization 0.510
+     - :doc:`007-port-budgets-and-release`
+   * - 38
+     - ``creq_top`` on 37
+     - work tree on 65424af
+     - GDS
+     - +3.9
+     - 0
+     - +26.1 / +5.8
+     - 0
+     - 0
+     - 21,880
+     - link check fails: top's ``cfg_rdata`` 710.5 ps against 710, as the partition's side shrank
+     - :doc:`007-port-budgets-and-release`
+   * - 39
+     - ``creq_top``, budget view of the link pins in the repair stages
+     - work tree on 65424af
+     - GDS
+     - +2.9
+     - 0
+     - +26.2 / +7.0
+     - 0
+     - 0
+     - 21,307
+     - link check passes (least margin 32.4 ps); 2 slew misses behind a BUFx3 of the regular flavour
+     - :doc:`007-port-budgets-and-release`
+   * - 40
+     - ``creq_top``, ECO swaps slower drivers before growing
+     - work tree on 65424af
+     - GDS; whole sign-off started, stopped for run 44
+     - +2.9
+     - 0
+     - +26.2 / +7.0
+     - 0
+     - 0
+     - 21,307
+     - worst path ``smp_valid`` into ``u_chan2``: the partition's view puts 158.7 ps of setup on it
+     - :doc:`007-port-budgets-and-release`
+   * - 41
+     - ``creq_chan``, budget table with samples (510) and symbols (500), budgets from the partition's mean
+     - work tree on 65424af
+     - GDS
+     - +14.0
+     - 0
+     - +36.7 / +9.5
+     - 0
+     - 0
+     - 30,632
+     - the partition's ``smp_valid`` side 415 -> 338 ps
+     - :doc:`007-port-budgets-and-release`
+   * - 42
+     - ``creq_top`` on 41
+     - work tree on 65424af
+     - GDS
+     - +21.5
+     - 0
+     - +24.7 / +6.1
+     - 0
+     - 0
+     - 22,669
+     - port check fails: ``sym_*`` 514.6 to 523.5 ps against 500, ``cfg_rdata`` 731.2 against 710 (18 BUFx2 on 100 um)
+     - :doc:`007-port-budgets-and-release`
+   * - 43
+     - ``creq_chan``, samples 525, symbols 545, ``cfg_`` outputs 735
+     - d01b4c5
+     - GDS; whole sign-off run 11
+     - +3.2
+     - 0
+     - +38.5 / +13.7
+     - 0
+     - 0
+     - 31,193
+     - utilization 0.511; port check passes (least margin 3.2 ps, ``cfg_rdata``)
+     - :doc:`007-port-budgets-and-release`
+   * - 44
+     - ``creq_top`` on 43
+     - d01b4c5
+     - GDS; whole sign-off run 5
+     - +18.7
+     - 0
+     - +26.1 / +5.6
+     - 0
+     - 0
+     - 21,104
+     - utilization 0.677; port check passes (least margin 7.3 ps, ``smp_valid``)
+     - :doc:`007-port-budgets-and-release`
+   * - 45
+     - ``creq_top``, as 44 with chains of three or more repair buffers (2,991) taken out before the global route
+     - d01b4c5 and an experiment
+     - GDS
+     - +13.4
+     - 0
+     - +25.7 / +5.4
+     - 0
+     - 0
+     - 22,599
+     - port check fails: ``cfg_rdata`` 747.4 ps against 735; not kept
+     - :doc:`007-port-budgets-and-release`
