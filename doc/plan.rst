@@ -17,7 +17,7 @@ Data flows from west to east. The input registers and the history file sit at th
 .. figure:: images/creq_chan_routed.png
    :width: 100%
 
-   The routed partition of whole sign-off run 8 (M2 to M6), with the history file at the west edge, the tap file on the south edge and the sine table at the east edge, drawn by ``flow/picture.tcl``.
+   The routed partition of partition flow run 43, signed off in whole run 11 (M2 to M6), with the history file at the west edge, the tap file on the south edge and the sine table at the east edge, drawn by ``flow/picture.tcl``.
 
 Macros
 ------
@@ -367,7 +367,7 @@ Cell count
 
 ``N_TAPS`` is the sizing parameter. Cells are counted at the first synthesis and again after the first placement, and ``N_TAPS`` is set within 4 to 8 so that the placed partition comes nearest 30,000 cells. It is fixed before the outline is frozen. The first synthesis gave 29,571 cells with 6 taps, 27,399 with 5 and 25,451 with 4, about 2,060 cells a tap. The first placement at 6 taps held 34,292 cells, 1.16 times its synthesized count, which puts 5 taps at about 31,800 placed cells and 4 at about 29,500. ``N_TAPS`` is therefore 4.
 
-The layout adds to the top far more than to a partition, because the top's nets are long: the routed top of whole sign-off run 4 has 21,633 cells against 12,698 synthesized, 2,367 below its ceiling. Of the added cells about 4,300 are repeaters on the link buses, 3,500 other slew and length repair, 580 hold buffers (400 of them on the partitions' sample inputs) and 320 port buffers; the run record *East channel review, the top's added cells and sign-off* gives the account by kind.
+The layout adds to the top far more than to a partition, because the top's nets are long: the routed top of whole sign-off run 5 has 21,104 cells against 12,628 synthesized, 2,896 below its ceiling. Of the added cells about 3,900 are repeaters on the link buses, 3,800 other slew and length repair, 310 hold buffers (150 of them on the partitions' sample inputs) and 300 port buffers; the run record *Port budgets, sign-off and release 1.0* gives the account by kind.
 
 Stage timing
 ------------

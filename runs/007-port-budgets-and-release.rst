@@ -35,6 +35,20 @@ Its self-test (``make check-port-budgets-selftest``, in CI) raises the ``cfg_`` 
 
 The price of the split is the partition's margin: its worst setup slack in the flow fell from +28.6 ps (run 33) to +3.2 ps (run 43), on ``cfg_rdata`` and ``smp_valid``, since the budgets ask it for the time that the top does not have. The top's rose from +6.5 to +18.7 ps, and it has 529 fewer cells (21,104).
 
+The top's cells by kind (``make cell-account``) on flow run 44, against run 32 of the previous record:
+
+.. code-block:: text
+
+   kind                                       run 32   run 44
+   other synthesized cells                    10,003    9,933
+   scan flops (synthesis, swapped)             2,701    2,701
+   slew, load and length repair elsewhere      3,537    3,781
+   repeaters on the link buses                 4,318    3,909
+   port buffers                                  322      299
+   clock tree                                    152      154
+   hold buffers                                  583      308
+     of which on the partitions' sample inputs   403      146
+
 Other flow changes
 ==================
 
