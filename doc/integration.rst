@@ -4,12 +4,12 @@ Flamenco-CREQ integration notes
 
 Flamenco-CREQ is delivered as one hard block, ``creq_top``, built on ASAP7 at the long-life grade for 1.0625 GHz. It contains four placed copies of the partition ``creq_chan`` (``u_chan0`` at the north to ``u_chan3`` at the south), the lock engine, the AHB-Lite slave with its bridge, the reset synchronizers and two memories of its own. The chip places it with its west edge toward the front-end DSP and its east edge toward the soft demapper. Ports and registers are specified in :doc:`interface` and are not repeated here.
 
-Every figure below names its source. The recorded sign-off runs are partition whole run 8 and top whole run 4, both SIGNOFF PASS, on partition flow run 33 and top flow run 32. Their figures are given in the run record *East channel review, the top's added cells and sign-off* under *Sign-off*, and the clock, scan, SLVT and flat timing figures come from the project's checks on the same layouts. The other figures come from the reports of the hand-off set itself.
+Every figure below names its source. The recorded sign-off runs are partition whole run 11 and top whole run 5, both SIGNOFF PASS, on partition flow run 43 and top flow run 44. Their figures are given in the run record *Port budgets, sign-off and release 1.0* under *Sign-off*, and the clock, scan, SLVT and flat timing figures come from the project's checks on the same layouts. The other figures come from the reports of the hand-off set itself.
 
 Hand-off set
 ============
 
-``make handoff`` writes the set into ``build/handoff``, with one folder for each level and ``manifest.txt`` beside them. The manifest names the commit that the set was built from, lists every file that differed from that commit in the work tree, and gives the size and SHA-256 of every file of the set. The set's reports describe the layouts that it was written from. The set described here was built from commit 456fe6c with a clean work tree and holds 46 files. Its layouts are those of top flow run 32 and partition flow run 33, byte for byte the ones that the recorded runs signed off, so the set's reports and the sign-off describe the same layouts.
+``make handoff`` writes the set into ``build/handoff``, with one folder for each level and ``manifest.txt`` beside them. The manifest names the commit that the set was built from, lists every file that differed from that commit in the work tree, and gives the size and SHA-256 of every file of the set. The set's reports describe the layouts that it was written from. The set described here is that of release 1.0: it was built from commit 2bbfd94 with a clean work tree and holds 46 files. Its layouts are those of top flow run 44 and partition flow run 43, byte for byte the ones that the recorded runs signed off, so the set's reports and the sign-off describe the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ Hand-off set
    * - ``gds.rpt``, ``sdc_func.rpt``, ``sdc_shift.rpt``
      - checks of the GDS and of the stand-alone constraints
 
-The kit has one set of extraction rules, so the three SPEF files of a level are identical (one SHA-256 in the manifest) and are named by corner only for the chip's flow. ``gds.rpt`` confirms that the top's GDS holds the partition's own layout, with 10,217,523 shapes on 37 layers under ``creq_chan``, equal on every layer to the partition's GDS. ``sdc_func.rpt`` and ``sdc_shift.rpt`` read each stand-alone SDC back in a bare session and find every held constraint (1,241 at the top, 747 in the partition) and every slack equal to those of the project's constraints. ``grade.tcl`` names the graded views from the grade's own folder (``lib/``), which the set does not carry, so the chip writes its own (`Long-life grade`_).
+The kit has one set of extraction rules, so the three SPEF files of a level are identical (one SHA-256 in the manifest) and are named by corner only for the chip's flow. ``gds.rpt`` confirms that the top's GDS holds the partition's own layout, with 10,231,959 shapes on 37 layers under ``creq_chan``, equal on every layer to the partition's GDS. ``sdc_func.rpt`` and ``sdc_shift.rpt`` read each stand-alone SDC back in a bare session and find every held constraint (1,241 at the top, 747 in the partition) and every slack equal to those of the project's constraints. ``grade.tcl`` names the graded views from the grade's own folder (``lib/``), which the set does not carry, so the chip writes its own (`Long-life grade`_).
 
 Simulation of ``LEVEL.v`` needs the kit's cell models and the set's memory models. Flat timing of the chip reads the top's netlist and SPEF, with the partition's netlist and SPEF under each of ``u_chan0`` to ``u_chan3``.
 
@@ -106,17 +106,17 @@ The pins of ``creq_top``, from its LEF abstract, are all at the die's edge, each
      - M4
      - 164
      - ``chC_smp_*``
-     - beside each partition, at y = 244.1 to 291.6 (channel 0), 163.6 to 211.2, 83.3 to 130.8 and 2.8 to 50.4 (channel 3)
+     - beside each partition, at y = 244.2 to 281.6 (channel 0), 163.7 to 201.2, 83.4 to 120.8 and 2.9 to 40.4 (channel 3)
    * - east
      - M4
      - 100
      - ``chC_sym_*``
-     - beside each partition, at y = 260.3 to 314.9 (channel 0), 179.9 to 234.5, 99.5 to 154.1 and 19.1 to 73.7 (channel 3)
+     - beside each partition, at y = 264.7 to 314.9 (channel 0), 184.3 to 234.5, 103.9 to 154.1 and 23.5 to 73.7 (channel 3)
    * - north
      - M5
      - 102
      - AHB-Lite, ``irq``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``
-     - x = 117.8 to 162.7, with ``clk`` at 131.388, ``rst_n`` at 125.244, ``hclk`` at 124.188 and ``hresetn`` at 124.284
+     - x = 117.7 to 162.7, with ``clk`` at 131.292, ``rst_n`` at 128.124, ``hclk`` at 124.668 and ``hresetn`` at 125.436
    * - south
      - M5
      - 38
@@ -193,13 +193,13 @@ The static drop is at most 2.5% of the supply on each rail. It is shared between
      - 3.5
      - its M6 supply pins
      - 0.32% (2.2 mV)
-     - partition whole runs 8 and 9
+     - partition whole run 11
    * - ``creq_top``
      - 2.0%
      - 14.0
      - the bumps on M9
      - 1.33% on ``VDD``, 1.20% on ``VSS``
-     - top whole run 4
+     - top whole run 5
    * - block
      - 2.5%
      - 17.5
@@ -207,7 +207,7 @@ The static drop is at most 2.5% of the supply on each rail. It is shared between
      -
      -
 
-The block draws 72.6 mW on the sustained workload, counting each partition at the 14.83 mW of its own run (top whole run 4 and partition whole run 8). The memories are counted at 2.5 mW for each single-port and 1.5 mW for each 1R1W, 27 mW for the 14, and activity comes from a simulation without cell delays, so the power and every IR figure are estimates.
+The block draws 72.6 mW on the sustained workload, counting each partition at the 14.84 mW of its own run (top whole run 5 and partition whole run 11). The memories are counted at 2.5 mW for each single-port and 1.5 mW for each 1R1W, 27 mW for the 14, and activity comes from a simulation without cell delays, so the power and every IR figure are estimates.
 
 Clocks
 ======
@@ -236,7 +236,7 @@ The constraints of each mode set these periods and uncertainties, and the chip's
 
 Each port delay counts from the clock pin of the register whose arrival lies nearest the block's mean arrival of its clock. The chip's clock tree therefore treats ``clk`` and ``hclk`` as sinks with the block's insertion delay behind them, so that the block's mean arrival meets the chip's registers that exchange data with the block. Skew between the two comes out of the budgets under `Port timing`_. Each clock must reach its pin within the grade's 50 ps of transition. The timing views give the clock pins the model's own limit of about 78 ps, which is looser, so the chip applies the 50 ps itself. The views carry the insertion delay as minimum and maximum clock tree path arcs on both clock pins.
 
-The project's clock skew check on the routed top of run 32 gives these late arrivals after the pins, with the grade's derates and extracted wires (ps).
+The project's clock skew check on the routed top of run 44 gives these late arrivals after the pins, with the grade's derates and extracted wires (ps).
 
 .. list-table::
    :header-rows: 1
@@ -247,24 +247,24 @@ The project's clock skew check on the routed top of run 32 gives these late arri
      - FF, min to max (mean)
    * - ``clk``, top's registers
      - 2,590
-     - 492.8 to 503.9 (497.8)
-     - 254.3 to 264.3 (258.7)
+     - 511.1 to 525.5 (519.1)
+     - 265.3 to 274.3 (270.2)
    * - ``clk``, top's memories
      - 2
-     - 476.2 to 481.6 (478.9)
-     - 251.3 to 252.2 (251.8)
+     - 512.9 to 522.3 (517.6)
+     - 273.5 to 274.5 (274.0)
    * - ``clk``, partitions' clock pins
      - 4
-     - 227.0 to 252.9 (238.9)
-     - 127.4 to 145.2 (136.0)
+     - 231.8 to 257.6 (243.7)
+     - 129.4 to 147.2 (138.0)
    * - ``clk``, partitions' registers, flat timing check
      - 4 x 2,283
-     - 468.6 to 505.5
-     - 259.3 to 284.9
+     - 486.7 to 525.1
+     - 267.0 to 292.7
    * - ``hclk``, registers
      - 115
-     - 81.9 to 83.2 (82.5)
-     - 43.8 to 45.7 (44.7)
+     - 80.5 to 83.4 (82.5)
+     - 43.1 to 45.8 (44.9)
 
 The stand-alone SDC of the set names the reference register of each clock and its arrival, which lies within 0.2 ps of the mean of its clock's registers at every corner. These arrivals are taken midway between the early and the late arrival, so they lie below the late arrivals of the table above. The chip's tree is balanced against the set that it receives.
 
@@ -277,17 +277,17 @@ The stand-alone SDC of the set names the reference register of each clock and it
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - ``u_engine.product_low[30]``
-     - 451.9
-     - 313.4
-     - 236.1
+     - ``u_engine.gen_bank[0].narrow_count[1]``
+     - 472.6
+     - 328.0
+     - 247.1
    * - ``hclk``
-     - ``u_slave.bus_wdata[11]``
+     - ``u_slave.state[1]``
      - 73.9
-     - 52.1
-     - 40.3
+     - 52.2
+     - 40.4
 
-The top drives the four partitions' clock pins through a trunk of its own, a chain of repeaters down the column with a last buffer for each partition, balanced on the mean of SS and FF (run record *Top back end: clock tree and routing*). It runs on M7 over the column and on M6 in the channels. Inside each partition the trunk runs on M5 and M6 from the clock pin at the centre of its north edge (x = 69.3 um in the partition) to the leaf buffers. The partition's clock skew check gives its registers 259.1 to 270.1 ps after its pin at SS and 139.0 to 146.5 ps at FF, and its memories 266.6 to 272.2 ps and 144.1 to 147.5 ps.
+The top drives the four partitions' clock pins through a trunk of its own, a chain of repeaters down the column with a last buffer for each partition, balanced on the mean of SS and FF (run record *Top back end: clock tree and routing*). It runs on M7 over the column and on M6 in the channels. Inside each partition the trunk runs on M5 and M6 from the clock pin at the centre of its north edge (x = 69.3 um in the partition) to the leaf buffers. The partition's clock skew check gives its registers 273.5 to 286.1 ps after its pin at SS and 145.0 to 152.7 ps at FF, and its memories 278.5 to 284.9 ps and 148.0 to 152.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -299,16 +299,16 @@ The top drives the four partitions' clock pins through a trunk of its own, a cha
      - leaf wire
    * - ``creq_chan``
      - M5, M6
-     - 1,399 um
+     - 1,335 um
      - 99.5%
-     - 2,522 um
+     - 2,490 um
    * - ``creq_top``, ``clk`` and ``hclk``
      - M6, M7
-     - 1,661 um
-     - 98.8%
-     - 3,837 um
+     - 1,660 um
+     - 98.6%
+     - 3,693 um
 
-These are the set's ``clock_wiring.rpt`` figures, and no trunk wire lies off its layers beyond pin access. The clock slew check finds the worst transition on a clock pin at SS to be 47.8 ps at the top and 41.1 ps in the partition, within the grade's 50 ps.
+These are the set's ``clock_wiring.rpt`` figures, and no trunk wire lies off its layers beyond pin access. The clock slew check finds the worst transition on a clock pin at SS to be 43.6 ps at the top and 42.8 ps in the partition, within the grade's 50 ps.
 
 Resets
 ======
@@ -389,17 +389,17 @@ Every corner is timed with the grade's derates and transition limits. The chip l
    * - SS
      - 0.63 V, 100 C
      - setup and hold
-     - 1.3, 31.8
+     - 12.6, 26.4
    * - TT
      - 0.70 V, 25 C
      - timed only
-     - 182.0, 15.3
+     - 190.0, 12.4
    * - FF
      - 0.77 V, 0 C
      - hold
-     - 278.3, 6.7
+     - 282.3, 5.8
 
-The slacks are those of the set's ``sdc_func.rpt``, for the top alone with the partition's views. Top whole run 4 signed off setup at +5.1 ps and hold at +6.9 ps, and partition whole run 8 at +33.9 and +6.4 ps. The top's worst setup path at SS is the same in the set and in the sign-off, a sample input (``ch1_smp_valid`` into ``u_chan1``). The set is timed by the router's timer on the set's own parasitics, whose clock arrivals at the two ends of that path differ from the sign-off's by a few picoseconds, so its setup slack there is 3.8 ps lower. Flat timing of the same layouts, with all four partitions' netlists and parasitics in place of their views, gives setup +3.8 ps at SS and hold +6.5 ps at FF, 1.3 and 0.4 ps below the top's sign-off. Hold inside the partition is closed with 6 ps of margin to cover such differences.
+The slacks are those of the set's ``sdc_func.rpt``, for the top alone with the partition's views. Top whole run 5 signed off setup at +15.8 ps and hold at +5.9 ps, and partition whole run 11 at +1.4 and +13.8 ps. The top's worst setup path at SS is a sample input in the set and in the sign-off (``ch2_smp_valid`` into ``u_chan2``). The set is timed by the router's timer on the set's own parasitics, whose clock arrivals at the two ends of that path differ from the sign-off's by a few picoseconds, so its setup slack there is 3.2 ps lower. Flat timing of the same layouts, with all four partitions' netlists and parasitics in place of their views, gives setup +7.2 ps at SS and hold +5.6 ps at FF; hold is 0.3 ps below the top's sign-off, and setup lies above the partition's own +1.4 ps, whose worst path starts at a sample pin and counts the partition's budget there rather than the top's side. Hold inside the partition is closed with 6 ps of margin to cover such differences.
 
 The memories have a typical view only, and the same view serves every corner. The constraints derate them by 0.90 early and 1.15 late, and every path that starts or ends at a memory is an estimate at every corner. So are the SRAM read of 251 ps under the late derate and the memories' power.
 
@@ -487,7 +487,7 @@ The grade tightens the kit for 15 years of outdoor service. Its values stand in 
      - M5 and M6 in the partition, M6 and M7 at the top, at most 25% SLVT
      - the block's own layout flow
 
-On the signed-off layouts SLVT cells make up 16.0% of the partition's 30,714 standard cells and 8.1% of the top's 21,633 (the project's SLVT check).
+On the signed-off layouts SLVT cells make up 18.1% of the partition's 31,193 standard cells and 12.9% of the top's 21,104 (the project's SLVT check).
 
 The graded Liberty differs from the kit only in its transition limits. The script sets the library's ``default_max_transition`` and every pin's ``max_transition`` to 80 ps, and the limit of every clock input pin to 50 ps, adding one where the kit has none. Derates are not written into the Liberty, so the chip's constraints must apply them, as the set's stand-alone SDC does. The script only tightens. It stops and names the pin when a kit limit is already tighter than the grade, and it refuses settings with an early derate above 1.0 or a late one below 1.0.
 
@@ -496,12 +496,8 @@ To grade the chip's own libraries, the script is run with the set's settings and
 Open items
 ==========
 
-The open items are those listed in ``signoff/pending``.
+``signoff/pending`` lists nothing: both levels give SIGNOFF PASS with no item open. These points stand, each with its figure in the run record *Port budgets, sign-off and release 1.0*:
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - state
-   * - ``link_budgets``
-     - The routed top's side of the ``cfg_`` and ``lck_`` paths takes up to 459 to 597 ps into the partitions and 640 to 683 ps out of them at SS, against the partition's budgets of 330 and 260 ps (finding DR-18). Both levels still close together, because the partitions take 172 to 240 ps of their own, and the budgets are to be set again for each group of signals from these figures. The paths lie inside the block and touch none of its ports.
+- The partition's setup margin is +1.4 ps at SS, on a sample input. The samples' minimum input delay of 0 ps calls for hold buffers at both levels, and they take 118 ps inside the partition on that path. A chip that can give the samples a minimum input delay above 0 would let both levels take hold buffers out; the block's constraints have not been changed for it.
+- Inside the block the partitions' port budgets (physical plan, *Port budgets*) are set per group from the routed levels, and the top's layout holds its own side to them. They are the block's own and touch none of its ports.
+- Five mutants survive with a stated reason and no test (run record *East channel review, the top's added cells and sign-off*).

@@ -129,3 +129,4 @@ Not done
 - The partition's setup margin is now 3 to 5 ps on ``cfg_rdata`` and ``smp_valid``. A wider margin for both would need a shorter top side: the top's read multiplexer behind ``cfg_rdata``, and a minimum input delay on the sample ports from the chip's launching registers, which would take off the hold buffers, are the candidates; neither was tried.
 - The repair-buffer chains on the link buses (up to 21 buffers on one net) stay; taking them out before the global route made the top worse (run 45).
 - No test was added for the five surviving mutants; each stands with the reason given in the previous run record.
+- The shift mode's partition budget of 3,350 ps is still derived in ``constraints/creq_chan.shift.sdc`` from the former 330 ps of the functional mode. The functional budgets now reach 735 ps, and 3,350 ps still holds the top's side of every shift path (under 700 ps, since the link buses are driven by the top's registers, not by the 3,000 ps outside); the comment was left as it is for release 1.0, because any change to the constraints rebuilds the partition.
