@@ -123,6 +123,30 @@ The project's checks on the same layouts (``make checks``) all pass:
 
 The clock skew checks pass at both levels and corners. Flat timing reads setup 7.2 ps at SS, above the partition's own +1.4 ps, since the partition's worst path starts at a sample pin, where flat timing puts the top's real side in place of the partition's budget; it reads hold 5.6 ps, 0.3 ps below the top's sign-off.
 
+Release 1.0
+===========
+
+The release candidate is commit 2bbfd94. From a clean checkout of it, with ``build/`` an empty folder, ``make release`` built both levels from the RTL to GDS, ran ``make signoff`` at the sign-off command's release bars (``--release``: nothing may be open) and then ``make handoff``:
+
+- ``creq_chan`` and ``creq_top`` give SIGNOFF PASS at the release bars, with the record check passing against ``runs/signoff.csv`` (``runs/signoff/creq_chan-release-1.0.txt``, ``creq_top-release-1.0.txt``). The lock check had nothing to compare, since the checkout lay outside the project's folder; it passed in whole runs 11 and 5.
+- Every project check passes, with the same figures as on the working layouts, and so does the floorplan check of the routed partition (``runs/release-1.0/verdicts.txt``).
+- The DEF and GDS of both levels are byte for byte those of flow runs 43 and 44 that whole runs 11 and 5 signed off.
+- ``make handoff`` built all 46 files of the hand-off set with every GDS and SDC read-back check passing; its manifest (``runs/release-1.0/manifest.txt``) names commit 2bbfd94 with a clean work tree, and every file equals, by SHA-256, the set built on the working layouts.
+
+.. code-block:: text
+
+   SIGNOFF PASS creq_chan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS creq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   build/handoff/manifest.txt: 46 files at 2bbfd94397b9, work tree clean
+
+   bytes     sha256 (first 16)  file
+   42642410  612d9d8ccfbeefab   creq_chan/creq_chan.gds
+   628437    72a026fe66a1a52a   creq_chan/creq_chan_SS.lib
+   125799856 39207a1f478d8227   creq_top/creq_top.gds
+   1008579   3d907d75cc7c9269   creq_top/creq_top_SS.lib
+
+The commits after 2bbfd94 change only documents, ``runs/`` and ``tools/README.rst``, which no build step reads; the tag ``v1.0`` stands on the commit that adds this record.
+
 Not done
 ========
 
