@@ -28,13 +28,16 @@ set core [at_mean_arrival clk]
 
 # samples, west edge, from the top's input ports: 376 outside the top; the
 # plan added 30 for the port buffer and 30 of skew (440). On the routed top
-# (flow run 40) the port buffer and the hold buffer that the 0 ps minimum
-# input delay calls for take 70 to 75 ps, and the partitions' registers are
-# clocked 40 to 50 ps before the top's at SS, so the top's side reaches
-# about 495 ps, set to 510.
-# symbols, east edge, to the top's output ports: 424 outside the top + 45 for
-# the wire across the east channel, 31.5 um, and the port buffer + 30 = 499,
-# set to 500.
+# the port buffer and the hold buffers that the 0 ps minimum input delay
+# calls for take 70 to 130 ps, and the input delay counts from the top's
+# reference register's late arrival, about 45 ps after its registers' mean at
+# SS under the grade's derates: the top's side reaches 517.7 ps on flow run 44
+# (smp_valid), set to 525.
+# symbols, east edge, to the top's output ports: 424 outside the top; the plan
+# added 45 for the wire across the east channel and the port buffer and 30 of
+# skew (500). The output delay counts from the reference register's early
+# arrival, about 50 ps before the mean at SS: the top's side reaches 526.9 ps
+# on flow run 44, set to 545.
 # configuration and lock buses, east edge, and rst_n, north edge: the top
 # registers them in its north block and runs them down the east channel with
 # repeaters. Measured at SS on top flow run 32 and partition flow run 33 (the
@@ -43,10 +46,11 @@ set core [at_mean_arrival clk]
 #   cfg_ack, cfg_err, cfg_rdata  top up to 683 (cfg_rdata), partition up to 232
 #   lck_valid, lck_mean, lck_sat top up to 486 (lck_valid), partition up to 215
 # Each group's budget is the top's worst side plus about half of what the two
-# sides leave of the 913 ps after uncertainty. cfg_rdata has no room on these
-# figures: its budget of 710 ps leaves the top 17 ps over the worst of flow
-# runs 32, 35 and 36 (683, 675, 693 ps) and asks the partition to bring its
-# side from 232 to 203 ps or less.
+# sides leave of the 913 ps after uncertainty: 630 in, 580 for the lck_
+# outputs. cfg_rdata has no room on these figures; the top's side of it took
+# 683 to 731 ps over flow runs 32 to 42, and its group's budget of 735 ps asks
+# the partition for 178 ps or less (174.6 on flow run 43, with the top at
+# 669.7 on flow run 44).
 set port_budgets {
     in  {smp_valid smp_i0* smp_q0* smp_i1* smp_q1*} 525
     out {sym_valid sym_i* sym_q*} 545

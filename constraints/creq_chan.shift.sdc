@@ -14,8 +14,11 @@ set_timing_derate -early -cell_delay $grade_macro_early_derate $memories
 set_timing_derate -late -cell_delay $grade_macro_late_derate $memories
 
 # port budgets
-# every port takes the top's 3000 ps outside the block and the top's longest
-# path to this block's edge (330 ps, as in the functional mode), set to 3350
+# every port takes 3350 ps: the top's 3000 ps outside the block and 330 ps for
+# the top's path to this block's edge, as first planned for the functional
+# mode. The functional budgets of the link buses now reach 735 ps, but those
+# paths start at the top's own registers, not behind the 3000 ps outside, so
+# 3350 ps holds every shift path to and from this block.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
