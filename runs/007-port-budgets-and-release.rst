@@ -126,26 +126,28 @@ The clock skew checks pass at both levels and corners. Flat timing reads setup 7
 Release 1.0
 ===========
 
-The release candidate is commit 2bbfd94. From a clean checkout of it, with ``build/`` an empty folder, ``make release`` built both levels from the RTL to GDS, ran ``make signoff`` at the sign-off command's release bars (``--release``: nothing may be open) and then ``make handoff``:
+The first release candidate, commit 2bbfd94, passed every step below from a clean checkout. Its partition constraints still carried comments with the first figures of the port budgets (samples 510, symbols 500, ``cfg_`` outputs 710 ps, and a shift budget derived from 330 ps) beside a table that sets 525, 545 and 735, and the stand-alone SDC of the hand-off set carries those comments to chip integration. Commit 03b3986 corrects the comments alone; rebuilt from synthesis, both levels' DEF, GDS, netlists and the partition's views came out byte for byte as before. Commit 03b3986 is the release candidate of release 1.0.
+
+From a clean checkout of 03b3986, with ``build/`` an empty folder, ``make release`` built both levels from the RTL to GDS, ran ``make signoff`` at the sign-off command's release bars (``--release``: nothing may be open) and then ``make handoff``:
 
 - ``creq_chan`` and ``creq_top`` give SIGNOFF PASS at the release bars, with the record check passing against ``runs/signoff.csv`` (``runs/signoff/creq_chan-release-1.0.txt``, ``creq_top-release-1.0.txt``). The lock check had nothing to compare, since the checkout lay outside the project's folder; it passed in whole runs 11 and 5.
 - Every project check passes, with the same figures as on the working layouts, and so does the floorplan check of the routed partition (``runs/release-1.0/verdicts.txt``).
 - The DEF and GDS of both levels are byte for byte those of flow runs 43 and 44 that whole runs 11 and 5 signed off.
-- ``make handoff`` built all 46 files of the hand-off set with every GDS and SDC read-back check passing; its manifest (``runs/release-1.0/manifest.txt``) names commit 2bbfd94 with a clean work tree, and every file equals, by SHA-256, the set built on the working layouts.
+- ``make handoff`` built all 46 files of the hand-off set with every GDS and SDC read-back check passing; its manifest (``runs/release-1.0/manifest.txt``) names commit 03b3986 with a clean work tree. Every file equals, by SHA-256, the set built on the working layouts before the comments were corrected, but for the partition's two stand-alone SDC files, which differ in their comments only.
 
 .. code-block:: text
 
    SIGNOFF PASS creq_chan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS creq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
-   build/handoff/manifest.txt: 46 files at 2bbfd94397b9, work tree clean
+   build/handoff/manifest.txt: 46 files at 03b3986ec403, work tree clean
 
-   bytes     sha256 (first 16)  file
-   42642410  612d9d8ccfbeefab   creq_chan/creq_chan.gds
-   628437    72a026fe66a1a52a   creq_chan/creq_chan_SS.lib
-   125799856 39207a1f478d8227   creq_top/creq_top.gds
-   1008579   3d907d75cc7c9269   creq_top/creq_top_SS.lib
+   bytes      sha256 (first 16)  file
+   42642410   612d9d8ccfbeefab   creq_chan/creq_chan.gds
+   628437     72a026fe66a1a52a   creq_chan/creq_chan_SS.lib
+   125799856  39207a1f478d8227   creq_top/creq_top.gds
+   1008579    3d907d75cc7c9269   creq_top/creq_top_SS.lib
 
-The commits after 2bbfd94 change only documents, ``runs/`` and ``tools/README.rst``, which no build step reads; the tag ``v1.0`` stands on the commit that adds this record.
+The commits after 03b3986 change only documents and ``runs/``, which no build step reads; the tag ``v1.0`` stands on the commit that adds this record.
 
 Not done
 ========

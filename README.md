@@ -8,7 +8,7 @@ The routed top `creq_top` of top flow run 44 (179.3 by 364.0 um core): the four 
 
 ## Status
 
-**Release 1.0** (tag `v1.0`). Figures below come from commit 571dad1 (the layouts of commit d01b4c5: partition flow run 43 and top flow run 44) and are recorded in `runs/signoff.csv`. The release candidate, commit 2bbfd94, was built from a clean checkout with an empty `build/` by `make release`: SIGNOFF PASS at both levels at the sign-off command's release bars, every project check passing, the same DEF and GDS byte for byte, and the full hand-off set of both levels (`runs/release-1.0/`, run record `runs/007-port-budgets-and-release.rst`). The integration notes (`doc/integration.rst`) describe that set.
+**Release 1.0** (tag `v1.0`). Figures below come from commit 571dad1 (the layouts of commit d01b4c5: partition flow run 43 and top flow run 44) and are recorded in `runs/signoff.csv`. The release candidate, commit 03b3986, was built from a clean checkout with an empty `build/` by `make release`: SIGNOFF PASS at both levels at the sign-off command's release bars, every project check passing, the same DEF and GDS byte for byte, and the full hand-off set of both levels (`runs/release-1.0/`, run record `runs/007-port-budgets-and-release.rst`). The integration notes (`doc/integration.rst`) describe that set.
 
 Closed:
 
