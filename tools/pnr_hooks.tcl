@@ -9,3 +9,10 @@ proc route_nets_on_layers {nets layers} {
 proc route_time_limit {seconds} {
     return [list -droute_time_limit $seconds]
 }
+
+# near misses get no higher price in area than other setup repair: on the
+# partition's first layout with spare cells the closing step of a repair on
+# global routes put 4,897 inverters (4.8% of the area) into a 2 ps miss
+proc plain_setup_prices {} {
+    set_opt_config -area_per_period 1.2
+}
