@@ -11,8 +11,10 @@ proc route_time_limit {seconds} {
 }
 
 # near misses get no higher price in area than other setup repair: on the
-# partition's first layout with spare cells the closing step of a repair on
-# global routes put 4,897 inverters (4.8% of the area) into a 2 ps miss
+# partition's first layouts with spare cells the closing step of a repair on
+# global routes put 4,897 inverters (4.8% of the area) into a 2 ps miss, and
+# the placement's repair 6,818 buffers (7.5%) into one endpoint 3.7 ps short;
+# the setting is stored in the design and holds in the stages that follow
 proc plain_setup_prices {} {
     set_opt_config -area_per_period 1.2
 }
