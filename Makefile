@@ -80,11 +80,12 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 
-# the floorplan and scan targets on the routed partition
+# the floorplan, spare cell and scan targets on the routed levels
 .PHONY: check-floorplan-routed
 
-check-floorplan-routed: $(CHAN)/final/final.def
-	$(CHECK_FLOORPLAN) --level creq_chan --def $< --stage route
+check-floorplan-routed: $(CHAN)/final/final.def $(TOP)/final/final.def $(TOP_PARTITION_VIEWS)
+	$(CHECK_FLOORPLAN) --level creq_chan --def $(CHAN)/final/final.def --stage route
+	$(CHECK_FLOORPLAN) --level creq_top --def $(TOP)/final/final.def --stage route --lef $(CHAN)/views/creq_chan.lef
 
 # continuous integration
 # CI takes the partition through placement and the top through synthesis; the

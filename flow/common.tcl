@@ -18,7 +18,8 @@ proc stage_failed {message} {
 }
 
 # the partition's port budgets by group, as its functional constraints set
-# them: a list of direction (in or out), port patterns and budget in ps
+# them: a list of direction (in or out), port patterns, budget and hold
+# budget in ps
 proc port_budget_table {} {
     set sdc $::constraints_dir/creq_chan.func.sdc
     if {![file exists $sdc]} {
@@ -31,15 +32,16 @@ proc port_budget_table {} {
     if {![regexp {\nset port_budgets \{(.*?)\n\}} $text -> table]} {
         error "no port_budgets table in $sdc"
     }
-    if {[catch {llength $table} count] || $count == 0 || $count % 3} {
-        error "port_budgets in $sdc is not a list of direction, ports and budget"
+    if {[catch {llength $table} count] || $count == 0 || $count % 4} {
+        error "port_budgets in $sdc is not a list of direction, ports, budget and hold budget"
     }
     set entries {}
-    foreach {direction patterns budget} $table {
-        if {$direction ni {in out} || ![string is double -strict $budget] || ![llength $patterns]} {
-            error "unreadable port_budgets entry: $direction {$patterns} $budget"
+    foreach {direction patterns budget hold} $table {
+        if {$direction ni {in out} || ![string is double -strict $budget] || ![string is double -strict $hold]
+            || ![llength $patterns]} {
+            error "unreadable port_budgets entry: $direction {$patterns} $budget $hold"
         }
-        lappend entries [list $direction $patterns $budget]
+        lappend entries [list $direction $patterns $budget $hold]
     }
     return $entries
 }
@@ -440,11 +442,45 @@ proc check_macros {} {
     }
 }
 
+# spare cells keep the cell and place that the spare step gave them
+proc check_spares {stage} {
+    if {$stage in {floorplan scan pdn spares}} {
+        return
+    }
+    set path $::level_dir/spares/spares.txt
+    if {![file exists $path]} {
+        stage_failed "no spare cell list at $path"
+    }
+    set file [open $path]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    set block [ord::get_db_block]
+    set changed {}
+    foreach line $lines {
+        lassign $line cluster name master x y orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend changed "$name removed"
+            continue
+        }
+        lassign [$inst getLocation] at_x at_y
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend changed "$name resized to [[$inst getMaster] getName]"
+        } elseif {[$inst getPlacementStatus] ne "FIRM" || $at_x != [dbu $x] || $at_y != [dbu $y]} {
+            lappend changed "$name moved or unfixed"
+        }
+    }
+    if {$changed ne {}} {
+        stage_failed "[llength $changed] of [llength $lines] spare cells changed: [lrange $changed 0 9]"
+    }
+}
+
 # end of every stage
 proc finish_stage {stage {write_def 0}} {
     check_constrained
     check_macros
     check_supplies
+    check_spares $stage
     set dir [stage_dir $stage]
     write_db $dir/$stage.odb
     if {$write_def} {

@@ -10,6 +10,8 @@ unset_case_analysis [get_ports $scan_enable]
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set dir [stage_dir cts]
+read_tool_hooks
+plain_setup_prices
 
 # wire estimates
 source $kit_dir/setRC.tcl
@@ -62,7 +64,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "buffered $count ports"
 if {$level eq "creq_top"} {
-    read_tool_hooks
     source [file dirname [info script]]/cts_top.tcl
     pad_top_buffers
     fence_port_buffers

@@ -36,8 +36,13 @@ $(STAMPS)/pdn_creq_chan.sha: $(CHAN)/scan/scan.odb
 $(CHAN)/pdn/pdn.odb: $(STAMPS)/pdn_creq_chan.sha
 	$(call layout_stage,creq_chan,pdn_chan,pdn)
 
-STAMP_place_creq_chan = $(CHAN)/pdn/pdn.odb flow/place.tcl $(FLOW_SETTINGS) $(CHAN_SDC)
-$(STAMPS)/place_creq_chan.sha: $(CHAN)/pdn/pdn.odb
+STAMP_spares_creq_chan = $(CHAN)/pdn/pdn.odb flow/spares.tcl $(FLOW_SETTINGS) $(CHAN_SDC)
+$(STAMPS)/spares_creq_chan.sha: $(CHAN)/pdn/pdn.odb
+$(CHAN)/spares/spares.odb $(CHAN)/spares/spares.txt &: $(STAMPS)/spares_creq_chan.sha
+	$(call layout_stage,creq_chan,spares,spares)
+
+STAMP_place_creq_chan = $(CHAN)/spares/spares.odb flow/place.tcl $(FLOW_SETTINGS) $(CHAN_SDC)
+$(STAMPS)/place_creq_chan.sha: $(CHAN)/spares/spares.odb
 $(CHAN)/place/place.odb $(CHAN)/place/place.def &: $(STAMPS)/place_creq_chan.sha
 	$(call layout_stage,creq_chan,place,place)
 
@@ -70,7 +75,8 @@ VIEW_CORNERS := SS TT FF
 # and the budget view at SS, for the top's repair stages
 CHAN_VIEWS := $(CHAN)/views/creq_chan.lef $(VIEW_CORNERS:%=$(CHAN)/views/creq_chan_%.lib) \
 	$(CHAN)/views/budget/creq_chan_SS.lib
-STAMP_views_creq_chan = $(CHAN)/final/final.odb flow/views.tcl flow/budget_view.py $(FLOW_SETTINGS) $(CHAN_SDC)
+STAMP_views_creq_chan = $(CHAN)/final/final.odb flow/views.tcl flow/budget_view.py $(FLOW_SETTINGS) $(CHAN_SDC) \
+	build/grade/grade.tcl
 $(STAMPS)/views_creq_chan.sha: $(CHAN)/final/final.odb
 $(CHAN_VIEWS) &: $(STAMPS)/views_creq_chan.sha
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
@@ -82,7 +88,7 @@ $(CHAN_VIEWS) &: $(STAMPS)/views_creq_chan.sha
 	done
 	@mkdir -p $(CHAN)/views/budget
 	$(PYTHON) flow/budget_view.py --lib $(CHAN)/views/creq_chan_SS.lib --slacks $(CHAN)/views/port_slack_SS.txt \
-		--out $(CHAN)/views/budget/creq_chan_SS.lib
+		--grade $(BUILD)/grade/grade.tcl --out $(CHAN)/views/budget/creq_chan_SS.lib
 
 # this view of the placed partition serves the top's synthesis
 STAMP_abstract_creq_chan = $(CHAN)/place/place.odb flow/abstract.tcl $(FLOW_SETTINGS) $(CHAN_SDC)
@@ -116,8 +122,13 @@ $(STAMPS)/pdn_creq_top.sha: $(TOP)/scan/scan.odb
 $(TOP)/pdn/pdn.odb: $(STAMPS)/pdn_creq_top.sha
 	$(call layout_stage,creq_top,pdn_top,pdn)
 
-STAMP_place_creq_top = $(TOP)/pdn/pdn.odb flow/place.tcl $(FLOW_SETTINGS) $(TOP_SDC) $(CHAN_VIEWS)
-$(STAMPS)/place_creq_top.sha: $(TOP)/pdn/pdn.odb $(CHAN_VIEWS)
+STAMP_spares_creq_top = $(TOP)/pdn/pdn.odb flow/spares.tcl $(FLOW_SETTINGS) $(TOP_SDC)
+$(STAMPS)/spares_creq_top.sha: $(TOP)/pdn/pdn.odb
+$(TOP)/spares/spares.odb $(TOP)/spares/spares.txt &: $(STAMPS)/spares_creq_top.sha
+	$(call layout_stage,creq_top,spares,spares)
+
+STAMP_place_creq_top = $(TOP)/spares/spares.odb flow/place.tcl $(FLOW_SETTINGS) $(TOP_SDC) $(CHAN_VIEWS)
+$(STAMPS)/place_creq_top.sha: $(TOP)/spares/spares.odb $(CHAN_VIEWS)
 $(TOP)/place/place.odb $(TOP)/place/place.def &: $(STAMPS)/place_creq_top.sha
 	$(call layout_stage,creq_top,place,place)
 
@@ -181,4 +192,9 @@ check-floorplan-selftest: $(CHAN)/place/place.def
 	! cmp -s $< $(CHECK_DIR)/moved_pin.def
 	! $(CHECK_FLOORPLAN) --level creq_chan --def $(CHECK_DIR)/moved_pin.def > $(CHECK_DIR)/moved_pin.log 2>&1
 	grep -q "smp_valid is on the east edge, not the west" $(CHECK_DIR)/moved_pin.log
+	# and on one whose spare NAND2 of cluster c00 was resized
+	sed -e 's/^\( *- spare_c00_nand2x1_1 \)NAND2x1_/\1NAND2x2_/' $< > $(CHECK_DIR)/resized_spare.def
+	! cmp -s $< $(CHECK_DIR)/resized_spare.def
+	! $(CHECK_FLOORPLAN) --level creq_chan --def $(CHECK_DIR)/resized_spare.def > $(CHECK_DIR)/resized_spare.log 2>&1
+	grep -q "spare_c00_nand2x1_1 is NAND2x2_ASAP7_75t_R, not NAND2x1_ASAP7_75t_R" $(CHECK_DIR)/resized_spare.log
 	@echo "check-floorplan-selftest: PASS"

@@ -29,7 +29,7 @@ define handoff_run
 endef
 
 define handoff_level
-HANDOFF_FILES_$(1) := $(1).gds gds.rpt $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) $(1).v $(1)_lvs.v \
+HANDOFF_FILES_$(1) := $(1).gds gds.rpt $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) $(1).v $(1)_lvs.v $(1)_spares.txt \
 	$(HANDOFF_CORNERS:%=$(1)_%.spef) $(HANDOFF_MODES:%=$(1).%.sdc) $(HANDOFF_MODES:%=sdc_%.rpt) clock_wiring.rpt \
 	$(HANDOFF_GRADE_FILES:%=grade/%) $(HANDOFF_MACROS:%=models/%.v)
 HANDOFF_ALL += $$(HANDOFF_FILES_$(1):%=$(HANDOFF)/$(1)/%)
@@ -46,12 +46,13 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_lvs.v $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) &: $(BUILD)/$(1)/final/final.odb \
+$(HANDOFF)/$(1)/$(1)_lvs.v $(HANDOFF)/$(1)/$(1)_spares.txt $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) &: \
+		$(BUILD)/$(1)/final/final.odb \
 		flow/handoff_layout.tcl $(FLOW_SETTINGS) $(GRADED) $(HANDOFF_LAYOUT_INPUTS_$(1))
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 	$$(call handoff_run,$(HANDOFF_WORK)/$(1)/layout.log,flow/handoff_layout.tcl,\
 		LEVEL=$(1) BUILD_DIR=$(BUILD) HANDOFF_DIR=$(HANDOFF)/$(1) SPEF_CORNERS="$(HANDOFF_CORNERS)")
-	@for file in $(HANDOFF)/$(1)/$(1)_lvs.v $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef); do \
+	@for file in $(HANDOFF)/$(1)/$(1)_lvs.v $(HANDOFF)/$(1)/$(1)_spares.txt $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef); do \
 		test -s $$$$file || { echo "$$$$file was not written"; exit 1; }; done
 
 # constraints, each mode written out whole and read back in a bare session

@@ -4,11 +4,13 @@ source [file dirname [info script]]/common.tcl
 set partition_budget_view 1
 
 read_libraries
-read_db $level_dir/pdn/pdn.odb
+read_db $level_dir/spares/spares.odb
 read_constraints func
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set dir [stage_dir place]
+read_tool_hooks
+plain_setup_prices
 
 # wire estimates
 source $kit_dir/setRC.tcl
@@ -180,13 +182,11 @@ foreach {port members} $chains {
 global_placement -timing_driven -density $place_density -skip_initial_place -keep_resize_below_overflow 0
 estimate_parasitics -placement
 repair_design
-if {$level eq "creq_top"} {
-    # sizing alone meets the clock here; the buffering pass that followed put
-    # 2,517 buffers on the link buses, whose wires it cannot yet price
-    repair_timing -setup -skip_pin_swap -sequence {size vt_swap}
-} else {
-    repair_timing -setup -skip_pin_swap
-}
+# sizing alone, at both levels: the buffering pass put 2,517 buffers on the
+# top's link buses, whose wires it cannot yet price, and 6,818 buffers into a
+# partition with spare cells for one endpoint that sizing left 3.7 ps short;
+# what sizing leaves is repaired once the tree is built
+repair_timing -setup -skip_pin_swap -sequence {size vt_swap}
 connect_supplies
 detailed_placement
 improve_placement

@@ -50,6 +50,7 @@ if {$overflow > 0} {
 
 # repair on the global routes
 estimate_parasitics -global_routing
+plain_setup_prices
 # repair only what misses its margin, since the timer sizes every cell once asked
 repair_design -slew_margin $route_slew_margin($level) -cap_margin $cap_margin
 if {[worst_slack -max -corner [lindex $repair_corners 0]] < $setup_margin} {

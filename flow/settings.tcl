@@ -127,6 +127,26 @@ array set scan_first_port {creq_chan 0 creq_top 16}
 set scan_enable scan_en
 set scan_mode scan_mode
 
+# spare cells, in clusters on a grid of each level's core; cells by drive and
+# function, x1 to x2, tie cells last
+set spare_prefix spare_
+set spare_flop SDFHx1
+set spare_gates {
+    NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 INVx2 BUFx2
+    AO22x1 OA22x2 XOR2x1 XNOR2x1
+}
+set spare_flavour ASAP7_75t_R
+# inputs tied high; every other spare input is tied low
+set spare_high_inputs {NOR2x1 OA22x2 XNOR2x1}
+# columns and rows of clusters over the partition's core and the top's north
+# block; the top adds one cluster beside each partition in the west strip and
+# in the east channel
+array set spare_grid {creq_chan {8 4} creq_top {8 2}}
+# flops of a cluster by clock; the channels' clusters hold none
+array set spare_flops {creq_chan {clk clk} creq_top {clk clk hclk}}
+# no register farther than this from its nearest cluster, in um
+array set spare_reach {creq_chan 14.0 creq_top 17.0}
+
 # corners for repair after placement, and for the timing views
 set repair_corners {SS FF}
 set view_corners {SS TT FF}

@@ -208,17 +208,24 @@ class Checker:
         if missing:
             raise CheckError("masters without LEF")
 
+    def is_spare(self, name):
+        return name.startswith(self.settings["spare_prefix"])
+
     def check_utilization(self):
         core = self.core()
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         area = 0.0
+        spare_area = 0.0
         for name, component in self.components.items():
             master = self.masters[component["master"]]
             if master["class"] == "CORE SPACER" or component["master"].startswith("DECAP"):
                 continue
             area += master["width"] * master["height"]
+            if self.is_spare(name):
+                spare_area += master["width"] * master["height"]
         utilization = area / core_area
-        figures = f"(utilization {utilization:.3f} of {core_area:.1f} um2)"
+        bare = (area - spare_area) / core_area
+        figures = f"(utilization {utilization:.3f}, {bare:.3f} without spare cells, of {core_area:.1f} um2)"
         if self.level != "creq_chan":
             self.report("utilization", [], figures)
             return
@@ -231,6 +238,88 @@ class Checker:
         elif abs(utilization - target) > 0.02:
             problems.append(f"utilization {utilization:.3f} is not within 0.02 of {target:.2f}")
         self.report("utilization", problems, figures)
+
+    def spare_plan(self):
+        """Cluster name and the cells the plan gives it, as (suffix, master base)."""
+        columns, rows = (int(v) for v in tcl_list(self.settings["spare_grid"][self.level]))
+        clocks = tcl_list(self.settings["spare_flops"][self.level])
+        gates = tcl_list(self.settings["spare_gates"])
+        flop = self.settings["spare_flop"]
+        first = "c" if self.level == "creq_chan" else "n"
+        clusters = {f"{first}{index:02d}": clocks for index in range(columns * rows)}
+        if self.level == "creq_top":
+            partitions = self.blocks({"creq_chan"})
+            for index in range(len(partitions)):
+                clusters[f"w{index}"] = []
+                clusters[f"e{index}"] = []
+        plan = {}
+        for cluster, flops in clusters.items():
+            cells = [(f"flop_{clock}{count}", flop) for count, clock in enumerate(flops, 1)]
+            cells += [(f"{gate.lower()}_{count}", gate) for count, gate in enumerate(gates, 1)]
+            cells += [("tiehi", "TIEHIx1"), ("tielo", "TIELOx1")]
+            plan[cluster] = cells
+        return plan
+
+    def check_spares(self):
+        prefix = self.settings["spare_prefix"]
+        flavour = self.settings["spare_flavour"]
+        high_inputs = set(tcl_list(self.settings["spare_high_inputs"]))
+        reach = float(self.settings["spare_reach"][self.level])
+        plan = self.spare_plan()
+        pins_of = defaultdict(dict)
+        for net, connections in self.layout["nets"].items():
+            for inst, pin in connections:
+                pins_of[inst][pin] = net
+        problems = []
+        centres = {}
+        expected = set()
+        for cluster, cells in plan.items():
+            points = []
+            for suffix, base in cells:
+                name = f"{prefix}{cluster}_{suffix}"
+                expected.add(name)
+                component = self.components.get(name)
+                if component is None:
+                    problems.append(f"{name} is missing")
+                    continue
+                if component["master"] != f"{base}_{flavour}":
+                    problems.append(f"{name} is {component['master']}, not {base}_{flavour}")
+                if component["status"] != "FIXED":
+                    problems.append(f"{name} is {component['status']}, not FIXED")
+                box = self.box(name)
+                points.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+                if base.startswith("TIE") or suffix.startswith("flop_"):
+                    continue
+                tie = "high" if base in high_inputs else "low"
+                master = self.masters[component["master"]]
+                for pin, shape in master["pins"].items():
+                    if shape["direction"] == "INPUT" and shape["use"] == "SIGNAL":
+                        net = pins_of[name].get(pin)
+                        if net != f"{prefix}{cluster}_{tie}":
+                            problems.append(f"{name}/{pin} is on {net}, not {prefix}{cluster}_{tie}")
+            if points:
+                centres[cluster] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        extra = [name for name in self.components if self.is_spare(name) and name not in expected]
+        problems += [f"{name} is not in the plan" for name in extra]
+        registers = [name for name, component in self.components.items()
+                     if not self.is_spare(name) and component["master"].startswith(("SDF", "DFF"))]
+        if not registers or not centres:
+            raise CheckError("no registers or no spare clusters to measure")
+        farthest, where = 0.0, ""
+        for name in registers:
+            box = self.box(name)
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            distance = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres.values())
+            if distance > farthest:
+                farthest, where = distance, name
+        if farthest > reach:
+            problems.append(f"{where} lies {farthest:.1f} um from the nearest spare cluster, over {reach:.1f} um")
+        spares = len(expected) - len([p for p in problems if p.endswith("is missing")])
+        cells = len([n for n, c in self.components.items()
+                     if self.masters[c["master"]]["class"] not in ("CORE SPACER", "CORE WELLTAP", "BLOCK")])
+        self.report("spare cells", problems,
+                    f"({len(plan)} clusters, {spares} spare cells of {cells} cells, "
+                    f"{cells - spares} without them; farthest register {farthest:.1f} um from a cluster)")
 
     def check_aspect(self):
         core = self.core()
@@ -518,6 +607,7 @@ class Checker:
     def run(self):
         self.check_placed()
         self.check_utilization()
+        self.check_spares()
         self.check_aspect()
         self.check_channels()
         self.check_macros()
