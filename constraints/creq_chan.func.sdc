@@ -28,16 +28,15 @@ set core [at_mean_arrival clk]
 
 # samples, west edge, from the top's input ports: 376 outside the top; the
 # plan added 30 for the port buffer and 30 of skew (440). On the routed top
-# the port buffer and the hold buffers that the 0 ps minimum input delay
-# calls for take 70 to 130 ps, and the input delay counts from the top's
-# reference register's late arrival, about 45 ps after its registers' mean at
-# SS under the grade's derates: the top's side reaches 517.7 ps on flow run 44
-# (smp_valid), set to 525.
+# the port buffer takes 30 to 45 ps at SS, and the input delay counts from the
+# top's reference register's late arrival, about 45 ps after its registers'
+# mean at SS under the grade's derates: the top's side reaches 450.2 ps on
+# flow run 49, set to 475.
 # symbols, east edge, to the top's output ports: 424 outside the top; the plan
 # added 45 for the wire across the east channel and the port buffer and 30 of
 # skew (500). The output delay counts from the reference register's early
-# arrival, about 50 ps before the mean at SS: the top's side reaches 526.9 ps
-# on flow run 44, set to 545.
+# arrival, about 50 ps before the mean at SS, and the top repairs the
+# symbols' hold: the top's side reaches 561.8 ps on flow run 49, set to 575.
 # configuration and lock buses, east edge, and rst_n, north edge: the top
 # registers them in its north block and runs them down the east channel with
 # repeaters. Measured at SS on top flow run 32 and partition flow run 33 (the
@@ -48,24 +47,33 @@ set core [at_mean_arrival clk]
 # Each group's budget is the top's worst side plus about half of what the two
 # sides leave of the 913 ps after uncertainty: 630 in, 580 for the lck_
 # outputs. cfg_rdata has no room on these figures; the top's side of it took
-# 683 to 731 ps over flow runs 32 to 42, and its group's budget of 735 ps asks
-# the partition for 178 ps or less (174.6 on flow run 43, with the top at
-# 669.7 on flow run 44).
+# 683 to 735 ps over flow runs 32 to 47, and its group's budget of 735 ps asks
+# the partition for 178 ps or less.
+# hold budgets, the last column: the earliest arrival that the top's side
+# gives at FF without repair, from this block's mean arrival, less 7 to 15 ps,
+# so that each path's hold is repaired at one level only. Measured on top
+# flow run 44: the samples come about 38 ps before the mean through the port
+# buffer alone, so this block repairs their hold (-50); the cfg_, lck_ and
+# rst_n inputs come 40.3 (rst_n) to 125 ps after it (40); the top repairs the
+# outputs' hold, and takes the symbols 7 ps before the mean (-15), cfg_ack,
+# cfg_err and cfg_rdata 38 ps after it (25) and the lck_ outputs 29 ps after
+# it (15). A negative output hold budget asks this block to deliver no
+# earlier than that much after its mean.
 set port_budgets {
-    in  {smp_valid smp_i0* smp_q0* smp_i1* smp_q1*} 525
-    out {sym_valid sym_i* sym_q*} 545
-    in  {cfg_req cfg_write cfg_addr* cfg_wdata* lck_ack lck_centre* lck_boost* lck_ul* lck_ll* rst_n} 630
-    out {cfg_ack cfg_err cfg_rdata*} 735
-    out {lck_valid lck_mean* lck_sat} 580
+    in  {smp_valid smp_i0* smp_q0* smp_i1* smp_q1*} 475 -50
+    out {sym_valid sym_i* sym_q*} 575 -15
+    in  {cfg_req cfg_write cfg_addr* cfg_wdata* lck_ack lck_centre* lck_boost* lck_ul* lck_ll* rst_n} 630 40
+    out {cfg_ack cfg_err cfg_rdata*} 735 25
+    out {lck_valid lck_mean* lck_sat} 580 15
 }
-foreach {direction patterns budget} $port_budgets {
+foreach {direction patterns budget hold} $port_budgets {
     set ports [get_ports $patterns]
     if {$direction eq "in"} {
         set_input_delay {*}$core -max $budget $ports
-        set_input_delay {*}$core -min 0 $ports
+        set_input_delay {*}$core -min $hold $ports
     } else {
         set_output_delay {*}$core -max $budget $ports
-        set_output_delay {*}$core -min 0 $ports
+        set_output_delay {*}$core -min $hold $ports
     }
 }
 

@@ -197,15 +197,23 @@ check-clock-slew-selftest: $(GRADED)
 # port budgets (design review DR-18): the top's side of the paths through
 # each partition's samples, symbols, cfg_, lck_ and rst_n pins against the
 # group budgets in the partition's constraints, and the partition's side
-# against what they leave of the cycle
-.PHONY: check-port-budgets check-port-budgets-creq_chan check-port-budgets-creq_top check-port-budgets-selftest
+# against what they leave of the cycle; setup at SS, and hold at FF against
+# the groups' hold budgets
+.PHONY: check-port-budgets check-port-budgets-creq_chan check-port-budgets-creq_top check-port-budgets-selftest \
+	check-port-hold-budgets-creq_chan check-port-hold-budgets-creq_top
 
-check-port-budgets: check-port-budgets-creq_chan check-port-budgets-creq_top
+check-port-budgets: check-port-budgets-creq_chan check-port-budgets-creq_top \
+	check-port-hold-budgets-creq_chan check-port-hold-budgets-creq_top
 
 check-port-budgets-creq_chan check-port-budgets-creq_top: check-port-budgets-%: $(GRADED)
 	$(CHECK_LEVEL_ENV) CHECK_DB=$(FINAL_DB_$*) SPEF="$(FINAL_SPEF_$*)" CHECK_DIR=$(CHECKS)/ports \
 		$(RUN_CHECK) --name port-budgets-$* --log $(CHECKS)/ports/port_budgets_$*.log \
 		--show $(CHECKS)/ports/port_budgets_$*.rpt -- $(PNR) scripts/port_budgets.tcl
+
+check-port-hold-budgets-creq_chan check-port-hold-budgets-creq_top: check-port-hold-budgets-%: $(GRADED)
+	$(CHECK_LEVEL_ENV) CHECK_DB=$(FINAL_DB_$*) SPEF="$(FINAL_SPEF_$*)" CHECK_DIR=$(CHECKS)/ports PORT_CHECK=hold \
+		$(RUN_CHECK) --name port-hold-budgets-$* --log $(CHECKS)/ports/port_hold_budgets_$*.log \
+		--show $(CHECKS)/ports/port_hold_budgets_$*.rpt -- $(PNR) scripts/port_budgets.tcl
 
 # must fail on the partition with the cfg_ read-back group's budget raised
 # to 900 ps, which leaves the partition 13 ps of the cycle
@@ -214,13 +222,24 @@ check-port-budgets-selftest: $(GRADED)
 	@rm -rf $(PORT_BAD) && mkdir -p $(PORT_BAD)/constraints
 	cp constraints/*.sdc $(PORT_BAD)/constraints/
 	ln -s $(abspath $(BUILD)) $(PORT_BAD)/build
-	perl -pi -e 's/^(\s*out \{cfg_ack cfg_err cfg_rdata\*\}) \d+$$/$$1 900/' $(PORT_BAD)/constraints/creq_chan.func.sdc
+	perl -pi -e 's/^(\s*out \{cfg_ack cfg_err cfg_rdata\*\}) \d+( -?\d+)$$/$$1 900$$2/' $(PORT_BAD)/constraints/creq_chan.func.sdc
 	! cmp -s constraints/creq_chan.func.sdc $(PORT_BAD)/constraints/creq_chan.func.sdc
 	! LEVEL=creq_chan BUILD_DIR=$(BUILD) CHECK_DB=$(SELFTEST_DB) CHECK_DIR=$(PORT_BAD) CONSTRAINTS_DIR=$(PORT_BAD)/constraints \
 		$(RUN_CHECK) --name port-budgets-creq_chan --log $(PORT_BAD)/port_budgets.log \
 		-- $(PNR) scripts/port_budgets.tcl > $(PORT_BAD)/port_budgets_run.log 2>&1
-	grep -q "^CHECK port-budgets-creq_chan: FAIL [0-9]* of [0-9]* groups over their limit: .*cfg_rdata [0-9.]* ps over 12.8" \
+	grep -q "^CHECK port-budgets-creq_chan: FAIL [0-9]* of [0-9]* groups miss their limit: .*cfg_rdata [0-9.]* ps over 12.8" \
 		$(PORT_BAD)/port_budgets_run.log
+	@echo "check-port-budgets-selftest: setup PASS"
+	# and the hold check with the samples' hold budget at -300 ps, where
+	# they would arrive 300 ps before the partition's mean clock
+	cp constraints/creq_chan.func.sdc $(PORT_BAD)/constraints/
+	perl -pi -e 's/^(\s*in  \{smp_valid [^}]*\} \d+) -?\d+$$/$$1 -300/' $(PORT_BAD)/constraints/creq_chan.func.sdc
+	! cmp -s constraints/creq_chan.func.sdc $(PORT_BAD)/constraints/creq_chan.func.sdc
+	! LEVEL=creq_chan BUILD_DIR=$(BUILD) CHECK_DB=$(SELFTEST_DB) CHECK_DIR=$(PORT_BAD) CONSTRAINTS_DIR=$(PORT_BAD)/constraints \
+		PORT_CHECK=hold $(RUN_CHECK) --name port-hold-budgets-creq_chan --log $(PORT_BAD)/port_hold_budgets.log \
+		-- $(PNR) scripts/port_budgets.tcl > $(PORT_BAD)/port_hold_budgets_run.log 2>&1
+	grep -q "^CHECK port-hold-budgets-creq_chan: FAIL [0-9]* of [0-9]* groups miss their limit: .*smp_[a-z0-9]* [0-9.]* ps over -300.0" \
+		$(PORT_BAD)/port_hold_budgets_run.log
 	@echo "check-port-budgets-selftest: PASS"
 
 # link buses at the top, a report for the run record: wire by layer of each

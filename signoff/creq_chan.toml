@@ -27,31 +27,31 @@ sdc = ["constraints/creq_chan.func.sdc"]
 name = "shift"
 sdc = ["constraints/creq_chan.shift.sdc"]
 
-# port budgets, as constraints/creq_chan.func.sdc derives them
+# port budgets, as constraints/creq_chan.func.sdc derives them: [hold budget, budget]
 [[timing.port]]
 name = ["smp_*"]
 modes = ["func"]
-input_ns = [0.0, 0.525]
+input_ns = [-0.05, 0.475]
 
 [[timing.port]]
 name = ["sym_*"]
 modes = ["func"]
-output_ns = [0.0, 0.545]
+output_ns = [-0.015, 0.575]
 
 [[timing.port]]
 name = ["cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "lck_ack", "lck_centre", "lck_boost", "lck_ul", "lck_ll", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.63]
+input_ns = [0.04, 0.63]
 
 [[timing.port]]
 name = ["cfg_ack", "cfg_err", "cfg_rdata"]
 modes = ["func"]
-output_ns = [0.0, 0.735]
+output_ns = [0.025, 0.735]
 
 [[timing.port]]
 name = ["lck_valid", "lck_mean", "lck_sat"]
 modes = ["func"]
-output_ns = [0.0, 0.58]
+output_ns = [0.015, 0.58]
 
 [[timing.port]]
 name = ["scan_*"]
