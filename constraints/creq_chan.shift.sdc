@@ -27,3 +27,18 @@ set_input_delay {*}$core -max 3350 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 3350 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# hold budgets of the functional constraints' table, since the top's side of
+# each path is the same wire and register in both modes; without them the
+# link inputs, which the functional budget of 40 ps leaves with fewer hold
+# buffers, miss hold in shift by up to 15 ps against a 0 ps minimum delay
+set functional [open [file join [file dirname [info script]] creq_chan.func.sdc]]
+regexp {\nset port_budgets \{(.*?)\n\}} [read $functional] -> port_budgets
+close $functional
+foreach {direction patterns budget hold} $port_budgets {
+    if {$direction eq "in"} {
+        set_input_delay {*}$core -min $hold [get_ports $patterns]
+    } else {
+        set_output_delay {*}$core -min $hold [get_ports $patterns]
+    }
+}

@@ -238,7 +238,7 @@ check-port-budgets-selftest: $(GRADED)
 	! LEVEL=creq_chan BUILD_DIR=$(BUILD) CHECK_DB=$(SELFTEST_DB) CHECK_DIR=$(PORT_BAD) CONSTRAINTS_DIR=$(PORT_BAD)/constraints \
 		PORT_CHECK=hold $(RUN_CHECK) --name port-hold-budgets-creq_chan --log $(PORT_BAD)/port_hold_budgets.log \
 		-- $(PNR) scripts/port_budgets.tcl > $(PORT_BAD)/port_hold_budgets_run.log 2>&1
-	grep -q "^CHECK port-hold-budgets-creq_chan: FAIL [0-9]* of [0-9]* groups miss their limit: .*smp_[a-z0-9]* [0-9.]* ps over -300.0" \
+	grep -q "^CHECK port-hold-budgets-creq_chan: FAIL [0-9]* of [0-9]* groups miss their limit: .*smp_[a-z0-9]* -\?[0-9.]* ps over -300.0" \
 		$(PORT_BAD)/port_hold_budgets_run.log
 	@echo "check-port-budgets-selftest: PASS"
 

@@ -59,8 +59,35 @@ modes = ["func"]
 input_ns = [0.0, 0.33]
 output_ns = [0.0, 0.33]
 
+# shift: 3.35 ns each way, with the functional hold budgets on the budgeted
+# groups, as constraints/creq_chan.shift.sdc sets them
 [[timing.port]]
-name = ["*"]
+name = ["smp_*"]
+modes = ["shift"]
+input_ns = [-0.05, 3.35]
+
+[[timing.port]]
+name = ["sym_*"]
+modes = ["shift"]
+output_ns = [-0.015, 3.35]
+
+[[timing.port]]
+name = ["cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "lck_ack", "lck_centre", "lck_boost", "lck_ul", "lck_ll", "rst_n"]
+modes = ["shift"]
+input_ns = [0.04, 3.35]
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_err", "cfg_rdata"]
+modes = ["shift"]
+output_ns = [0.025, 3.35]
+
+[[timing.port]]
+name = ["lck_valid", "lck_mean", "lck_sat"]
+modes = ["shift"]
+output_ns = [0.015, 3.35]
+
+[[timing.port]]
+name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 3.35]
 output_ns = [0.0, 3.35]
