@@ -151,6 +151,21 @@ check-flat-timing-selftest: $(GRADED)
 	grep -q "^CHECK flat-timing: FAIL missing SPEF .*none.spef" $(CHECKS)/flat/selftest/run.log
 	@echo "check-flat-timing-selftest: PASS"
 
+# and when every other net of the partition's SPEF is left out; this needs the
+# SPEF files of a run of check-flat-timing on the routed levels
+.PHONY: check-flat-timing-annotation-selftest
+check-flat-timing-annotation-selftest: $(GRADED)
+	@test -s $(CHECKS)/flat/spef/creq_chan.spef -a -s $(CHECKS)/flat/spef/creq_top.spef \
+		|| { echo "run make check-flat-timing first"; exit 1; }
+	@mkdir -p $(CHECKS)/flat/selftest
+	awk '/^\*D_NET/ { count++; skip = (count % 2 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
+		$(CHECKS)/flat/spef/creq_chan.spef > $(CHECKS)/flat/selftest/half.spef
+	! $(FLAT_RUN) --top-netlist $(FLAT_TOP_NETLIST) --chan-netlist $(FLAT_CHAN_NETLIST) \
+		--top-spef $(CHECKS)/flat/spef/creq_top.spef --chan-spef $(CHECKS)/flat/selftest/half.spef \
+		--out $(CHECKS)/flat/selftest > $(CHECKS)/flat/selftest/half.log 2>&1
+	grep -q "^CHECK flat-timing: FAIL .* nets have no parasitics" $(CHECKS)/flat/selftest/half.log
+	@echo "check-flat-timing-annotation-selftest: PASS"
+
 # SLVT share and clock transition of the final databases
 FINAL_DB_creq_chan ?= $(CHAN)/final/final.odb
 FINAL_DB_creq_top ?= $(TOP)/final/final.odb

@@ -88,16 +88,39 @@ set parasitics [expr {!$skipped ? "spef" : $read ? "spef in part" : "no wires"}]
 # a SPEF read under the wrong instance leaves its nets without wires
 set annotated "no annotation"
 if {$read} {
-    tee -variable annotation -quiet {report_parasitic_annotation}
-    puts $annotation
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
         cannot_run $name "cannot read the parasitic annotation report"
     }
+    # an output that drives no net (a spare gate's, an adder's unused carry)
+    # has no wire to annotate
+    set unannotated 0
+    set open 0
+    set listing [lindex [regexp -inline {unannotated drivers\.(.*?)Found \d+ partially} $annotation] 1]
+    foreach line [split $listing \n] {
+        set pin_name [string trim $line]
+        if {$pin_name eq ""} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin]} {
+            cannot_run $name "the annotation report lists $pin_name, which is no pin"
+        }
+        if {[llength [get_nets -quiet -of_objects $pin]]} {
+            incr unannotated
+        } else {
+            incr open
+        }
+    }
+    if {$unannotated + $open != $listed} {
+        cannot_run $name "the annotation report lists [expr {$unannotated + $open}] drivers, not $listed"
+    }
+    puts "$listed drivers without parasitics, $open of them on no net"
     set nets [llength [get_nets -hierarchical *]]
     if {!$skipped && $unannotated > 0.01 * $nets} {
         cannot_run $name "$unannotated of $nets nets have no parasitics"
     }
-    set annotated "$unannotated drivers without parasitics"
+    set annotated "$unannotated drivers on a net without parasitics, $open on no net"
 }
 
 # slack, paths and latency
