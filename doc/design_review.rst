@@ -113,5 +113,40 @@ The plan was checked before design work by working concrete cases through it and
      - minor
      - The plan gives the frozen figures: core 179.280 by 363.960 um from 10.368 + 138.672 + 30.240 across and 4 x 72.360 + 3 x 8.040 + 50.400 up, 25 um of east edge below the sine table and 39 um of west edge above the history file, 28 VDD and 32 VSS bumps counting the pads that the die's edge cuts, and rows of 9.828 um in the west strip and 29.700 um in the east channel.
      - floorplan of the frozen outline, ``placement`` at the top
+   * - DR-21
+     - Found by the review of the spare cells and hold budgets, which was made as the plan's, with only the requirements and the plan. A sample input repaired to its 6 ps margin against a 0 ps minimum input delay needs 50 ps more at FF when the hold budget is -50 ps, which is 100 to 125 ps more at SS, while the samples' setup budget gives the partition only 50 ps more (525 to 475), so ``smp_valid`` (383.0 ps of 387.8 on flow run 43) would miss setup at SS by 45 to 70 ps.
+     - high
+     - The case did not hold on the routed layouts, and the plan is unchanged. The data bits' paths in the partition are short (the port buffer and the input register's multiplexer), so their hold buffers fit: ``smp_i0[6]`` takes seven (101 ps at FF, 266 ps at SS, the ratio the case assumed) and keeps 9.7 ps of setup on partition flow run 51. ``smp_valid``, whose path runs through the input registers' enables, takes three (118 ps at SS, as on run 43, where its repair against 0 ps had already left 20 ps more hold slack than it needed) and keeps 10.5 ps. The top's side of the samples is at most 458.9 ps of 475 on top flow run 52.
+     - ``make check-port-budgets`` on partition flow run 51 and top flow run 52, ``slack`` in partition whole sign-off run 12
+   * - DR-22
+     - Found by the same review. An interrupt bit raised by a ``clk`` event and read on ``hclk`` needs two synchronizer stages and a status flop on ``hclk``, three flops, where a north-block cluster held one on ``hclk``; and a synchronizer built of spare flops stands outside the synchronizer wrapper that the crossing check recognizes.
+     - medium
+     - The premise does not hold for this design: the interrupt status and enable bits are ``clk`` registers, and their OR reaches ``irq`` through the existing synchronizer into ``hclk``, so a new bit takes ``clk`` flops and gates only. Each north-block cluster now holds two ``clk`` flops and one ``hclk`` flop, and the plan and the integration notes state that no spare flop serves as a synchronizer stage.
+     - the plan's *Spare cells*; ``check_floorplan.py`` (cluster content)
+   * - DR-23
+     - Found by the same review. Stitching by location would chain a cluster's ``hclk`` flop into its ``clk`` flop, 1.35 um away, which mixes clocks in a chain and can miss hold in shift.
+     - medium
+     - The premise does not hold: the top's stitching keeps one chain for each clock (16 on ``clk``, 17 on ``hclk``) and orders each by location within it. The plan now says so, and the floorplan check fails a chain that mixes clocks.
+     - ``check_floorplan.py`` on the routed top (chains 16 and 17, 2,620 and 129 flops on flow run 52), ``make check-scan``
+   * - DR-24
+     - Found by the same review. The hold budget of the ``cfg_``, ``lck_`` and ``rst_n`` inputs, 40 ps, left 0.3 ps to the top's side of ``rst_n`` as measured on top flow run 44 (40.3 ps), against the plan's own rule of 7 to 15 ps.
+     - minor
+     - The run-44 figure was the v1.0 top's. On the tops laid out against the new budgets (flow runs 47 to 52) the top's side of the group is 51 ps or more (``rst_n`` 51.2 ps on run 52), so 40 ps keeps at least 11 ps. The plan gives both figures, and the check fails if a later top brings the group under 40 ps.
+     - ``make check-port-budgets`` (hold, at FF) on top flow run 52
+   * - DR-25
+     - Found by the same review. The plan moved the symbols' setup budget because the top's side "had 4 ps left", where its table gave 18.1 ps on run 44.
+     - minor
+     - The 4 ps came from a trial top (flow run 47) that repaired the symbols' hold with 22 buffers, and the move to 560 ps then to 575 ps rests on top flow run 49, where the top's side reached 561.8 ps. The plan quotes these figures.
+     - ``make check-port-budgets`` on top flow run 52
+   * - DR-26
+     - Found by the same review. The plan's distance from a register to the nearest cluster had no stated measure, and by the grid alone the top's farthest register could be 19 to 23 um from the nearest spare cell under ``mem_means``. The cluster beside the history file moves 6.8 um, not the "up to 6 um" stated.
+     - minor
+     - The distance is measured from the centre of the register's cell to the mean of the centres of the cluster's cells, and the floorplan check reads it on the routed layout: 12.1 um in the partition (limit 14) and 16.4 um at the top (limit 17), since the top's registers stand in the middle of the north block, away from its memories. The plan gives the moves as measured by the spare step.
+     - ``check_floorplan.py`` (spare cells) on the routed levels
+   * - DR-27
+     - Found by the same review. A read multiplexer bit added on the partition's ``cfg_rdata`` with spare gates adds about 27 ps at SS and the wire to a cluster up to 14 um away, while the partition's side of ``cfg_rdata`` had 3.2 ps of margin.
+     - minor
+     - Stated as a limit of metal-only changes in the integration notes: a change on a path with less margin than its spare gates and wire add must be timed before it is made, and the ``cfg_rdata`` bits of the partition are such paths (least margin 10.9 ps on partition flow run 51).
+     - integration notes, *Spare cells and metal-only changes*
 
 The phase loop's stage table sums to 11 cycles, which leaves two spare against the bound of 13.

@@ -4,12 +4,12 @@ Flamenco-CREQ integration notes
 
 Flamenco-CREQ is delivered as one hard block, ``creq_top``, built on ASAP7 at the long-life grade for 1.0625 GHz. It contains four placed copies of the partition ``creq_chan`` (``u_chan0`` at the north to ``u_chan3`` at the south), the lock engine, the AHB-Lite slave with its bridge, the reset synchronizers and two memories of its own. The chip places it with its west edge toward the front-end DSP and its east edge toward the soft demapper. Ports and registers are specified in :doc:`interface` and are not repeated here.
 
-Every figure below names its source. The recorded sign-off runs are partition whole run 11 and top whole run 5, both SIGNOFF PASS, on partition flow run 43 and top flow run 44. Their figures are given in the run record *Port budgets, sign-off and release 1.0* under *Sign-off*, and the clock, scan, SLVT and flat timing figures come from the project's checks on the same layouts. The other figures come from the reports of the hand-off set itself.
+Every figure below names its source. The recorded sign-off runs are partition whole run 13 and top whole run 6, both SIGNOFF PASS, on partition flow run 51 and top flow run 52. Their figures are given in the run record *Spare cells, hold budgets and release 1.1* under *Sign-off*, and the clock, scan, SLVT and flat timing figures come from the project's checks on the same layouts. The other figures come from the reports of the hand-off set itself.
 
 Hand-off set
 ============
 
-``make handoff`` writes the set into ``build/handoff``, with one folder for each level and ``manifest.txt`` beside them. The manifest names the commit that the set was built from, lists every file that differed from that commit in the work tree, and gives the size and SHA-256 of every file of the set. The set's reports describe the layouts that it was written from. The set described here is that of release 1.0: it was built from commit 03b3986 with a clean work tree and holds 46 files. Its layouts are those of top flow run 44 and partition flow run 43, byte for byte the ones that the recorded runs signed off, so the set's reports and the sign-off describe the same layouts.
+``make handoff`` writes the set into ``build/handoff``, with one folder for each level and ``manifest.txt`` beside them. The manifest names the commit that the set was built from, lists every file that differed from that commit in the work tree, and gives the size and SHA-256 of every file of the set. The set's reports describe the layouts that it was written from. The set described here is that of release 1.1: it was built from the release candidate, RC_COMMIT, with a clean work tree and holds 48 files. Its layouts are those of top flow run 52 and partition flow run 51, byte for byte the ones that the recorded runs signed off, so the set's reports and the sign-off describe the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +26,8 @@ Hand-off set
      - netlist for simulation and equivalence, scan stitched, without physical cells or supply ports, the top's with the partitions as instances of ``creq_chan``
    * - ``LEVEL_lvs.v``
      - netlist for LVS, with ``VDD`` and ``VSS`` ports, taps and fill
+   * - ``LEVEL_spares.txt``
+     - every spare cell, with its cell, lower-left corner in um and orientation (`Spare cells and metal-only changes`_)
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - parasitics of the routed level, the top's without those inside the partitions
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
@@ -39,7 +41,7 @@ Hand-off set
    * - ``gds.rpt``, ``sdc_func.rpt``, ``sdc_shift.rpt``
      - checks of the GDS and of the stand-alone constraints
 
-The kit has one set of extraction rules, so the three SPEF files of a level are identical (one SHA-256 in the manifest) and are named by corner only for the chip's flow. ``gds.rpt`` confirms that the top's GDS holds the partition's own layout, with 10,231,959 shapes on 37 layers under ``creq_chan``, equal on every layer to the partition's GDS. ``sdc_func.rpt`` and ``sdc_shift.rpt`` read each stand-alone SDC back in a bare session and find every held constraint (1,241 at the top, 747 in the partition) and every slack equal to those of the project's constraints. ``grade.tcl`` names the graded views from the grade's own folder (``lib/``), which the set does not carry, so the chip writes its own (`Long-life grade`_).
+The kit has one set of extraction rules, so the three SPEF files of a level are identical (one SHA-256 in the manifest) and are named by corner only for the chip's flow. ``gds.rpt`` confirms that the top's GDS holds the partition's own layout, with 10,259,141 shapes on 37 layers under ``creq_chan``, equal on every layer to the partition's GDS. ``sdc_func.rpt`` and ``sdc_shift.rpt`` read each stand-alone SDC back in a bare session and find every held constraint (1,241 at the top, 747 in the partition) and every slack equal to those of the project's constraints. ``grade.tcl`` names the graded views from the grade's own folder (``lib/``), which the set does not carry, so the chip writes its own (`Long-life grade`_).
 
 Simulation of ``LEVEL.v`` needs the kit's cell models and the set's memory models. Flat timing of the chip reads the top's netlist and SPEF, with the partition's netlist and SPEF under each of ``u_chan0`` to ``u_chan3``.
 
@@ -193,13 +195,13 @@ The static drop is at most 2.5% of the supply on each rail. It is shared between
      - 3.5
      - its M6 supply pins
      - 0.32% (2.2 mV)
-     - partition whole run 11
+     - partition whole run 13
    * - ``creq_top``
      - 2.0%
      - 14.0
      - the bumps on M9
-     - 1.33% on ``VDD``, 1.20% on ``VSS``
-     - top whole run 5
+     - 1.34% on ``VDD``, 1.20% on ``VSS``
+     - top whole run 6
    * - block
      - 2.5%
      - 17.5
@@ -207,7 +209,7 @@ The static drop is at most 2.5% of the supply on each rail. It is shared between
      -
      -
 
-The block draws 72.6 mW on the sustained workload, counting each partition at the 14.84 mW of its own run (top whole run 5 and partition whole run 11). The memories are counted at 2.5 mW for each single-port and 1.5 mW for each 1R1W, 27 mW for the 14, and activity comes from a simulation without cell delays, so the power and every IR figure are estimates.
+The block draws 74.0 mW on the sustained workload, counting each partition at the 15.16 mW of its own run (top whole run 6 and partition whole run 13). The memories are counted at 2.5 mW for each single-port and 1.5 mW for each 1R1W, 27 mW for the 14, and activity comes from a simulation without cell delays, so the power and every IR figure are estimates.
 
 Clocks
 ======
@@ -236,7 +238,7 @@ The constraints of each mode set these periods and uncertainties, and the chip's
 
 Each port delay counts from the clock pin of the register whose arrival lies nearest the block's mean arrival of its clock. The chip's clock tree therefore treats ``clk`` and ``hclk`` as sinks with the block's insertion delay behind them, so that the block's mean arrival meets the chip's registers that exchange data with the block. Skew between the two comes out of the budgets under `Port timing`_. Each clock must reach its pin within the grade's 50 ps of transition. The timing views give the clock pins the model's own limit of about 78 ps, which is looser, so the chip applies the 50 ps itself. The views carry the insertion delay as minimum and maximum clock tree path arcs on both clock pins.
 
-The project's clock skew check on the routed top of run 44 gives these late arrivals after the pins, with the grade's derates and extracted wires (ps).
+The project's clock skew check on the routed top of run 52 gives these late arrivals after the pins, with the grade's derates and extracted wires (ps).
 
 .. list-table::
    :header-rows: 1
@@ -246,25 +248,25 @@ The project's clock skew check on the routed top of run 44 gives these late arri
      - SS, min to max (mean)
      - FF, min to max (mean)
    * - ``clk``, top's registers
-     - 2,590
-     - 511.1 to 525.5 (519.1)
-     - 265.3 to 274.3 (270.2)
+     - 2,622
+     - 494.7 to 511.1 (503.1)
+     - 255.0 to 266.8 (261.2)
    * - ``clk``, top's memories
      - 2
-     - 512.9 to 522.3 (517.6)
-     - 273.5 to 274.5 (274.0)
+     - 496.9 to 502.5 (499.7)
+     - 263.1 to 265.4 (264.2)
    * - ``clk``, partitions' clock pins
      - 4
-     - 231.8 to 257.6 (243.7)
-     - 129.4 to 147.2 (138.0)
+     - 231.6 to 257.4 (243.4)
+     - 129.1 to 146.9 (137.7)
    * - ``clk``, partitions' registers, flat timing check
-     - 4 x 2,283
-     - 486.7 to 525.1
-     - 267.0 to 292.7
+     - 4 x 2,347
+     - 468.8 to 510.5
+     - 256.7 to 285.1
    * - ``hclk``, registers
-     - 115
-     - 80.5 to 83.4 (82.5)
-     - 43.1 to 45.8 (44.9)
+     - 131
+     - 134.8 to 142.8 (140.3)
+     - 72.5 to 75.5 (74.2)
 
 The stand-alone SDC of the set names the reference register of each clock and its arrival, which lies within 0.2 ps of the mean of its clock's registers at every corner. These arrivals are taken midway between the early and the late arrival, so they lie below the late arrivals of the table above. The chip's tree is balanced against the set that it receives.
 
@@ -277,17 +279,17 @@ The stand-alone SDC of the set names the reference register of each clock and it
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - ``u_engine.gen_bank[0].narrow_count[1]``
-     - 472.6
-     - 328.0
-     - 247.1
+     - ``u_engine.gen_bank[3].held[142]``
+     - 457.2
+     - 317.1
+     - 238.6
    * - ``hclk``
-     - ``u_slave.state[1]``
-     - 73.9
-     - 52.2
-     - 40.4
+     - ``u_slave.u_sync_reset_ack.q``
+     - 127.8
+     - 89.4
+     - 68.0
 
-The top drives the four partitions' clock pins through a trunk of its own, a chain of repeaters down the column with a last buffer for each partition, balanced on the mean of SS and FF (run record *Top back end: clock tree and routing*). It runs on M7 over the column and on M6 in the channels. Inside each partition the trunk runs on M5 and M6 from the clock pin at the centre of its north edge (x = 69.3 um in the partition) to the leaf buffers. The partition's clock skew check gives its registers 273.5 to 286.1 ps after its pin at SS and 145.0 to 152.7 ps at FF, and its memories 278.5 to 284.9 ps and 148.0 to 152.8 ps.
+The top drives the four partitions' clock pins through a trunk of its own, a chain of repeaters down the column with a last buffer for each partition, balanced on the mean of SS and FF (run record *Top back end: clock tree and routing*). It runs on M7 over the column and on M6 in the channels. Inside each partition the trunk runs on M5 and M6 from the clock pin at the centre of its north edge (x = 69.3 um in the partition) to the leaf buffers. The partition's clock skew check gives its registers 254.7 to 270.6 ps after its pin at SS and 134.6 to 145.0 ps at FF, and its memories 268.0 to 270.3 ps and 143.0 to 144.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -299,16 +301,16 @@ The top drives the four partitions' clock pins through a trunk of its own, a cha
      - leaf wire
    * - ``creq_chan``
      - M5, M6
-     - 1,335 um
-     - 99.5%
-     - 2,490 um
+     - 1,528 um
+     - 99.4%
+     - 3,253 um
    * - ``creq_top``, ``clk`` and ``hclk``
      - M6, M7
-     - 1,660 um
-     - 98.6%
-     - 3,693 um
+     - 2,274 um
+     - 98.9%
+     - 4,181 um
 
-These are the set's ``clock_wiring.rpt`` figures, and no trunk wire lies off its layers beyond pin access. The clock slew check finds the worst transition on a clock pin at SS to be 43.6 ps at the top and 42.8 ps in the partition, within the grade's 50 ps.
+These are the set's ``clock_wiring.rpt`` figures, and no trunk wire lies off its layers beyond pin access. The clock slew check finds the worst transition on a clock pin at SS to be 44.2 ps at the top and 41.0 ps in the partition, within the grade's 50 ps.
 
 Resets
 ======
@@ -344,7 +346,7 @@ Reset leaves the sine tables and the engine's memories as they were. After power
 Scan
 ====
 
-There are 18 chains, each with its own port pair and each in one clock domain, so no lockup latch is needed. The lengths are those of the scan shift check, which shifted all 18 chains with none failing, and the set's netlists hold the same 2,283 scan flip-flops in each partition and 2,701 at the top.
+There are 18 chains, each with its own port pair and each in one clock domain, so no lockup latch is needed. The lengths are those of the scan shift check, which shifted all 18 chains with none failing, and the set's netlists hold the same 2,347 scan flip-flops in each partition and 2,749 at the top, the spare flip-flops among them (64 in each partition, 48 at the top).
 
 .. list-table::
    :header-rows: 1
@@ -357,20 +359,20 @@ There are 18 chains, each with its own port pair and each in one clock domain, s
    * - 4 C to 4 C + 3
      - partition C
      - ``clk``
-     - 570, 571, 571, 571
+     - 586, 587, 587, 587
      - all but 4 C
    * - 16
      - top
      - ``clk``
-     - 2,588
+     - 2,620
      - no
    * - 17
      - top
      - ``hclk``
-     - 113
+     - 129
      - yes
 
-In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns, with 3.0 ns each way on every port against the clock of its chain or bus. Chain 16 sets the load at 2,588 shift cycles. In the ``func`` mode both are 0, and the scan ports keep 94 ps each way on ``clk`` (400 ps on ``hclk`` for chain 17) as the test controller's budget.
+In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns, with 3.0 ns each way on every port against the clock of its chain or bus. Chain 16 sets the load at 2,620 shift cycles. In the ``func`` mode both are 0, and the scan ports keep 94 ps each way on ``clk`` (400 ps on ``hclk`` for chain 17) as the test controller's budget.
 
 The reset synchronizers hold the only asynchronous flip-flops and stay out of the chains. The clock gates take ``scan_en`` as their test enable, so every gated register shifts. The kit's scan flip-flop has only an inverted output, so the chains of odd length invert. The constraints cover the ``func`` and ``shift`` modes only, so capture with ``scan_mode`` at 1 has not been timed.
 
@@ -389,17 +391,17 @@ Every corner is timed with the grade's derates and transition limits. The chip l
    * - SS
      - 0.63 V, 100 C
      - setup and hold
-     - 12.6, 26.4
+     - 27.9, 25.8
    * - TT
      - 0.70 V, 25 C
      - timed only
-     - 190.0, 12.4
+     - 198.5, 11.5
    * - FF
      - 0.77 V, 0 C
      - hold
-     - 282.3, 5.8
+     - 289.6, 4.9
 
-The slacks are those of the set's ``sdc_func.rpt``, for the top alone with the partition's views. Top whole run 5 signed off setup at +15.8 ps and hold at +5.9 ps, and partition whole run 11 at +1.4 and +13.8 ps. The top's worst setup path at SS is a sample input in the set and in the sign-off (``ch2_smp_valid`` into ``u_chan2``). The set is timed by the router's timer on the set's own parasitics, whose clock arrivals at the two ends of that path differ from the sign-off's by a few picoseconds, so its setup slack there is 3.2 ps lower. Flat timing of the same layouts, with all four partitions' netlists and parasitics in place of their views, gives setup +7.2 ps at SS and hold +5.6 ps at FF; hold is 0.3 ps below the top's sign-off, and setup lies above the partition's own +1.4 ps, whose worst path starts at a sample pin and counts the partition's budget there rather than the top's side. Hold inside the partition is closed with 6 ps of margin to cover such differences.
+The slacks are those of the set's ``sdc_func.rpt``, for the top alone with the partition's views. Top whole run 6 signed off setup at +30.2 ps and hold at +4.7 ps, and partition whole run 13 at +7.7 and +13.0 ps. The top's worst setup path at SS is a sample input in the sign-off (``ch1_smp_i0[6]`` into ``u_chan1``), and its worst hold path at FF an AHB-Lite input (``hwdata[19]`` into ``u_slave.bus_wdata[19]``). The set is timed by the router's timer on the set's own parasitics, whose clock arrivals differ from the sign-off's by a few picoseconds, so its slacks differ from the sign-off's by up to 2.3 ps. Flat timing of the same layouts, with all four partitions' netlists and parasitics in place of their views, gives setup +6.0 ps at SS and hold +5.9 ps at FF; flat setup is that of a path inside each partition's phase detector (``u_phase_det.s_i[14]`` to ``t_q[22]``), which the partition's sign-off reads at +11.7 ps on its own extraction, and flat hold is that of the top's AHB-Lite input. Hold inside the partition is closed with 6 ps of margin to cover such differences.
 
 The memories have a typical view only, and the same view serves every corner. The constraints derate them by 0.90 early and 1.15 late, and every path that starts or ends at a memory is an estimate at every corner. So are the SRAM read of 251 ps under the late derate and the memories' power.
 
@@ -436,7 +438,7 @@ The constraints time every port with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF l
      - its chain's clock or ``hclk``
      - 3.0 ns each way
 
-Each channel's samples and symbols pass no register of the top, only buffers (the port buffers, and on the sample inputs the hold buffers that their minimum delay of 0 calls for). A sample pair that is captured at a rising edge leaves as a symbol eight edges later, on every channel and in every configuration, and the demapper's frame alignment may rely on that.
+Each channel's samples and symbols pass no register of the top, only the port buffers, and hold on the samples is repaired inside the partitions (physical plan, *Hold budgets*). A sample pair that is captured at a rising edge leaves as a symbol eight edges later, on every channel and in every configuration, and the demapper's frame alignment may rely on that.
 
 ``irq`` is a level output on ``hclk``. Its bits are formed in the ``clk`` domain and synchronized into ``hclk``, so ``irq`` falls a few ``hclk`` cycles after the write that clears the last enabled bit.
 
@@ -487,17 +489,47 @@ The grade tightens the kit for 15 years of outdoor service. Its values stand in 
      - M5 and M6 in the partition, M6 and M7 at the top, at most 25% SLVT
      - the block's own layout flow
 
-On the signed-off layouts SLVT cells make up 18.1% of the partition's 31,193 standard cells and 12.9% of the top's 21,104 (the project's SLVT check).
+On the signed-off layouts SLVT cells make up 15.9% of the partition's 32,304 standard cells and 15.6% of the top's 22,102 (the project's SLVT check).
 
 The graded Liberty differs from the kit only in its transition limits. The script sets the library's ``default_max_transition`` and every pin's ``max_transition`` to 80 ps, and the limit of every clock input pin to 50 ps, adding one where the kit has none. Derates are not written into the Liberty, so the chip's constraints must apply them, as the set's stand-alone SDC does. The script only tightens. It stops and names the pin when a kit limit is already tighter than the grade, and it refuses settings with an early derate above 1.0 or a late one below 1.0.
 
 To grade the chip's own libraries, the script is run with the set's settings and ``--kit-dir`` pointing at the chip's copy of the kit's NLDM views, then again with ``--compare``. ``FLOW_HOME`` must name the kit's installation, because the settings find the technology LEF through it. The comparison fails any graded view that differs from the kit in more than its transition limits or is looser than the kit or the grade, and any ``grade.tcl`` or ``grade.mk`` that differs from the settings. The ``[kit]`` section lists the library groups, flavours, corners and memories that are graded, and a library outside it must be added there. The fingerprint in ``manifest.json`` covers the script, the settings and every kit view, so a chip that grades the same kit with the same script and settings gets the block's fingerprint.
 
+Spare cells and metal-only changes
+==================================
+
+Both levels carry spare cells in clusters, so that a later change of function can be made in the metal and via layers alone, on the base layers of a release. The physical plan, *Spare cells*, gives a cluster's content, the ties and the grid. Every copy of the partition carries the partition's clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - a cluster
+     - spare cells
+   * - ``creq_chan``, in each of ``u_chan0`` to ``u_chan3``
+     - ``c00`` to ``c31``, 8 x 4 over the core
+     - 2 ``SDFHx1`` on ``clk``, 12 gates, a tie-high and a tie-low
+     - 512 in each copy
+   * - ``creq_top``
+     - ``n00`` to ``n15``, 8 x 2 over the north block
+     - 2 ``SDFHx1`` on ``clk``, 1 on ``hclk``, 12 gates and two ties
+     - 272
+   * - ``creq_top``
+     - ``w0`` to ``w3`` in the west strip and ``e0`` to ``e3`` in the east channel, one beside each partition
+     - 12 gates and two ties
+     - 112
+
+``LEVEL_spares.txt`` in each level's folder of the hand-off set lists every spare cell with its instance name, cell, lower-left corner in um and orientation, and the manifest lists the file. Every spare is named ``spare_CLUSTER_CELL``, and its inputs are tied to ``spare_CLUSTER_high`` or ``spare_CLUSTER_low``. The spare flip-flops are scan flops on the clock tree and in the chains, with D tied low.
+
+A metal-only change may change the routing layers and their vias, M1 to M7 at the top and M1 to M6 in the partition, outside the cells' own shapes. It adds, moves and removes no cell, keeps fill and taps, leaves the wells, diffusion, gates, local interconnect and the cells' layouts as they are, and leaves the power grid's straps and vias in place. A spare gate is used by cutting its inputs from the tie nets and wiring them to the new signals; its output is unconnected until then. A spare flip-flop is used by rewiring its D pin and loading its QN net, which already drives the next flop's scan input, so its clock and its chain stay and every functional register stays scanned. The cluster's tie cells give the change its constants. A new interrupt bit is a ``clk`` flip-flop beside the existing status bits, whose OR reaches ``irq`` through the existing synchronizer. The change's layout is compared with the release's by the sign-off command's ``frozen`` check, which keeps the base layers, and its equivalence check needs a map from each spare flip-flop put to use to the register of the new RTL.
+
 Open items
 ==========
 
-``signoff/pending`` lists nothing: both levels give SIGNOFF PASS with no item open. These points stand, each with its figure in the run record *Port budgets, sign-off and release 1.0*:
+``signoff/pending`` lists nothing: both levels give SIGNOFF PASS with no item open. These points stand, each with its figure in the run record *Spare cells, hold budgets and release 1.1*:
 
-- The partition's setup margin is +1.4 ps at SS, on a sample input. The samples' minimum input delay of 0 ps calls for hold buffers at both levels, and they take 118 ps inside the partition on that path. A chip that can give the samples a minimum input delay above 0 would let both levels take hold buffers out; the block's constraints have not been changed for it.
-- Inside the block the partitions' port budgets (physical plan, *Port budgets*) are set per group from the routed levels, and the top's layout holds its own side to them. They are the block's own and touch none of its ports.
+- The top's hold margin at FF is +4.7 ps, on the AHB-Lite input ``hwdata[19]``. The chip's AHB-Lite fabric must give the block's inputs no less than the 0 ps minimum delay of the constraints.
+- Inside the block the partitions' port and hold budgets (physical plan, *Port budgets* and *Hold budgets*) are set per group from the routed levels, and the top's layout holds its own side to them. They are the block's own and touch none of its ports.
+- A metal-only change on a path with less setup margin than its spare gates and their wire add must be timed before it is made; the partition's ``cfg_rdata`` bits (least margin 10.9 ps in the port budget check) are such paths.
 - Five mutants survive with a stated reason and no test (run record *East channel review, the top's added cells and sign-off*).

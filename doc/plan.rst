@@ -17,7 +17,7 @@ Data flows from west to east. The input registers and the history file sit at th
 .. figure:: images/creq_chan_routed.png
    :width: 100%
 
-   The routed partition of partition flow run 43, signed off in whole run 11 (M2 to M6), with the history file at the west edge, the tap file on the south edge and the sine table at the east edge, drawn by ``flow/picture.tcl``.
+   The routed partition of partition flow run 51, signed off in whole run 13 (M2 to M6), with the history file at the west edge, the tap file on the south edge and the sine table at the east edge, drawn by ``flow/picture.tcl``.
 
 Macros
 ------
@@ -186,6 +186,89 @@ The 264 bits of fixed-latency traffic (41 sample and 25 symbol bits a channel) c
 At the height of ``u_chan0`` the east channel carries all four partitions' buses, 163 wires each and 652 in all. Across the planned 20 um, M3, M5 and M7 give about 555, 416 and 312 vertical tracks, about 1,280 before the power straps, and the 30 um channel half as many again, and the top may also route on M7 over the column. The repeater spacing is set by the 80 ps transition limit.
 
 Rows in the west strip (9.828 um after the partitions' halo of 0.54 um) and in the east channel (29.700 um) are too short for the stock tap step, which leaves rows under 14 um without taps. The top's tap step places taps in every row segment, at most 25 um apart, so that every cell lies within the kit's 30 um of a tap along both wells. The floorplan check tests each segment.
+
+Spare cells
+===========
+
+Both levels carry spare cells, so that a later change of function can be made in the metal and via layers alone, on the base layers of a release. They are placed by the flow's spare step (``flow/spares.tcl``) after the power grid and before placement, in clusters on a grid, and are fixed from then on. The partition's clusters are part of its layout, so every copy of the partition carries them.
+
+Cluster
+-------
+
+A cluster stands in one row, as one run of cells, with its two tie cells at the east end. The cells are from the kit's RVT library, of drive x1 to x2, and cover what a new register bit, a read multiplexer bit or an interrupt bit needs: a flip-flop, an AND-OR or OR-AND of two pairs for a load enable or a read select, simple gates for decode, and an exclusive OR for a compare or a toggle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+     - inputs tied
+     - serves
+   * - ``SDFHx1``
+     - 2 in the partition, 3 in the top's north block (2 on ``clk``, 1 on ``hclk``), none in the top's channels
+     - D low, SE on ``scan_en``
+     - a register, status or interrupt bit
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - NAND2 low, NOR2 high
+     - decode, enables
+   * - ``INVx1``, ``INVx2``, ``BUFx2``
+     - 2, 1, 1
+     - low
+     - polarity, a repeater
+   * - ``AO22x1``, ``OA22x2``
+     - 1 each
+     - AO22 low, OA22 high
+     - a load enable, a read multiplexer bit
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - XOR2 low, XNOR2 high
+     - a compare, a toggle
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+     - the cluster's constants, and constants for an ECO
+
+Every spare input is tied to the cluster's tie-high or tie-low cell, so no input floats and every output is static. The outputs of the gates are left unconnected. The top pads every buffer by one site on each side, so the spare buffer keeps a free site on each side at both levels. A partition cluster is 16 cells, 7.560 um long and 2.01 um2. A cluster of the top's north block has a third flip-flop and is 17 cells, 8.910 um long and 2.38 um2. The top's clusters in the west strip and the east channel hold no flip-flops, since the top has no register outside its north block, and are 14 cells, 4.860 um long and 1.28 um2.
+
+A register bit with a load enable and a read-back bit fit in one cluster: an inverter on QN gives Q, the AO22 takes the new or the old value, a NAND2 and the INVx2 give the synchronous reset, and the OA22 or a NAND2 pair adds the bit to a read multiplexer. The scan flop has only an inverted output, which the spare inverters correct. A new interrupt bit is formed in the ``clk`` domain beside the existing status bits, whose OR reaches ``irq`` through the existing synchronizer into ``hclk``, so it takes ``clk`` flip-flops and gates only, and no spare flip-flop ever serves as a synchronizer stage.
+
+Pattern and share
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - pitch (um)
+     - farthest register from a cluster
+     - cells
+     - cell area
+   * - ``creq_chan``
+     - 8 x 4 over the core
+     - 17.0 x 17.0
+     - 14 um at most
+     - 512, about 1.6% of 31,000
+     - 64.4 um2, about 1.6%
+   * - ``creq_top``
+     - 8 x 2 over the north block, 4 in the west strip, 4 in the east channel
+     - 22.4 x 24.9 in the north block
+     - 17 um at most
+     - 384, about 1.7% of 22,500
+     - 48.3 um2, about 1.4%
+
+Each cluster is aimed at the centre of its grid cell and placed on the nearest run of free sites that holds it whole, clear of taps, macros, halos and every placement blockage (the hold bands beside the macros and the mouth of the east channel). In the partition this moves the clusters beside the history file and the sine table by up to 6 um across and up together, and at the top the cluster over ``mem_locked`` by 11 um. The distance of a register from a cluster is measured from the centre of the register's cell to the mean of the centres of the cluster's cells. Most clusters stand in the top's north block, which holds the AHB-Lite slave, the bridge, the registers, the interrupt logic and the engine. The west strip and the east channel get one cluster beside each partition, for the port buffers and the repeaters of the link buses. The floorplan check measures the distance from every register to the nearest cluster on the routed layout and fails beyond the limit in the table. The spares raise the partition's routed utilization by about 0.7 points, and the check reports it with and without them against the 52% target.
+
+Clocks and scan
+---------------
+
+The spare flip-flops are clocked from the root of their clock, before the tree is built, so the tree builder balances them with the functional registers and the skew check counts them. The partition's flip-flops are on ``clk``. Each cluster of the top's north block has two on ``clk``, for the top's registers, the interrupt logic and the engine, and one on ``hclk``, for the AHB-Lite slave. They are scan flops, with SE on ``scan_en``, and are stitched into the chains by location with every other scan flop, so they shift like any register of their clock. The partition has one clock and four chains by location. The top keeps one chain for each clock, ordered by location within it, so a spare ``hclk`` flop joins the ``hclk`` chain however close it stands to a ``clk`` flop. A metal-only change that uses one reconnects its D pin and adds loads to its QN net: the clock and the chain stay as they are, so the functional registers stay fully scanned before and after the change. A change that leaves a functional register unused leaves it in its chain.
+
+Names and protection
+--------------------
+
+Every spare instance is named ``spare_CLUSTER_CELL``, with the clusters ``c00`` to ``c31`` in the partition, ``n00`` to ``n15`` in the top's north block, and ``w0`` to ``w3`` and ``e0`` to ``e3`` in the west strip and the east channel (``spare_c07_nand2x1_1``, ``spare_n03_flop_hclk3``). The tie nets are ``spare_CLUSTER_high`` and ``spare_CLUSTER_low``. The netlists, the DEF and the hand-off's spare cell list use these names, and an ECO finds its cells by them. An ECO that puts a spare flip-flop to use must give the equivalence check a map from the spare's name to the register of the new RTL that it implements, since the names do not match. The gates and ties are marked dont_touch, and so are their tie nets, so repair, sizing, buffer removal and area recovery leave them alone. The flip-flops can't be marked so, because the tree builder must connect their clock pins. All spares are fixed in place (FIXED in the DEF), so no placer moves them, and every stage after the spare step compares each spare's cell and place with the spare step's list and fails on any change.
 
 Routing layers
 ==============
@@ -367,7 +450,7 @@ Cell count
 
 ``N_TAPS`` is the sizing parameter. Cells are counted at the first synthesis and again after the first placement, and ``N_TAPS`` is set within 4 to 8 so that the placed partition comes nearest 30,000 cells. It is fixed before the outline is frozen. The first synthesis gave 29,571 cells with 6 taps, 27,399 with 5 and 25,451 with 4, about 2,060 cells a tap. The first placement at 6 taps held 34,292 cells, 1.16 times its synthesized count, which puts 5 taps at about 31,800 placed cells and 4 at about 29,500. ``N_TAPS`` is therefore 4.
 
-The layout adds to the top far more than to a partition, because the top's nets are long: the routed top of whole sign-off run 5 has 21,104 cells against 12,628 synthesized, 2,896 below its ceiling. Of the added cells about 3,900 are repeaters on the link buses, 3,800 other slew and length repair, 310 hold buffers (150 of them on the partitions' sample inputs) and 300 port buffers; the run record *Port budgets, sign-off and release 1.0* gives the account by kind.
+The layout adds to the top far more than to a partition, because the top's nets are long: the routed top of whole sign-off run 5 has 21,104 cells against 12,628 synthesized, 2,896 below its ceiling. Of the added cells about 3,900 are repeaters on the link buses, 3,800 other slew and length repair, 310 hold buffers (150 of them on the partitions' sample inputs) and 300 port buffers; the run record *Port budgets, sign-off and release 1.0* gives the account by kind. Release 1.1's top (whole sign-off run 6) has 22,102 cells, 384 of them spare cells, 1,898 below its ceiling, and no hold buffer on the sample inputs, whose hold the partitions now repair.
 
 Stage timing
 ------------
@@ -413,13 +496,13 @@ The partition's budgets count from its own mean clock arrival at its registers, 
      - 30 port buffer and west strip
      - 30
      - 440
-     - 525
+     - 475
    * - ``sym_*`` out
      - 424 output delay
      - 45 wire across the east channel (31.5 um) and port buffer
      - 30
      - 500
-     - 545
+     - 560
    * - ``cfg_``, ``lck_``, ``rst_n`` in
      - 106 top register clock to output
      - 190 east channel
@@ -451,7 +534,7 @@ The partition's budgets count from its own mean clock arrival at its registers, 
      - 3,350
      - 3,350
 
-The minimum delays are 0 at every partition port. The partition keeps the rest of the cycle for its own side of each path.
+The partition keeps the rest of the cycle for its own side of each path. The minimum delays of the budgeted groups are their hold budgets, under `Hold budgets`_, and those of the scan pins are 0.
 
 .. list-table::
    :header-rows: 1
@@ -460,11 +543,11 @@ The minimum delays are 0 at every partition port. The partition keeps the rest o
      - arithmetic
      - ps
    * - sample pin to input register, setup included
-     - 941 - 28 - 525
-     - 388
+     - 941 - 28 - 475
+     - 438
    * - output register to symbol pin, clock to output included
-     - 941 - 28 - 545
-     - 368
+     - 941 - 28 - 560
+     - 353
    * - ``cfg_``, ``lck_``, ``rst_n`` pin to register, setup included
      - 941 - 28 - 630
      - 283
@@ -477,9 +560,9 @@ The minimum delays are 0 at every partition port. The partition keeps the rest o
 
 The top's budgets outside the block are 376 ps on the samples and 424 ps on the symbols in ``clk``, 2.0 ns each way on the AHB-Lite ports and ``irq`` in ``hclk``, and 3.0 ns each way on every port in the shift mode. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
 
-The routed top did not hold the first budgets (finding DR-18). Its side of the link paths reached 459 to 597 ps in and 640 to 683 ps out at SS (top flow run 32, counted from the top's own mean arrival): the estimate had left out the clock of the north block's registers, their run across the north block to the channel's mouth, the bridge's read multiplexer behind the output pins and the small repeaters that repair puts every 35 to 50 um. The samples and symbols carry the top's port buffer and, on the samples, the hold buffers that the 0 ps minimum input delay calls for (70 to 130 ps together, where 30 and 45 were planned), and their budgets count from the top's reference register, whose early and late arrivals differ by about 95 ps at SS under the grade's derates. The partitions register their link pins, and their own side took 172 to 240 ps on partition flow run 33.
+The routed top did not hold the first budgets (finding DR-18). Its side of the link paths reached 459 to 597 ps in and 640 to 683 ps out at SS (top flow run 32, counted from the top's own mean arrival): the estimate had left out the clock of the north block's registers, their run across the north block to the channel's mouth, the bridge's read multiplexer behind the output pins and the small repeaters that repair puts every 35 to 50 um. The samples and symbols carry the top's port buffer and, on the samples, the hold buffers that the 0 ps minimum input delay then called for (70 to 130 ps together, where 30 and 45 were planned), and their budgets count from the top's reference register, whose early and late arrivals differ by about 95 ps at SS under the grade's derates. The partitions register their link pins, and their own side took 172 to 240 ps on partition flow run 33.
 
-The budgets are now set per group in one table of the partition's constraints (``port_budgets``), from the two sides as measured on the routed levels, each leaving both sides a margin where the figures allow it. ``cfg_rdata`` had none: the top's worst side (683 to 710 ps in flow runs 32 to 38, counted from the top's mean arrival, and 731 ps in run 42, counted from the partition's) and the partition's (232 ps) added to more than the 913 ps after uncertainty, on different bits, so its group's budget of 735 ps asks the partition to bring its side to 178 ps. The partition is laid out against the table. The top's placement, tree, route and ECO stages time each partition by a budget view, a copy of its SS view in which the arcs of each budgeted pin are lengthened by that pin's slack in the partition, so that the top's repair aims at its own side of each budget rather than at the slack that the partition leaves. ``make check-port-budgets`` measures each level's side against the table, the top's from each partition's mean arrival as the top clocks it. On partition flow run 43 and top flow run 44:
+The budgets are now set per group in one table of the partition's constraints (``port_budgets``), from the two sides as measured on the routed levels, each leaving both sides a margin where the figures allow it. ``cfg_rdata`` had none: the top's worst side (683 to 710 ps in flow runs 32 to 38, counted from the top's mean arrival, and 731 ps in run 42, counted from the partition's) and the partition's (232 ps) added to more than the 913 ps after uncertainty, on different bits, so its group's budget of 735 ps asks the partition to bring its side to 178 ps. The partition is laid out against the table. The top's placement, tree, route and ECO stages time each partition by a budget view, a copy of its SS view in which the arcs of each budgeted pin are shifted so that, read at a nominal clock edge, data edge and load and lengthened by the top's late cell derate, they give the partition's side at exactly its budget. The top's repair then aims at its own side of each budget rather than at the slack that the partition leaves. (Shifting the arcs by the partition's slack, as up to release 1.0, let the top's side of ``cfg_rdata`` reach 747 ps on top flow run 51, since that slack counts the partition's reference register early and its launching register late, which the view does not.) ``make check-port-budgets`` measures each level's side against the table, the top's from each partition's mean arrival as the top clocks it. On partition flow run 51 and top flow run 52:
 
 .. list-table::
    :header-rows: 1
@@ -489,25 +572,64 @@ The budgets are now set per group in one table of the partition's constraints (`
      - top's side, least margin
      - partition's side, least margin
    * - ``smp_*`` in
-     - 525
-     - 517.7 (``smp_valid``), 7.3
-     - 383.0 (``smp_valid``), 4.8
+     - 475
+     - 458.9 (``smp_i0``), 16.1
+     - 428.0 (``smp_i0``), 9.7
    * - ``sym_*`` out
-     - 545
-     - 526.9 (``sym_q``), 18.1
-     - 231.1 (``sym_q``), 136.6
+     - 575
+     - 533.7 (``sym_i``), 41.3
+     - 247.2 (``sym_q``), 90.6
    * - ``cfg_``, ``lck_``, ``rst_n`` in
      - 630
-     - 532.1 (``lck_centre``), 97.9
-     - 273.8 (``lck_ack``), 8.9
+     - 523.8 (``lck_ul``), 106.2
+     - 198.5 (``lck_ack``), 84.2
    * - ``cfg_ack``, ``cfg_err``, ``cfg_rdata`` out
      - 735
-     - 669.7 (``cfg_rdata``), 65.3
-     - 174.6 (``cfg_rdata``), 3.2
+     - 704.5 (``cfg_rdata``), 30.5
+     - 166.9 (``cfg_rdata``), 10.9
    * - ``lck_valid``, ``lck_mean``, ``lck_sat`` out
      - 580
-     - 414.9 (``lck_mean``), 165.1
-     - 227.8 (``lck_mean``), 105.0
+     - 456.3 (``lck_mean``), 123.7
+     - 212.5 (``lck_valid``), 120.3
+
+Hold budgets
+------------
+
+Each budgeted group also has a hold budget, counted from the partition's mean clock arrival at FF, that the top's side must reach. For an input it is the earliest arrival of the top's data at the pin. For an output it is the hold that the top's side gives: the partition's data may reach the pin as early as the budget's negative, after the partition's mean arrival, without a hold miss at the top, so a negative budget asks the partition to deliver no earlier than that much after its mean. The partition takes each hold budget as its minimum input or output delay and repairs hold against it, and the top repairs against the partition's FF view, so a path's hold is repaired at one level only when the hold budget lies at or below what the top's side gives without repair.
+
+Up to release 1.0 every minimum delay was 0. At FF the top delivers the samples about 38 ps before the partition's mean arrival, through its port buffer alone, since the top's sample inputs count from the top's reference register and the partitions are clocked about 50 ps later at FF. The partition repaired its sample inputs against 0 and the top repaired the rest against the partition's view, each to its own 6 ps margin: on partition flow run 43 and top flow run 44 the partition's sample inputs held 22 hold buffers (three on ``smp_valid``, 118 ps at SS) and the top's 146 (one or two on 140 of the 164 sample pins), and the flat hold slack on ``ch3_smp_valid`` was 18.9 ps where 6 is asked. At the same time the top delivered the ``cfg_``, ``lck_`` and ``rst_n`` inputs 40 to 125 ps after the partition's mean, which the partition did not count, so its repair put 438 hold buffers on 111 of its 112 link inputs. The symbols, ``cfg_`` outputs and ``lck_`` outputs were repaired at the top alone (1, 0 and 4 buffers), the ``cfg_`` and ``lck_`` inputs at the partition alone.
+
+The hold budgets are set at what the top's side gives without repair, measured on runs 43 and 44 by ``make check-port-budgets``, less a margin of 7 to 15 ps. The samples' hold is thus repaired in the partition alone, which knows the clock arrival of each input register, and the top keeps no hold buffer on them. With the samples' hold buffers out of the top's side, its setup side at SS falls by 25 to 50 ps, and the samples' setup budget moves from 525 to 475 ps to give the partition that time for its own hold buffers. The symbols' setup budget moves from 545 to 575 ps: the top repairs the symbol outputs' hold, and on top flow run 49 its side of ``sym_valid`` reached 561.8 ps, while the partition's side had over 100 ps to spare. The hold budget of the ``cfg_``, ``lck_`` and ``rst_n`` inputs, 40 ps, is 0.3 ps under the top's side of ``rst_n`` on run 44, but the tops laid out against the new budgets (runs 47 to 52) give that group 51 ps or more (``rst_n`` 51.2 ps on run 52), which the check holds them to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - top's side at FF without repair, runs 43 and 44 (ps)
+     - hold budget (ps)
+     - repaired by
+   * - ``smp_*`` in
+     - about -38 (-14.2 to -21.2 with the top's hold buffers)
+     - -50
+     - partition
+   * - ``sym_*`` out
+     - -7.1 with the top's one hold buffer
+     - -15
+     - top
+   * - ``cfg_``, ``lck_``, ``rst_n`` in
+     - 40.3 (``rst_n``) to 125.2 (``cfg_req``)
+     - 40
+     - partition
+   * - ``cfg_ack``, ``cfg_err``, ``cfg_rdata`` out
+     - 38.0 (``cfg_rdata``) to 89.6
+     - 25
+     - top
+   * - ``lck_valid``, ``lck_mean``, ``lck_sat`` out
+     - 29.3 (``lck_mean``) to 71.1
+     - 15
+     - top
+
+The partition's hold check at sign-off uses these minimum delays, and ``make check-port-budgets`` checks at FF that the top's side of every budgeted pin reaches its group's hold budget and that the partition holds with its inputs and outputs at the budget.
 
 IR drop
 -------

@@ -559,3 +559,87 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 22,599
      - port check fails: ``cfg_rdata`` 747.4 ps against 735; not kept
      - :doc:`007-port-budgets-and-release`
+   * - 46
+     - ``creq_chan`` with 32 clusters of spare cells (512 cells)
+     - db68dad and the spare step
+     - GDS
+     - +10.4
+     - 0
+     - +42.2 / +10.4
+     - 0
+     - 0
+     - 36,489
+     - utilization 0.542: the repair on global routes put 4,897 inverters into a 2 ps near miss; not kept
+     - :doc:`008-spare-cells-and-hold-budgets`
+   * - 47
+     - both levels, hold budgets first set (samples 490 / -45 ps), one ``clk`` and one ``hclk`` spare flop in each north cluster
+     - a trial build
+     - GDS
+     - +14.0 / +7.2
+     - 0
+     - +10.2 / +9.8 at FF
+     - 0
+     - 0
+     - 31,321 / 22,690
+     - both port checks pass; the partition repairs the samples' hold alone, the top 22 symbol outputs'
+     - :doc:`008-spare-cells-and-hold-budgets`
+   * - 48
+     - both levels, the samples' hold left to the top (620 / +30 ps)
+     - a trial build
+     - GDS
+     - +4.9 / +52.0
+     - 0
+     - +10.4 / +4.4 at FF
+     - 0
+     - 0
+     - 31,012 / 22,111
+     - hold check fails: the top's repair reads the partition's view, not the budget, and stops 3.8 to 7.3 ps after the partition's mean where 30 is asked; 547 hold buffers at the top
+     - :doc:`008-spare-cells-and-hold-budgets`
+   * - 49
+     - both levels, budgets of release 1.1 but symbols at 560 ps
+     - working tree before 0bb632f
+     - GDS
+     - +0.6 / +21.5
+     - 0
+     - +8.0 / +6.6 at FF
+     - 0
+     - 0
+     - 31,364 / 22,472
+     - top's port check fails: ``sym_valid`` 561.8 ps against 560
+     - :doc:`008-spare-cells-and-hold-budgets`
+   * - 50
+     - both levels, symbols at 575 ps, two ``clk`` and one ``hclk`` spare flop in each north cluster
+     - working tree before 0bb632f
+     - GDS
+     - +11.2 / +21.5
+     - 0
+     - +11.0 / +6.6 at FF
+     - 0
+     - 0
+     - 38,532 / 21,272
+     - utilization 0.548: the placement's repair put 6,818 buffers into one endpoint 3.7 ps short; not kept
+     - :doc:`008-spare-cells-and-hold-budgets`
+   * - 51
+     - both levels, placement repair by sizing alone, near misses at the plain price
+     - 8a0958d
+     - GDS; partition whole sign-off run 12
+     - +4.5 / +25.3
+     - 0
+     - +13.7 / +6.9 at FF
+     - 0
+     - 0
+     - 32,304 / 22,119
+     - partition utilization 0.521 (0.514 without spares); top's port check fails: ``cfg_rdata`` 747.1 ps against 735
+     - :doc:`008-spare-cells-and-hold-budgets`
+   * - 52
+     - ``creq_top`` on 51, budget view shifted to each budget at a nominal point
+     - 8a0958d
+     - GDS; whole sign-off run 6
+     - +28.3
+     - 0
+     - +27.7 / +5.9
+     - 0
+     - 0
+     - 22,102
+     - utilization 0.677; both port checks pass (least margins 16.1 ps setup, 7.3 ps hold)
+     - :doc:`008-spare-cells-and-hold-budgets`
