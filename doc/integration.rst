@@ -9,7 +9,7 @@ Every figure below names its source. The recorded sign-off runs are partition wh
 Hand-off set
 ============
 
-``make handoff`` writes the set into ``build/handoff``, with one folder for each level and ``manifest.txt`` beside them. The manifest names the commit that the set was built from, lists every file that differed from that commit in the work tree, and gives the size and SHA-256 of every file of the set. The set's reports describe the layouts that it was written from. The set described here is that of release 1.1: it was built from the release candidate, RC_COMMIT, with a clean work tree and holds 48 files. Its layouts are those of top flow run 52 and partition flow run 51, byte for byte the ones that the recorded runs signed off, so the set's reports and the sign-off describe the same layouts.
+``make handoff`` writes the set into ``build/handoff``, with one folder for each level and ``manifest.txt`` beside them. The manifest names the commit that the set was built from, lists every file that differed from that commit in the work tree, and gives the size and SHA-256 of every file of the set. The set's reports describe the layouts that it was written from. The set described here is that of release 1.1: it was built from the release candidate, commit 07c740b, with a clean work tree and holds 48 files. Its layouts are those of top flow run 52 and partition flow run 51, byte for byte the ones that the recorded runs signed off, so the set's reports and the sign-off describe the same layouts.
 
 .. list-table::
    :header-rows: 1

@@ -173,6 +173,22 @@ The worst paths of the two runs, and what limits each:
 
 The project's checks on the same layouts all pass: scan shift (4 chains of 586 to 587 flops in the partition, 18 chains of 129 to 2,620 at the top, the spare flops among them), the four-state simulation, clock wiring (trunk 99.4% on M5-M6 in the partition, 98.9% on M6-M7 at the top, nothing off its layers), clock skew, flat timing (+6.0 ps setup at SS, +5.9 ps hold at FF), SLVT share (15.9% and 15.6%), clock slew (41.0 and 44.2 ps worst), the port and hold budgets, and the floorplan and spare cell check of both routed levels. The flat timing check first failed on these layouts with 2,046 of 162,882 drivers unannotated (1.3%, over its 1% guard): 1,824 of them are the spare gates' unconnected outputs. It now counts only drivers on a net, and a self-test that drops every other net of the partition's SPEF must see it fail.
 
+Release 1.1
+===========
+
+Commit 07c740b is the release candidate. From a clean checkout of it in a folder beside the project's locked limits, so that the lock check had its copy to compare, and with ``build/`` an empty folder, ``make release`` built both levels from the RTL to GDS, ran ``make signoff`` at the sign-off command's release bars and then ``make handoff``, in 42 minutes:
+
+- ``creq_chan`` and ``creq_top`` give SIGNOFF PASS at the release bars, the lock and record checks passing (``runs/signoff/creq_chan-release-1.1.txt``, ``creq_top-release-1.1.txt``).
+- Every project check passes with the figures of the working layouts, and so does the floorplan and spare cell check of both routed levels (``runs/release-1.1/verdicts.txt``).
+- Both levels' DEF and GDS are byte for byte those of flow runs 51 and 52.
+- ``make handoff`` built all 48 files of the hand-off set, the two spare cell lists among them, with every GDS and SDC read-back check passing. Its manifest (``runs/release-1.1/manifest.txt``) names commit 07c740b with a clean work tree, and every file equals, by SHA-256, the set built on the working layouts.
+
+.. code-block:: text
+
+   SIGNOFF PASS creq_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS creq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   build/handoff/manifest.txt: 48 files at 07c740b227d3, work tree clean
+
 Review
 ======
 

@@ -8,7 +8,7 @@ The routed top `creq_top` of top flow run 52 (179.3 by 364.0 um core): the four 
 
 ## Status
 
-**Release 1.1 candidate.** Figures below come from partition flow run 51 and top flow run 52, signed off in whole runs 13 and 6 and recorded in `runs/signoff.csv` (run record `runs/008-spare-cells-and-hold-budgets.rst`). Release 1.0 (tag `v1.0`) stays buildable from its tag.
+**Release 1.1** (tag `v1.1`). Figures below come from commit 07c740b (partition flow run 51 and top flow run 52, signed off in whole runs 13 and 6) and are recorded in `runs/signoff.csv`. The release candidate, commit 07c740b, was built from a clean checkout beside the locked limits with an empty `build/` by `make release`: SIGNOFF PASS at both levels at the sign-off command's release bars with the lock check run, every project check passing, the same DEF and GDS byte for byte, and the full hand-off set of both levels with their spare cell lists (`runs/release-1.1/`, run record `runs/008-spare-cells-and-hold-budgets.rst`). The integration notes (`doc/integration.rst`) describe that set. Release 1.0 (tag `v1.0`) stays buildable from its tag.
 
 Closed:
 
