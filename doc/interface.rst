@@ -190,8 +190,8 @@ Top registers
    * - 0x004
      - ``CONFIG``
      - RO
-     - N_TAPS, 4
-     - [3:0] N_TAPS, [7:4] channels
+     - N_TAPS, 4, 1
+     - [3:0] N_TAPS, [7:4] channels, [11:8] REVISION (1 on release 1.2, 0 on releases 1.0 and 1.1)
    * - 0x008
      - ``STATUS``
      - RO
@@ -201,12 +201,14 @@ Top registers
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [3:0] LOCK (initial lock declared), [7:4] REACQ (returned to search), [11:8] ROLLBACK, one bit per channel
+     - [3:0] LOCK (initial lock declared), [7:4] REACQ (returned to search), [11:8] ROLLBACK, [15:12] START_FAIL (start-failure flag set, release 1.2), one bit per channel
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - the same bits
+     - the same bits ([11:0] on releases 1.0 and 1.1, which read [15:12] as 0 and drop writes to them)
+
+Bits of a top register that the table does not name read 0, and a driver writes them as 0: a later release may give them a meaning, as release 1.2 gave ``IRQ_STATUS[15:12]``, ``IRQ_ENABLE[15:12]`` and ``CONFIG[11:8]`` (Release 1.2 in the integration notes).
 
 Engine registers
 ----------------

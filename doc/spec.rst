@@ -278,7 +278,7 @@ The loop's stability depends on ``LOOP.GAIN`` plus ``ENG_BOOST.SHIFT`` and on th
 
 **Adaptive lock.** Each iteration is 50 steps, over which the engine keeps the largest ``|mean|`` (``mvmax``). A mean with ``lck_sat`` set leaves adaptive lock at once. At the end of an iteration:
 
-- if ``mvmax > 2 Nth``, the engine rolls back. If ``Nth`` is below ``ENG_NSTART`` (it has been narrowed) it sets ``Nth <- Nprev`` and ``Nprev <- ENG_NSTART``. If ``Nth`` is already ``ENG_NSTART`` and the start-failure flag is set, adaptive lock is left; otherwise the flag is set. A rollback that does not leave restores the taps and the loop filter state when the saved flag is set, and changes only ``Nth`` while it is clear. It raises ``IRQ_STATUS.ROLLBACK``.
+- if ``mvmax > 2 Nth``, the engine rolls back. If ``Nth`` differs from ``ENG_NSTART`` (it has been narrowed, or ``ENG_NSTART`` has been rewritten since) it sets ``Nth <- Nprev`` and ``Nprev <- ENG_NSTART`` and leaves the start-failure flag as it is. If ``Nth`` equals ``ENG_NSTART``, adaptive lock is left when the start-failure flag is set; otherwise the flag is set and ``IRQ_STATUS.START_FAIL`` is raised. A rollback that does not leave restores the taps and the loop filter state when the saved flag is set, and changes only ``Nth`` while it is clear. It raises ``IRQ_STATUS.ROLLBACK``.
 - else if ``mvmax < Nth`` and ``Nth > ENG_NMIN``, the engine narrows: ``Nprev <- Nth``, ``Nth <- max(ENG_NMIN, (3 Nth) >> 2)``, then it saves taps and loop state and sets the saved flag. The start-failure flag is cleared.
 - otherwise the engine saves taps and loop state and sets the saved flag, and clears the start-failure flag.
 
@@ -303,6 +303,7 @@ These details follow from the algorithm above and are given for verification.
 - ``CH_STATE[31:16]`` counts the boost steps in boost and the step within the iteration in adaptive lock. The stability count stays at 50 after lock until the next search. ``CH_MEAN[31:16]`` is also updated by an iteration that ends by leaving.
 - The retune adds ``avg 2^g`` to the centre word as it stands when ``LF_ADJUST`` is acknowledged, and loads it on the second edge after the edge where ``cfg_ack`` rises (A+2 in the loop filter's terms). The engine wins over a host write of ``CH_CENTRE`` in the same cycle.
 - Each channel's save, restore or retune runs in a sequencer of its own while the engine takes the next mean, and a channel's mean waits while its own sequence runs. A save takes about 60 cycles at 4 taps, so four channels finish within about 120 cycles of the 512-cycle step (114 measured).
+- ``IRQ_STATUS.START_FAIL`` of a channel is set at the clock edge that ends the cycle in which the engine writes that channel's step back after a rollback that leaves the start-failure flag set, one cycle before the same rollback's ``ROLLBACK`` bit. A rollback that leaves adaptive lock (flag already set at ``ENG_NSTART``) raises ``REACQ`` and no ``START_FAIL``. The write-back's sample of the channel's ``EN`` bit decides both bits: a channel whose ``EN`` is 0 at write-back raises neither, since its state is cleared instead. Only a rewrite of ``ENG_NSTART`` while a channel's flag is set can bring a rollback with ``Nth`` different from ``ENG_NSTART`` that keeps the flag set; that rollback raises ``START_FAIL`` again although the flag does not change. The bit says nothing of the flag's later clearing by a narrowing or saving iteration, a return to search, a cleared ``EN`` bit or reset.
 - An event in the same cycle as a write-one-to-clear of its ``IRQ_STATUS`` bit stays set. The engine's own ``CTRL`` writes clear the channel's ``STATUS.OVERRUN``, as host writes do.
 
 AHB-Lite slave and clock-domain bridge
@@ -368,7 +369,7 @@ There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 10 
 Outlines and RTL freeze
 =======================
 
-The RTL is frozen at commit c8a524c. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, written in its commit.
+The RTL of releases 1.0 and 1.1 is frozen at commit c8a524c, and ``rtl/`` stays at that commit so that the build reproduces release 1.1's layout. Release 1.2 is that RTL with the change in ``eco/`` (the ``START_FAIL`` interrupt and the revision field), which the build applies to a copy, and is frozen at the commit that the README names. A later change needs a reason from a report, a review finding or a failing test, written in its commit.
 
 The partition's outline is derived from the specification's 52% utilization of the routed partition. Synthesis and scan give 3,449 um2 of cells, which grew by 18% to routing in the first routed layout, so the outline allows 19% of growth over the cells, the taps and the three memories. The routed partition fills 51.0% of its core.
 

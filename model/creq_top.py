@@ -15,6 +15,7 @@ STATUS = 0x008
 IRQ_STATUS = 0x00C
 IRQ_ENABLE = 0x010
 ID_VALUE = 0x43524551
+REVISION = 1
 
 
 class Top:
@@ -33,7 +34,7 @@ class Top:
             if address == IRQ_STATUS:
                 self.engine.irq_status &= ~data
             elif address == IRQ_ENABLE:
-                self.engine.irq_enable = data & 0xFFF
+                self.engine.irq_enable = data & 0xFFFF
             else:
                 raise AccessError("read-only or unmapped top register 0x%03x" % address)
         elif address < BROADCAST_BASE:
@@ -60,7 +61,7 @@ class Top:
         if address == ID:
             return ID_VALUE
         if address == CONFIG:
-            return self.channels[0].taps | CHANNELS << 4
+            return self.channels[0].taps | CHANNELS << 4 | REVISION << 8
         if address == STATUS:
             ready = [channel.ready for channel in self.channels]
             return int(all(ready)) | sum(bit << (4 + c) for c, bit in enumerate(ready))

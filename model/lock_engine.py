@@ -32,6 +32,7 @@ CH_EVENTS = 0x14
 IRQ_LOCK = 0
 IRQ_REACQ = 4
 IRQ_ROLLBACK = 8
+IRQ_START_FAIL = 12
 
 
 class ChannelState:
@@ -225,13 +226,17 @@ class LockEngine:
         state.steps = 0
         state.mvmax = 0
         if mvmax > 2 * state.nth:
-            if state.nth < self.nstart:
+            if state.nth != self.nstart:
+                # narrowed, or ENG_NSTART rewritten since: the flag stays as it is
                 state.nth, state.nprev = state.nprev, self.nstart
-            elif state.nth == self.nstart:
+            else:
                 if state.failure:
                     self.leave(c, state, "rollback")
                     return
                 state.failure = True
+            if state.failure:
+                # a rollback that leaves the flag set
+                self.raise_irq(IRQ_START_FAIL, c)
             if state.saved:
                 self.restore(c)
             self.rollbacks[c] += 1

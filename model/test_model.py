@@ -13,8 +13,12 @@ from creq_model import (
     CTRL, CTRL_ADAPT, CTRL_ENABLE, CTRL_LOOP, LF_ADJUST, LF_STATE, LOOP, MU, TAP_BASE, Channel,
     AccessError, decide, phase_error, point_class, sine_table,
 )
-from creq_top import BROADCAST_SINE, Top
-from lock_engine import ADAPTIVE, BOOST, ITERATION_STEPS, LF_WORD, SEARCH, LockEngine
+from creq_top import BROADCAST_SINE, CONFIG, ENGINE_BASE, IRQ_ENABLE, IRQ_STATUS, Top
+from lock_engine import (
+    ADAPTIVE, BOOST, CH_NTH, CH_STATE, CHANNEL_BASE as ENGINE_CHANNEL_BASE,
+    CHANNEL_STRIDE as ENGINE_STRIDE, ENG_CTRL, ENG_NSTART, IRQ_LOCK, IRQ_REACQ, IRQ_ROLLBACK, IRQ_START_FAIL,
+    ITERATION_STEPS, LF_WORD, SEARCH, LockEngine,
+)
 
 SPEC_CONSTANTS = {
     1: {model.CORNER: (-65536, 0)},
@@ -531,6 +535,133 @@ def test_engine_saves_every_iteration():
     assert engine.rollbacks[0] == 1 and state.mode == ADAPTIVE
     assert channel.read(LF_STATE) == 3000
     assert channel.read(TAP_BASE + 8) == 3 << 12
+
+
+# interrupts
+def adaptive_top(enable, c):
+    top = Top()
+    top.walk()
+    top.write(ENGINE_BASE + ENG_CTRL, enable)
+    for _ in range(51 + 16):
+        top.engine.take(c, 0, 0)
+    return top
+
+
+def iteration(top, c, mean, steps=ITERATION_STEPS):
+    for _ in range(steps):
+        top.engine.take(c, mean, 0)
+
+
+def channel_state(top, c, field=CH_STATE):
+    return top.read(ENGINE_BASE + ENGINE_CHANNEL_BASE + ENGINE_STRIDE * c + field)
+
+
+def irq_bits(c, *bases):
+    return sum(1 << (base + c) for base in bases)
+
+
+# with ENG_NSTART at 64, a mean of 0 narrows, 96 saves and 200 rolls back
+@pytest.mark.parametrize("c", [0, 3])
+def test_start_failure_raises_its_bit(c):
+    top = adaptive_top(1 << c, c)
+    assert top.engine.state[c].mode == ADAPTIVE
+    assert top.read(IRQ_STATUS) == irq_bits(c, IRQ_LOCK)
+
+    # rollback from a narrowed Nth
+    iteration(top, c, 0)
+    iteration(top, c, 200)
+    assert channel_state(top, c, CH_NTH) & 0xFFFF == 64
+    assert channel_state(top, c) & 8 == 0
+    assert top.read(IRQ_STATUS) == irq_bits(c, IRQ_LOCK, IRQ_ROLLBACK)
+
+    # rollback at ENG_NSTART sets the flag
+    top.write(IRQ_STATUS, model.MASK32)
+    iteration(top, c, 200)
+    assert channel_state(top, c) & 8
+    assert top.read(IRQ_STATUS) == irq_bits(c, IRQ_ROLLBACK, IRQ_START_FAIL)
+
+    # the bit outlives the flag
+    iteration(top, c, 96)
+    assert channel_state(top, c) & 8 == 0
+    assert top.read(IRQ_STATUS) == irq_bits(c, IRQ_ROLLBACK, IRQ_START_FAIL)
+
+    # a clear ahead of the event's edge does not hide it
+    iteration(top, c, 200, ITERATION_STEPS - 1)
+    top.write(IRQ_STATUS, irq_bits(c, IRQ_START_FAIL))
+    assert top.read(IRQ_STATUS) == irq_bits(c, IRQ_ROLLBACK)
+    iteration(top, c, 200, 1)
+    assert top.read(IRQ_STATUS) == irq_bits(c, IRQ_ROLLBACK, IRQ_START_FAIL)
+
+    # a second failure leaves without raising the bit
+    top.write(IRQ_STATUS, model.MASK32)
+    iteration(top, c, 200)
+    assert top.engine.state[c].mode == SEARCH
+    assert top.read(IRQ_STATUS) == irq_bits(c, IRQ_REACQ)
+
+
+def test_rewritten_nstart_keeps_the_flag_and_raises_again():
+    # the engine takes a rollback with Nth away from ENG_NSTART as a narrowed one:
+    # Nth and Nprev are restored and the flag stays set, so START_FAIL is raised again
+    c = 0
+    top = adaptive_top(1 << c, c)
+    iteration(top, c, 200)
+    assert channel_state(top, c) & 8
+    top.write(IRQ_STATUS, model.MASK32)
+    top.write(ENGINE_BASE + ENG_NSTART, 128)
+    iteration(top, c, 200)
+    assert top.engine.state[c].mode == ADAPTIVE
+    assert channel_state(top, c) & 8
+    assert channel_state(top, c, CH_NTH) == 128 << 16 | 64
+    assert top.read(IRQ_STATUS) == irq_bits(c, IRQ_ROLLBACK, IRQ_START_FAIL)
+
+
+def test_disabled_channel_raises_no_start_failure():
+    top = adaptive_top(0x5, 2)
+    top.write(IRQ_STATUS, model.MASK32)
+    top.write(ENGINE_BASE + ENG_CTRL, 0x1)
+    for c in (1, 2):
+        for _ in range(3):
+            iteration(top, c, 200)
+        assert channel_state(top, c) == 0
+    assert top.read(IRQ_STATUS) == 0
+
+
+def test_irq_status_clears_on_write_one():
+    top = adaptive_top(1 << 1, 1)
+    iteration(top, 1, 200)
+    raised = irq_bits(1, IRQ_LOCK, IRQ_ROLLBACK, IRQ_START_FAIL)
+    assert top.read(IRQ_STATUS) == raised
+    top.write(IRQ_ENABLE, irq_bits(1, IRQ_START_FAIL))
+    assert top.irq == 1
+
+    top.write(IRQ_STATUS, 0)
+    assert top.read(IRQ_STATUS) == raised
+    top.write(IRQ_STATUS, irq_bits(1, IRQ_START_FAIL) | irq_bits(2, IRQ_START_FAIL))
+    assert top.read(IRQ_STATUS) == irq_bits(1, IRQ_LOCK, IRQ_ROLLBACK)
+    assert top.irq == 0
+    top.write(IRQ_ENABLE, irq_bits(1, IRQ_ROLLBACK))
+    assert top.irq == 1
+    top.write(IRQ_STATUS, model.MASK32)
+    assert top.read(IRQ_STATUS) == 0 and top.irq == 0
+
+
+def test_irq_enable_width():
+    top = Top()
+    top.walk()
+    assert top.read(IRQ_ENABLE) == 0
+    top.write(IRQ_ENABLE, model.MASK32)
+    assert top.read(IRQ_ENABLE) == 0xFFFF
+    top.write(IRQ_ENABLE, 0xF000)
+    assert top.read(IRQ_ENABLE) == 0xF000
+
+
+def test_config_revision():
+    top = Top()
+    top.walk()
+    config = top.read(CONFIG)
+    assert config & 0xFF == model.N_TAPS | 4 << 4
+    assert (config >> 8) & 0xF == 1
+    assert config >> 12 == 0
 
 
 # vectors
