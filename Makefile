@@ -25,6 +25,7 @@ include grade/grade.mk
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/eco.mk
 include flow/handoff.mk
 
 # stage inputs
@@ -51,18 +52,24 @@ vectors:
 # each --only run has its own folder, since a run empties its folder first
 .PHONY: bench early signoff signoff-creq_chan signoff-creq_top
 
-bench: $(GRADED)
+# release 1.1's levels on the frozen RTL, then release 1.2's top on the RTL
+# with the change of eco/ applied
+bench: $(GRADED) $(ECO_RTL)
 	$(SIGNOFF) run signoff/creq_chan.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/creq_chan.bench
 	$(SIGNOFF) run signoff/creq_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/creq_top.bench
+	$(SIGNOFF) run signoff/creq_top_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/creq_top_eco.bench
 
 early: $(CHAN)/place/place.def $(TOP)/synth/synth.v
 	$(SIGNOFF) run signoff/creq_chan.toml -j $(SIGNOFF_CORES) --early $(CHAN)/place/place.def
 	$(SIGNOFF) run signoff/creq_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/synth/synth.v
 
-# every level from its sources to GDS, the partition's run first, since the
-# top's checks the partition's GDS against it, then the project's own checks
-signoff: signoff-creq_top
-	$(MAKE) checks check-floorplan-routed
+# every level of the current release from its sources to GDS, the
+# partition's run first, since the top's checks the partition's GDS against
+# it, then the project's own checks; release 1.2's top is release 1.1's
+# routed top with the metal-only change of eco/
+signoff: signoff-creq_top_eco
+	$(MAKE) eco-base-check eco-base-check-selftest eco-map-check eco-verify eco-verify-selftest
+	$(MAKE) checks-eco check-floorplan-routed-chan check-floorplan-eco mask-list mask-list-selftest
 
 signoff-creq_chan: $(CHAN)/final/final.gds $(CHAN_VIEWS)
 signoff-creq_top: $(TOP)/final/final.gds signoff-creq_chan
@@ -83,9 +90,12 @@ release:
 # the floorplan, spare cell and scan targets on the routed levels
 .PHONY: check-floorplan-routed
 
-check-floorplan-routed: $(CHAN)/final/final.def $(TOP)/final/final.def $(TOP_PARTITION_VIEWS)
-	$(CHECK_FLOORPLAN) --level creq_chan --def $(CHAN)/final/final.def --stage route
+.PHONY: check-floorplan-routed-chan
+check-floorplan-routed: check-floorplan-routed-chan $(TOP)/final/final.def $(TOP_PARTITION_VIEWS)
 	$(CHECK_FLOORPLAN) --level creq_top --def $(TOP)/final/final.def --stage route --lef $(CHAN)/views/creq_chan.lef
+
+check-floorplan-routed-chan: $(CHAN)/final/final.def
+	$(CHECK_FLOORPLAN) --level creq_chan --def $(CHAN)/final/final.def --stage route
 
 # continuous integration
 # CI takes the partition through placement and the top through synthesis; the

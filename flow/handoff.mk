@@ -1,5 +1,10 @@
 # hand-off set of both levels for chip integration, in build/handoff/LEVEL
 
+# the routed layout each level's files come from; release 1.2's top is the
+# metal-only change
+HANDOFF_FROM_creq_chan ?= $(CHAN)
+HANDOFF_FROM_creq_top ?= $(ECO)
+
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
@@ -35,23 +40,24 @@ HANDOFF_FILES_$(1) := $(1).gds gds.rpt $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) 
 HANDOFF_ALL += $$(HANDOFF_FILES_$(1):%=$(HANDOFF)/$(1)/%)
 
 # layout
-$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/gds.rpt &: $(BUILD)/$(1)/final/final.gds scripts/handoff_gds.py \
+$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/gds.rpt &: $(HANDOFF_FROM_$(1))/final/final.gds scripts/handoff_gds.py \
 		$(HANDOFF_GDS_INPUTS_$(1))
 	@mkdir -p $(HANDOFF)/$(1)
 	$(PYTHON) scripts/handoff_gds.py --gds $$< --top $(1) $(HANDOFF_GDS_ARGS_$(1)) --allow-empty '$(HANDOFF_BLACK_BOXES)' \
 		--report $(HANDOFF)/$(1)/gds.rpt
 	cp $$< $(HANDOFF)/$(1)/$(1).gds
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final/final.v
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_FROM_$(1))/final/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1)_lvs.v $(HANDOFF)/$(1)/$(1)_spares.txt $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef) &: \
-		$(BUILD)/$(1)/final/final.odb \
+		$(HANDOFF_FROM_$(1))/final/final.odb \
 		flow/handoff_layout.tcl $(FLOW_SETTINGS) $(GRADED) $(HANDOFF_LAYOUT_INPUTS_$(1))
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 	$$(call handoff_run,$(HANDOFF_WORK)/$(1)/layout.log,flow/handoff_layout.tcl,\
-		LEVEL=$(1) BUILD_DIR=$(BUILD) HANDOFF_DIR=$(HANDOFF)/$(1) SPEF_CORNERS="$(HANDOFF_CORNERS)")
+		LEVEL=$(1) BUILD_DIR=$(BUILD) HANDOFF_DIR=$(HANDOFF)/$(1) SPEF_CORNERS="$(HANDOFF_CORNERS)" \
+		HANDOFF_DB=$(HANDOFF_FROM_$(1))/final/final.odb)
 	@for file in $(HANDOFF)/$(1)/$(1)_lvs.v $(HANDOFF)/$(1)/$(1)_spares.txt $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef); do \
 		test -s $$$$file || { echo "$$$$file was not written"; exit 1; }; done
 
@@ -74,9 +80,9 @@ $(HANDOFF)/$(1)/$(1).%.sdc $(HANDOFF)/$(1)/sdc_%.rpt &: constraints/$(1).%.sdc $
 	cp $(HANDOFF_WORK)/$(1)/$(1).$$*.sdc $(HANDOFF_WORK)/$(1)/sdc_$$*.rpt $(HANDOFF)/$(1)/
 
 # clock wiring, by the project's check
-$(HANDOFF)/$(1)/clock_wiring.rpt: $(BUILD)/$(1)/final/final.odb scripts/clock_wiring.tcl $(GRADED)
+$(HANDOFF)/$(1)/clock_wiring.rpt: $(HANDOFF_FROM_$(1))/final/final.odb scripts/clock_wiring.tcl $(GRADED)
 	@mkdir -p $$(@D)
-	$(MAKE) --no-print-directory check-clock-wiring-$(1) CLOCK_DB_$(1)=$(BUILD)/$(1)/final/final.odb
+	$(MAKE) --no-print-directory check-clock-wiring-$(1) CLOCK_DB_$(1)=$(HANDOFF_FROM_$(1))/final/final.odb
 	{ cat $(CHECKS)/clock/clock_wiring_$(1).rpt; echo; grep -h "^CHECK clock-wiring-$(1):" $(CHECKS)/clock/wiring_$(1).log; } > $$@
 
 # the grade as applied, and the memories' simulation models
@@ -111,14 +117,21 @@ $(HANDOFF)/creq_chan/creq_chan_%.lib: $(CHAN)/views/creq_chan_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
+# the top's masks: each GDS layer, and whether release 1.2 changes it
+HANDOFF_ALL += $(HANDOFF)/creq_top/creq_top_masks.txt
+$(HANDOFF)/creq_top/creq_top_masks.txt: $(MASK_DIR)/mask_list.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
 # the top's are written from its routed database with the partition's views,
 # one corner a session
 HANDOFF_TOP_VIEWS := $(HANDOFF)/creq_top/creq_top.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/creq_top/creq_top_%.lib)
-$(HANDOFF_TOP_VIEWS) &: $(TOP)/final/final.odb $(CHAN_VIEWS) flow/handoff_views.tcl $(FLOW_SETTINGS) $(TOP_SDC) $(GRADED)
+$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_FROM_creq_top)/final/final.odb $(CHAN_VIEWS) flow/handoff_views.tcl $(FLOW_SETTINGS) $(TOP_SDC) $(GRADED)
 	@mkdir -p $(HANDOFF)/creq_top $(HANDOFF_WORK)/creq_top
 	@for corner in $(HANDOFF_CORNERS); do \
 		echo "LEVEL=creq_top VIEW_CORNER=$$corner $(PNR) flow/handoff_views.tcl"; \
-		LEVEL=creq_top BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/creq_top $(PNR) flow/handoff_views.tcl \
+		LEVEL=creq_top BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/creq_top \
+			HANDOFF_DB=$(HANDOFF_FROM_creq_top)/final/final.odb $(PNR) flow/handoff_views.tcl \
 			> $(HANDOFF_WORK)/creq_top/views_$$corner.log 2>&1 \
 			|| { tail -n 30 $(HANDOFF_WORK)/creq_top/views_$$corner.log; echo "creq_top views failed at $$corner"; exit 1; }; \
 	done

@@ -15,7 +15,7 @@ set dir $::env(HANDOFF_DIR)
 file mkdir $dir
 
 read_corner_libraries [list $corner]
-read_db $level_dir/final/final.odb
+read_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$level_dir/final/final.odb"}]
 
 set views_without_driver 1
 set ::clock_tree_built 1

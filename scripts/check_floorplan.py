@@ -149,6 +149,7 @@ class Checker:
     def __init__(self, args):
         self.args = args
         self.level = args.level
+        self.spare_map = getattr(args, "spare_map", None)
         self.failures = 0
         self.settings = read_settings(args.settings)
         self.limits = tomllib.load(open(args.limits, "rb"))
@@ -273,6 +274,8 @@ class Checker:
         problems = []
         centres = {}
         expected = set()
+        in_use = set()
+        left = defaultdict(list)
         for cluster, cells in plan.items():
             points = []
             for suffix, base in cells:
@@ -288,10 +291,26 @@ class Checker:
                     problems.append(f"{name} is {component['status']}, not FIXED")
                 box = self.box(name)
                 points.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
-                if base.startswith("TIE") or suffix.startswith("flop_"):
+                if base.startswith("TIE"):
+                    continue
+                # a spare that a change has wired in drives a net, or for a flop
+                # takes its D from one; every other input stays on its tie
+                master = self.masters[component["master"]]
+                if suffix.startswith("flop_"):
+                    used = pins_of[name].get("D") != f"{prefix}{cluster}_low"
+                else:
+                    used = any(pins_of[name].get(pin) for pin, shape in master["pins"].items()
+                               if shape["direction"] == "OUTPUT")
+                if used:
+                    in_use.add(name)
+                    for pin, shape in master["pins"].items():
+                        if shape["direction"] == "INPUT" and shape["use"] == "SIGNAL" and not pins_of[name].get(pin):
+                            problems.append(f"{name}/{pin} is used but unconnected")
+                    continue
+                left[cluster].append(base)
+                if suffix.startswith("flop_"):
                     continue
                 tie = "high" if base in high_inputs else "low"
-                master = self.masters[component["master"]]
                 for pin, shape in master["pins"].items():
                     if shape["direction"] == "INPUT" and shape["use"] == "SIGNAL":
                         net = pins_of[name].get(pin)
@@ -317,9 +336,21 @@ class Checker:
         spares = len(expected) - len([p for p in problems if p.endswith("is missing")])
         cells = len([n for n, c in self.components.items()
                      if self.masters[c["master"]]["class"] not in ("CORE SPACER", "CORE WELLTAP", "BLOCK")])
+        if self.spare_map is not None:
+            mapped = set()
+            for line in open(self.spare_map):
+                words = line.split("#")[0].split()
+                if words and words[0].startswith(prefix):
+                    mapped.add(words[0])
+            problems += [f"{name} is in the spare map but not wired in" for name in sorted(mapped - in_use)]
+            problems += [f"{name} is wired in but not in the spare map" for name in sorted(in_use - mapped)]
+        free = sum(len(kinds) for kinds in left.values())
+        emptiest = sorted(left, key=lambda cluster: len(left[cluster]))[:3]
         self.report("spare cells", problems,
                     f"({len(plan)} clusters, {spares} spare cells of {cells} cells, "
-                    f"{cells - spares} without them; farthest register {farthest:.1f} um from a cluster)")
+                    f"{cells - spares} without them; {len(in_use)} used, {free} logic cells and flip-flops free, "
+                    f"fewest left in {', '.join(f'{c} ({len(left[c])})' for c in emptiest)}; "
+                    f"farthest register {farthest:.1f} um from a cluster)")
 
     def check_aspect(self):
         core = self.core()
@@ -627,6 +658,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", help="default signoff/LEVEL.limits.toml")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened partition")
+    parser.add_argument("--spare-map", help="the spares that a metal-only change wires in, which must be exactly those in use")
     args = parser.parse_args()
     args.limits = args.limits or f"signoff/{args.level}.limits.toml"
     try:

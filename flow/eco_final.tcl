@@ -1,0 +1,46 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_settings.tcl
+
+# the spliced layout of the metal-only change, as the final stage writes a level
+set eco_dir $::env(ECO_DIR)
+set dir $eco_dir/final
+file mkdir $dir
+
+read_corner_libraries $repair_corners
+read_def $eco_dir/route/eco.def
+read_tree_constraints
+set block [ord::get_db_block]
+connect_supplies
+
+check_constrained
+check_macros
+check_supplies
+check_spares final
+write_db $dir/final.odb
+write_def $dir/final.def
+write_verilog -remove_cells [concat $fill_masters [list $tap_master]] $dir/final.v
+
+# stream out with the kit's cell layouts and the partition's own
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set lefs [concat [list $tech_lef] $cell_lefs [lmap macro $macro_masters {string cat $kit_dir/lef/$macro.lef}]]
+set gds_files [glob $kit_dir/gds/asap7sc7p5t_28_*_220121a.gds]
+set command [list $python [file dirname [info script]]/gds_merge.py --def $dir/final.def --top $level \
+    --tech $kit_dir/KLayout/asap7.lyt --allow-empty {fake(ram|regfile).*} --output $dir/final.gds \
+    --lef $build_dir/creq_chan/views/creq_chan.lef --block $build_dir/creq_chan/final/final.gds]
+foreach lef $lefs {
+    lappend command --lef $lef
+}
+foreach gds $gds_files {
+    lappend command --gds $gds
+}
+if {[catch {exec {*}$command 2>@1} log]} {
+    puts $log
+    stage_failed "the GDS merge failed"
+}
+puts $log
+
+# reports on extracted wires
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+timing_reports $dir/timing.rpt $repair_corners
+write_summary $dir/summary.txt [concat [cell_figures] [timing_figures $repair_corners]]
