@@ -67,9 +67,15 @@ early: $(CHAN)/place/place.def $(TOP)/synth/synth.v
 # partition's run first, since the top's checks the partition's GDS against
 # it, then the project's own checks; release 1.2's top is release 1.1's
 # routed top with the metal-only change of eco/
-signoff: signoff-creq_top_eco
-	$(MAKE) eco-base-check eco-base-check-selftest eco-map-check eco-verify eco-verify-selftest
-	$(MAKE) checks-eco check-floorplan-routed-chan check-floorplan-eco mask-list mask-list-selftest
+signoff: signoff-creq_top_eco project-checks
+
+# every project check runs, whichever fails, and the target fails if one did
+.PHONY: project-checks
+project-checks:
+	status=0; \
+	$(MAKE) -k eco-base-check eco-base-check-selftest eco-map-check eco-verify eco-verify-selftest || status=1; \
+	$(MAKE) -k checks-eco check-floorplan-routed-chan check-floorplan-eco mask-list mask-list-selftest || status=1; \
+	exit $$status
 
 signoff-creq_chan: $(CHAN)/final/final.gds $(CHAN_VIEWS)
 signoff-creq_top: $(TOP)/final/final.gds signoff-creq_chan
@@ -81,11 +87,15 @@ signoff-creq_chan signoff-creq_top: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # a release: every level built and signed off at the release bars, the
-# project's checks, then the hand-off set of both levels
+# project's checks, then the hand-off set of both levels; all of it runs
+# even where a sign-off or a check fails, and the target then fails
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) handoff
+	status=0; \
+	$(MAKE) -k signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) handoff || status=1; \
+	if [ $$status -ne 0 ]; then echo "release: NOT SIGNED OFF: a sign-off run, a project check or the hand-off failed, see above"; fi; \
+	exit $$status
 
 # the floorplan, spare cell and scan targets on the routed levels
 .PHONY: check-floorplan-routed

@@ -182,3 +182,15 @@ check-floorplan-eco: $(ECO)/final/final.def $(TOP_PARTITION_VIEWS)
 
 signoff-creq_top_eco: $(ECO)/final/final.gds $(ECO)/synth/synth.v signoff-creq_chan
 	$(SIGNOFF) run signoff/creq_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# a picture of the change over the north block, for the documents
+.PHONY: eco-picture
+STAMP_eco_picture = $(ECO)/final/final.def $(ECO)/connect/touched.txt eco/spare_map.txt flow/eco_picture.tcl flow/settings.tcl
+$(STAMPS)/eco_picture.sha: $(ECO)/final/final.def
+$(ECO)/final/eco.png: $(STAMPS)/eco_picture.sha
+	LEVEL=creq_top BUILD_DIR=$(BUILD) ECO_DIR=$(ECO) ECO_SPARE_MAP=eco/spare_map.txt QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -exit flow/eco_picture.tcl > $(ECO)/final/picture.log 2>&1 \
+		|| { tail -n 20 $(ECO)/final/picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written, see $(ECO)/final/picture.log"; exit 1; }
+
+eco-picture: $(ECO)/final/eco.png
