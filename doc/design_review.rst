@@ -146,7 +146,32 @@ The plan was checked before design work by working concrete cases through it and
    * - DR-27
      - Found by the same review. A read multiplexer bit added on the partition's ``cfg_rdata`` with spare gates adds about 27 ps at SS and the wire to a cluster up to 14 um away, while the partition's side of ``cfg_rdata`` had 3.2 ps of margin.
      - minor
-     - Stated as a limit of metal-only changes in the integration notes: a change on a path with less margin than its spare gates and wire add must be timed before it is made, and the ``cfg_rdata`` bits of the partition are such paths (least margin 10.9 ps on partition flow run 51).
+     - Stated as a limit of metal-only changes in the integration notes: a change on a path with less margin than its spare gates and wire add must be timed before it is made, and the ``cfg_rdata`` bits of the partition are such paths (least margin 10.9 ps on partition flow run 51). Release 1.2's mend of read data bit 12 on the top's side of ``cfg_rdata[12]`` is such a change and misses the top's budget (767.8 ps against 735; run record *Release 1.2: a metal-only change*).
      - integration notes, *Spare cells and metal-only changes*
+   * - DR-28
+     - Found by the review of release 1.2's change, made by one reader with the specification and the change alone, who read no RTL and ran nothing. A release 1.1 driver that enables every interrupt by writing all ones to ``IRQ_ENABLE`` and acknowledges only the bits it knows (``status & 0x0FFF``) enables ``START_FAIL`` on release 1.2 without knowing it. After a start failure bit 12 stays set and enabled, so ``irq`` never falls and the handler is entered again and again.
+     - medium
+     - The interface specification now says that bits of a top register that it does not name read 0 and are written 0 by a driver, and the integration notes (*Release 1.2*) tell a driver to read ``CONFIG.REVISION`` and to write ``IRQ_ENABLE[15:12]`` as 0 unless it handles ``START_FAIL``. The register keeps the issue's layout; a separate enable register would cost another address decode in the metal change.
+     - ``regs`` (``IRQ_ENABLE`` reads 0x0000FFFF after a write of all ones), ``limits`` and ``start_fail`` (``CONFIG`` reads revision 1); the driver rule is a rule of the notes, and no bench run plays a 1.1 driver
+   * - DR-29
+     - Found by the same review. The rollback rule read "if ``Nth`` is below ``ENG_NSTART`` ... ; if it is already ``ENG_NSTART`` and the flag is set, adaptive lock is left; otherwise the flag is set", so a rollback after a narrowing could be read as setting the flag and raising ``START_FAIL``, and a rollback with ``Nth`` above a lowered ``ENG_NSTART`` fell under no branch.
+     - minor
+     - The specification now follows the frozen RTL: a rollback with ``Nth`` different from ``ENG_NSTART`` restores ``Nth`` and ``Nprev`` and leaves the flag as it is; only a rollback at ``Nth = ENG_NSTART`` sets the flag and raises ``START_FAIL``, or leaves adaptive lock if the flag is already set. The one case where ``START_FAIL`` follows a rollback that does not change the flag (``ENG_NSTART`` rewritten while the flag is set) is stated under *Engine details*.
+     - ``lock`` (channel 0: ``START_FAIL`` is raised by the rollback at ``ENG_NSTART`` with the flag clear and not by the rollback from a narrowed ``Nth``), ``start_fail`` (each channel: both bits, ``CH_STATE[3]`` set, ``CH_NTH`` kept); the rewritten ``ENG_NSTART`` case only in the model's tests, with no bench run, which is listed as a weakness of the bench
+   * - DR-30
+     - Found by the same review. The change said ``START_FAIL`` is raised "together with ``ROLLBACK``" and "in the cycle after" the write-back, which fits two edges; an event flop loaded after the write-back would set ``START_FAIL`` one edge after ``ROLLBACK``, and a read in between sees ``ROLLBACK`` alone.
+     - minor
+     - ``START_FAIL`` is formed in the write-back cycle itself from the engine's own step decision, with no flop of its own, so ``IRQ_STATUS.START_FAIL`` is set at the edge that ends that cycle and ``ROLLBACK``, whose event the engine registers, one edge later. The specification states both edges. A read between the two edges sees ``START_FAIL`` without ``ROLLBACK``.
+     - ``start_fail`` reads both bits at least 120 ns after each event and checks that both are set; no run reads the one-cycle window between them, and a hand mutant that registers ``START_FAIL`` one cycle later, with ``ROLLBACK``, survives the bench, which is listed as a weakness
+   * - DR-31
+     - Found by the same review. Clearing ``ENG_CTRL.EN`` at the write-back edge could give ``ROLLBACK`` and ``CH_EVENTS`` from the step's ``EN`` sample but no ``START_FAIL`` from a later sample, so "together" failed; the specification named no ``EN`` sample.
+     - minor
+     - Both events take the same sample: the write-back cycle's ``EN`` of the channel, which also decides whether the step is written back or the state cleared. The specification says so.
+     - ``start_fail`` (``EN`` cleared between the engine's take of the mean and its write-back: neither bit, ``CH_STATE`` 0, ``CH_EVENTS`` unchanged; ``EN`` cleared ten cycles before the write-back: neither bit); a hand mutant that drops ``EN`` from ``START_FAIL`` fails it
+   * - DR-32
+     - Found on release 1.2's metal-only change at the top. A spare gate of one unit of drive keeps the 80 ps transition limit at SS over about 18 um of routed wire, and a spare of two units over about 40 um, while the north block's clusters stand 22 to 23 um apart across and 25 um apart up and down. The change's eight registers need four clusters (two ``clk`` flops each), and each needs the same six decodes of the existing register logic (read selects, write strobes, reset term), so every decode must reach at least four clusters, and each such reach needs a buffer of two units per cluster, more than the clusters' one ``BUFx2`` and one ``OA22x2`` (also wanted by the logic) can give.
+     - serious
+     - Open. The change is signed off on every check but ``electrical``, where 164 pins at SS exceed 80 ps (worst 426 ps, a spare ``NOR2x1`` input). A trial that chained spare buffers cluster to cluster within each drive's reach found no spare buffer within reach for 70 groups of loads and made setup worse by 200 ps, and was not kept. A spare plan that serves such a change needs clusters of 12 um pitch or fewer near the register block, or several buffers of two or more units a cluster.
+     - ``electrical`` of top whole sign-off run on release 1.2 (``signoff/pending``), run record *Release 1.2: a metal-only change*
 
 The phase loop's stage table sums to 11 cycles, which leaves two spare against the bound of 13.

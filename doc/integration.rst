@@ -4,7 +4,7 @@ Flamenco-CREQ integration notes
 
 Flamenco-CREQ is delivered as one hard block, ``creq_top``, built on ASAP7 at the long-life grade for 1.0625 GHz. It contains four placed copies of the partition ``creq_chan`` (``u_chan0`` at the north to ``u_chan3`` at the south), the lock engine, the AHB-Lite slave with its bridge, the reset synchronizers and two memories of its own. The chip places it with its west edge toward the front-end DSP and its east edge toward the soft demapper. Ports and registers are specified in :doc:`interface` and are not repeated here.
 
-Every figure below names its source. The recorded sign-off runs are partition whole run 13 and top whole run 6, both SIGNOFF PASS, on partition flow run 51 and top flow run 52. Their figures are given in the run record *Spare cells, hold budgets and release 1.1* under *Sign-off*, and the clock, scan, SLVT and flat timing figures come from the project's checks on the same layouts. The other figures come from the reports of the hand-off set itself.
+Every figure below names its source. The recorded sign-off runs are partition whole run 13 and top whole run 6, both SIGNOFF PASS, on partition flow run 51 and top flow run 52, the layouts of release 1.1; release 1.2's top is the metal-only change on run 52 (top flow run 53), recorded in its own whole run 2 (section *Release 1.2*). Their figures are given in the run record *Spare cells, hold budgets and release 1.1* under *Sign-off*, and the clock, scan, SLVT and flat timing figures come from the project's checks on the same layouts. The other figures come from the reports of the hand-off set itself.
 
 Hand-off set
 ============
@@ -522,12 +522,38 @@ Both levels carry spare cells in clusters, so that a later change of function ca
 
 ``LEVEL_spares.txt`` in each level's folder of the hand-off set lists every spare cell with its instance name, cell, lower-left corner in um and orientation, and the manifest lists the file. Every spare is named ``spare_CLUSTER_CELL``, and its inputs are tied to ``spare_CLUSTER_high`` or ``spare_CLUSTER_low``. The spare flip-flops are scan flops on the clock tree and in the chains, with D tied low.
 
-A metal-only change may change the routing layers and their vias, M1 to M7 at the top and M1 to M6 in the partition, outside the cells' own shapes. It adds, moves and removes no cell, keeps fill and taps, leaves the wells, diffusion, gates, local interconnect and the cells' layouts as they are, and leaves the power grid's straps and vias in place. A spare gate is used by cutting its inputs from the tie nets and wiring them to the new signals; its output is unconnected until then. A spare flip-flop is used by rewiring its D pin and loading its QN net, which already drives the next flop's scan input, so its clock and its chain stay and every functional register stays scanned. The cluster's tie cells give the change its constants. A new interrupt bit is a ``clk`` flip-flop beside the existing status bits, whose OR reaches ``irq`` through the existing synchronizer. The change's layout is compared with the release's by the sign-off command's ``frozen`` check, which keeps the base layers, and its equivalence check needs a map from each spare flip-flop put to use to the register of the new RTL.
+A metal-only change may change the routing layers and their vias, M1 to M7 at the top and M1 to M6 in the partition, outside the cells' own shapes. It adds, moves and removes no cell, keeps fill and taps, leaves the wells, diffusion, gates, local interconnect and the cells' layouts as they are, and leaves the power grid's straps and vias in place. A spare gate is used by cutting its inputs from the tie nets and wiring them to the new signals; its output is unconnected until then. A spare flip-flop is used by rewiring its D pin and loading its QN net, which already drives the next flop's scan input, so its clock and its chain stay and every functional register stays scanned. The cluster's tie cells give the change its constants. A new interrupt bit is a ``clk`` flip-flop beside the existing status bits, whose OR reaches ``irq`` through the existing synchronizer. The change's layout is compared with the release's by the sign-off command's ``frozen`` check, which keeps the base layers. Its equivalence checks match a spare flip-flop put to use with the register of the new RTL by function, with no map (release 1.2, below).
+
+Release 1.2
+===========
+
+Release 1.2 adds the ``START_FAIL`` interrupt, ``IRQ_STATUS[15:12]`` with its enables ``IRQ_ENABLE[15:12]``, and ``CONFIG.REVISION`` (``CONFIG[11:8]``, 1), as the specification gives under *Engine details* and the interface specification under *Top registers*. The partition, the ports, the pins, the outline, the clocks and every timing view's arcs other than the top's own paths are those of release 1.1.
+
+A driver:
+
+- reads ``CONFIG``: 0x00000144 on release 1.2, 0x00000044 on releases 1.0 and 1.1 (four taps). Only ``REVISION`` tells the releases apart; probing ``IRQ_ENABLE`` would enable interrupts for a moment.
+- writes bits that the interface specification does not name as 0. A release 1.1 driver that writes all ones to ``IRQ_ENABLE`` enables ``START_FAIL`` on release 1.2, and if it then clears only the bits that it knows, ``irq`` stays high (design review DR-28). Such a driver must run with ``IRQ_ENABLE[15:12]`` at 0, or clear ``START_FAIL`` too.
+- takes ``START_FAIL`` of a channel as "the engine has set this channel's start-failure flag": the channel rolled back at ``ENG_NSTART`` and will leave adaptive lock at the next such rollback unless an iteration narrows or saves first. The bit is set one ``clk`` cycle before the same rollback's ``ROLLBACK`` bit, and a write-one-to-clear in the event's cycle leaves it set, as for the other bits. ``irq`` is the OR over all sixteen bits of ``IRQ_STATUS`` and ``IRQ_ENABLE``, through the same synchronizer into ``hclk``.
+
+The change was made as a change after tape-out is made, on release 1.1's routed top in its metal and via layers alone, with the spare cells that release 1.1 placed (run record *Release 1.2: a metal-only change*):
+
+- No cell was added, moved, removed or resized, and fill and taps stayed: the sign-off's ``frozen`` check finds 0 changes to the base layers, the placement, the clock tree, the ports, the pins, their order, the outline and the layers M8, M9, V7 and V8, and 132 nets rerouted.
+- 75 spare cells are in use at the top (8 flip-flops and 67 gates, in 11 of the north block's 16 clusters); 261 gates and flip-flops stay free, fewest in ``n12`` (3), ``n04`` and ``n05`` (6 each). ``creq_top_spares.txt`` of the hand-off set marks each spare used or free and gives what is left in each cluster, and ``eco/spare_map.txt`` names each used spare and the register or function that it implements.
+- Of the top's 46 GDS layers, 12 differ from release 1.1's: M2 to M7 and V1 to V6. The wells, diffusion, gates, local interconnect, V0, M1, V7, V8, M8, M9 and every pin layer are equal shape for shape (``creq_top_masks.txt`` of the hand-off set). New wiring lies on M2 and M3; M4 to M7 and V3 to V6 differ only because a touched net of release 1.1 is rerouted whole, on M2 and M3, and loses its old wiring there.
+- The partition's layout, GDS and views are release 1.1's, byte for byte.
+
+A driver that uses ``START_FAIL`` needs nothing else. The layout carries three open items (below): the transition limit at 164 pins, and the port budget and flat timing of read data bit 12.
 
 Open items
 ==========
 
-``signoff/pending`` lists nothing: both levels give SIGNOFF PASS with no item open. These points stand, each with its figure in the run record *Spare cells, hold budgets and release 1.1*:
+``signoff/pending`` lists three items, and release 1.2 is not signed off:
+
+- The top of release 1.2 exceeds the 80 ps data transition at 164 pins at SS (74 at TT, 49 at FF), worst 426 ps at a spare ``NOR2x1`` input, all on nets that the metal-only change touched or on nets that their slow transitions drive (run record *Release 1.2: a metal-only change*, design review DR-32). The block's timing views and the sign-off's timing include these slews; setup and hold pass at every corner with them.
+
+- Two of the project's checks fail on the top of release 1.2, on the mend of read data bit 12, which stands on the channels' ``cfg_rdata[12]`` path: the top's side of ``cfg_rdata`` is 767.8 ps against its budget of 735 ps, and flat timing gives -0.3 ps at SS. The sign-off's timing of the block passes with +14.3 ps on that path, so the chip sees the block's views meet timing, but the partition's budget on that bit is exceeded (design review DR-27).
+
+These points stand from release 1.1, each with its figure in the run record *Spare cells, hold budgets and release 1.1*:
 
 - The top's hold margin at FF is +4.7 ps, on the AHB-Lite input ``hwdata[19]``. The chip's AHB-Lite fabric must give the block's inputs no less than the 0 ps minimum delay of the constraints.
 - Inside the block the partitions' port and hold budgets (physical plan, *Port budgets* and *Hold budgets*) are set per group from the routed levels, and the top's layout holds its own side to them. They are the block's own and touch none of its ports.

@@ -268,7 +268,16 @@ The spare flip-flops are clocked from the root of their clock, before the tree i
 Names and protection
 --------------------
 
-Every spare instance is named ``spare_CLUSTER_CELL``, with the clusters ``c00`` to ``c31`` in the partition, ``n00`` to ``n15`` in the top's north block, and ``w0`` to ``w3`` and ``e0`` to ``e3`` in the west strip and the east channel (``spare_c07_nand2x1_1``, ``spare_n03_flop_hclk3``). The tie nets are ``spare_CLUSTER_high`` and ``spare_CLUSTER_low``. The netlists, the DEF and the hand-off's spare cell list use these names, and an ECO finds its cells by them. An ECO that puts a spare flip-flop to use must give the equivalence check a map from the spare's name to the register of the new RTL that it implements, since the names do not match. The gates and ties are marked dont_touch, and so are their tie nets, so repair, sizing, buffer removal and area recovery leave them alone. The flip-flops can't be marked so, because the tree builder must connect their clock pins. All spares are fixed in place (FIXED in the DEF), so no placer moves them, and every stage after the spare step compares each spare's cell and place with the spare step's list and fails on any change.
+Every spare instance is named ``spare_CLUSTER_CELL``, with the clusters ``c00`` to ``c31`` in the partition, ``n00`` to ``n15`` in the top's north block, and ``w0`` to ``w3`` and ``e0`` to ``e3`` in the west strip and the east channel (``spare_c07_nand2x1_1``, ``spare_n03_flop_hclk3``). The tie nets are ``spare_CLUSTER_high`` and ``spare_CLUSTER_low``. The netlists, the DEF and the hand-off's spare cell list use these names, and an ECO finds its cells by them. An ECO that puts a spare flip-flop to use needs no map for the sign-off's equivalence checks, which match renamed registers by their function (the sign-off command's help on logic, and release 1.2's ``equiv`` and ``rtl`` with eight spare flops as new registers); the change's spare map names each spare's register for the project's own proof and for the reader. The gates and ties are marked dont_touch, and so are their tie nets, so repair, sizing, buffer removal and area recovery leave them alone. The flip-flops can't be marked so, because the tree builder must connect their clock pins. All spares are fixed in place (FIXED in the DEF), so no placer moves them, and every stage after the spare step compares each spare's cell and place with the spare step's list and fails on any change.
+
+A metal-only change
+-------------------
+
+Release 1.2 is the first change made on the spares, at the top, by ``flow/eco.mk``. The new RTL is synthesized; its netlist is matched against the routed netlist of release 1.1, net by net, with proofs where names differ (``flow/eco_logic.py``). The added registers' fan-in becomes a patch, and each existing register whose next state changes is mended at one gate pin of the routed netlist (``eco/rectify.txt``, each mend proved). The patch is mapped onto the spare kinds alone, with each kind's area weighted by its scarcity in the clusters nearest the patch, and placed: the mends first, on the nearest spare of their kind to the gate they feed, then the new registers on the nearest ``clk`` flops, then the gates from the outputs back, then exchanges that shorten the nets. A spare ``BUFx2`` of the driver's cluster takes the far loads of a one-unit driver. The result is the committed spare map ``eco/spare_map.txt``, which ``flow/eco_patch.py`` proves, register by register, to turn the routed netlist into the new one. The map is applied to release 1.1's routed database; only the touched nets are routed, on M2 and M3, with every other net held as special wiring, and their wiring is spliced into the layout, so every other net keeps its wiring to the shape.
+
+The sign-off's ``frozen`` check compares the change with release 1.1's routed top. Its ``layers`` are the layers that the change must leave as they are (M8, M9, V7 and V8, the power mesh's), and ``base_layers``, ``placement`` and ``clock_tree`` hold every cell, fill and tap, and the tree.
+
+Release 1.2 found a limit of this spare plan (design review DR-32): a one-unit spare drives about 18 um of routed wire and a two-unit one about 40 um within 80 ps at SS, against a cluster pitch of 22 to 25 um in the north block. A change whose registers need four clusters and whose decodes must reach each of them needs a two-unit buffer per cluster and decode, which the clusters don't hold. A spare plan for such changes needs a pitch of about 12 um near the register block, or several buffers of two units or more in each cluster.
 
 Routing layers
 ==============

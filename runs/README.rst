@@ -643,3 +643,75 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 22,102
      - utilization 0.677; both port checks pass (least margins 16.1 ps setup, 7.3 ps hold)
      - :doc:`008-spare-cells-and-hold-budgets`
+   * - 53
+     - ``creq_top`` of release 1.2: the metal-only change on 52, touched nets routed on M2 and M3
+     - 0d2961a
+     - GDS; release 1.2's top whole sign-off runs 1 and 2
+     - -1.8
+     - -1.8
+     - +27.0 / +4.8 at FF
+     - 0
+     - 0
+     - 22,102 (75 spares in use)
+     - 132 nets rerouted; 191 pins over 80 ps by the flow's extraction (164 by the sign-off), the open item of DR-32
+     - :doc:`009-release-1.2-metal-only-change`
+   * - 54
+     - trial of 53: spare buffers chained cluster to cluster within each drive's reach, in a folder of its own
+     - flow of 53 with a trial mapping step, not kept
+     - GDS
+     - -201.7
+     - -722.4
+     - +27.0 / +4.8 at FF
+     - 0
+     - 0
+     - 22,102 (95 spares in use)
+     - 188 pins over 80 ps, worst 388 ps; 70 groups of loads had no free buffer within reach; not kept
+     - :doc:`009-release-1.2-metal-only-change`
+   * - 55
+     - trial of 53: touched nets routed on M2 to M7, in a folder of its own
+     - flow of 53 with its layers widened, not kept
+     - GDS
+     - +0.6
+     - 0
+     - +27.0 / +4.8 at FF
+     - 0
+     - 0
+     - 22,102 (75 spares in use)
+     - the same 12 layers changed, new wiring on M4 to M7 too; 182 pins over 80 ps, worst 430 ps; not kept
+     - :doc:`009-release-1.2-metal-only-change`
+   * - 56
+     - trial of 53: read data bit 12 mended on its data gate's other term, the mends as expressions mapped with the patch
+     - flow of 53 with ``eco/rectify.txt`` changed, not kept
+     - GDS
+     - -67.4
+     - -152.4
+     - +27.0 / +4.8 at FF
+     - 0
+     - 0
+     - 22,102 (80 spares in use)
+     - the patch placed anew: an ``irq_status`` register misses setup through a shared one-unit gate; 189 pins over 80 ps; not kept
+     - :doc:`009-release-1.2-metal-only-change`
+   * - 57
+     - trial of 53: the same mend as two ``OA22x2`` sharing their side gates
+     - flow of 53 with ``eco/rectify.txt`` and the mend reader changed, not kept
+     - GDS
+     - -25.8
+     - -25.8
+     - +27.0 / +4.8 at FF
+     - 0
+     - 0
+     - 22,102 (75 spares in use)
+     - one ``irq_status`` register misses setup behind a shared ``NAND2x1`` with 399 ps of transition; 212 pins over 80 ps; not kept
+     - :doc:`009-release-1.2-metal-only-change`
+   * - 58
+     - trial of 53: the same mend as an ``OA22x2`` and a ``NAND2x1``
+     - flow of 53 with ``eco/rectify.txt`` changed, not kept
+     - GDS
+     - -94.9
+     - -94.9
+     - +27.0 / +4.8 at FF
+     - 0
+     - 0
+     - 22,102 (78 spares in use)
+     - an ``irq_status`` register misses setup; 183 pins over 80 ps, worst 369 ps; not kept
+     - :doc:`009-release-1.2-metal-only-change`

@@ -34,3 +34,21 @@ creq_top,setup_slack_ns,0.030238
 creq_top,synth_cells,12634
 creq_top,timed_endpoints,12689
 creq_top,wire_length_um,280493
+creq_top_eco,bench_cycles,6000
+creq_top_eco,bench_latency_cycles,8
+creq_top_eco,bench_latency_spread_cycles,0
+creq_top_eco,bench_phase_loop_cycles,11
+creq_top_eco,bench_symbols_per_cycle,1
+creq_top_eco,cell_area_um2,3121.2
+creq_top_eco,core_area_um2,65250.7
+creq_top_eco,die_area_um2,66979.8
+creq_top_eco,excepted_endpoints,362
+creq_top_eco,exceptions,10
+creq_top_eco,hold_slack_ns,0.004691
+creq_top_eco,max_delays_ns,4.941
+creq_top_eco,period_ns,0.941
+creq_top_eco,power_mw,74.0118
+creq_top_eco,setup_slack_ns,0.014302
+creq_top_eco,synth_cells,12615
+creq_top_eco,timed_endpoints,12705
+creq_top_eco,wire_length_um,283116
