@@ -9,7 +9,7 @@ Every figure below names its source. The recorded sign-off runs are partition wh
 Hand-off set
 ============
 
-``make handoff`` writes the set into ``build/handoff``, with one folder for each level and ``manifest.txt`` beside them. The manifest names the commit that the set was built from, lists every file that differed from that commit in the work tree, and gives the size and SHA-256 of every file of the set. The set's reports describe the layouts that it was written from. The set described here is that of release 1.1: it was built from the release candidate, commit 07c740b, with a clean work tree and holds 48 files. Its layouts are those of top flow run 52 and partition flow run 51, byte for byte the ones that the recorded runs signed off, so the set's reports and the sign-off describe the same layouts.
+``make handoff`` writes the set into ``build/handoff``, with one folder for each level and ``manifest.txt`` beside them. The manifest names the commit that the set was built from, lists every file that differed from that commit in the work tree, and gives the size and SHA-256 of every file of the set. The set's reports describe the layouts that it was written from. The set described here is that of release 1.2, built from the release candidate, commit 409aad4, with a clean work tree; it holds 49 files. Its layouts are partition flow run 51 and top flow run 53 (release 1.1's top flow run 52 with the metal-only change), byte for byte the ones that the recorded runs judged, so the set's reports and the sign-off describe the same layouts. Release 1.1's set (48 files, commit 07c740b) differs in the top's folder, which now holds the mask list, and in the partition's spare list, which now marks every spare used or free.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,9 @@ Hand-off set
    * - ``LEVEL_lvs.v``
      - netlist for LVS, with ``VDD`` and ``VSS`` ports, taps and fill
    * - ``LEVEL_spares.txt``
-     - every spare cell, with its cell, lower-left corner in um and orientation (`Spare cells and metal-only changes`_)
+     - every spare cell, with its cell, lower-left corner in um and orientation, marked used or free, and what is left free in each cluster (`Spare cells and metal-only changes`_)
+   * - ``creq_top_masks.txt``, the top's folder only
+     - each GDS layer of the top and whether its shapes differ between releases 1.1 and 1.2 (`Release 1.2`_)
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - parasitics of the routed level, the top's without those inside the partitions
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
@@ -391,17 +393,17 @@ Every corner is timed with the grade's derates and transition limits. The chip l
    * - SS
      - 0.63 V, 100 C
      - setup and hold
-     - 27.9, 25.8
+     - -1.8, 24.9
    * - TT
      - 0.70 V, 25 C
      - timed only
-     - 198.5, 11.5
+     - 197.2, 10.7
    * - FF
      - 0.77 V, 0 C
      - hold
-     - 289.6, 4.9
+     - 288.1, 3.6
 
-The slacks are those of the set's ``sdc_func.rpt``, for the top alone with the partition's views. Top whole run 6 signed off setup at +30.2 ps and hold at +4.7 ps, and partition whole run 13 at +7.7 and +13.0 ps. The top's worst setup path at SS is a sample input in the sign-off (``ch1_smp_i0[6]`` into ``u_chan1``), and its worst hold path at FF an AHB-Lite input (``hwdata[19]`` into ``u_slave.bus_wdata[19]``). The set is timed by the router's timer on the set's own parasitics, whose clock arrivals differ from the sign-off's by a few picoseconds, so its slacks differ from the sign-off's by up to 2.3 ps. Flat timing of the same layouts, with all four partitions' netlists and parasitics in place of their views, gives setup +6.0 ps at SS and hold +5.9 ps at FF; flat setup is that of a path inside each partition's phase detector (``u_phase_det.s_i[14]`` to ``t_q[22]``), which the partition's sign-off reads at +11.7 ps on its own extraction, and flat hold is that of the top's AHB-Lite input. Hold inside the partition is closed with 6 ps of margin to cover such differences.
+The slacks are those of release 1.2's set (``sdc_func.rpt``), for the top alone with the partition's views; release 1.1's set gave 27.9 and 25.8 ps at SS, 198.5 and 11.5 at TT, 289.6 and 4.9 at FF. The top of release 1.2 (its whole run 2) signed off setup at +14.3 ps and hold at +4.7 ps, and partition whole run 13 at +7.7 and +13.0 ps. The top's worst setup path at SS is now the mended read data bit 12 (``u_chan0``'s ``cfg_rdata[12]`` into ``u_bridge.core_rdata[12]``), which the set's timer reads at -1.8 ps and the sign-off at +14.3 ps, and its worst hold path at FF in the sign-off is the AHB-Lite input ``hwdata[19]`` into ``u_slave.bus_wdata[19]``, as in release 1.1. The set is timed by the router's timer on the set's own parasitics, whose clock arrivals and extraction differ from the sign-off's, so its slacks differ from the sign-off's by up to 16 ps on this path. Flat timing of the same layouts, with all four partitions' netlists and parasitics in place of their views, gives setup -0.3 ps at SS on that path (it fails the project's check; see `Open items`_) and hold +4.8 ps at FF. Release 1.1's flat figures were +6.0 and +5.9 ps, setup on a path inside each partition's phase detector (``u_phase_det.s_i[14]`` to ``t_q[22]``), which the partition's sign-off reads at +11.7 ps on its own extraction. Hold inside the partition is closed with 6 ps of margin to cover such differences.
 
 The memories have a typical view only, and the same view serves every corner. The constraints derate them by 0.90 early and 1.15 late, and every path that starts or ends at a memory is an estimate at every corner. So are the SRAM read of 251 ps under the late derate and the memories' power.
 

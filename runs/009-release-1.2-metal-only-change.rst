@@ -109,6 +109,30 @@ Whole run 1, before the pending row and the recorded figures, gave the same chec
 
 The project's own checks for the change, each seen to fail once on a bad input: ``eco-base-check`` (self-test on a copy of the DEF with one character changed), ``eco-map-check`` (failed on a copy of the committed map with one flop's D net changed, by hand), ``eco-verify`` (self-test on a map whose mend of read data bit 13 takes CONFIG's select), the spare cell check with ``--spare-map`` (failed on a map with one used gate left out, by hand) and the mask list (self-test on one moved gate shape).
 
+Release 1.2
+===========
+
+Commit 409aad4 is the release candidate. From a clean checkout of it in a folder beside the project's locked limits, so that the lock check had its copy to compare, and with ``build/`` an empty folder, ``make release`` built the partition and release 1.1's top from the RTL to GDS, the metal-only change on that top, ran ``make signoff`` at the sign-off command's release bars with every project check, and then ``make handoff``, in 50 minutes:
+
+- ``creq_chan`` gives SIGNOFF PASS at the release bars. The top of release 1.2 gives SIGNOFF FAIL: at the release bars the open ``electrical`` item fails (164 pins at SS, as above); its other 30 checks pass, ``lock``, ``frozen`` and ``record`` among them (``runs/release-1.2/verdicts.txt``).
+- Release 1.1's base rebuilt equal to its hand-off set (``eco-base-check``), the committed spare map equal to what the patch gives and proved, every self-test failing on its bad input as it must.
+- The project's checks on the changed top pass but two, flat timing (-0.3 ps at SS) and the top's port budget of ``cfg_rdata`` (767.8 ps against 735), as on the working layouts; the floorplan and spare cell check passes at both levels, and the mask list gives 12 changed layers, all metal and via.
+- Both levels' DEF and GDS, release 1.1's rebuilt top and the change's, are byte for byte those of the working layouts (partition flow run 51, top flow runs 52 and 53).
+- ``make handoff`` built all 49 files of the set, with every GDS and SDC read-back check passing. Its manifest (``runs/release-1.2/manifest.txt``) names commit 409aad4 with a clean work tree.
+- ``make release`` then failed, as it must with a failed sign-off, after building everything.
+
+.. code-block:: text
+
+   SIGNOFF PASS creq_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL creq_top_eco (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, faults
+   CHECK flat-timing: FAIL setup WNS -0.3 ps at SS, hold WNS 4.8 ps over SS FF in func and shift modes (spef)
+   CHECK port-budgets-creq_top: FAIL 1 of 24 groups miss their limit: cfg_rdata 767.8 ps over 735.0
+   CHECK mask-list: PASS 46 layers, 12 differ, all allowed
+   build/handoff/manifest.txt: 49 files at 409aad4daf54, work tree clean
+   release: NOT SIGNED OFF: a sign-off run, a project check or the hand-off failed, see above
+
+Release 1.2 is tagged ``v1.2`` on the commit that records this run, and it is not signed off.
+
 Not done
 ========
 

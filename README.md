@@ -12,7 +12,7 @@ Release 1.2's metal-only change over the top's north block (x = 55 to 182 um, y 
 
 ## Status
 
-**Release 1.2, not signed off** (tag `v1.2`): the top of release 1.2 fails the sign-off's `electrical` check, with 164 pins at SS over the 80 ps data transition, and two of the project's checks (the port budget of `cfg_rdata` and flat timing); `signoff/pending` lists all three. Every other sign-off check of both levels and every other project check passes. Release 1.2 adds the `START_FAIL` interrupt (`IRQ_STATUS[15:12]`, `IRQ_ENABLE[15:12]`) and `CONFIG.REVISION`, made as a metal-only change on release 1.1's routed top with its spare cells (run record `runs/009-release-1.2-metal-only-change.rst`, integration notes *Release 1.2*). Figures below come from the layouts of commit 0d2961a (partition flow run 51, release 1.1's top flow run 52 and the metal-only change on it, top flow run 53), signed off in partition whole run 13 and release 1.2's top whole run 2, and are recorded in `runs/signoff.csv`. Releases 1.0 and 1.1 (tags `v1.0`, `v1.1`) stay buildable from their tags.
+**Release 1.2, not signed off** (tag `v1.2`): the top of release 1.2 fails the sign-off's `electrical` check, with 164 pins at SS over the 80 ps data transition, and two of the project's checks (the port budget of `cfg_rdata` and flat timing); `signoff/pending` lists all three. Every other sign-off check of both levels and every other project check passes. Release 1.2 adds the `START_FAIL` interrupt (`IRQ_STATUS[15:12]`, `IRQ_ENABLE[15:12]`) and `CONFIG.REVISION`, made as a metal-only change on release 1.1's routed top with its spare cells (run record `runs/009-release-1.2-metal-only-change.rst`, integration notes *Release 1.2*). Figures below come from the layouts of commit 0d2961a (partition flow run 51, release 1.1's top flow run 52 and the metal-only change on it, top flow run 53), signed off in partition whole run 13 and release 1.2's top whole run 2, and are recorded in `runs/signoff.csv`. The release candidate, commit 409aad4, was built from a clean checkout beside the locked limits with an empty `build/` by `make release` in 50 minutes: the partition SIGNOFF PASS and the top of release 1.2 SIGNOFF FAIL at the release bars (the transition item, which may not stay open there), the two project checks failing as above and every other passing, the same DEF and GDS byte for byte as the working layouts, and the full hand-off set of 49 files with the mask list (`runs/release-1.2/`, run record 009). Releases 1.0 and 1.1 (tags `v1.0`, `v1.1`) stay buildable from their tags.
 
 The RTL of releases 1.0 and 1.1 is frozen at c8a524c, and `rtl/` stays there so that the build reproduces release 1.1's layout. Release 1.2's RTL is that RTL with `eco/start_fail_irq.patch` applied, which the build applies to a copy, and is frozen at commit 99f2360.
 
@@ -22,7 +22,8 @@ Closed:
 - The bench's run `start_fail` drives each channel into a start failure and checks `IRQ_STATUS[15:12]`, `irq` with and without its enable, the clearing write, clears placed within one `clk` period of the event, `EN` cleared before the write-back, reset and `CONFIG`'s revision. Coverage stays at 100% of lines and branches; the top's mutants were run again (29 of 30, 20 of 20), and two hand mutants of the new logic got better tests.
 - The metal-only change (`flow/eco.mk`): release 1.1's top rebuilt and checked by SHA-256 against its hand-off set, the new registers and mends mapped onto 75 spare cells by the committed spare map `eco/spare_map.txt`, proved register by register, and only the 132 touched nets routed, on M2 and M3. The sign-off's `frozen` check finds no cell added, moved, removed or resized and the base layers, clock tree, pins and outline unchanged; 12 of the top's 46 GDS layers differ (M2 to M7, V1 to V6), as the mask list of the hand-off set gives.
 - `equiv` and `rtl` pass against the new RTL with the spare flops as its new registers and no map.
-- The partition `creq_chan` is release 1.1's layout and gives **SIGNOFF PASS** (whole run 13).
+- The partition `creq_chan` is release 1.1's layout and gives **SIGNOFF PASS** (whole run 13, and at the release bars in the release run).
+- The release build: from a clean checkout, release 1.1's base rebuilds equal to its hand-off set, the change's layout equals the working one byte for byte, and the hand-off set holds the spare lists with used and free spares and the mask list.
 
 Open:
 
