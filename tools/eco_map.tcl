@@ -4,8 +4,8 @@ set cells [lrange $argv 2 end]
 set grade_dir build/grade
 set_thread_count 1
 
-# the spare cells' own library, and only the kinds that the spares hold;
-# ECO_MAP_LIBS may name copies whose areas weigh the kinds by their supply
+# the regular flavour at SS, and only the kinds named; ECO_MAP_LIBS may
+# name other copies of the library
 source $grade_dir/grade.tcl
 if {[info exists env(ECO_MAP_LIBS)]} {
     read_liberty {*}$env(ECO_MAP_LIBS)

@@ -67,6 +67,5 @@ $(BUILD)/creq_top_eco/synth/synth.v: $(STAMPS)/synth_creq_top_eco.sha
 		|| { tail -n 20 $(@D)/synth.log; echo "synthesis of creq_top_eco failed, see $(@D)/synth.log"; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 
-# the metal-only change's logic, mapped onto the kinds of cell that the spares hold
-ECO_SPARE_KINDS := NAND2x1 NOR2x1 INVx1 INVx2 BUFx2 AO22x1 OA22x2 XOR2x1 XNOR2x1
+# the change's logic, mapped onto the kinds of cell that flow/eco.mk names
 ECO_MAPPER := $(GATESYN) tools/eco_map.tcl
