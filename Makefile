@@ -52,12 +52,12 @@ vectors:
 # each --only run has its own folder, since a run empties its folder first
 .PHONY: bench early signoff signoff-creq_chan signoff-creq_top
 
-# release 1.1's levels on the frozen RTL, then release 1.2's top on the RTL
+# release 1.1's levels on the frozen RTL, then release 1.2.1's top on the RTL
 # with the change of eco/ applied
 bench: $(GRADED) $(ECO_RTL)
 	$(SIGNOFF) run signoff/creq_chan.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/creq_chan.bench
 	$(SIGNOFF) run signoff/creq_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/creq_top.bench
-	$(SIGNOFF) run signoff/creq_top_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/creq_top_eco.bench
+	$(SIGNOFF) run signoff/creq_top_121.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/creq_top_121.bench
 
 early: $(CHAN)/place/place.def $(TOP)/synth/synth.v
 	$(SIGNOFF) run signoff/creq_chan.toml -j $(SIGNOFF_CORES) --early $(CHAN)/place/place.def
@@ -65,9 +65,9 @@ early: $(CHAN)/place/place.def $(TOP)/synth/synth.v
 
 # every level of the current release from its sources to GDS, the
 # partition's run first, since the top's checks the partition's GDS against
-# it, then the project's own checks; release 1.2's top is release 1.1's
-# routed top with the metal-only change of eco/
-signoff: signoff-creq_top_eco project-checks
+# it, then the project's own checks; release 1.2.1's top is release 1.1's
+# routed top with the change of eco/ made on all layers
+signoff: signoff-creq_top_121 project-checks
 
 # every project check runs, whichever fails, and the target fails if one did
 .PHONY: project-checks

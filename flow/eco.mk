@@ -1,4 +1,5 @@
-# release 1.2: a metal-only change on release 1.1's routed top, in build/creq_top_eco
+# release 1.2.1: release 1.2's change made on all layers of release 1.1's
+# routed top, in build/creq_top_eco
 
 ECO := $(BUILD)/creq_top_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -39,70 +40,72 @@ $(ECO)/patch/patch.sv $(ECO)/patch/ports.txt &: $(STAMPS)/eco_patch.sha
 		--rectify eco/rectify.txt --patch $(ECO)/patch/patch.sv --connections $(ECO)/patch/ports.txt \
 		--report $(ECO)/patch/logic.rpt
 
-# the committed spare map, proved to turn the routed netlist into the new one
-STAMP_eco_verify = flow/eco_patch.py eco/spare_map.txt $(TOP)/final/final.v $(ECO)/synth/synth.v $(ECO_LIBS)
+# the committed cell map, proved to turn the routed netlist into the new one
+STAMP_eco_verify = flow/eco_patch.py eco/cell_map.txt $(TOP)/final/final.v $(ECO)/synth/synth.v $(ECO_LIBS)
 $(STAMPS)/eco_verify.sha: $(TOP)/final/final.v $(ECO)/synth/synth.v $(CHAN_VIEWS) $(GRADED)
 $(ECO)/patch/verify.rpt: $(STAMPS)/eco_verify.sha
 	@mkdir -p $(@D)
 	$(PYTHON) flow/eco_patch.py --old $(TOP)/final/final.v --new $(ECO)/synth/synth.v --lib $(ECO_LIBS) \
-		--map eco/spare_map.txt --report $@.tmp > $(@D)/verify.log 2>&1 \
-		|| { tail -n 5 $(@D)/verify.log; echo "the spare map does not give the new netlist, see $(@D)/verify.log"; exit 1; }
+		--map eco/cell_map.txt --report $@.tmp > $(@D)/verify.log 2>&1 \
+		|| { tail -n 5 $(@D)/verify.log; echo "the cell map does not give the new netlist, see $(@D)/verify.log"; exit 1; }
 	mv $@.tmp $@
 	@tail -n 1 $@
 
-# the spare map, written into the build folder; the layout applies the
+# the cell map, written into the build folder; the layout applies the
 # committed copy in eco/, and eco-map-check holds the two equal
-ECO_SPARE_LIBS := build/grade/lib/asap7sc7p5t_AO_RVT_SS_*.lib build/grade/lib/asap7sc7p5t_INVBUF_RVT_SS_*.lib \
-	build/grade/lib/asap7sc7p5t_OA_RVT_SS_*.lib build/grade/lib/asap7sc7p5t_SIMPLE_RVT_SS_*.lib
-STAMP_eco_map = flow/eco_spares.py tools/eco_map.tcl $(ECO)/patch/patch.sv $(ECO)/patch/ports.txt \
+ECO_CELL_KINDS := INVx1 INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AND3x1 OR3x1 NAND3x1 NOR3x1 AO21x1 AO22x1 \
+	OA21x2 OA22x2 AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x1 XNOR2x1
+STAMP_eco_map = flow/eco_cells.py tools/eco_map.tcl $(ECO)/patch/patch.sv $(ECO)/patch/ports.txt \
 	$(TOP)/final/final.def $(TOP)/spares/spares.txt
 $(STAMPS)/eco_map.sha: $(ECO)/patch/patch.sv $(TOP)/final/final.def
-$(ECO)/patch/spare_map.txt: $(STAMPS)/eco_map.sha
-	$(PYTHON) flow/eco_spares.py --patch $(ECO)/patch/patch.sv --ports $(ECO)/patch/ports.txt \
-		--def $(TOP)/final/final.def --spares $(TOP)/spares/spares.txt --lib $(wildcard $(ECO_SPARE_LIBS)) \
-		--mapper "$(ECO_MAPPER)" --kinds $(ECO_SPARE_KINDS) --work $(ECO)/patch/map --out $@ \
-		> $(ECO)/patch/spare_map.log 2>&1 || { tail -n 20 $(ECO)/patch/spare_map.log; exit 1; }
-	@grep -v '^Note\|^Warning\|generated-by' $(ECO)/patch/spare_map.log | tail -n 3
+$(ECO)/patch/cell_map.txt: $(STAMPS)/eco_map.sha
+	$(PYTHON) flow/eco_cells.py --patch $(ECO)/patch/patch.sv --ports $(ECO)/patch/ports.txt \
+		--def $(TOP)/final/final.def --spares $(TOP)/spares/spares.txt --mapper "$(ECO_MAPPER)" \
+		--kinds $(ECO_CELL_KINDS) --work $(ECO)/patch/map --out $@ \
+		> $(ECO)/patch/cell_map.log 2>&1 || { tail -n 20 $(ECO)/patch/cell_map.log; exit 1; }
+	@grep -v '^Note\|^Warning\|generated-by' $(ECO)/patch/cell_map.log | tail -n 9
 
 .PHONY: eco-map eco-map-check eco-verify eco-verify-selftest
 
-# the proof must fail on a copy of the map whose mend of read data bit 13 takes
-# CONFIG's select in place of the top select
+# the proof must fail on a copy of the map whose mend of read data bit 8
+# takes the select of address 3 in place of CONFIG's
 eco-verify-selftest: $(TOP)/final/final.v $(ECO)/synth/synth.v
 	@mkdir -p $(ECO)/selftest
-	sed '/^spare_\S* AO22x1_ASAP7_75t_R mend:u_bridge.core_rdata\[13\] /s/ B1=_04339_ / B1=_04351_ /' eco/spare_map.txt \
-		> $(ECO)/selftest/spare_map.txt
-	! cmp -s eco/spare_map.txt $(ECO)/selftest/spare_map.txt
+	sed '/^eco_cell_[0-9]* AO21x1_ASAP7_75t_R logic:u_bridge.core_rdata\[8\] /s/ A1=_04351_ / A1=_04344_ /' eco/cell_map.txt \
+		> $(ECO)/selftest/cell_map.txt
+	! cmp -s eco/cell_map.txt $(ECO)/selftest/cell_map.txt
 	! $(PYTHON) flow/eco_patch.py --old $(TOP)/final/final.v --new $(ECO)/synth/synth.v --lib $(ECO_LIBS) \
-		--map $(ECO)/selftest/spare_map.txt --report $(ECO)/selftest/verify.rpt > $(ECO)/selftest/verify.log 2>&1
-	grep -q "^FAIL: u_bridge.core_rdata\[13\]: the mapped next state is not equal to the new netlist's" $(ECO)/selftest/verify.rpt
+		--map $(ECO)/selftest/cell_map.txt --report $(ECO)/selftest/verify.rpt > $(ECO)/selftest/verify.log 2>&1
+	grep -q "^FAIL: u_bridge.core_rdata\[8\]: the mapped next state is not equal to the new netlist's" $(ECO)/selftest/verify.rpt
 	@echo "eco-verify-selftest: PASS"
 
 eco-verify: $(ECO)/patch/verify.rpt
 
-eco-map: $(ECO)/patch/spare_map.txt
+eco-map: $(ECO)/patch/cell_map.txt
 
-eco-map-check: $(ECO)/patch/spare_map.txt
-	@diff -u eco/spare_map.txt $< > $(ECO)/patch/spare_map.diff \
-		|| { head -n 40 $(ECO)/patch/spare_map.diff; echo "eco/spare_map.txt is not what the patch gives now: make eco-map and copy it"; exit 1; }
-	@echo "eco-map-check: the committed spare map is the patch's"
+eco-map-check: $(ECO)/patch/cell_map.txt
+	@diff -u eco/cell_map.txt $< > $(ECO)/patch/cell_map.diff \
+		|| { head -n 40 $(ECO)/patch/cell_map.diff; echo "eco/cell_map.txt is not what the patch gives now: make eco-map and copy it"; exit 1; }
+	@echo "eco-map-check: the committed cell map is the patch's"
 
-# layout: the spare map applied to release 1.1's routed top, the touched nets
-# routed alone, their wiring spliced into the layout
-ECO_ENV := LEVEL=creq_top ECO_DIR=$(ECO) ECO_SPARE_MAP=eco/spare_map.txt
-STAMP_eco_connect = $(TOP)/final/final.odb eco/spare_map.txt flow/eco_connect.tcl flow/eco_settings.tcl $(FLOW_SETTINGS)
-$(STAMPS)/eco_connect.sha: $(TOP)/final/final.odb $(GRADED) $(ECO)/patch/verify.rpt
-$(ECO)/connect/connect.odb $(ECO)/connect/connect.def $(ECO)/connect/touched.txt &: $(STAMPS)/eco_connect.sha
-	$(call layout_stage,creq_top,eco_connect,connect,$(ECO_ENV))
+# layout: the cell map applied to release 1.1's routed top, the new cells
+# placed and repaired, the touched nets routed alone and their wiring
+# spliced into the layout
+ECO_ENV := LEVEL=creq_top ECO_DIR=$(ECO) ECO_CELL_MAP=eco/cell_map.txt
+STAMP_eco_place = $(TOP)/final/final.odb eco/cell_map.txt flow/eco_place.tcl flow/eco_settings.tcl $(FLOW_SETTINGS) \
+	$(TOP_SDC) $(CHAN_VIEWS)
+$(STAMPS)/eco_place.sha: $(TOP)/final/final.odb $(GRADED) $(ECO)/patch/verify.rpt $(CHAN_VIEWS)
+$(ECO)/place/place.odb $(ECO)/place/place.def $(ECO)/place/touched.txt $(ECO)/place/added.txt &: $(STAMPS)/eco_place.sha
+	$(call layout_stage,creq_top,eco_place,place,$(ECO_ENV))
 
-STAMP_eco_route = $(ECO)/connect/connect.odb $(ECO)/connect/touched.txt flow/eco_route.tcl flow/eco_settings.tcl \
-	$(FLOW_SETTINGS)
-$(STAMPS)/eco_route.sha: $(ECO)/connect/connect.odb
-$(ECO)/route/scratch.def: $(STAMPS)/eco_route.sha
+STAMP_eco_route = $(ECO)/place/place.odb $(ECO)/place/touched.txt $(ECO)/place/added.txt flow/eco_route.tcl \
+	flow/eco_settings.tcl $(FLOW_SETTINGS)
+$(STAMPS)/eco_route.sha: $(ECO)/place/place.odb
+$(ECO)/route/scratch.def $(ECO)/route/touched.txt &: $(STAMPS)/eco_route.sha
 	$(call layout_stage,creq_top,eco_route,route,$(ECO_ENV))
 
-$(ECO)/route/eco.def: $(ECO)/route/scratch.def flow/eco_splice.py
-	$(PYTHON) flow/eco_splice.py --layout $(ECO)/connect/connect.def --routed $< --touched $(ECO)/connect/touched.txt --out $@
+$(ECO)/route/eco.def: $(ECO)/route/scratch.def $(ECO)/route/touched.txt flow/eco_splice.py
+	$(PYTHON) flow/eco_splice.py --layout $(ECO)/place/place.def --routed $< --touched $(ECO)/route/touched.txt --out $@
 
 STAMP_eco_final = $(ECO)/route/eco.def flow/eco_final.tcl flow/gds_merge.py flow/eco_settings.tcl $(FLOW_SETTINGS) \
 	$(CHAN_VIEWS) $(CHAN)/final/final.gds
@@ -130,11 +133,12 @@ eco-base-check-selftest: $(TOP)/final/final.def
 	grep -q "^CHECK eco-base: FAIL .*not the recorded" $(ECO)/selftest/base.log
 	@echo "eco-base-check-selftest: PASS"
 
-# masks: each GDS layer of the top, and whether release 1.2 changes it
+# masks: each GDS layer of the top, and whether release 1.2.1 changes it;
+# an all-layer change may change any of them, base layers too
 MASK_METALS := M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9
 MASK_BASE ?= $(TOP)/final/final.gds
 MASK_NEW ?= $(ECO)/final/final.gds
-MASK_ALLOWED ?= $(MASK_METALS)
+MASK_ALLOWED ?= all
 MASK_KIT ?= $(FLOW_HOME)/platforms/asap7
 MASK_DIR := $(BUILD)/mask_list
 MASK_COMPARE = $(PYTHON) scripts/mask_list.py compare --kit $(MASK_KIT) --base $(MASK_BASE)
@@ -171,24 +175,25 @@ ECO_CHECK_VARS := CHECKS=$(ECO_CHECKS) FINAL_DB_creq_top=$(ECO)/final/final.odb 
 	FLAT_TOP_NETLIST=$(ECO)/final/final.v FLAT_TOP_DB=$(ECO)/final/final.odb \
 	XPROP_RTL="-f models/files.f -f $(ECO)/src/chan.f -f $(ECO)/src/top.f"
 
-.PHONY: checks-eco check-floorplan-eco signoff-creq_top_eco
+.PHONY: checks-eco check-floorplan-eco signoff-creq_top_121
 
 checks-eco: $(ECO)/final/final.gds $(ECO_RTL)
 	$(MAKE) checks $(ECO_CHECK_VARS)
 
 check-floorplan-eco: $(ECO)/final/final.def $(TOP_PARTITION_VIEWS)
 	$(CHECK_FLOORPLAN) --level creq_top --def $(ECO)/final/final.def --stage route --lef $(CHAN)/views/creq_chan.lef \
-		--spare-map eco/spare_map.txt
+		--spare-map eco/cell_map.txt
 
-signoff-creq_top_eco: $(ECO)/final/final.gds $(ECO)/synth/synth.v signoff-creq_chan
-	$(SIGNOFF) run signoff/creq_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-creq_top_121: $(ECO)/final/final.gds $(ECO)/synth/synth.v signoff-creq_chan
+	$(SIGNOFF) run signoff/creq_top_121.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # a picture of the change over the north block, for the documents
 .PHONY: eco-picture
-STAMP_eco_picture = $(ECO)/final/final.def $(ECO)/connect/touched.txt eco/spare_map.txt flow/eco_picture.tcl flow/settings.tcl
+STAMP_eco_picture = $(ECO)/final/final.def $(ECO)/route/touched.txt $(ECO)/place/added.txt eco/cell_map.txt \
+	flow/eco_picture.tcl flow/settings.tcl
 $(STAMPS)/eco_picture.sha: $(ECO)/final/final.def
 $(ECO)/final/eco.png: $(STAMPS)/eco_picture.sha
-	LEVEL=creq_top BUILD_DIR=$(BUILD) ECO_DIR=$(ECO) ECO_SPARE_MAP=eco/spare_map.txt QT_QPA_PLATFORM=offscreen \
+	LEVEL=creq_top BUILD_DIR=$(BUILD) ECO_DIR=$(ECO) ECO_CELL_MAP=eco/cell_map.txt QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -gui -exit flow/eco_picture.tcl > $(ECO)/final/picture.log 2>&1 \
 		|| { tail -n 20 $(ECO)/final/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written, see $(ECO)/final/picture.log"; exit 1; }

@@ -2,7 +2,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_settings.tcl
 
-# the spliced layout of the metal-only change, as the final stage writes a level
+# the spliced layout of the change, as the final stage writes a level
 set eco_dir $::env(ECO_DIR)
 set dir $eco_dir/final
 file mkdir $dir
@@ -11,6 +11,13 @@ read_corner_libraries $repair_corners
 read_def $eco_dir/route/eco.def
 read_tree_constraints
 set block [ord::get_db_block]
+
+# a layout read from DEF takes the technology LEF's layers, which carry no
+# resistance: the layer figures of the flow's earlier stages are set again
+source $kit_dir/setRC.tcl
+foreach layer {M8 M9} {
+    set_layer_rc -layer $layer -resistance $upper_layer_resistance($layer)
+}
 connect_supplies
 
 check_constrained

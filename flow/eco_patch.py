@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Prove that a spare map turns the routed netlist into the new RTL's netlist.
+"""Prove that a cell map turns the routed netlist into the new RTL's netlist.
 
 The new RTL's netlist is matched against the routed one, net by net, from the
 registers, ports and macro pins that both share. A net of the new netlist is
 taken as an existing net when a gate of the same function drives that net from
 the same inputs, or else when the two agree on random vectors and a proof says
 they are equal. The registers whose next state finds no equal are the change.
-The spare map is then applied to the routed netlist, and the next state of
-every register that the map reaches is proved equal to the new netlist's.
+The cell map (spare cells rewired, new cells named eco_cell_N, gate pins
+moved) is then applied to the routed netlist, and the next state of every
+register that the map reaches is proved equal to the new netlist's.
 """
 
 import argparse
@@ -659,6 +660,12 @@ def apply_map(netlist, cells, spares, rewires):
     """The routed netlist with the map applied, and the instances it changed."""
     touched = set()
     for spare in spares:
+        if spare['name'].startswith('eco_cell_'):
+            if spare['name'] in netlist.instances:
+                sys.exit(f"eco_patch: the map's new cell {spare['name']} is already in the layout")
+            if spare['cell'] not in cells or cells[spare['cell']]['sequential']:
+                sys.exit(f"eco_patch: the new cell {spare['name']} is no gate of the libraries")
+            netlist.instances[spare['name']] = (spare['cell'], {})
         if spare['name'] not in netlist.instances:
             sys.exit(f"eco_patch: the map's {spare['name']} is not in the layout")
         cell, pins = netlist.instances[spare['name']]
@@ -689,7 +696,7 @@ def main():
     parser.add_argument('--new', required=True, help="the new RTL's synthesized netlist")
     parser.add_argument('--lib', nargs='+', required=True)
     parser.add_argument('--hold', nargs='*', default=['scan_en=0', 'scan_mode=0'])
-    parser.add_argument('--map', required=True, help='the spare map')
+    parser.add_argument('--map', required=True, help='the cell map')
     parser.add_argument('--report', required=True)
     parser.add_argument('--seed', type=int, default=1)
     arguments = parser.parse_args()
@@ -823,7 +830,9 @@ def main():
         if verdict is not True:
             fail(f"{name}: the mapped next state is {'not equal to' if verdict is False else 'undecided against'} the new netlist's")
         proved += 1
-    log(f"map: {len(spares)} spares, {len(rewires)} rewired pins, {len(new_nets)} new nets; "
+    added_cells = sum(1 for spare in spares if spare['name'].startswith('eco_cell_'))
+    log(f"map: {len(spares) - added_cells} spares, {added_cells} new cells, {len(rewires)} rewired pins, "
+        f"{len(new_nets)} new nets; "
         f"{proved} registers reached by it, each proved equal to the new netlist")
     open(arguments.report, 'w').write('\n'.join(lines) + '\n')
 

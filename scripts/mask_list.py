@@ -62,13 +62,16 @@ def layer_names(args):
         return {}, f"layer names unknown, numbers only ({path}: {error})"
 
 
-# the allowed set: numbers (19, 19/0) or names from the kit (M1 for every M1 datatype, M1.pin for one)
+# the allowed set: numbers (19, 19/0), names from the kit (M1 for every M1
+# datatype, M1.pin for one), or all
 def name_matches(token, name):
     words = name.lower().split()
     return token in (words[0], ".".join(words), "_".join(words))
 
 
 def allowed_rule(tokens, names):
+    if tokens == ["all"]:
+        return lambda layer: True
     numbers, named = [], set()
     for token in tokens:
         match = re.fullmatch(r"(\d+)(?:/(\d+))?", token)
@@ -216,6 +219,9 @@ def run(args):
     lines += table(rows, names, allowed)
     lines += ["", f"{len(rows)} layers compared in {seconds:.0f} s, {len(differing)} differ: "
               + (", ".join(map(label, differing)) or "none")]
+    base_layers = [layer for layer in differing if not re.match(r"(m|v)\d", names.get(layer, "").lower())]
+    lines.append(f"base layers (below the metal and via layers) that differ: "
+                 + (", ".join(map(label, base_layers)) or "none"))
     if outside:
         count = "1 layer" if len(outside) == 1 else f"{len(outside)} layers"
         verb = "differs" if len(outside) == 1 else "differ"
