@@ -279,6 +279,150 @@ The sign-off's ``frozen`` check compares the change with release 1.1's routed to
 
 Release 1.2 found a limit of this spare plan (design review DR-32): a one-unit spare drives about 18 um of routed wire and a two-unit one about 40 um within 80 ps at SS, against a cluster pitch of 22 to 25 um in the north block. A change whose registers need four clusters and whose decodes must reach each of them needs a two-unit buffer per cluster and decode, which the clusters don't hold. A spare plan for such changes needs a pitch of about 12 um near the register block, or several buffers of two units or more in each cluster.
 
+Spare plan for a new base
+-------------------------
+
+The spare plan below is built by the next release that places the top anew. It is sized to carry a change like release 1.2's in the metal alone, by the estimates below. Release 1.2.1 makes that change on all layers and adds no spare, so the flow's settings, its spare step and the floorplan check still hold the present plan.
+
+The plan rests on the length of routed wire that a spare can drive within the specification's 80 ps transition limit at SS. The kit's SS Liberty, at 40 ps of input transition, gives 80 ps at 4.8 to 5.2 fF for the one-unit gates (``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AO22x1``, ``XOR2x1``), 10.4 to 10.6 fF for the two-unit cells (``INVx2``, ``BUFx2``, ``OA22x2``), 20.0 fF for ``BUFx4`` and 31.1 fF for ``BUFx6f``. The change's routed nets on top flow run 53 carry 0.19 fF per um of M2 and M3 (59 nets of 10 um or more, by the flow's extraction), taken as 0.20. Less 1.5 fF of input pins, a one-unit gate reaches 16 to 19 um and a two-unit cell 44 to 46 um, and the plan keeps the 18 and 40 um of design review DR-32. The same nets bear these out at their far ends: an ``INVx1`` reads 77 ps over 23.0 um and 112 ps over 31.7 um, a ``NAND2x1`` 97 ps over 26.6 um, a ``BUFx2`` 62 ps over 28.0 um and 86 ps over 48.4 um. By load alone ``BUFx4`` would reach 92 um and ``BUFx6f`` 148 um, but on M2 and M3 the wire's own resistance adds to the far end. ``BUFx4`` is therefore taken at 60 um, where 12.0 fF of wire and 1.5 fF of pins give 57.5 ps at its output and leave 22 ps for the wire, which added about 10 ps over the 65.9 um net of a ``BUFx4f`` on run 53. ``BUFx6f`` is not used, because it has twice the input load (1.12 against 0.51 fF) and its reach on these layers was not derived.
+
+Three rules set the pitch near the register block:
+
+- A one-unit gate must reach the far end of a neighbouring cluster, so the pitch plus the cluster's extent must stay within 18 um.
+- A change's register group of eight bits takes four clusters in a square, with a channel's status and enable bits in one cluster, so a term of one channel stays in one cluster and only the shared decodes reach all four.
+- Each shared decode is tapped by one ``BUFx4`` beside its driver, whose net crosses the square (two pitches across, one up and the extent) and one more pitch when the buffer stands outside it, within 60 um.
+
+The present north block, at 22.4 by 24.9 um with clusters 8.9 um long, fails the first rule at 31.3 um and the third at 78.6 um. Over the register block the plan halves the pitch to 11.2 um across and 12.6 um up, in a field of 6 by 4 clusters from x 90.9 to 158.2 um (three columns of the present grid) over the north block's full height. A field cluster stands in two adjacent rows, with its flops and tie cells in one and its gates and buffers in the other, and is 5.13 um long. This gives 11.2 + 5.1 = 16.3 um across and 12.6 + 5.1 = 17.7 um up for the first rule, and 11.2 + 12.6 + 11.2 + 5.1 = 40.1 um for a decode whose buffer stands inside the square, or 52.7 um from a pitch away, for the third. The weakest one-unit gates (``NAND2x1`` and ``XOR2x1``, 16 um by the same estimate) meet the first rule across but fall 1.4 um short up and down. The field holds the registers (``u_regs`` at x 112 to 120 um and y 348 to 354 um on top flow run 52), the decodes behind them, the AHB-Lite slave, the bridge and its read multiplexer, the arbiters and 82% of the engine's registers. By the grid no point of the field lies farther than 11.9 um from a cluster's centre, and no register of ``u_regs`` farther than 11.7 um. The rest of the north block keeps the present grid with 10 clusters (west of x 68.5 um cells fill under 1% of the area), and the west strip and the east channel keep one cluster beside each partition. The field's clusters are named ``f00`` to ``f23`` row by row from the south-west, and the rest of the north block's ``n00`` to ``n09``.
+
+The partition keeps its 17.0 um grid, and each cluster's ``BUFx2`` gives way to two ``BUFx4``, so that a decode from inside a square of four clusters reaches all of them (17.0 + 17.0 + 17.0 + 8.2 = 59.2 um, at the limit). The partition doesn't meet the first rule (17.0 + 8.2 = 25.2 um), so a one-unit output that leaves its cluster takes a cell of two or four units, as the mapping does now with ``BUFx2``. Every cell stays in the kit's RVT library. An LVT ``BUFx4`` would carry 25.0 fF against 20.0, which the distances above don't need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - drive
+     - Vt
+     - field cluster
+     - other north-block cluster
+     - west strip and east channel cluster
+     - partition cluster
+     - area (um2)
+   * - ``SDFHx1``
+     - x1
+     - RVT
+     - 3 (2 on ``clk``, 1 on ``hclk``)
+     - 3 (2 on ``clk``, 1 on ``hclk``)
+     - 0
+     - 2 (``clk``)
+     - 0.3645
+   * - ``NAND2x1``, ``NOR2x1``
+     - x1
+     - RVT
+     - 2 each
+     - 2 each
+     - 2 each
+     - 2 each
+     - 0.0875
+   * - ``INVx1``
+     - x1
+     - RVT
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0.0437
+   * - ``INVx2``
+     - x2
+     - RVT
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0.0583
+   * - ``AO22x1``
+     - x1
+     - RVT
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0.1312
+   * - ``OA22x2``
+     - x2
+     - RVT
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0.1458
+   * - ``XOR2x1``, ``XNOR2x1``
+     - x1
+     - RVT
+     - 1 each
+     - 1 each
+     - 1 each
+     - 1 each
+     - 0.1750
+   * - ``BUFx2``
+     - x2
+     - RVT
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0.0729
+   * - ``BUFx4``
+     - x4
+     - RVT
+     - 2
+     - 0
+     - 0
+     - 2
+     - 0.1021
+   * - ``TIEHIx1``, ``TIELOx1``
+     - x1
+     - RVT
+     - 1 each
+     - 1 each
+     - 1 each
+     - 1 each
+     - 0.0437
+   * - cells in a cluster
+     -
+     -
+     - 18
+     - 17
+     - 14
+     - 17
+     -
+   * - cluster area (um2) and extent (um)
+     -
+     -
+     - 2.51, 5.13 by 0.54
+     - 2.38, 8.91
+     - 1.28, 4.86
+     - 2.14, 8.15
+     -
+   * - clusters, cells and area (um2)
+     -
+     -
+     - 24, 432, 60.2
+     - 10, 170, 23.8
+     - 8, 112, 10.3
+     - 32, 544, 68.6
+     -
+
+Areas are the LEF's cell sizes, and each buffer's extent includes its free site on each side. The top carries 714 spare cells and 94.2 um2, against 384 cells and 48.3 um2 in the present plan, which is 3.2% of the 22,102 cells and 2.8% of the 3,343 um2 of cell area of top flow run 52. The partition carries 544 cells and 68.6 um2 against 512 and 64.4 um2, so each of its four copies gains 32 cells and 4.2 um2. The field adds 36 ``clk`` and 18 ``hclk`` flops to the top's clock tree and chains, and the ``hclk`` chain grows from 129 flops to 147. Added to the routed layouts, the floorplan check would read the partition's utilization as 0.521 (0.514 without spares) as on partition flow run 51, 0.05 points higher but still within 0.02 of the 52% target, and the top's as 0.678 (0.677 without spares) against 0.677 on top flow run 52. The north block's free sites (its filler on run 52) fall from 5,545 um2 to 5,499 um2. In the field, where cells, taps and spares fill 62.0% on run 52, they fall from 1,244 um2 to 1,198 um2, and the field is 63.4% filled.
+
+On this plan release 1.2's change would have been placed as follows, with the cells' places of top flow run 52:
+
+- The eight registers take the ``clk`` flops of the square ``f14``, ``f15``, ``f20`` and ``f21`` (centres at x 119.0 and 130.2 um, y 347.2 and 359.8 um), east of ``u_regs``, with one channel's two bits in each cluster.
+- The six decodes (the top select ``_04339_``, the read selects ``_04344_`` and ``_04349_``, the write strobes ``_08068_`` and ``_08070_``, and the reset term ``_06646_``) each feed one ``BUFx4`` of ``f08``, ``f13``, ``f14`` or ``f20``, 2.4 to 14.6 um from their drivers, and each buffer's net crosses the square in 40.1 to 52.7 um. A decode of release 1.1 therefore gains one input and under 20 um of wire, where release 1.2 added about 100 um to five of them.
+- Each bit's read value is formed in its own cluster from the read selects and the top select, and a ``BUFx4`` of that cluster or the next carries it to a mend cluster beside the read multiplexer (``f09``, ``f10``, ``f11`` and ``f17``) over 17.7 to 52.7 um. The mends stand 4.5 to 9.7 um from the gates they feed. The mend of bit 12 stands 6.2 um from ``_15056_``, against the 14 um to ``n05`` in release 1.2, and the mends of bit 8 and of the interrupt level stand in ``f15`` and ``f14``, 6.2 and 8.1 um from theirs.
+- The change takes 10 of the field's 48 ``BUFx4``, and the gates of each channel's pair lie in its cluster and the neighbouring ones, within a one-unit gate's reach.
+
+The wire capacitance and the slews quoted above were measured on top flow run 53 with the flow's timer and extraction at SS, and the places, the free area and the utilizations come from top flow run 52 and partition flow run 51. The reach figures, the pitch and the placement of release 1.2's change are hand estimates from the cluster centres. No layout was built with this plan, the mapping was not run on it and nothing was timed. Neither the setup of the mended read data bit 12 nor the top's side of the ``cfg_rdata`` budget (design review DR-27) was derived for it. The shorter wire to the mend saves part of the 70 ps that release 1.2's mend took, and only a timed layout can show whether the budget is then met. Nor was it checked that the spare step finds a free pair of rows for every field cluster, or that hold is met on the added flops' scan paths.
+
 Routing layers
 ==============
 
