@@ -50,4 +50,26 @@ puts $log
 # reports on extracted wires
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 timing_reports $dir/timing.rpt $repair_corners
+
+# the change's own paths, through the cells that it adds and the spare flops
+# that it puts to use, for the run record
+set handle [open $eco_dir/place/added.txt]
+set cells [split [string trim [read $handle]] \n]
+close $handle
+set handle [open $::env(ECO_CELL_MAP)]
+foreach line [split [read $handle] \n] {
+    if {[string match spare_* $line]} {
+        lappend cells [lindex $line 0]
+    }
+}
+close $handle
+set outputs [get_pins -of_objects [get_cells $cells] -filter "direction == output"]
+tee -file $dir/new_paths.rpt -quiet [list report_checks -path_delay max -corner SS -through $outputs \
+    -group_path_count 12 -endpoint_path_count 1 -sort_by_slack -format end -digits 1]
+tee -file $dir/new_paths.rpt -append -quiet [list report_checks -path_delay min -corner FF -through $outputs \
+    -group_path_count 12 -endpoint_path_count 1 -sort_by_slack -format end -digits 1]
+tee -file $dir/new_paths.rpt -append -quiet [list report_checks -path_delay max -corner SS -through $outputs \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1]
+tee -file $dir/new_paths.rpt -append -quiet [list report_checks -path_delay min -corner FF -through $outputs \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1]
 write_summary $dir/summary.txt [concat [cell_figures] [timing_figures $repair_corners]]
