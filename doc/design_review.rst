@@ -146,8 +146,8 @@ The plan was checked before design work by working concrete cases through it and
    * - DR-27
      - Found by the same review. A read multiplexer bit added on the partition's ``cfg_rdata`` with spare gates adds about 27 ps at SS and the wire to a cluster up to 14 um away, while the partition's side of ``cfg_rdata`` had 3.2 ps of margin.
      - minor
-     - Stated as a limit of metal-only changes in the integration notes: a change on a path with less margin than its spare gates and wire add must be timed before it is made, and the ``cfg_rdata`` bits of the partition are such paths (least margin 10.9 ps on partition flow run 51). Release 1.2's mend of read data bit 12 on the top's side of ``cfg_rdata[12]`` is such a change and misses the top's budget (767.8 ps against 735; run record *Release 1.2: a metal-only change*).
-     - integration notes, *Spare cells and metal-only changes*
+     - Stated as a limit of metal-only changes in the integration notes: a change on a path with less margin than its spare gates and wire add must be timed before it is made, and the ``cfg_rdata`` bits of the partition are such paths (least margin 10.9 ps on partition flow run 51). Release 1.2's mend of read data bit 12 on the top's side of ``cfg_rdata[12]`` is such a change and misses the top's budget (767.8 ps against 735; run record *Release 1.2: a metal-only change*). Release 1.2.1 mends bit 12 off that path, on the select term of its data gate, and the top's side reads 706.2 ps.
+     - integration notes, *Spare cells and metal-only changes*; ``make check-port-budgets`` on release 1.2.1's top
    * - DR-28
      - Found by the review of release 1.2's change, made by one reader with the specification and the change alone, who read no RTL and ran nothing. A release 1.1 driver that enables every interrupt by writing all ones to ``IRQ_ENABLE`` and acknowledges only the bits it knows (``status & 0x0FFF``) enables ``START_FAIL`` on release 1.2 without knowing it. After a start failure bit 12 stays set and enabled, so ``irq`` never falls and the handler is entered again and again.
      - medium
@@ -171,7 +171,7 @@ The plan was checked before design work by working concrete cases through it and
    * - DR-32
      - Found on release 1.2's metal-only change at the top. A spare gate of one unit of drive keeps the 80 ps transition limit at SS over about 18 um of routed wire, and a spare of two units over about 40 um, while the north block's clusters stand 22 to 23 um apart across and 25 um apart up and down. The change's eight registers need four clusters (two ``clk`` flops each), and each needs the same six decodes of the existing register logic (read selects, write strobes, reset term), so every decode must reach at least four clusters, and each such reach needs a buffer of two units per cluster, more than the clusters' one ``BUFx2`` and one ``OA22x2`` (also wanted by the logic) can give.
      - serious
-     - Open. The change is signed off on every check but ``electrical``, where 164 pins at SS exceed 80 ps (worst 426 ps, a spare ``NOR2x1`` input). A trial that chained spare buffers cluster to cluster within each drive's reach found no spare buffer within reach for 70 groups of loads and made setup worse by 200 ps, and was not kept. A spare plan that serves such a change needs clusters of 12 um pitch or fewer near the register block, or several buffers of two or more units a cluster.
-     - ``electrical`` of top whole sign-off run on release 1.2 (``signoff/pending``), run record *Release 1.2: a metal-only change*
+     - Release 1.2 stays not signed off on it: 164 pins at SS over 80 ps (worst 426 ps, a spare ``NOR2x1`` input), and a trial that chained spare buffers cluster to cluster made setup worse by 200 ps. Release 1.2.1 makes the same change on all layers with new cells sized by the repair, on release 1.1's placement, and has no pin over 80 ps. The physical plan (*Spare plan for a new base*) gives the spare plan that would carry such a change in metal alone: clusters at 11.2 by 12.6 um over the register block with two ``BUFx4`` each, built when a release next places the top anew.
+     - ``electrical`` of release 1.2.1's top, whole sign-off run 1 (run record *Release 1.2.1: an all-layer change*); release 1.2's figures in run record *Release 1.2: a metal-only change*
 
 The phase loop's stage table sums to 11 cycles, which leaves two spare against the bound of 13.

@@ -4,7 +4,7 @@ Flamenco-CREQ integration notes
 
 Flamenco-CREQ is delivered as one hard block, ``creq_top``, built on ASAP7 at the long-life grade for 1.0625 GHz. It contains four placed copies of the partition ``creq_chan`` (``u_chan0`` at the north to ``u_chan3`` at the south), the lock engine, the AHB-Lite slave with its bridge, the reset synchronizers and two memories of its own. The chip places it with its west edge toward the front-end DSP and its east edge toward the soft demapper. Ports and registers are specified in :doc:`interface` and are not repeated here.
 
-Every figure below names its source. The recorded sign-off runs are partition whole run 13 and top whole run 6, both SIGNOFF PASS, on partition flow run 51 and top flow run 52, the layouts of release 1.1; release 1.2's top is the metal-only change on run 52 (top flow run 53), recorded in its own whole run 2 (section *Release 1.2*). Their figures are given in the run record *Spare cells, hold budgets and release 1.1* under *Sign-off*, and the clock, scan, SLVT and flat timing figures come from the project's checks on the same layouts. The other figures come from the reports of the hand-off set itself.
+Every figure below names its source. The recorded sign-off runs are partition whole run 13 and top whole run 6, both SIGNOFF PASS, on partition flow run 51 and top flow run 52, the layouts of release 1.1; release 1.2.1's top is the all-layer change on run 52 (top flow run 61), recorded in its own whole run 1 (section *Release 1.2.1*). Their figures are given in the run records *Spare cells, hold budgets and release 1.1* and *Release 1.2.1: an all-layer change* under *Sign-off*, and the clock, scan, SLVT and flat timing figures come from the project's checks on the same layouts. The other figures come from the reports of the hand-off set itself.
 
 Hand-off set
 ============
@@ -29,7 +29,7 @@ Hand-off set
    * - ``LEVEL_spares.txt``
      - every spare cell, with its cell, lower-left corner in um and orientation, marked used or free, and what is left free in each cluster (`Spare cells and metal-only changes`_)
    * - ``creq_top_masks.txt``, the top's folder only
-     - each GDS layer of the top and whether its shapes differ between releases 1.1 and 1.2 (`Release 1.2`_)
+     - each GDS layer of the top and whether its shapes differ between releases 1.1 and 1.2.1, base layers named apart (`Release 1.2.1`_)
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - parasitics of the routed level, the top's without those inside the partitions
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
@@ -540,20 +540,29 @@ A driver:
 The change was made as a change after tape-out is made, on release 1.1's routed top in its metal and via layers alone, with the spare cells that release 1.1 placed (run record *Release 1.2: a metal-only change*):
 
 - No cell was added, moved, removed or resized, and fill and taps stayed: the sign-off's ``frozen`` check finds 0 changes to the base layers, the placement, the clock tree, the ports, the pins, their order, the outline and the layers M8, M9, V7 and V8, and 132 nets rerouted.
-- 75 spare cells are in use at the top (8 flip-flops and 67 gates, in 11 of the north block's 16 clusters); 261 gates and flip-flops stay free, fewest in ``n12`` (3), ``n04`` and ``n05`` (6 each). ``creq_top_spares.txt`` of the hand-off set marks each spare used or free and gives what is left in each cluster, and ``eco/spare_map.txt`` names each used spare and the register or function that it implements.
+- 75 spare cells are in use at the top (8 flip-flops and 67 gates, in 11 of the north block's 16 clusters); 261 gates and flip-flops stay free, fewest in ``n12`` (3), ``n04`` and ``n05`` (6 each). ``creq_top_spares.txt`` of the hand-off set marks each spare used or free and gives what is left in each cluster, and ``eco/spare_map.txt`` at the tag ``v1.2`` names each used spare and the register or function that it implements.
 - Of the top's 46 GDS layers, 12 differ from release 1.1's: M2 to M7 and V1 to V6. The wells, diffusion, gates, local interconnect, V0, M1, V7, V8, M8, M9 and every pin layer are equal shape for shape (``creq_top_masks.txt`` of the hand-off set). New wiring lies on M2 and M3; M4 to M7 and V3 to V6 differ only because a touched net of release 1.1 is rerouted whole, on M2 and M3, and loses its old wiring there.
 - The partition's layout, GDS and views are release 1.1's, byte for byte.
 
-A driver that uses ``START_FAIL`` needs nothing else. The layout carries three open items (below): the transition limit at 164 pins, and the port budget and flat timing of read data bit 12.
+A driver that uses ``START_FAIL`` needs nothing else. Release 1.2's layout is not signed off: 164 pins at SS exceed the 80 ps data transition (worst 426 ps, design review DR-32), and the mend of read data bit 12 stands on the channels' ``cfg_rdata[12]`` path, so the top's side of ``cfg_rdata`` takes 767.8 ps against its budget of 735 ps (design review DR-27). Release 1.2.1 replaces it.
+
+Release 1.2.1
+=============
+
+Release 1.2.1 has release 1.2's function and register map, ``CONFIG`` reads 0x00000144 as on release 1.2, and the driver rules above hold unchanged. It is made on all layers of release 1.1's routed top, with new library cells, and keeps release 1.1's placement, clock tree, ports and pins (run record *Release 1.2.1: an all-layer change*):
+
+- No cell of release 1.1 was moved, removed or resized: the sign-off's ``frozen`` check finds 0 changes to the placement, the clock tree, the ports, the pins, their order, the outline and the layers M8, M9, V7 and V8. The change adds 66 cells (51 of its logic, 15 buffers of the repair) on sites where 239 fill cells stood, and 130 nets are routed anew.
+- The eight new registers are spare ``clk`` flip-flops, already on the clock tree and in the scan chains; ``eco/cell_map.txt`` names each and the register it holds. No other spare is in use: 328 gates and flip-flops stay free, and ``creq_top_spares.txt`` of the hand-off set marks each spare used or free and gives what is left in each cluster.
+- Of the top's 46 GDS layers, 25 differ from release 1.1's: the base layers under the new cells (Active, GCut, LIG, LISD, SDT, LVT, SLVT), V0, M1, M2 to M7 and V1 to V6, and the well and substrate pin labels (``creq_top_masks.txt`` of the hand-off set). M8, M9, V7 and V8, the gate and fin layers and the wells stay as they were.
+- Read data bit 12 is mended off the channels' ``cfg_rdata[12]`` path, and the top's side of ``cfg_rdata`` holds its budget of 735 ps (706.2 ps).
+- The partition's layout, GDS and views are release 1.1's, byte for byte.
+
+A chip that took release 1.2's metal layers in a metal-only respin takes release 1.2.1 as a change of all masks.
 
 Open items
 ==========
 
-``signoff/pending`` lists three items, and release 1.2 is not signed off:
-
-- The top of release 1.2 exceeds the 80 ps data transition at 164 pins at SS (74 at TT, 49 at FF), worst 426 ps at a spare ``NOR2x1`` input, all on nets that the metal-only change touched or on nets that their slow transitions drive (run record *Release 1.2: a metal-only change*, design review DR-32). The block's timing views and the sign-off's timing include these slews; setup and hold pass at every corner with them.
-
-- Two of the project's checks fail on the top of release 1.2, on the mend of read data bit 12, which stands on the channels' ``cfg_rdata[12]`` path: the top's side of ``cfg_rdata`` is 767.8 ps against its budget of 735 ps, and flat timing gives -0.3 ps at SS. The sign-off's timing of the block passes with +14.3 ps on that path, so the chip sees the block's views meet timing, but the partition's budget on that bit is exceeded (design review DR-27).
+``signoff/pending`` lists no item for release 1.2.1. Release 1.2 stays not signed off, with the items above.
 
 These points stand from release 1.1, each with its figure in the run record *Spare cells, hold budgets and release 1.1*:
 

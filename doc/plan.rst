@@ -273,11 +273,13 @@ Every spare instance is named ``spare_CLUSTER_CELL``, with the clusters ``c00`` 
 A metal-only change
 -------------------
 
-Release 1.2 is the first change made on the spares, at the top, by ``flow/eco.mk``. The new RTL is synthesized; its netlist is matched against the routed netlist of release 1.1, net by net, with proofs where names differ (``flow/eco_logic.py``). The added registers' fan-in becomes a patch, and each existing register whose next state changes is mended at one gate pin of the routed netlist (``eco/rectify.txt``, each mend proved). The patch is mapped onto the spare kinds alone, with each kind's area weighted by its scarcity in the clusters nearest the patch, and placed: the mends first, on the nearest spare of their kind to the gate they feed, then the new registers on the nearest ``clk`` flops, then the gates from the outputs back, then exchanges that shorten the nets. A spare ``BUFx2`` of the driver's cluster takes the far loads of a one-unit driver. The result is the committed spare map ``eco/spare_map.txt``, which ``flow/eco_patch.py`` proves, register by register, to turn the routed netlist into the new one. The map is applied to release 1.1's routed database; only the touched nets are routed, on M2 and M3, with every other net held as special wiring, and their wiring is spliced into the layout, so every other net keeps its wiring to the shape.
+Release 1.2 is the first change made on the spares, at the top, by the metal-only flow that its tag ``v1.2`` builds. The new RTL is synthesized; its netlist is matched against the routed netlist of release 1.1, net by net, with proofs where names differ (``flow/eco_logic.py``). The added registers' fan-in becomes a patch, and each existing register whose next state changes is mended at one gate pin of the routed netlist (``eco/rectify.txt``, each mend proved). The patch is mapped onto the spare kinds alone, with each kind's area weighted by its scarcity in the clusters nearest the patch, and placed: the mends first, on the nearest spare of their kind to the gate they feed, then the new registers on the nearest ``clk`` flops, then the gates from the outputs back, then exchanges that shorten the nets. A spare ``BUFx2`` of the driver's cluster takes the far loads of a one-unit driver. The result is the committed spare map ``eco/spare_map.txt``, which ``flow/eco_patch.py`` proves, register by register, to turn the routed netlist into the new one. The map is applied to release 1.1's routed database; only the touched nets are routed, on M2 and M3, with every other net held as special wiring, and their wiring is spliced into the layout, so every other net keeps its wiring to the shape.
 
 The sign-off's ``frozen`` check compares the change with release 1.1's routed top. Its ``layers`` are the layers that the change must leave as they are (M8, M9, V7 and V8, the power mesh's), and ``base_layers``, ``placement`` and ``clock_tree`` hold every cell, fill and tap, and the tree.
 
 Release 1.2 found a limit of this spare plan (design review DR-32): a one-unit spare drives about 18 um of routed wire and a two-unit one about 40 um within 80 ps at SS, against a cluster pitch of 22 to 25 um in the north block. A change whose registers need four clusters and whose decodes must reach each of them needs a two-unit buffer per cluster and decode, which the clusters don't hold. A spare plan for such changes needs a pitch of about 12 um near the register block, or several buffers of two units or more in each cluster.
+
+Release 1.2.1 makes the same change on all layers of release 1.1's routed top, by ``flow/eco.mk``, and keeps every cell of release 1.1 where it is. Every mend is an expression over release 1.1's nets, and the mend of read data bit 12 joins the select term of its data gate (``_15057_``, pins ``B1`` and ``B2``) instead of the channels' ``cfg_rdata[12]`` path, on which the port budget leaves no room (design review DR-27). The patch is mapped onto a list of ordinary library kinds into new cells (``flow/eco_cells.py``), and the eight new registers take spare ``clk`` flops, which are already sinks of the tree and links of the scan chains, each the nearest free one to the fixed ends of its logic. The result is the committed cell map ``eco/cell_map.txt``, which ``flow/eco_patch.py`` proves as it proved the spare map. The layout stage (``flow/eco_place.tcl``) applies the map to release 1.1's routed database and starts each new cell at the mean of the pins that it joins, each pin weighted by how little setup slack its path had in release 1.1. Slew, setup and hold are then repaired with every start cell and every untouched net held, so only new cells are sized and only touched nets buffered. The new cells are legalized with every start cell locked, after fill has been taken out round them, and fill that no new cell overlaps is put back as it was. The touched nets are routed alone, as in release 1.2, and where the held wiring shuts in a new cell's pin or stands too close to the new wiring, those held nets are released and routed again with them (``flow/eco_route.tcl``). The ``frozen`` check keeps placement, clock tree, ports, pins, pin order and outline, and excepts only the fill that gave way.
 
 Spare plan for a new base
 -------------------------

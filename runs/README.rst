@@ -715,3 +715,39 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 22,102 (78 spares in use)
      - an ``irq_status`` register misses setup; 183 pins over 80 ps, worst 369 ps; not kept
      - :doc:`009-release-1.2-metal-only-change`
+   * - 59
+     - trial of ``creq_top`` of release 1.2.1, the all-layer change on 52: new cells at plain pin means, in a folder of its own
+     - 2f9415a with an earlier placement step, not kept
+     - GDS
+     - -2.3
+     - -2.3
+     - +27.0 / +4.8 at FF
+     - 0
+     - 0
+     - 22,167 (65 added)
+     - the mend of bit 13 between the read path and the new registers, two buffers on the path; 15 pins over 80 ps by the final stage's extraction with resistance guessed from the LEF; not kept
+     - :doc:`010-release-1.2.1-all-layer-change`
+   * - 60
+     - trial of 59 with slack-weighted pin means
+     - 2f9415a with the slew repaired at 10%, not kept
+     - GDS
+     - +28.3
+     - 0
+     - +27.7 / +5.9 at FF
+     - 0
+     - 0
+     - 22,167 (63 added)
+     - 2 pins at 80.6 ps at SS on a new register's D, slew repaired at 10% on placement estimates; not kept
+     - :doc:`010-release-1.2.1-all-layer-change`
+   * - 61
+     - ``creq_top`` of release 1.2.1: 60 with the slew repaired at the top's routing margin
+     - 2f9415a
+     - GDS; release 1.2.1's top whole sign-off run 1
+     - +28.2
+     - 0
+     - +27.7 / +5.9 at FF
+     - 0
+     - 0
+     - 22,168 (66 added)
+     - 130 nets routed, 15 of them released from over new cells; sign-off +30.7 / +4.7 ps, no pin over 80 ps; both port checks pass
+     - :doc:`010-release-1.2.1-all-layer-change`

@@ -34,6 +34,24 @@ creq_top,setup_slack_ns,0.030238
 creq_top,synth_cells,12634
 creq_top,timed_endpoints,12689
 creq_top,wire_length_um,280493
+creq_top_121,bench_cycles,6000
+creq_top_121,bench_latency_cycles,8
+creq_top_121,bench_latency_spread_cycles,0
+creq_top_121,bench_phase_loop_cycles,11
+creq_top_121,bench_symbols_per_cycle,1
+creq_top_121,cell_area_um2,3127.1
+creq_top_121,core_area_um2,65250.7
+creq_top_121,die_area_um2,66979.8
+creq_top_121,excepted_endpoints,362
+creq_top_121,exceptions,10
+creq_top_121,hold_slack_ns,0.004689
+creq_top_121,max_delays_ns,4.941
+creq_top_121,period_ns,0.941
+creq_top_121,power_mw,74.0111
+creq_top_121,setup_slack_ns,0.030736
+creq_top_121,synth_cells,12615
+creq_top_121,timed_endpoints,12705
+creq_top_121,wire_length_um,281421
 creq_top_eco,bench_cycles,6000
 creq_top_eco,bench_latency_cycles,8
 creq_top_eco,bench_latency_spread_cycles,0

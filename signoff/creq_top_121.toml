@@ -12,10 +12,10 @@ gds = "build/creq_top_eco/final/final.gds"
 # ports and pins as they were, and the power mesh's layers untouched.
 # base_layers is not kept, since the new cells stand on sites where fill
 # stood; the touched nets' wiring lies on M1 to M7 (see the run record).
-# Fill that gave way to a new cell is the only start cell removed.
+# The check counts no fill among the start cells, so the fill that gave way
+# to the new cells needs no except.
 [frozen]
 start = "build/creq_top/final/final.def"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["FILLER_*"]
 reason = "an all-layer change on release 1.1's placement: new cells in free sites, fill removed only under them, no start cell moved, removed or resized"
