@@ -62,7 +62,7 @@ The change and the cell map
 Placement and repair
 ====================
 
-``flow/eco_place.tcl`` applies the map to release 1.1's routed database. Each new cell starts at the mean of the pins that it joins (an existing net at its driver, its output at its existing loads, a new net at the other new cells on it, relaxed 40 times), and a pin counts up to nine times as much the less setup slack its path had on release 1.1 (``eco_slack_scale`` 250 ps, ``eco_slack_weight`` 8). That is the timing-driven part: the placer of the flow moves every cell it is given, so it is not used. Every start cell and every untouched net is then held dont_touch, and the repair sizes the new cells and buffers the touched nets: slew at the top's routing margin of 25%, setup with the flow's 5 ps margin, hold with 6 ps. It resized 6 new cells and added 15 buffers on 14 nets, and resized no start cell. The setup repair reported 42 endpoints failing by the placement estimates, all on paths of release 1.1 with no new cell, which it may not touch; the extracted figures below have none.
+``flow/eco_place.tcl`` applies the map to release 1.1's routed database. Each new cell starts at the mean of the pins that it joins (an existing net at its driver, its output at its existing loads, a new net at the other new cells on it, relaxed 40 times), and a pin counts up to nine times as much the less setup slack its path had on release 1.1 (``eco_slack_scale`` 250 ps, ``eco_slack_weight`` 8). That is the timing-driven part: the placer of the flow moves every cell it is given, so it is not used. Every start cell and every untouched net is then held dont_touch, and the repair sizes the new cells and buffers the touched nets: slew at the top's routing margin of 25%, setup with the flow's 5 ps margin, hold with 6 ps. It resized 6 new cells and added 15 buffers on 14 nets, and resized no start cell. The setup repair reported 42 endpoints failing by the placement estimates, the worst on a path of release 1.1 with no new cell (``u_bridge.core_rdata[9]`` from ``u_chan2``), which it may not touch; by the extracted figures below no endpoint fails.
 
 Fill is then taken out within 6 um of each new cell, the new cells are given a free site on each side, joined to the north block's region and legalized with every start cell locked (largest move 2.7 um), and the fill that no new cell overlaps is put back under its own name and place. 239 fill cells gave way to the new cells, 20,831 went back, and the gaps left beside the new cells took 72 new fill cells. Taps and every spare stay where they are, and the spare cell check of every stage passes.
 
