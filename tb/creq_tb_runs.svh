@@ -1214,6 +1214,7 @@
           fail($sformatf("%s: mvmax %0d, the scenario needs it above 2 Nth %0d", what, data[31:16], 2 * NTH));
         expect_read(eng_channel(c, 20), set < 3 ? 32'h0 : 32'h1, $sformatf("%s: CH_EVENTS", what));
         expect_read(eng_channel(c, 8), {16'(NTH), 16'(NTH)}, $sformatf("%s: CH_NTH", what));
+        expect_read(chan(c, CH_CTRL), ADAPTING, $sformatf("%s: CTRL written back by the engine", what));
 
         // the taps and the filter as they stand, with adaptation frozen
         write_ok(chan(c, CH_CTRL), HELD);
