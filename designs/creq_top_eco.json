@@ -53,10 +53,10 @@
       "+test=boot",
       "+test=disable",
       "+test=rst_core",
-      "+test=rst_bus",
+      "+test=rst_bus +then=nstart_rewrite",
       "+test=restore",
       "+test=gain",
-      "+test=retune",
+      "+test=retune +then=old_driver",
       "+test=limits +then=start_fail"
     ]
   },

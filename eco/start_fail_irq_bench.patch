@@ -1,3 +1,39 @@
+--- a/tb/creq_tb.sv
++++ b/tb/creq_tb.sv
+@@ -418,7 +418,7 @@
+     verbose = $test$plusargs("verbose");
+     case (test_name)
+       "workload", "orders", "lock", "regs", "boot", "disable", "rst_core", "rst_bus", "restore", "gain", "retune", "limits",
+-        "start_fail": selected = 1'b1;
++        "start_fail", "old_driver", "nstart_rewrite": selected = 1'b1;
+       default: fail($sformatf("no run named %s", test_name));
+     endcase
+   end
+@@ -430,6 +430,8 @@
+     if (!$value$plusargs("then=%s", then_name)) return;
+     case (then_name)
+       "start_fail": run_start_fail();
++      "old_driver": run_old_driver();
++      "nstart_rewrite": run_nstart_rewrite();
+       default: fail($sformatf("no run named %s to follow", then_name));
+     endcase
+   endtask
+@@ -441,11 +443,13 @@
+   initial begin wait (selected); if (test_name == "boot") begin run_boot(); pass(); end end
+   initial begin wait (selected); if (test_name == "disable") begin run_disable(); pass(); end end
+   initial begin wait (selected); if (test_name == "rst_core") begin run_rst_core(); pass(); end end
+-  initial begin wait (selected); if (test_name == "rst_bus") begin run_rst_bus(); pass(); end end
++  initial begin wait (selected); if (test_name == "rst_bus") begin run_rst_bus(); run_then(); pass(); end end
+   initial begin wait (selected); if (test_name == "restore") begin run_restore(); pass(); end end
+   initial begin wait (selected); if (test_name == "gain") begin run_gain(); pass(); end end
+-  initial begin wait (selected); if (test_name == "retune") begin run_retune(); pass(); end end
++  initial begin wait (selected); if (test_name == "retune") begin run_retune(); run_then(); pass(); end end
+   initial begin wait (selected); if (test_name == "limits") begin run_limits(); run_then(); pass(); end end
+   initial begin wait (selected); if (test_name == "start_fail") begin run_start_fail(); pass(); end end
++  initial begin wait (selected); if (test_name == "old_driver") begin run_old_driver(); pass(); end end
++  initial begin wait (selected); if (test_name == "nstart_rewrite") begin run_nstart_rewrite(); pass(); end end
+ 
+ endmodule
 --- a/tb/creq_tb_runs.svh
 +++ b/tb/creq_tb_runs.svh
 @@ -2213,6 +2213,29 @@
@@ -30,7 +66,27 @@
    task automatic wait_irq_rise(input real since, input int limit, input string what);
      for (int waits = 0; waits < limit && irq_rose_ns < since; waits++) wait_hclk(1);
      if (irq_rose_ns < since) fail($sformatf("%s: irq never rose", what));
-@@ -2264,7 +2287,9 @@
+@@ -2222,12 +2245,14 @@
+   // adaptive lock, so the lanes switch in the middle of their channel's step.
+   int step_origin [0:3];
+ 
++  task automatic turn_lane(input int c, input logic turned);
++    wait_clk(((256 - (now_tick() - step_origin[c])) % 512 + 512) % 512);
++    if (turned) lanes_turned(1 << c, 0.146, 0.146);
++    else `LANE(c, source = SRC_ZERO)
++  endtask
++
+   task automatic turn_lanes(input logic turned);
+-    for (int c = 0; c < 4; c++) begin
+-      wait_clk(((256 - (now_tick() - step_origin[c])) % 512 + 512) % 512);
+-      if (turned) lanes_turned(1 << c, 0.146, 0.146);
+-      else `LANE(c, source = SRC_ZERO)
+-    end
++    for (int c = 0; c < 4; c++) turn_lane(c, turned);
+   endtask
+ 
+   // one iteration of symbols turned by 0.146 rad, which rolls back, after one of zeros, which saves
+@@ -2264,7 +2289,9 @@
      real quiet_event;
      real quiet_edge;
      logic [31:0] events;
@@ -41,7 +97,7 @@
      expect_read(TOP_CONFIG, {20'h0, 4'd1, 4'd4, 4'(taps)}, "CONFIG of release 1.2");
  
      // clock periods as simulated
-@@ -2456,6 +2481,78 @@
+@@ -2456,6 +2483,78 @@
          $display("start_fail: ch%0d, irq pulsed before the later clear, so the earlier one landed in the event's cycle", c);
      end
  
@@ -120,3 +176,149 @@
      // The engine takes a mean five cycles before its write-back, and a write placed from high - 6
      // to low - 1 clk periods after the event lands in one of those cycles. The first of channels
      // 0 to 2 with a falling edge of hclk in that window is taken, over further rounds if need be.
+@@ -2511,3 +2610,145 @@
+     wait_hclk(4);
+     if (irq !== 1'b0) fail("irq high after rst_n");
+   endtask
++
++  // channel 0 alone into adaptive lock at ENG_NSTART = ENG_NMIN, on zero means
++  task automatic lock_channel0(input string what);
++    logic [31:0] data;
++    write_ok(ENG_NSTART, 32'(FAIL_NTH));
++    write_ok(ENG_NMIN, 32'(FAIL_NTH));
++    write_ok(ENG_BOOST, 32'h0100);
++    `LANE(0, seed = 32'h5fa1_0000)
++    `LANE(0, order = 1)
++    `LANE(0, valid_percent = 100)
++    `LANE(0, source = SRC_ZERO)
++    `LANE(0, check = CHK_OFF)
++    write_ok(chan(0, CH_CTRL), 32'h0911);
++    step_origin[0] = now_tick();
++    write_ok(ENG_CTRL, 32'h1);
++    for (int polls = 0; polls < 80; polls++) begin
++      wait_clk(512);
++      read_ok(eng_channel(0, 0), data);
++      if (data[1:0] == 2'(STATE_ADAPTIVE)) return;
++    end
++    fail($sformatf("%s: ch0 never reached adaptive lock", what));
++  endtask
++
++  // symbols turned through the middle of the iteration that ends at iteration_end_ns
++  task automatic turn_iteration(input real iteration_end_ns, input real step_ns);
++    wait_until(iteration_end_ns - 40.0 * step_ns);
++    turn_lane(0, 1'b1);
++    wait_until(iteration_end_ns - 10.0 * step_ns);
++    turn_lane(0, 1'b0);
++  endtask
++
++  task automatic wait_status(input int bit_index, input int limit, output logic [31:0] data, output real seen_ns,
++                             input string what);
++    for (int polls = 0; polls < limit; polls++) begin
++      wait_clk(16);
++      read_ok(TOP_IRQ_STATUS, data);
++      if (data[bit_index] === 1'b1) begin
++        seen_ns = $realtime;
++        return;
++      end
++    end
++    fail($sformatf("%s: IRQ_STATUS bit %0d never set", what, bit_index));
++  endtask
++
++  // A driver of release 1.1 writes all ones to IRQ_ENABLE and clears the bits that it knows,
++  // so a start failure leaves START_FAIL set and enabled and irq high.
++  task automatic run_old_driver();
++    logic [31:0] data;
++    real seen_ns;
++    start_run("old_driver", 1.0e6);
++    write_ok(TOP_IRQ_ENABLE, 32'hffff_ffff);
++    expect_read(TOP_IRQ_ENABLE, 32'h0000_ffff, "IRQ_ENABLE after the driver's write of all ones");
++    lock_channel0("old driver");
++    wait_hclk(8);
++    if (irq !== 1'b1) fail("irq low with LOCK of ch0 pending and enabled");
++    read_ok(TOP_IRQ_STATUS, data);
++    if (data !== 32'h0000_0001) fail($sformatf("IRQ_STATUS 0x%08h after the lock of ch0", data));
++    write_ok(TOP_IRQ_STATUS, data & 32'h0000_0fff);
++    wait_hclk(8);
++    if (irq !== 1'b0) fail("irq high after the driver cleared LOCK");
++
++    // the rollback at ENG_NSTART raises START_FAIL and ROLLBACK
++    turn_lane(0, 1'b1);
++    wait_iteration_step(0, 40, "old driver");
++    turn_lane(0, 1'b0);
++    wait_status(IRQ_ROLLBACK, 400, data, seen_ns, "old driver");
++    wait_hclk(8);
++    for (int entry = 0; entry < 3; entry++) begin
++      if (irq !== 1'b1) fail($sformatf("irq low at the driver's entry %0d", entry));
++      read_ok(TOP_IRQ_STATUS, data);
++      if (data !== (entry == 0 ? 32'h0000_1100 : 32'h0000_1000))
++        fail($sformatf("IRQ_STATUS 0x%08h at the driver's entry %0d", data, entry));
++      write_ok(TOP_IRQ_STATUS, data & 32'h0000_0fff);
++      wait_hclk(8);
++      if (irq !== 1'b1) fail($sformatf("irq fell after the driver's clear %0d, with START_FAIL set and enabled", entry));
++    end
++
++    // START_FAIL disabled, then cleared
++    write_ok(TOP_IRQ_ENABLE, 32'h0000_0fff);
++    wait_hclk(8);
++    if (irq !== 1'b0) fail("irq high with START_FAIL set but disabled");
++    expect_read(TOP_IRQ_STATUS, 32'h0000_1000, "IRQ_STATUS with START_FAIL disabled");
++    write_ok(TOP_IRQ_STATUS, 32'h0000_1000);
++    expect_read(TOP_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing START_FAIL");
++    write_ok(TOP_IRQ_ENABLE, 32'hffff_ffff);
++    wait_hclk(8);
++    if (irq !== 1'b0) fail("irq high with IRQ_STATUS clear");
++  endtask
++
++  // ENG_NSTART rewritten while the start-failure flag is set: the next rollback restores Nth from
++  // Nprev, keeps the flag and raises START_FAIL again. With ENG_NSTART back at Nth the rollback
++  // after that leaves adaptive lock.
++  localparam int REWRITTEN_NTH = 200;
++
++  task automatic run_nstart_rewrite();
++    logic [31:0] data;
++    real clk_ns;
++    real step_ns;
++    real began;
++    real seen_ns;
++    start_run("nstart_rewrite", 1.0e6);
++    @(posedge clk);
++    began = $realtime;
++    wait_clk(100);
++    clk_ns = ($realtime - began) / 100.0;
++    step_ns = 512.0 * clk_ns;
++    lock_channel0("ENG_NSTART rewrite");
++    write_ok(TOP_IRQ_STATUS, 32'h0000_0001);
++
++    // flag set by the rollback at ENG_NSTART
++    turn_lane(0, 1'b1);
++    wait_iteration_step(0, 40, "first rollback");
++    turn_lane(0, 1'b0);
++    wait_status(IRQ_ROLLBACK, 400, data, seen_ns, "first rollback");
++    if (data[15:0] !== 16'h1100) fail($sformatf("IRQ_STATUS 0x%08h after the rollback at ENG_NSTART", data));
++    read_ok(eng_channel(0, 0), data);
++    if (data[3:0] != 4'hf) fail($sformatf("CH_STATE 0x%08h after the rollback at ENG_NSTART", data));
++    write_ok(ENG_NSTART, 32'(REWRITTEN_NTH));
++    write_ok(TOP_IRQ_STATUS, 32'h0000_1100);
++
++    // Nth differs from ENG_NSTART, and the flag stays set
++    turn_iteration(seen_ns + 50.0 * step_ns, step_ns);
++    wait_status(IRQ_ROLLBACK, 800, data, seen_ns, "rollback after the rewrite");
++    if (data[15:0] !== 16'h1100)
++      fail($sformatf("IRQ_STATUS 0x%08h after a rollback with the flag set and ENG_NSTART rewritten", data));
++    read_ok(eng_channel(0, 0), data);
++    if (data[3:0] != 4'hf) fail($sformatf("CH_STATE 0x%08h after the rollback with ENG_NSTART rewritten", data));
++    expect_read(eng_channel(0, 8), {16'(REWRITTEN_NTH), 16'(FAIL_NTH)}, "CH_NTH after the rollback with ENG_NSTART rewritten");
++    read_ok(eng_channel(0, 20), data);
++    if (data[23:0] !== 24'h00_0002) fail($sformatf("CH_EVENTS 0x%08h after two rollbacks", data));
++    write_ok(ENG_NSTART, 32'(FAIL_NTH));
++    write_ok(TOP_IRQ_STATUS, 32'h0000_1100);
++
++    // Nth at ENG_NSTART with the flag set
++    turn_iteration(seen_ns + 50.0 * step_ns, step_ns);
++    wait_status(IRQ_REACQ, 800, data, seen_ns, "rollback with the flag set at ENG_NSTART");
++    wait_clk(16);
++    expect_read(TOP_IRQ_STATUS, 32'h0000_0010, "IRQ_STATUS after leaving adaptive lock");
++    read_ok(eng_channel(0, 0), data);
++    if (data[1:0] == 2'(STATE_ADAPTIVE) || data[3] !== 1'b0)
++      fail($sformatf("CH_STATE 0x%08h after the rollback with the flag set at ENG_NSTART", data));
++  endtask
