@@ -47,7 +47,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=orders",
+      "+test=orders +then=search_window",
       "+test=lock",
       "+test=regs",
       "+test=boot",

@@ -5,20 +5,26 @@
      case (test_name)
        "workload", "orders", "lock", "regs", "boot", "disable", "rst_core", "rst_bus", "restore", "gain", "retune", "limits",
 -        "start_fail": selected = 1'b1;
-+        "start_fail", "old_driver", "nstart_rewrite": selected = 1'b1;
++        "start_fail", "old_driver", "nstart_rewrite", "search_window": selected = 1'b1;
        default: fail($sformatf("no run named %s", test_name));
      endcase
    end
-@@ -430,6 +430,8 @@
+@@ -430,22 +430,28 @@
      if (!$value$plusargs("then=%s", then_name)) return;
      case (then_name)
        "start_fail": run_start_fail();
 +      "old_driver": run_old_driver();
 +      "nstart_rewrite": run_nstart_rewrite();
++      "search_window": run_search_window();
        default: fail($sformatf("no run named %s to follow", then_name));
      endcase
    endtask
-@@ -441,11 +443,13 @@
+ 
+   initial begin wait (selected); if (test_name == "workload") begin run_workload(); pass(); end end
+-  initial begin wait (selected); if (test_name == "orders") begin run_orders(); pass(); end end
++  initial begin wait (selected); if (test_name == "orders") begin run_orders(); run_then(); pass(); end end
+   initial begin wait (selected); if (test_name == "lock") begin run_lock(); pass(); end end
+   initial begin wait (selected); if (test_name == "regs") begin run_regs(); pass(); end end
    initial begin wait (selected); if (test_name == "boot") begin run_boot(); pass(); end end
    initial begin wait (selected); if (test_name == "disable") begin run_disable(); pass(); end end
    initial begin wait (selected); if (test_name == "rst_core") begin run_rst_core(); pass(); end end
@@ -32,6 +38,7 @@
    initial begin wait (selected); if (test_name == "start_fail") begin run_start_fail(); pass(); end end
 +  initial begin wait (selected); if (test_name == "old_driver") begin run_old_driver(); pass(); end end
 +  initial begin wait (selected); if (test_name == "nstart_rewrite") begin run_nstart_rewrite(); pass(); end end
++  initial begin wait (selected); if (test_name == "search_window") begin run_search_window(); pass(); end end
  
  endmodule
 --- a/tb/creq_tb_runs.svh
@@ -176,7 +183,7 @@
      // The engine takes a mean five cycles before its write-back, and a write placed from high - 6
      // to low - 1 clk periods after the event lands in one of those cycles. The first of channels
      // 0 to 2 with a falling edge of hclk in that window is taken, over further rounds if need be.
-@@ -2511,3 +2610,145 @@
+@@ -2511,3 +2610,232 @@
      wait_hclk(4);
      if (irq !== 1'b0) fail("irq high after rst_n");
    endtask
@@ -321,4 +328,91 @@
 +    read_ok(eng_channel(0, 0), data);
 +    if (data[1:0] == 2'(STATE_ADAPTIVE) || data[3] !== 1'b0)
 +      fail($sformatf("CH_STATE 0x%08h after the rollback with the flag set at ENG_NSTART", data));
++  endtask
++
++  // Initial lock on means that climb through the search. A channel's centre word after the lock
++  // must take the average of its last 50 means, which an average over another window of the
++  // history misses. The channels run one at a time, so that one poll a step stays in step with
++  // the channel's means.
++  localparam int SEARCH_GAIN = 10;
++  localparam int SEARCH_OFFSET = -45;
++  localparam int SEARCH_RAMP = 4;
++
++  task automatic run_search_window();
++    logic [31:0] state;
++    logic [31:0] mean;
++    logic [31:0] before_state;
++    logic [31:0] before_mean;
++    int boundary;
++    int window [$];
++    int low;
++    int high;
++    longint sum;
++    longint average;
++    logic locked;
++    start_run("search_window", 1.0e6);
++    write_ok(ENG_BOOST, 32'h0100);
++    for (int c = 0; c < 4; c++) begin
++      write_ok(chan(c, CH_LOOP), 32'(SEARCH_GAIN << 8) | 32'd3);
++      `LANE(c, seed = 32'h5ea7_0000 + 32'(c))
++      `LANE(c, order = 2)
++      `LANE(c, carrier_freq = SEARCH_OFFSET << SEARCH_GAIN)
++      `LANE(c, carrier_jitter = 83_443_000)
++      `LANE(c, source = SRC_CARRIER)
++      `LANE(c, check = CHK_OFF)
++    end
++
++    for (int c = 0; c < 4; c++) begin
++      write_ok(ENG_CTRL, 32'(1 << c));
++      write_ok(chan(c, CH_CTRL), 32'h0900 | 32'h0020 | CTRL_LOOP | CTRL_ENABLE);
++
++      // the step boundary from the first mean that the engine takes
++      read_ok(eng_channel(c, 16), before_mean);
++      read_ok(eng_channel(c, 0), before_state);
++      boundary = -1;
++      for (int tries = 0; tries < 200 && boundary < 0; tries++) begin
++        int polled;
++        polled = now_tick();
++        read_ok(eng_channel(c, 16), mean);
++        read_ok(eng_channel(c, 0), state);
++        if (mean !== before_mean || state !== before_state) boundary = polled - 40;
++        before_mean = mean;
++        before_state = state;
++      end
++      if (boundary < 0) fail($sformatf("ch%0d never delivered a mean", c));
++
++      // one poll a step, and the carrier moved after each
++      window = {};
++      locked = 1'b0;
++      for (int step = 1; step < 120 && !locked; step++) begin
++        while (now_tick() < boundary + 512 * step + 200) wait_clk(8);
++        read_ok(eng_channel(c, 0), state);
++        read_ok(eng_channel(c, 16), mean);
++        if (state[1:0] != 2'(STATE_SEARCH) && state[1:0] != 2'(STATE_BOOST))
++          fail($sformatf("ch%0d, step %0d: CH_STATE 0x%08h in the search", c, step, state));
++        window.push_back(int'($signed(mean[15:0])));
++        if (window.size() > 50) void'(window.pop_front());
++        locked = state[1:0] == 2'(STATE_BOOST);
++        if (!locked) `LANE(c, carrier_freq = (SEARCH_OFFSET + SEARCH_RAMP * step) << SEARCH_GAIN)
++      end
++      if (!locked) fail($sformatf("ch%0d never declared initial lock", c));
++
++      low = window[0];
++      high = window[0];
++      sum = 0;
++      foreach (window[i]) begin
++        if (window[i] < low) low = window[i];
++        if (window[i] > high) high = window[i];
++        sum += window[i];
++      end
++      if (window.size() != 50 || high - low < 100)
++        fail($sformatf("ch%0d: %0d means polled, from %0d to %0d, the check needs 50 spread over 100 or more", c,
++                       window.size(), low, high));
++      average = saturate(round_shift(1311 * sum, 16), 16);
++      expect_read(eng_channel(c, 4), 32'(saturate(average <<< SEARCH_GAIN, 32)),
++                  $sformatf("ch%0d CH_CENTRE after initial lock on means from %0d to %0d, average %0d", c, low, high,
++                            average));
++      write_ok(ENG_CTRL, 32'h0);
++      $display("search_window: ch%0d locked on means from %0d to %0d, average %0d", c, low, high, average);
++    end
 +  endtask
