@@ -276,8 +276,8 @@
 +    if (irq !== 1'b0) fail("irq high with IRQ_STATUS clear");
 +  endtask
 +
-+  // ENG_NSTART rewritten while the start-failure flag is set: the next rollback restores Nth from
-+  // Nprev, keeps the flag and raises START_FAIL again. With ENG_NSTART back at Nth the rollback
++  // ENG_NSTART rewritten while the start-failure flag is set. The next rollback restores Nth from
++  // Nprev, keeps the flag and raises START_FAIL again, and with ENG_NSTART back at Nth the rollback
 +  // after that leaves adaptive lock.
 +  localparam int REWRITTEN_NTH = 200;
 +
