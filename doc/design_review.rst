@@ -152,17 +152,17 @@ The plan was checked before design work by working concrete cases through it and
      - Found by the review of release 1.2's change, made by one reader with the specification and the change alone, who read no RTL and ran nothing. A release 1.1 driver that enables every interrupt by writing all ones to ``IRQ_ENABLE`` and acknowledges only the bits it knows (``status & 0x0FFF``) enables ``START_FAIL`` on release 1.2 without knowing it. After a start failure bit 12 stays set and enabled, so ``irq`` never falls and the handler is entered again and again.
      - medium
      - The interface specification now says that bits of a top register that it does not name read 0 and are written 0 by a driver, and the integration notes (*Release 1.2*) tell a driver to read ``CONFIG.REVISION`` and to write ``IRQ_ENABLE[15:12]`` as 0 unless it handles ``START_FAIL``. The register keeps the issue's layout; a separate enable register would cost another address decode in the metal change.
-     - ``regs`` (``IRQ_ENABLE`` reads 0x0000FFFF after a write of all ones), ``limits`` and ``start_fail`` (``CONFIG`` reads revision 1); the driver rule is a rule of the notes, and no bench run plays a 1.1 driver
+     - ``regs`` (``IRQ_ENABLE`` reads 0x0000FFFF after a write of all ones), ``limits`` and ``start_fail`` (``CONFIG`` reads revision 1), and ``old_driver``, which plays a release 1.1 driver on release 1.2: all ones written to ``IRQ_ENABLE``, only bits 11:0 of ``IRQ_STATUS`` cleared after a start failure, ``irq`` still high after three such clears and low once ``IRQ_ENABLE[15:12]`` is 0
    * - DR-29
      - Found by the same review. The rollback rule read "if ``Nth`` is below ``ENG_NSTART`` ... ; if it is already ``ENG_NSTART`` and the flag is set, adaptive lock is left; otherwise the flag is set", so a rollback after a narrowing could be read as setting the flag and raising ``START_FAIL``, and a rollback with ``Nth`` above a lowered ``ENG_NSTART`` fell under no branch.
      - minor
      - The specification now follows the frozen RTL: a rollback with ``Nth`` different from ``ENG_NSTART`` restores ``Nth`` and ``Nprev`` and leaves the flag as it is; only a rollback at ``Nth = ENG_NSTART`` sets the flag and raises ``START_FAIL``, or leaves adaptive lock if the flag is already set. The one case where ``START_FAIL`` follows a rollback that does not change the flag (``ENG_NSTART`` rewritten while the flag is set) is stated under *Engine details*.
-     - ``lock`` (channel 0: ``START_FAIL`` is raised by the rollback at ``ENG_NSTART`` with the flag clear and not by the rollback from a narrowed ``Nth``), ``start_fail`` (each channel: both bits, ``CH_STATE[3]`` set, ``CH_NTH`` kept); the rewritten ``ENG_NSTART`` case only in the model's tests, with no bench run, which is listed as a weakness of the bench
+     - ``lock`` (channel 0: ``START_FAIL`` is raised by the rollback at ``ENG_NSTART`` with the flag clear and not by the rollback from a narrowed ``Nth``), ``start_fail`` (each channel: both bits, ``CH_STATE[3]`` set, ``CH_NTH`` kept), and ``nstart_rewrite`` (``ENG_NSTART`` rewritten while the flag is set: the next rollback raises ``START_FAIL`` and ``ROLLBACK`` again, keeps the flag and gives ``CH_NTH`` the new ``ENG_NSTART`` as ``Nprev``; with ``ENG_NSTART`` back at ``Nth`` the rollback after that leaves adaptive lock with ``REACQ`` alone)
    * - DR-30
      - Found by the same review. The change said ``START_FAIL`` is raised "together with ``ROLLBACK``" and "in the cycle after" the write-back, which fits two edges; an event flop loaded after the write-back would set ``START_FAIL`` one edge after ``ROLLBACK``, and a read in between sees ``ROLLBACK`` alone.
      - minor
      - ``START_FAIL`` is formed in the write-back cycle itself from the engine's own step decision, with no flop of its own, so ``IRQ_STATUS.START_FAIL`` is set at the edge that ends that cycle and ``ROLLBACK``, whose event the engine registers, one edge later. The specification states both edges. A read between the two edges sees ``START_FAIL`` without ``ROLLBACK``.
-     - ``start_fail`` reads both bits at least 120 ns after each event and checks that both are set; no run reads the one-cycle window between them, and a hand mutant that registers ``START_FAIL`` one cycle later, with ``ROLLBACK``, survives the bench, which is listed as a weakness
+     - ``start_fail`` reads both bits at least 120 ns after each event and checks that both are set. It then places reads of ``IRQ_STATUS`` less than one ``clk`` period apart around each channel's event, over five rounds: one read must see ``START_FAIL`` without ``ROLLBACK``. A clear of both bits placed as each read, over five more rounds, must leave both bits where the read saw neither, ``ROLLBACK`` alone where it saw ``START_FAIL`` alone, and neither where it saw both. Hand mutants that register ``START_FAIL`` one cycle later, or let a clear win over an event in its cycle, fail it
    * - DR-31
      - Found by the same review. Clearing ``ENG_CTRL.EN`` at the write-back edge could give ``ROLLBACK`` and ``CH_EVENTS`` from the step's ``EN`` sample but no ``START_FAIL`` from a later sample, so "together" failed; the specification named no ``EN`` sample.
      - minor
