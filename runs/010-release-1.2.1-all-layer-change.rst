@@ -93,7 +93,7 @@ These are written arguments from the RTL. A machine proof of the mutants of line
 
 ``lock_engine.sv`` line 452. The run record *Release 1.2: a metal-only change* took this mutant as a pointer that steps by two, and ``search_window`` catches that. The sign-off inverts the register's output bit as every reader sees it, and the register also reads it back to hold its value in every cycle of its gated clock that does not advance it: the engine's write-back of channel 1's step, and the wake and sleep of its ``EN`` bit. Channel 1's history is written once a mean, at ``HISTORY_WRITE``, and its bank is written back once a mean, at ``WRITEBACK``. At the advance the bit keeps its stored value and carries the inverted one into bit 1, and at the write-back it flips, so the pointer that the memory sees still advances by exactly one a mean, one word ahead of the original. A wake or a sleep moves it by one more word, but both clear the channel's state and with it the sum's fill count, and the sum subtracts a word only once 50 have been written since the search began. Every read therefore returns the mean that the original returns. The sign-off's own mutated bench passes ``orders +then=search_window`` with this mutant on, and so does a hand copy in which the register holds through the inverted bit, on all twelve runs.
 
-``lock_sequencer.sv`` line 159. ``ctrl`` takes ``rdata`` on ``ack`` at op 0 of a save or restore in any state, not in ``ISSUE`` alone. ``ack`` is ``cfg_ack`` of the channel while ``cfg_arbiter``'s owner is the engine. The owner becomes the engine only when the arbiter starts a request with ``engine_own`` (the sequencer's ``busy``) and ``engine_req``, which is high only in ``ISSUE``; the arbiter then holds ``cfg_req`` until ``cfg_ack``, the channel acknowledges each request once, and the sequencer leaves ``ISSUE`` only on that ``ack``. A reset puts the owner back to the probe. So ``ack`` is never high outside ``ISSUE``, and the two load conditions are equal.
+``lock_sequencer.sv`` line 159. ``ctrl`` takes ``rdata`` on ``ack`` at op 0 of a save or restore in any state, not in ``ISSUE`` alone. ``ack`` is ``cfg_ack`` of the channel while ``cfg_arbiter``'s owner is the engine. The owner becomes the engine only when the arbiter starts a request with ``engine_own`` (the sequencer's ``busy``) and ``engine_req``, which is high only in ``ISSUE``. The arbiter then holds ``cfg_req`` until ``cfg_ack``, the channel acknowledges each request once, and the sequencer leaves ``ISSUE`` only on that ``ack``. A reset puts the owner back to the probe. So ``ack`` is never high outside ``ISSUE``, and the two load conditions are equal.
 
 ``lock_sequencer.sv`` line 124. The inverted match makes ``fresh`` 0 in ``IDLE`` whatever ``start`` is, and adds the ``IDLE`` arm (``fresh`` set on ``start``) to the other states, whose own arms still act, as the mutant's pass of ``restore`` shows (without the ``ISSUE`` arm no restore would fetch its first word). ``start`` is never high while the sequencer is busy, since the engine takes a channel's mean only while that channel's sequencer is idle. The one difference is therefore ``fresh`` 0 instead of 1 in the first ``ISSUE`` cycle of a sequence, at op 0. ``fresh`` is read by ``fetch_start``, which needs op 1 or a tap op, and by the load of ``fetch_word``, which at op 0 would load 0 (``tap`` is 15 there). No fetch or store is pending at op 0, since ``FINISH`` waits for the last store and a restore's last fetch ends before its ``LF_OP`` request, so ``fetch_word`` is not read before op 1, whose ``fresh`` cycle loads 0 in both and starts the first fetch.
 
@@ -104,7 +104,7 @@ Survivors
 
 ``lms.sv`` line 104, channel 3. The walk ends after 56 words, so history words 56 to 63 keep what they held. After reset the tap update of taps 2 and up reads words 61 to 63 for the first pairs, so only a run that adapts from the first pair after a reset taken with a full history, and checks the taps, can see it. The bench's lane model does not follow the tap update, and the reference model's cases that adapt (``orders``) start from reset. A trial that filled every history word with traffic before a core reset and then played the ``orders`` case, whose channels 2 and 3 adapt from their first pair, passed on a copy with this mutant in every channel, so it was not kept. A case with a larger step size from the first pair needs new vectors from the reference model, which were not made.
 
-``reset_sync.sv`` line 12, bus side. With ``meta`` stuck at 1, the bus side leaves reset one ``hclk`` edge after ``hresetn`` rises instead of two. Every access still completes with the data and response that the specification gives; the only change is that the first access after ``hresetn`` waits one ``hclk`` cycle less. The specification gives no cycle count for that wait, and a check on it would pin the handshake's latency rather than a requirement, so none was written. The mutant is not equivalent.
+``reset_sync.sv`` line 12, bus side. With ``meta`` stuck at 1, the bus side leaves reset one ``hclk`` edge after ``hresetn`` rises instead of two. Every access still completes with the data and response that the specification gives. The only change is that the first access after ``hresetn`` waits one ``hclk`` cycle less. The specification gives no cycle count for that wait, and a check on it would pin the handshake's latency rather than a requirement, so none was written. The mutant is not equivalent.
 
 Figures
 -------
