@@ -29,13 +29,14 @@ Closed:
 - The all-layer change (`flow/eco.mk`): release 1.1's top rebuilt and checked by SHA-256 against its hand-off set; every mend written as an expression and proved, with read data bit 12 joined off the channels' `cfg_rdata[12]` path; the patch mapped onto 51 new library cells and the eight new registers put on spare `clk` flops chosen by distance, by the committed cell map `eco/cell_map.txt`, proved register by register; the new cells placed near their pins by slack-weighted means into free sites, 239 fill cells giving way, and repaired with every start cell held (15 buffers, no start cell resized); the 115 touched nets routed alone, with 15 held nets released where they shut in a new pin.
 - The sign-off of release 1.2.1's top: `frozen` (placement, clock tree, ports, pins, pin order, outline, M8, M9, V7 and V8 kept) finds 66 cells added, none removed, resized or moved, and 129 nets rerouted; `equiv` and `rtl` pass against the new RTL; no pin over 80 ps at any corner; setup +30.7 ps at SS and hold +4.7 ps at FF.
 - Every project check passes on it: the port budget check (top's side of `cfg_rdata` 706.2 ps against 735), flat timing (+6.0 ps setup, +5.9 ps hold), scan shift of all 18 chains, four-state simulation, clock wiring, skew and slew, SLVT share and hold budgets. The mask list now names the base layers that change: 25 of 46 layers differ.
+- The bench: `start_fail` reads the one-cycle window between `START_FAIL` and `ROLLBACK` and places clears in it, so both surviving hand mutants of release 1.2 now fail it; new runs play a release 1.1 driver on release 1.2 (DR-28), raise `START_FAIL` again with `ENG_NSTART` rewritten (DR-29) and check the initial-lock average of each channel on climbing means; `restore` reads `CTRL` back after the engine's save or restore. The new runs of release 1.2's logic stand in `eco/start_fail_irq_bench.patch`. Coverage stays at 100% of lines and branches; mutants 29 of 30 and 20 of 20 at the top, 29 of 30 and 17 of 20 in the partition.
 - The spare plan for the next base stands in the physical plan (*Spare plan for a new base*).
 - The partition `creq_chan` is release 1.1's layout and gives **SIGNOFF PASS** (whole run 13).
 
 Open:
 
 - The top's hold margin at FF is +4.7 ps (`hwdata[19]`, an AHB-Lite input), as in release 1.1.
-- Two hand mutants of the new logic survive (a clear that wins over an event in its cycle, `START_FAIL` one cycle later), and a second mutant draw left eight survivors in release 1.1's logic; five mutants of the sign-off's draws survive with a stated reason (run records 006 and 009).
+- Of the eight survivors of a second mutant draw (seed 1) in release 1.1's logic, two have no test: the LMS walk's end (`lms.sv` line 104) and the bus reset synchronizer's `meta`. Five are argued equivalent in writing, and no tool has checked the arguments; one is now caught (run record 010, *Bench*). Five mutants of the sign-off's draws survive with a stated reason (run records 006 and 009).
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -69,7 +70,7 @@ Open:
 | `constraints/` | SDC by level and mode |
 | `grade/` | the long-life grade script and its one settings file |
 | `flow/` | layout scripts, one for each stage, the change's on release 1.1's top (`eco*`) and the hand-off's |
-| `eco/` | the change of the RTL and bench as a patch, the mends of the changed registers, the committed cell map and the SHA-256 of release 1.1's routed DEF |
+| `eco/` | the change of the RTL and bench as a patch, the bench's later runs as a second patch, the mends of the changed registers, the committed cell map and the SHA-256 of release 1.1's routed DEF |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, run records and excerpts of the sign-off reports |
