@@ -382,6 +382,24 @@ Release 1.2 left three rows in ``signoff/pending``. Each applied to release 1.2'
 
 Release 1.2 stays not signed off.
 
+Release
+=======
+
+Release 1.2.1 was built from a clean checkout of the candidate, commit 7be699a, in a folder beside the locked limits, with an empty ``build/``, by ``make release`` in 52 minutes. It rebuilt release 1.1's partition and top, checked the top against release 1.1's hand-off set, made the change, signed off both levels at the release bars, ran every project check and built the hand-off set. The change's DEF and GDS are byte for byte those of the working layout (top flow run 61). The sign-off runs of the release had the bench of the section *Bench* (16 bench items at the top) and the same coverage and mutant figures. The verdict lines stand in ``runs/release-1.2.1/verdicts.txt`` and the hand-off manifest in ``runs/release-1.2.1/manifest.txt``:
+
+.. code-block:: text
+
+   SIGNOFF PASS creq_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS creq_top_121: 31 passed; not applicable: antenna, rebuilt, faults
+   CHECK eco-base: PASS 3 files equal to the record
+   map: 8 spares, 51 new cells, 7 rewired pins, 51 new nets; 14 registers reached by it, each proved equal to the new netlist
+   CHECK port-budgets-creq_top: PASS 24 groups within their limits, least margin 15.6 ps (smp_i0)
+   CHECK flat-timing: PASS setup WNS 6.0 ps at SS, hold WNS 5.9 ps over SS FF in func and shift modes (spef)
+   CHECK mask-list: PASS 46 layers, 25 differ, all allowed
+   build/handoff/manifest.txt: 49 files at 7be699a73edf, work tree clean
+
+Release 1.2.1 is tagged ``v1.2.1`` on the commit that records this run, and it is signed off.
+
 Not done
 ========
 

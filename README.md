@@ -18,7 +18,7 @@ Release 1.2's metal-only change over the same area, from top flow run 53 at the 
 
 Signed off: releases 1.0, 1.1 and 1.2.1. Not signed off: release 1.2 (tag `v1.2`).
 
-**Release 1.2.1, signed off** (tag `v1.2.1`): release 1.2's function, the `START_FAIL` interrupt (`IRQ_STATUS[15:12]`, `IRQ_ENABLE[15:12]`) and `CONFIG.REVISION` 1, made on all layers of release 1.1's routed top with new library cells, on release 1.1's placement, clock tree, ports and pins (run record `runs/010-release-1.2.1-all-layer-change.rst`, integration notes *Release 1.2.1*). Figures below come from the layouts of commit 2f9415a (partition flow run 51, release 1.1's top flow run 52 and the change on it, top flow run 61), signed off in partition whole run 13 and release 1.2.1's top whole run 1, both SIGNOFF PASS, and recorded in `runs/signoff.csv`. `signoff/pending` is empty.
+**Release 1.2.1, signed off** (tag `v1.2.1`): release 1.2's function, the `START_FAIL` interrupt (`IRQ_STATUS[15:12]`, `IRQ_ENABLE[15:12]`) and `CONFIG.REVISION` 1, made on all layers of release 1.1's routed top with new library cells, on release 1.1's placement, clock tree, ports and pins (run record `runs/010-release-1.2.1-all-layer-change.rst`, integration notes *Release 1.2.1*). Figures below come from the layouts of commit 2f9415a (partition flow run 51, release 1.1's top flow run 52 and the change on it, top flow run 61), signed off in partition whole run 13 and release 1.2.1's top whole run 1, both SIGNOFF PASS, and recorded in `runs/signoff.csv`. The release candidate, commit 7be699a, was built from a clean checkout beside the locked limits with an empty `build/` by `make release` in 52 minutes: the partition and the top of release 1.2.1 SIGNOFF PASS at the release bars, every project check passes, the change's DEF and GDS are byte for byte the working ones, and the hand-off set holds 49 files with the spare lists and the mask list (`runs/release-1.2.1/`, run record 010). `signoff/pending` is empty.
 
 **Release 1.2, not signed off** (tag `v1.2`): its metal-only change on release 1.1's spare cells left 164 pins at SS over the 80 ps data transition and the top's side of `cfg_rdata` at 767.8 ps against 735 (run record 009). The project no longer builds it; its tag does. Releases 1.0 and 1.1 (tags `v1.0`, `v1.1`) stay buildable from their tags too.
 
