@@ -25,7 +25,6 @@ include grade/grade.mk
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
-include flow/eco.mk
 include flow/handoff.mk
 
 # stage inputs
@@ -52,30 +51,24 @@ vectors:
 # each --only run has its own folder, since a run empties its folder first
 .PHONY: bench early signoff signoff-creq_chan signoff-creq_top
 
-# release 1.1's levels on the frozen RTL, then release 1.2.1's top on the RTL
-# with the change of eco/ applied
-bench: $(GRADED) $(ECO_RTL)
+# the bench, coverage and mutants of both levels; the partition is tested
+# where it stands, in the top's bench
+bench: $(GRADED)
 	$(SIGNOFF) run signoff/creq_chan.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/creq_chan.bench
 	$(SIGNOFF) run signoff/creq_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/creq_top.bench
-	$(SIGNOFF) run signoff/creq_top_121.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/creq_top_121.bench
 
 early: $(CHAN)/place/place.def $(TOP)/synth/synth.v
 	$(SIGNOFF) run signoff/creq_chan.toml -j $(SIGNOFF_CORES) --early $(CHAN)/place/place.def
 	$(SIGNOFF) run signoff/creq_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/synth/synth.v
 
-# every level of the current release from its sources to GDS, the
-# partition's run first, since the top's checks the partition's GDS against
-# it, then the project's own checks; release 1.2.1's top is release 1.1's
-# routed top with the change of eco/ made on all layers
-signoff: signoff-creq_top_121 project-checks
+# every level from its sources to GDS, the partition's run first, since the
+# top's checks the partition's GDS against it, then the project's own checks
+signoff: signoff-creq_top project-checks
 
 # every project check runs, whichever fails, and the target fails if one did
 .PHONY: project-checks
 project-checks:
-	status=0; \
-	$(MAKE) -k eco-base-check eco-base-check-selftest eco-map-check eco-verify eco-verify-selftest || status=1; \
-	$(MAKE) -k checks-eco check-floorplan-routed-chan check-floorplan-eco mask-list mask-list-selftest || status=1; \
-	exit $$status
+	$(MAKE) -k checks check-floorplan-routed
 
 signoff-creq_chan: $(CHAN)/final/final.gds $(CHAN_VIEWS)
 signoff-creq_top: $(TOP)/final/final.gds signoff-creq_chan

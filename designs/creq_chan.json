@@ -36,17 +36,17 @@
     "instance": "dut.u_chan0",
     "plusargs": [
       "+test=workload",
-      "+test=orders",
+      "+test=orders +then=search_window",
       "+test=lock",
       "+test=regs",
       "+test=boot",
       "+test=disable",
       "+test=rst_core",
-      "+test=rst_bus",
+      "+test=rst_bus +then=nstart_rewrite",
       "+test=restore",
       "+test=gain",
-      "+test=retune",
-      "+test=limits"
+      "+test=retune +then=old_driver",
+      "+test=limits +then=start_fail"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,9 +1,8 @@
 # hand-off set of both levels for chip integration, in build/handoff/LEVEL
 
-# the routed layout each level's files come from; release 1.2.1's top is the
-# all-layer change on release 1.1's placement
+# the routed layout each level's files come from
 HANDOFF_FROM_creq_chan ?= $(CHAN)
-HANDOFF_FROM_creq_top ?= $(ECO)
+HANDOFF_FROM_creq_top ?= $(TOP)
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
@@ -114,12 +113,6 @@ $(HANDOFF)/creq_chan/creq_chan.lef: $(CHAN)/views/creq_chan.lef
 	cp $< $@
 
 $(HANDOFF)/creq_chan/creq_chan_%.lib: $(CHAN)/views/creq_chan_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-
-# the top's masks: each GDS layer, and whether release 1.2.1 changes it
-HANDOFF_ALL += $(HANDOFF)/creq_top/creq_top_masks.txt
-$(HANDOFF)/creq_top/creq_top_masks.txt: $(MASK_DIR)/mask_list.txt
 	@mkdir -p $(@D)
 	cp $< $@
 

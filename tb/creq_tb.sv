@@ -350,7 +350,7 @@ module creq_tb;
     logic [31:0] data;
     read_ok(TOP_CONFIG, data);
     taps = int'(data[3:0]);
-    if (taps < 4 || taps > 8 || data[7:4] != 4'd4 || data[31:8] != 0)
+    if (taps < 4 || taps > 8 || data[7:4] != 4'd4 || data[31:8] != 24'h1)
       fail($sformatf("CONFIG 0x%08h: N_TAPS must be 4 to 8 with 4 channels", data));
     for (int c = 0; c < 4; c++) `LANE(c, taps = taps)
   endtask
@@ -372,7 +372,7 @@ module creq_tb;
 
   task automatic start_run(input string name, input real limit_ns);
     test_name = name;
-    watchdog_ns = limit_ns;
+    watchdog_ns = $realtime + limit_ns;
     reset_both();
     wait_ready("start");
     read_config();
@@ -417,22 +417,41 @@ module creq_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
     case (test_name)
-      "workload", "orders", "lock", "regs", "boot", "disable", "rst_core", "rst_bus", "restore", "gain", "retune", "limits": selected = 1'b1;
+      "workload", "orders", "lock", "regs", "boot", "disable", "rst_core", "rst_bus", "restore", "gain", "retune", "limits",
+        "start_fail", "old_driver", "nstart_rewrite", "search_window": selected = 1'b1;
       default: fail($sformatf("no run named %s", test_name));
     endcase
   end
 
+  // +then=NAME runs a second test after the first, from a reset, since the
+  // sign-off bench takes at most 12 runs
+  task automatic run_then();
+    string then_name;
+    if (!$value$plusargs("then=%s", then_name)) return;
+    case (then_name)
+      "start_fail": run_start_fail();
+      "old_driver": run_old_driver();
+      "nstart_rewrite": run_nstart_rewrite();
+      "search_window": run_search_window();
+      default: fail($sformatf("no run named %s to follow", then_name));
+    endcase
+  endtask
+
   initial begin wait (selected); if (test_name == "workload") begin run_workload(); pass(); end end
-  initial begin wait (selected); if (test_name == "orders") begin run_orders(); pass(); end end
+  initial begin wait (selected); if (test_name == "orders") begin run_orders(); run_then(); pass(); end end
   initial begin wait (selected); if (test_name == "lock") begin run_lock(); pass(); end end
   initial begin wait (selected); if (test_name == "regs") begin run_regs(); pass(); end end
   initial begin wait (selected); if (test_name == "boot") begin run_boot(); pass(); end end
   initial begin wait (selected); if (test_name == "disable") begin run_disable(); pass(); end end
   initial begin wait (selected); if (test_name == "rst_core") begin run_rst_core(); pass(); end end
-  initial begin wait (selected); if (test_name == "rst_bus") begin run_rst_bus(); pass(); end end
+  initial begin wait (selected); if (test_name == "rst_bus") begin run_rst_bus(); run_then(); pass(); end end
   initial begin wait (selected); if (test_name == "restore") begin run_restore(); pass(); end end
   initial begin wait (selected); if (test_name == "gain") begin run_gain(); pass(); end end
-  initial begin wait (selected); if (test_name == "retune") begin run_retune(); pass(); end end
-  initial begin wait (selected); if (test_name == "limits") begin run_limits(); pass(); end end
+  initial begin wait (selected); if (test_name == "retune") begin run_retune(); run_then(); pass(); end end
+  initial begin wait (selected); if (test_name == "limits") begin run_limits(); run_then(); pass(); end end
+  initial begin wait (selected); if (test_name == "start_fail") begin run_start_fail(); pass(); end end
+  initial begin wait (selected); if (test_name == "old_driver") begin run_old_driver(); pass(); end end
+  initial begin wait (selected); if (test_name == "nstart_rewrite") begin run_nstart_rewrite(); pass(); end end
+  initial begin wait (selected); if (test_name == "search_window") begin run_search_window(); pass(); end end
 
 endmodule

@@ -45,6 +45,7 @@ package creq_tb_pkg;
   localparam int IRQ_LOCK = 0;
   localparam int IRQ_REACQ = 4;
   localparam int IRQ_ROLLBACK = 8;
+  localparam int IRQ_START_FAIL = 12;
 
   // engine states
   localparam int STATE_OFF = 0;

@@ -139,7 +139,7 @@
 
     // reset values
     expect_read(TOP_ID, 32'h4352_4551, "ID");
-    expect_read(TOP_CONFIG, {24'h0, 4'd4, 4'(taps)}, "CONFIG");
+    expect_read(TOP_CONFIG, {20'h0, 4'd1, 4'd4, 4'(taps)}, "CONFIG");
     expect_read(TOP_STATUS, 32'hf1, "STATUS");
     expect_read(TOP_IRQ_STATUS, 32'h0, "IRQ_STATUS");
     expect_read(TOP_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
@@ -211,7 +211,7 @@
     expect_read(chan(0, CH_SINE + 16'h3fc), sine_word(255), "SINE[255] after refused writes");
     // top and engine registers
     write_ok(TOP_IRQ_ENABLE, 32'hffff_ffff);
-    expect_read(TOP_IRQ_ENABLE, 32'h0000_0fff, "IRQ_ENABLE all ones");
+    expect_read(TOP_IRQ_ENABLE, 32'h0000_ffff, "IRQ_ENABLE all ones");
     write_ok(TOP_IRQ_ENABLE, 32'h0000_0a5a);
     expect_read(TOP_IRQ_ENABLE, 32'h0000_0a5a, "IRQ_ENABLE pattern");
     if (irq !== 1'b0) fail("irq with IRQ_STATUS clear");
@@ -317,7 +317,7 @@
     write_error(TOP_CONFIG, 32'h0, "CONFIG is read-only");
     write_error(TOP_STATUS, 32'h0, "STATUS is read-only");
     expect_read(TOP_ID, 32'h4352_4551, "ID after a refused write");
-    expect_read(TOP_CONFIG, {24'h0, 4'd4, 4'(taps)}, "CONFIG after a refused write");
+    expect_read(TOP_CONFIG, {20'h0, 4'd1, 4'd4, 4'(taps)}, "CONFIG after a refused write");
     for (int c = 0; c < 4; c += 3) begin
       read_only[0] = eng_channel(c, 0);
       read_only[1] = eng_channel(c, 8);
@@ -1250,7 +1250,7 @@
     if (irq !== 1'b1) fail("irq low with ROLLBACK pending and enabled");
     for (int c = 0; c < 4; c++) write_ok(chan(c, CH_CTRL), ADAPTING);
     write_ok(TOP_IRQ_STATUS, 32'h0fff);
-    expect_read(TOP_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
+    expect_read(TOP_IRQ_STATUS, 32'h0000_f000, "IRQ_STATUS after clearing");
     wait_hclk(8);
     if (irq !== 1'b0) fail("irq still high after IRQ_STATUS was cleared");
 
@@ -1292,7 +1292,7 @@
     int     rollbacks;
     int     narrowings;
     int     returns;
-    logic [11:0] irq_bits;
+    logic [15:0] irq_bits;
     longint centre;
     int     entries;
   } engine_model_t;
@@ -1323,7 +1323,7 @@
     logic [31:0] data;
     logic [31:0] before_state;
     logic [31:0] before_mean;
-    logic [11:0] seen_irq;
+    logic [15:0] seen_irq;
     int boundary;
     int step;
     int m;
@@ -1415,7 +1415,7 @@
     for (step = 1; step < 480 && !returned_again; step++) begin
       while (now_tick() < boundary + 512 * step + 200) wait_clk(8);
       lock_poll(0, state, mean, nth, events, status);
-      seen_irq |= status[11:0];
+      seen_irq |= status[15:0];
       m = int'($signed(mean[15:0]));
       where = $sformatf("step %0d, mean %0d, CH_STATE 0x%08h", step, m, state);
       decision = 0;
@@ -1487,10 +1487,9 @@
             if (model.mvmax > 2 * model.nth) begin
               decision = 1;
               if (model.nth < NSTART) begin
-                // whether this rollback also sets the start-failure flag is not stated
+                // the flag is left as it is, so START_FAIL is not raised
                 model.nth = model.nprev;
                 model.nprev = NSTART;
-                model.start_fail = -1;
                 model.rollbacks++;
                 model.irq_bits[IRQ_ROLLBACK] = 1'b1;
               end else if (model.start_fail == 1 || (model.start_fail < 0 && state[1:0] == 2'(STATE_SEARCH))) begin
@@ -1499,6 +1498,7 @@
                 model.start_fail = 1;
                 model.rollbacks++;
                 model.irq_bits[IRQ_ROLLBACK] = 1'b1;
+                model.irq_bits[IRQ_START_FAIL] = 1'b1;
               end
             end else if (model.mvmax < model.nth && model.nth > NMIN) begin
               decision = 2;
@@ -1579,9 +1579,9 @@
       if (events[23:0] !== {8'(model.returns), 8'(model.narrowings), 8'(model.rollbacks)})
         fail($sformatf("%s: CH_EVENTS 0x%08h, the algorithm gives %0d returns %0d narrowings %0d rollbacks",
                        where, events, model.returns, model.narrowings, model.rollbacks));
-      if ({status[IRQ_ROLLBACK], status[IRQ_REACQ], status[IRQ_LOCK]} !==
-          {model.irq_bits[IRQ_ROLLBACK], model.irq_bits[IRQ_REACQ], model.irq_bits[IRQ_LOCK]})
-        fail($sformatf("%s: IRQ_STATUS 0x%08h for channel 0, the algorithm gives 0x%03h", where, status, model.irq_bits));
+      if ({status[IRQ_START_FAIL], status[IRQ_ROLLBACK], status[IRQ_REACQ], status[IRQ_LOCK]} !==
+          {model.irq_bits[IRQ_START_FAIL], model.irq_bits[IRQ_ROLLBACK], model.irq_bits[IRQ_REACQ], model.irq_bits[IRQ_LOCK]})
+        fail($sformatf("%s: IRQ_STATUS 0x%08h for channel 0, the algorithm gives 0x%04h", where, status, model.irq_bits));
       if (step % 16 == 0 || decision != 0) begin
         read_ok(eng_channel(0, 12), data);
         if (model.state == STATE_SEARCH && data !== 32'h7fff_8000)
@@ -1621,11 +1621,11 @@
       end
       if (state[1:0] == 2'(STATE_BOOST) && model.irq_bits[IRQ_LOCK] && status[IRQ_LOCK]) begin
         // write one to clear channel 0's flags
-        write_ok(TOP_IRQ_STATUS, 32'h0111);
+        write_ok(TOP_IRQ_STATUS, 32'h1111);
         model.irq_bits = '0;
         read_ok(TOP_IRQ_STATUS, data);
-        seen_irq |= data[11:0];
-        if (data[8] | data[4] | data[0]) fail($sformatf("%s: IRQ_STATUS 0x%08h after clearing channel 0", where, data));
+        seen_irq |= data[15:0];
+        if (data[12] | data[8] | data[4] | data[0]) fail($sformatf("%s: IRQ_STATUS 0x%08h after clearing channel 0", where, data));
       end else if (status[11:0] != 0) begin
         wait_hclk(2);
         if (irq !== 1'b1) fail($sformatf("%s: irq low with IRQ_STATUS 0x%03h enabled", where, status[11:0]));
@@ -1638,16 +1638,17 @@
     // the other channels went the same way
     wait_clk(1024);
     read_ok(TOP_IRQ_STATUS, status);
-    seen_irq |= status[11:0];
+    seen_irq |= status[15:0];
     for (int c = 1; c < 4; c++) begin
       read_ok(eng_channel(c, 0), state);
       read_ok(eng_channel(c, 20), events);
       if (events[7:0] < 2 || events[15:8] == 0 || events[23:16] < 2)
         fail($sformatf("ch%0d: CH_STATE 0x%08h CH_EVENTS 0x%08h at the end", c, state, events));
-      if (!seen_irq[IRQ_LOCK + c] || !seen_irq[IRQ_REACQ + c] || !seen_irq[IRQ_ROLLBACK + c])
-        fail($sformatf("ch%0d: IRQ_STATUS bits seen 0x%03h", c, seen_irq));
+      if (!seen_irq[IRQ_LOCK + c] || !seen_irq[IRQ_REACQ + c] || !seen_irq[IRQ_ROLLBACK + c] ||
+          !seen_irq[IRQ_START_FAIL + c])
+        fail($sformatf("ch%0d: IRQ_STATUS bits seen 0x%04h", c, seen_irq));
     end
-    write_ok(TOP_IRQ_STATUS, 32'h0fff);
+    write_ok(TOP_IRQ_STATUS, 32'hffff);
     read_ok(TOP_IRQ_STATUS, data);
     wait_hclk(6);
     if (data == 0 && irq !== 1'b0) fail("irq high with IRQ_STATUS clear");
@@ -2183,4 +2184,658 @@
     write_ok(ENG_CTRL, 32'h0);
     disable_all("clamped detector");
     check_symbols(20000, "clamped detector");
+  endtask
+
+  // START_FAIL: each channel rolls back at ENG_NSTART with its start-failure flag clear. The
+  // channels run 640 cycles apart, so that one event at a time reaches IRQ_STATUS and irq.
+  localparam int FAIL_NTH = 128;
+  localparam int ROUND_STEPS = 100;
+
+  real  irq_rose_ns = -1.0;
+  real  irq_fell_ns = -1.0;
+  logic irq_held = 1'b0;
+
+  always @(negedge hclk) begin
+    if (irq === 1'b1 && irq_held !== 1'b1) irq_rose_ns = $realtime;
+    if (irq === 1'b0 && irq_held === 1'b1) irq_fell_ns = $realtime;
+    irq_held = irq;
+  end
+
+  task automatic wait_until(input real when);
+    if (when > $realtime) #(when - $realtime);
+  endtask
+
+  // the master drives an address phase on a falling edge of hclk
+  task automatic write_on_edge(input logic [15:0] addr, input logic [31:0] data, input real edge_ns);
+    wait_until(edge_ns - 1.0);
+    write_ok(addr, data);
+    if (bus.address_ns < edge_ns - 0.01 || bus.address_ns > edge_ns + 0.01)
+      fail($sformatf("write of 0x%04h placed at %0.3f ns, wanted %0.3f ns", addr, bus.address_ns, edge_ns));
+  endtask
+
+  task automatic read_on_edge(input logic [15:0] addr, output logic [31:0] data, input real edge_ns);
+    wait_until(edge_ns - 1.0);
+    read_ok(addr, data);
+    if (bus.address_ns < edge_ns - 0.01 || bus.address_ns > edge_ns + 0.01)
+      fail($sformatf("read of 0x%04h placed at %0.3f ns, wanted %0.3f ns", addr, bus.address_ns, edge_ns));
+  endtask
+
+  // 0 before the START_FAIL edge, 1 between it and the ROLLBACK edge, 2 after both
+  function automatic int edge_class(input logic start_fail_bit, input logic rollback_bit);
+    if (!start_fail_bit && !rollback_bit) return 0;
+    if (start_fail_bit && !rollback_bit) return 1;
+    if (start_fail_bit && rollback_bit) return 2;
+    return -1;
+  endfunction
+
+  function automatic string class_name(input int seen);
+    case (seen)
+      0: return "neither";
+      1: return "START_FAIL alone";
+      default: return "both";
+    endcase
+  endfunction
+
+  task automatic wait_irq_rise(input real since, input int limit, input string what);
+    for (int waits = 0; waits < limit && irq_rose_ns < since; waits++) wait_hclk(1);
+    if (irq_rose_ns < since) fail($sformatf("%s: irq never rose", what));
+  endtask
+
+  // A step that holds only a few turned symbols may have every error clamped, which leaves
+  // adaptive lock, so the lanes switch in the middle of their channel's step.
+  int step_origin [0:3];
+
+  task automatic turn_lane(input int c, input logic turned);
+    wait_clk(((256 - (now_tick() - step_origin[c])) % 512 + 512) % 512);
+    if (turned) lanes_turned(1 << c, 0.146, 0.146);
+    else `LANE(c, source = SRC_ZERO)
+  endtask
+
+  task automatic turn_lanes(input logic turned);
+    for (int c = 0; c < 4; c++) turn_lane(c, turned);
+  endtask
+
+  // one iteration of symbols turned by 0.146 rad, which rolls back, after one of zeros, which saves
+  task automatic turn_before(input real event_ns, input real step_ns);
+    wait_until(event_ns - 40.0 * step_ns);
+    turn_lanes(1'b1);
+    wait_until(event_ns - 10.0 * step_ns);
+    turn_lanes(1'b0);
+  endtask
+
+  task automatic run_start_fail();
+    logic [31:0] data;
+    real clk_ns;
+    real fall_ns;
+    real step_ns;
+    real round_ns;
+    real began;
+    real cleared;
+    real first_event;
+    real last_event;
+    real rose [0:3];
+    real lag [0:3];
+    real low [0:3];
+    real high [0:3];
+    logic low_known [0:3];
+    logic high_known [0:3];
+    logic high_pulsed [0:3];
+    logic done [0:3];
+    int trials [0:3];
+    int round;
+    int polls;
+    int start;
+    int quiet;
+    real quiet_event;
+    real quiet_edge;
+    logic [31:0] events;
+    real window_offset [0:3][0:4];
+    int window_class [0:3][0:4];
+    start_run("start_fail", 2.0e6);
+    expect_read(TOP_CONFIG, {20'h0, 4'd1, 4'd4, 4'(taps)}, "CONFIG of release 1.2");
+
+    // clock periods as simulated
+    @(posedge clk);
+    began = $realtime;
+    wait_clk(1000);
+    clk_ns = ($realtime - began) / 1000.0;
+    @(negedge hclk);
+    fall_ns = $realtime;
+    step_ns = 512.0 * clk_ns;
+    round_ns = real'(ROUND_STEPS) * step_ns;
+
+    // ENG_NMIN at ENG_NSTART stops narrowing, so an iteration of zeros saves and clears the flag
+    write_ok(ENG_NSTART, 32'(FAIL_NTH));
+    write_ok(ENG_NMIN, 32'(FAIL_NTH));
+    write_ok(ENG_BOOST, 32'h0100);
+    expect_read(TOP_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after reset");
+    for (int c = 0; c < 4; c++) begin
+      `LANE(c, seed = 32'h5fa1_0000 + 32'(c))
+      `LANE(c, order = 1)
+      `LANE(c, valid_percent = 100)
+      `LANE(c, source = SRC_ZERO)
+      `LANE(c, check = CHK_OFF)
+    end
+    start = now_tick();
+    for (int c = 0; c < 4; c++) begin
+      while (now_tick() < start + 640 * c) wait_clk(1);
+      write_ok(chan(c, CH_CTRL), 32'h0911);
+      step_origin[c] = now_tick();
+      write_ok(ENG_CTRL, 32'((2 << c) - 1));
+    end
+    wait_states(STATE_ADAPTIVE, 80, "lock on zero means");
+    expect_read(TOP_IRQ_STATUS, 32'h0000_000f, "IRQ_STATUS after the locks");
+    write_ok(TOP_IRQ_STATUS, 32'h0000_000f);
+
+    // first iteration: every event seen with IRQ_ENABLE clear
+    turn_lanes(1'b1);
+    wait_iteration_step(0, 40, "first iteration");
+    turn_lanes(1'b0);
+    first_event = 0.0;
+    for (int c = 0; c < 4; c++) begin
+      polls = 0;
+      do begin
+        wait_clk(16);
+        read_ok(TOP_IRQ_STATUS, data);
+        polls++;
+      end while (data[12 + c] !== 1'b1 && polls < 400);
+      if (c == 0) first_event = $realtime;
+      if (data[15:12] != 4'((2 << c) - 1))
+        fail($sformatf("ch%0d: IRQ_STATUS 0x%08h after its rollback at ENG_NSTART", c, data));
+      if (data[11:8] != 4'((2 << c) - 1))
+        fail($sformatf("ch%0d: IRQ_STATUS 0x%08h, ROLLBACK not raised with START_FAIL", c, data));
+      if (irq !== 1'b0) fail($sformatf("ch%0d: irq with IRQ_ENABLE clear", c));
+      read_ok(eng_channel(c, 0), data);
+      if (data[3:0] != 4'hf) fail($sformatf("ch%0d: CH_STATE 0x%08h after the first START_FAIL", c, data));
+      expect_read(eng_channel(c, 8), {16'(FAIL_NTH), 16'(FAIL_NTH)}, $sformatf("ch%0d CH_NTH after START_FAIL", c));
+    end
+
+    // irq follows IRQ_ENABLE, one bit at a time
+    wait_hclk(4);
+    if (irq !== 1'b0) fail("irq with IRQ_ENABLE clear");
+    for (int c = 0; c < 4; c++) begin
+      write_ok(TOP_IRQ_ENABLE, 32'h1000 << c);
+      expect_read(TOP_IRQ_ENABLE, 32'h1000 << c, "IRQ_ENABLE of one START_FAIL bit");
+      if (irq !== 1'b1) fail($sformatf("irq low with START_FAIL of ch%0d pending and enabled", c));
+      write_ok(TOP_IRQ_ENABLE, 32'h0);
+      wait_hclk(4);
+      if (irq !== 1'b0) fail($sformatf("irq high after START_FAIL of ch%0d was disabled", c));
+    end
+
+    // write one to clear
+    write_ok(TOP_IRQ_STATUS, 32'h0);
+    expect_read(TOP_IRQ_STATUS, 32'h0000_ff00, "IRQ_STATUS after a write of zeros");
+    for (int c = 0; c < 4; c++) begin
+      write_ok(TOP_IRQ_STATUS, 32'h1000 << c);
+      expect_read(TOP_IRQ_STATUS, {16'h0, 4'(4'hf << (c + 1)), 12'hf00},
+                  $sformatf("IRQ_STATUS after clearing START_FAIL of ch%0d", c));
+    end
+    write_ok(TOP_IRQ_ENABLE, 32'h1000);
+    wait_hclk(4);
+    if (irq !== 1'b0) fail("irq high with START_FAIL enabled but cleared");
+    write_ok(TOP_IRQ_STATUS, 32'h0000_0f00);
+    expect_read(TOP_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing ROLLBACK");
+    write_ok(TOP_IRQ_ENABLE, 32'h0000_f000);
+
+    // Second failure: irq rises with the event, and falls after a clear. The two delays give the
+    // clear's placement that lands near the event, within an hclk period either way.
+    turn_before(first_event + round_ns, step_ns);
+    for (int c = 0; c < 4; c++) begin
+      began = $realtime;
+      wait_irq_rise(began, 4000, $sformatf("ch%0d, second START_FAIL", c));
+      rose[c] = irq_rose_ns;
+      write_ok(TOP_IRQ_STATUS, 32'h1000 << c);
+      cleared = bus.address_ns;
+      for (int waits = 0; waits < 40 && irq_fell_ns < rose[c]; waits++) wait_hclk(1);
+      if (irq_fell_ns < rose[c]) fail($sformatf("ch%0d: irq still high after START_FAIL was cleared", c));
+      lag[c] = irq_fell_ns - cleared;
+      read_ok(TOP_IRQ_STATUS, data);
+      if (data[15:8] != {4'h0, 4'h1 << c})
+        fail($sformatf("ch%0d: IRQ_STATUS 0x%08h after clearing its second START_FAIL", c, data));
+      read_ok(eng_channel(c, 0), data);
+      if (data[3:0] != 4'hf) fail($sformatf("ch%0d: CH_STATE 0x%08h after the second START_FAIL", c, data));
+      write_ok(TOP_IRQ_STATUS, 32'h100 << c);
+      low_known[c] = 1'b0;
+      high_known[c] = 1'b0;
+      high_pulsed[c] = 1'b0;
+      low[c] = 0.0;
+      high[c] = 0.0;
+      done[c] = 1'b0;
+      trials[c] = 0;
+    end
+
+    // The events repeat every 100 steps to the cycle, so each later clear is placed by its offset
+    // from the event's predicted time. A clear that lands in the event's cycle or before it leaves
+    // the bit set, a later one clears it. Once a set and a cleared trial lie less than one clk
+    // period apart, their clears landed in adjacent cycles, one of them the event's own. If irq
+    // pulsed in the cleared trial, the bit was set before that clear, so the set trial's clear
+    // landed in the event's cycle.
+    round = 2;
+    while (round < 14 && !(done[0] && done[1] && done[2] && done[3])) begin
+      turn_before(rose[0] + real'(round - 1) * round_ns, step_ns);
+      for (int c = 0; c < 4; c++) begin
+        real event_ns;
+        real target;
+        real edge_ns;
+        real offset;
+        logic placed;
+        event_ns = rose[c] + real'(round - 1) * round_ns;
+        placed = 1'b0;
+        offset = 0.0;
+        if (!done[c]) begin
+          if (low_known[c] && high_known[c]) target = (low[c] + high[c]) / 2.0;
+          else if (low_known[c]) target = low[c] + hclk_period;
+          else if (high_known[c]) target = high[c] - hclk_period;
+          else target = -lag[c];
+          edge_ns = fall_ns + hclk_period * $floor((event_ns + target - fall_ns) / hclk_period + 0.5);
+          placed = 1'b1;
+          if (low_known[c] && high_known[c]) begin
+            if (edge_ns - event_ns <= low[c]) edge_ns += hclk_period;
+            else if (edge_ns - event_ns >= high[c]) edge_ns -= hclk_period;
+            placed = edge_ns - event_ns > low[c] && edge_ns - event_ns < high[c];
+          end
+          if (placed) begin
+            write_on_edge(TOP_IRQ_STATUS, 32'h1000 << c, edge_ns);
+            offset = edge_ns - event_ns;
+            trials[c]++;
+          end
+        end
+        wait_until(event_ns + 120.0);
+        read_ok(TOP_IRQ_STATUS, data);
+        if (data[8 + c] !== 1'b1) fail($sformatf("ch%0d, round %0d: IRQ_STATUS 0x%08h without ROLLBACK", c, round, data));
+        if (data[12 + c] === 1'b1 && (irq_rose_ns < event_ns - hclk_period || irq_rose_ns > event_ns + hclk_period))
+          fail($sformatf("ch%0d, round %0d: irq rose at %0.3f ns, the event was due at %0.3f ns", c, round,
+                         irq_rose_ns, event_ns));
+        if (!placed && data[12 + c] !== 1'b1)
+          fail($sformatf("ch%0d, round %0d: IRQ_STATUS 0x%08h without START_FAIL", c, round, data));
+        if (placed) begin
+          if (data[12 + c] === 1'b1) begin
+            if (high_known[c] && offset >= high[c])
+              fail($sformatf("ch%0d: a clear %0.3f ns from the event left START_FAIL set, one at %0.3f ns cleared it",
+                             c, offset, high[c]));
+            if (!low_known[c] || offset > low[c]) low[c] = offset;
+            low_known[c] = 1'b1;
+          end else begin
+            if (low_known[c] && offset <= low[c])
+              fail($sformatf("ch%0d: a clear %0.3f ns from the event cleared START_FAIL, one at %0.3f ns left it set",
+                             c, offset, low[c]));
+            if (!high_known[c] || offset < high[c]) begin
+              high[c] = offset;
+              high_pulsed[c] = irq_rose_ns > event_ns + offset;
+            end
+            high_known[c] = 1'b1;
+          end
+          done[c] = low_known[c] && high_known[c] && high[c] - low[c] < clk_ns;
+          mark($sformatf("ch%0d, round %0d: clear at %0.3f ns, START_FAIL %b", c, round, offset, data[12 + c]));
+        end
+        read_ok(eng_channel(c, 0), data);
+        if (data[3:0] != 4'hf) fail($sformatf("ch%0d, round %0d: CH_STATE 0x%08h after START_FAIL", c, round, data));
+        write_ok(TOP_IRQ_STATUS, 32'h1100 << c);
+      end
+      round++;
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (!done[c])
+        fail($sformatf("ch%0d: no clear placed within a clk period of the event's cycle after %0d trials", c, trials[c]));
+      $display("start_fail: ch%0d, %0d trials, START_FAIL kept by a clear %0.3f ns and cleared by one %0.3f ns from the event (clk %0.3f ns)",
+               c, trials[c], low[c], high[c], clk_ns);
+      if (high_pulsed[c])
+        $display("start_fail: ch%0d, irq pulsed before the later clear, so the earlier one landed in the event's cycle", c);
+    end
+
+    // Reads of IRQ_STATUS around the boundary that the clears found, one a channel a round. A round
+    // moves the bus's edges against the event by round_ns modulo hclk_period, so five rounds place
+    // the reads less than one clk period apart over one hclk period. Five more rounds place a clear
+    // of both bits at each read's offset. A write and a read placed on the same edge take the same
+    // path through the bridge and land in the same clk cycle, so each clear is judged by the read.
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      for (int r = 0; r < 5; r++) begin
+        turn_before(rose[0] + real'(round - 1) * round_ns, step_ns);
+        for (int c = 0; c < 4; c++) begin
+          real event_ns;
+          real edge_ns;
+          int seen;
+          event_ns = rose[c] + real'(round - 1) * round_ns;
+          if (sweep == 0) begin
+            edge_ns = fall_ns + hclk_period * $floor((event_ns + (low[c] + high[c]) / 2.0 - fall_ns) / hclk_period + 0.5);
+            read_on_edge(TOP_IRQ_STATUS, data, edge_ns);
+            window_offset[c][r] = edge_ns - event_ns;
+            window_class[c][r] = edge_class(data[12 + c], data[8 + c]);
+            if (window_class[c][r] < 0)
+              fail($sformatf("ch%0d: IRQ_STATUS 0x%08h, ROLLBACK without START_FAIL %0.3f ns from the event",
+                             c, data, window_offset[c][r]));
+          end else begin
+            edge_ns = event_ns + window_offset[c][r];
+            write_on_edge(TOP_IRQ_STATUS, 32'h1100 << c, edge_ns);
+          end
+          wait_until(event_ns + 120.0);
+          read_ok(TOP_IRQ_STATUS, data);
+          seen = {data[12 + c], data[8 + c]};
+          if (sweep == 0 && seen != 3)
+            fail($sformatf("ch%0d, round %0d: IRQ_STATUS 0x%08h after a read placed at its event", c, round, data));
+          if (sweep == 1 && seen != (window_class[c][r] == 0 ? 3 : window_class[c][r] == 1 ? 1 : 0))
+            fail($sformatf("ch%0d: a clear of START_FAIL and ROLLBACK %0.3f ns from the event left IRQ_STATUS 0x%08h, the read there saw %0s",
+                           c, window_offset[c][r], data, class_name(window_class[c][r])));
+          write_ok(TOP_IRQ_STATUS, 32'h1100 << c);
+        end
+        round++;
+      end
+
+      // the reads' classes rise with their offsets, and one read lands between the edges
+      for (int c = 0; sweep == 0 && c < 4; c++) begin
+        int order [0:4];
+        int alone;
+        int ahead;
+        for (int i = 0; i < 5; i++) order[i] = i;
+        for (int i = 0; i < 5; i++)
+          for (int j = i + 1; j < 5; j++)
+            if (window_offset[c][order[j]] < window_offset[c][order[i]]) begin
+              int swap;
+              swap = order[i];
+              order[i] = order[j];
+              order[j] = swap;
+            end
+        alone = -1;
+        ahead = -1;
+        for (int i = 0; i < 5; i++) begin
+          if (i > 0 && window_offset[c][order[i]] - window_offset[c][order[i - 1]] >= clk_ns)
+            fail($sformatf("ch%0d: reads %0.3f and %0.3f ns from the event, more than one clk period apart", c,
+                           window_offset[c][order[i - 1]], window_offset[c][order[i]]));
+          if (i > 0 && window_class[c][order[i]] < window_class[c][order[i - 1]])
+            fail($sformatf("ch%0d: a read %0.3f ns from the event saw more than one at %0.3f ns", c,
+                           window_offset[c][order[i - 1]], window_offset[c][order[i]]));
+          if (window_class[c][order[i]] == 0) ahead = order[i];
+          if (window_class[c][order[i]] == 1 && alone < 0) alone = order[i];
+        end
+        if (alone < 0 || ahead < 0)
+          fail($sformatf("ch%0d: no read saw START_FAIL without ROLLBACK after one that saw neither, reads from %0.3f to %0.3f ns",
+                         c, window_offset[c][order[0]], window_offset[c][order[4]]));
+        $display("start_fail: ch%0d, a read %0.3f ns from the event saw neither bit and one %0.3f ns saw START_FAIL alone",
+                 c, window_offset[c][ahead], window_offset[c][alone]);
+      end
+    end
+
+    // The engine takes a mean five cycles before its write-back, and a write placed from high - 6
+    // to low - 1 clk periods after the event lands in one of those cycles. The first of channels
+    // 0 to 2 with a falling edge of hclk in that window is taken, over further rounds if need be.
+    quiet = -1;
+    for (int tries = 0; tries < 4 && quiet < 0; tries++) begin
+      for (int c = 0; c < 3 && quiet < 0; c++) begin
+        quiet_event = rose[c] + real'(round - 1) * round_ns;
+        quiet_edge = quiet_event + (low[c] + high[c]) / 2.0 - 3.5 * clk_ns;
+        quiet_edge = fall_ns + hclk_period * $floor((quiet_edge - fall_ns) / hclk_period + 0.5);
+        if (quiet_edge - quiet_event >= high[c] - 6.0 * clk_ns && quiet_edge - quiet_event <= low[c] - clk_ns)
+          quiet = c;
+      end
+      if (quiet < 0) begin
+        turn_before(rose[0] + real'(round - 1) * round_ns, step_ns);
+        wait_until(rose[3] + real'(round - 1) * round_ns + 120.0);
+        write_ok(TOP_IRQ_STATUS, 32'hff00);
+        round++;
+      end
+    end
+    if (quiet < 0) fail("no round placed a write of ENG_CTRL between the engine's take and write-back");
+
+    // EN cleared while the engine works on the mean raises nothing and counts nothing
+    turn_before(rose[0] + real'(round - 1) * round_ns, step_ns);
+    read_ok(eng_channel(quiet, 20), events);
+    write_on_edge(ENG_CTRL, 32'hf & ~(32'h1 << quiet), quiet_edge);
+    wait_until(quiet_event + 120.0);
+    read_ok(TOP_IRQ_STATUS, data);
+    if (data[12 + quiet] !== 1'b0 || data[8 + quiet] !== 1'b0)
+      fail($sformatf("IRQ_STATUS 0x%08h with EN of ch%0d cleared %0.3f ns from its rollback", data, quiet,
+                     quiet_edge - quiet_event));
+    expect_read(eng_channel(quiet, 0), 32'h0, $sformatf("CH_STATE of ch%0d with its EN cleared", quiet));
+    expect_read(eng_channel(quiet, 20), events, $sformatf("CH_EVENTS of ch%0d with its EN cleared", quiet));
+    $display("start_fail: EN of ch%0d cleared %0.3f ns from its event", quiet, quiet_edge - quiet_event);
+
+    // EN of channel 3 cleared some ten cycles before its write-back raises nothing
+    last_event = rose[3] + real'(round - 1) * round_ns;
+    write_on_edge(ENG_CTRL, 32'h7 & ~(32'h1 << quiet),
+                  fall_ns + hclk_period * $floor((last_event + low[3] - 10.0 - fall_ns) / hclk_period));
+    wait_until(last_event + 120.0);
+    read_ok(TOP_IRQ_STATUS, data);
+    if (data[15:0] != (16'h7700 & ~(16'h1100 << quiet)))
+      fail($sformatf("IRQ_STATUS 0x%08h with EN of ch3 cleared before its rollback", data));
+    expect_read(eng_channel(3, 0), 32'h0, "CH_STATE of ch3 with its EN cleared");
+
+    // reset clears the bits and IRQ_ENABLE
+    wait_hclk(4);
+    if (irq !== 1'b1) fail("irq low with START_FAIL pending and enabled");
+    pulse_core_reset(20.0);
+    wait_ready("after rst_n");
+    expect_read(TOP_IRQ_STATUS, 32'h0, "IRQ_STATUS after rst_n");
+    expect_read(TOP_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_n");
+    for (int c = 0; c < 4; c++) expect_read(eng_channel(c, 0), 32'h0, "CH_STATE after rst_n");
+    wait_hclk(4);
+    if (irq !== 1'b0) fail("irq high after rst_n");
+  endtask
+
+  // channel 0 alone into adaptive lock at ENG_NSTART = ENG_NMIN, on zero means
+  task automatic lock_channel0(input string what);
+    logic [31:0] data;
+    write_ok(ENG_NSTART, 32'(FAIL_NTH));
+    write_ok(ENG_NMIN, 32'(FAIL_NTH));
+    write_ok(ENG_BOOST, 32'h0100);
+    `LANE(0, seed = 32'h5fa1_0000)
+    `LANE(0, order = 1)
+    `LANE(0, valid_percent = 100)
+    `LANE(0, source = SRC_ZERO)
+    `LANE(0, check = CHK_OFF)
+    write_ok(chan(0, CH_CTRL), 32'h0911);
+    step_origin[0] = now_tick();
+    write_ok(ENG_CTRL, 32'h1);
+    for (int polls = 0; polls < 80; polls++) begin
+      wait_clk(512);
+      read_ok(eng_channel(0, 0), data);
+      if (data[1:0] == 2'(STATE_ADAPTIVE)) return;
+    end
+    fail($sformatf("%s: ch0 never reached adaptive lock", what));
+  endtask
+
+  // symbols turned through the middle of the iteration that ends at iteration_end_ns
+  task automatic turn_iteration(input real iteration_end_ns, input real step_ns);
+    wait_until(iteration_end_ns - 40.0 * step_ns);
+    turn_lane(0, 1'b1);
+    wait_until(iteration_end_ns - 10.0 * step_ns);
+    turn_lane(0, 1'b0);
+  endtask
+
+  task automatic wait_status(input int bit_index, input int limit, output logic [31:0] data, output real seen_ns,
+                             input string what);
+    for (int polls = 0; polls < limit; polls++) begin
+      wait_clk(16);
+      read_ok(TOP_IRQ_STATUS, data);
+      if (data[bit_index] === 1'b1) begin
+        seen_ns = $realtime;
+        return;
+      end
+    end
+    fail($sformatf("%s: IRQ_STATUS bit %0d never set", what, bit_index));
+  endtask
+
+  // A driver of release 1.1 writes all ones to IRQ_ENABLE and clears the bits that it knows,
+  // so a start failure leaves START_FAIL set and enabled and irq high.
+  task automatic run_old_driver();
+    logic [31:0] data;
+    real seen_ns;
+    start_run("old_driver", 1.0e6);
+    write_ok(TOP_IRQ_ENABLE, 32'hffff_ffff);
+    expect_read(TOP_IRQ_ENABLE, 32'h0000_ffff, "IRQ_ENABLE after the driver's write of all ones");
+    lock_channel0("old driver");
+    wait_hclk(8);
+    if (irq !== 1'b1) fail("irq low with LOCK of ch0 pending and enabled");
+    read_ok(TOP_IRQ_STATUS, data);
+    if (data !== 32'h0000_0001) fail($sformatf("IRQ_STATUS 0x%08h after the lock of ch0", data));
+    write_ok(TOP_IRQ_STATUS, data & 32'h0000_0fff);
+    wait_hclk(8);
+    if (irq !== 1'b0) fail("irq high after the driver cleared LOCK");
+
+    // the rollback at ENG_NSTART raises START_FAIL and ROLLBACK
+    turn_lane(0, 1'b1);
+    wait_iteration_step(0, 40, "old driver");
+    turn_lane(0, 1'b0);
+    wait_status(IRQ_ROLLBACK, 400, data, seen_ns, "old driver");
+    wait_hclk(8);
+    for (int entry = 0; entry < 3; entry++) begin
+      if (irq !== 1'b1) fail($sformatf("irq low at the driver's entry %0d", entry));
+      read_ok(TOP_IRQ_STATUS, data);
+      if (data !== (entry == 0 ? 32'h0000_1100 : 32'h0000_1000))
+        fail($sformatf("IRQ_STATUS 0x%08h at the driver's entry %0d", data, entry));
+      write_ok(TOP_IRQ_STATUS, data & 32'h0000_0fff);
+      wait_hclk(8);
+      if (irq !== 1'b1) fail($sformatf("irq fell after the driver's clear %0d, with START_FAIL set and enabled", entry));
+    end
+
+    // START_FAIL disabled, then cleared
+    write_ok(TOP_IRQ_ENABLE, 32'h0000_0fff);
+    wait_hclk(8);
+    if (irq !== 1'b0) fail("irq high with START_FAIL set but disabled");
+    expect_read(TOP_IRQ_STATUS, 32'h0000_1000, "IRQ_STATUS with START_FAIL disabled");
+    write_ok(TOP_IRQ_STATUS, 32'h0000_1000);
+    expect_read(TOP_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing START_FAIL");
+    write_ok(TOP_IRQ_ENABLE, 32'hffff_ffff);
+    wait_hclk(8);
+    if (irq !== 1'b0) fail("irq high with IRQ_STATUS clear");
+  endtask
+
+  // ENG_NSTART rewritten while the start-failure flag is set. The next rollback restores Nth from
+  // Nprev, keeps the flag and raises START_FAIL again, and with ENG_NSTART back at Nth the rollback
+  // after that leaves adaptive lock.
+  localparam int REWRITTEN_NTH = 200;
+
+  task automatic run_nstart_rewrite();
+    logic [31:0] data;
+    real clk_ns;
+    real step_ns;
+    real began;
+    real seen_ns;
+    start_run("nstart_rewrite", 1.0e6);
+    @(posedge clk);
+    began = $realtime;
+    wait_clk(100);
+    clk_ns = ($realtime - began) / 100.0;
+    step_ns = 512.0 * clk_ns;
+    lock_channel0("ENG_NSTART rewrite");
+    write_ok(TOP_IRQ_STATUS, 32'h0000_0001);
+
+    // flag set by the rollback at ENG_NSTART
+    turn_lane(0, 1'b1);
+    wait_iteration_step(0, 40, "first rollback");
+    turn_lane(0, 1'b0);
+    wait_status(IRQ_ROLLBACK, 400, data, seen_ns, "first rollback");
+    if (data[15:0] !== 16'h1100) fail($sformatf("IRQ_STATUS 0x%08h after the rollback at ENG_NSTART", data));
+    read_ok(eng_channel(0, 0), data);
+    if (data[3:0] != 4'hf) fail($sformatf("CH_STATE 0x%08h after the rollback at ENG_NSTART", data));
+    write_ok(ENG_NSTART, 32'(REWRITTEN_NTH));
+    write_ok(TOP_IRQ_STATUS, 32'h0000_1100);
+
+    // Nth differs from ENG_NSTART, and the flag stays set
+    turn_iteration(seen_ns + 50.0 * step_ns, step_ns);
+    wait_status(IRQ_ROLLBACK, 800, data, seen_ns, "rollback after the rewrite");
+    if (data[15:0] !== 16'h1100)
+      fail($sformatf("IRQ_STATUS 0x%08h after a rollback with the flag set and ENG_NSTART rewritten", data));
+    read_ok(eng_channel(0, 0), data);
+    if (data[3:0] != 4'hf) fail($sformatf("CH_STATE 0x%08h after the rollback with ENG_NSTART rewritten", data));
+    expect_read(eng_channel(0, 8), {16'(REWRITTEN_NTH), 16'(FAIL_NTH)}, "CH_NTH after the rollback with ENG_NSTART rewritten");
+    read_ok(eng_channel(0, 20), data);
+    if (data[23:0] !== 24'h00_0002) fail($sformatf("CH_EVENTS 0x%08h after two rollbacks", data));
+    write_ok(ENG_NSTART, 32'(FAIL_NTH));
+    write_ok(TOP_IRQ_STATUS, 32'h0000_1100);
+
+    // Nth at ENG_NSTART with the flag set
+    turn_iteration(seen_ns + 50.0 * step_ns, step_ns);
+    wait_status(IRQ_REACQ, 800, data, seen_ns, "rollback with the flag set at ENG_NSTART");
+    wait_clk(16);
+    expect_read(TOP_IRQ_STATUS, 32'h0000_0010, "IRQ_STATUS after leaving adaptive lock");
+    read_ok(eng_channel(0, 0), data);
+    if (data[1:0] == 2'(STATE_ADAPTIVE) || data[3] !== 1'b0)
+      fail($sformatf("CH_STATE 0x%08h after the rollback with the flag set at ENG_NSTART", data));
+  endtask
+
+  // Initial lock on means that climb through the search. A channel's centre word after the lock
+  // must take the average of its last 50 means, which an average over another window of the
+  // history misses. The channels run one at a time, so that one poll a step stays in step with
+  // the channel's means.
+  localparam int SEARCH_GAIN = 10;
+  localparam int SEARCH_OFFSET = -45;
+  localparam int SEARCH_RAMP = 4;
+
+  task automatic run_search_window();
+    logic [31:0] state;
+    logic [31:0] mean;
+    logic [31:0] before_state;
+    logic [31:0] before_mean;
+    int boundary;
+    int window [$];
+    int low;
+    int high;
+    longint sum;
+    longint average;
+    logic locked;
+    start_run("search_window", 1.0e6);
+    write_ok(ENG_BOOST, 32'h0100);
+    for (int c = 0; c < 4; c++) begin
+      write_ok(chan(c, CH_LOOP), 32'(SEARCH_GAIN << 8) | 32'd3);
+      `LANE(c, seed = 32'h5ea7_0000 + 32'(c))
+      `LANE(c, order = 2)
+      `LANE(c, carrier_freq = SEARCH_OFFSET << SEARCH_GAIN)
+      `LANE(c, carrier_jitter = 83_443_000)
+      `LANE(c, source = SRC_CARRIER)
+      `LANE(c, check = CHK_OFF)
+    end
+
+    for (int c = 0; c < 4; c++) begin
+      write_ok(ENG_CTRL, 32'(1 << c));
+      write_ok(chan(c, CH_CTRL), 32'h0900 | 32'h0020 | CTRL_LOOP | CTRL_ENABLE);
+
+      // the step boundary from the first mean that the engine takes
+      read_ok(eng_channel(c, 16), before_mean);
+      read_ok(eng_channel(c, 0), before_state);
+      boundary = -1;
+      for (int tries = 0; tries < 200 && boundary < 0; tries++) begin
+        int polled;
+        polled = now_tick();
+        read_ok(eng_channel(c, 16), mean);
+        read_ok(eng_channel(c, 0), state);
+        if (mean !== before_mean || state !== before_state) boundary = polled - 40;
+        before_mean = mean;
+        before_state = state;
+      end
+      if (boundary < 0) fail($sformatf("ch%0d never delivered a mean", c));
+
+      // one poll a step, and the carrier moved after each
+      window = {};
+      locked = 1'b0;
+      for (int step = 1; step < 120 && !locked; step++) begin
+        while (now_tick() < boundary + 512 * step + 200) wait_clk(8);
+        read_ok(eng_channel(c, 0), state);
+        read_ok(eng_channel(c, 16), mean);
+        if (state[1:0] != 2'(STATE_SEARCH) && state[1:0] != 2'(STATE_BOOST))
+          fail($sformatf("ch%0d, step %0d: CH_STATE 0x%08h in the search", c, step, state));
+        window.push_back(int'($signed(mean[15:0])));
+        if (window.size() > 50) void'(window.pop_front());
+        locked = state[1:0] == 2'(STATE_BOOST);
+        if (!locked) `LANE(c, carrier_freq = (SEARCH_OFFSET + SEARCH_RAMP * step) << SEARCH_GAIN)
+      end
+      if (!locked) fail($sformatf("ch%0d never declared initial lock", c));
+
+      low = window[0];
+      high = window[0];
+      sum = 0;
+      foreach (window[i]) begin
+        if (window[i] < low) low = window[i];
+        if (window[i] > high) high = window[i];
+        sum += window[i];
+      end
+      if (window.size() != 50 || high - low < 100)
+        fail($sformatf("ch%0d: %0d means polled, from %0d to %0d, the check needs 50 spread over 100 or more", c,
+                       window.size(), low, high));
+      average = saturate(round_shift(1311 * sum, 16), 16);
+      expect_read(eng_channel(c, 4), 32'(saturate(average <<< SEARCH_GAIN, 32)),
+                  $sformatf("ch%0d CH_CENTRE after initial lock on means from %0d to %0d, average %0d", c, low, high,
+                            average));
+      write_ok(ENG_CTRL, 32'h0);
+      $display("search_window: ch%0d locked on means from %0d to %0d, average %0d", c, low, high, average);
+    end
   endtask

@@ -111,6 +111,8 @@ module creq_top (
   logic [3:0]          lock_event;
   logic [3:0]          reacquire_event;
   logic [3:0]          rollback_event;
+  logic                start_fail;
+  logic [1:0]          start_fail_chan;
 
   logic [3:0]          cfg_req;
   logic [3:0]          cfg_write;
@@ -229,6 +231,8 @@ module creq_top (
     .lock_event      (lock_event),
     .reacquire_event (reacquire_event),
     .rollback_event  (rollback_event),
+    .start_fail      (start_fail),
+    .start_fail_chan (start_fail_chan),
     .core_ready      (core_ready),
     .irq_level       (core_irq)
   );
@@ -262,7 +266,9 @@ module creq_top (
     .engine_rdata    (cfg_rdata),
     .lock_event      (lock_event),
     .reacquire_event (reacquire_event),
-    .rollback_event  (rollback_event)
+    .rollback_event  (rollback_event),
+    .start_fail      (start_fail),
+    .start_fail_chan (start_fail_chan)
   );
 
   cfg_arbiter u_arbiter0 (

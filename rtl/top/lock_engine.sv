@@ -31,7 +31,9 @@ module lock_engine #(
 
   output logic [3:0]  lock_event,
   output logic [3:0]  reacquire_event,
-  output logic [3:0]  rollback_event
+  output logic [3:0]  rollback_event,
+  output logic        start_fail,
+  output logic [1:0]  start_fail_chan
 );
 
   localparam logic [1:0] OFF = 2'd0;
@@ -491,6 +493,11 @@ module lock_engine #(
       end
     end
   end
+
+  // a rollback that leaves the start-failure flag set, in the write-back
+  // cycle itself, one cycle ahead of rollback_event
+  assign start_fail = (state == WRITEBACK) && enable[chan] && raise_rollback && work.fail;
+  assign start_fail_chan = chan;
 
   // save, restore and retune, one sequencer a channel so that the four can overlap
   for (genvar c = 0; c < 4; c++) begin : gen_sequencer

@@ -15,18 +15,22 @@ module top_regs #(
   input  logic [3:0]  lock_event,
   input  logic [3:0]  reacquire_event,
   input  logic [3:0]  rollback_event,
+  input  logic        start_fail,
+  input  logic [1:0]  start_fail_chan,
 
   output logic        core_ready,
   output logic        irq_level
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4352_4551;
-  localparam logic [31:0] CONFIG_VALUE = {24'd0, 4'd4, 4'(N_TAPS)};
+  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [31:0] CONFIG_VALUE = {20'd0, REVISION, 4'd4, 4'(N_TAPS)};
 
-  logic [11:0] irq_status;
-  logic [11:0] irq_enable;
-  logic [11:0] irq_events;
-  logic [11:0] irq_clear;
+  logic [15:0] irq_status;
+  logic [15:0] irq_enable;
+  logic [15:0] irq_events;
+  logic [15:0] irq_clear;
+  logic [3:0]  start_fail_event;
   logic        status_write;
   logic        enable_write;
 
@@ -59,10 +63,10 @@ module top_regs #(
         err = write;
       end
       10'h003: begin
-        rdata = {20'd0, irq_status};
+        rdata = {16'd0, irq_status};
       end
       10'h004: begin
-        rdata = {20'd0, irq_enable};
+        rdata = {16'd0, irq_enable};
       end
       default: begin
         err = 1'b1;
@@ -72,12 +76,13 @@ module top_regs #(
 
   // interrupts
   // an event in the cycle of a clearing write stays set
-  assign irq_events = {rollback_event, reacquire_event, lock_event};
-  assign irq_clear = status_write ? wdata[11:0] : 12'd0;
+  assign start_fail_event = start_fail ? (4'b0001 << start_fail_chan) : 4'b0000;
+  assign irq_events = {start_fail_event, rollback_event, reacquire_event, lock_event};
+  assign irq_clear = status_write ? wdata[15:0] : 16'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      irq_status <= 12'd0;
+      irq_status <= 16'd0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_events;
     end
@@ -85,9 +90,9 @@ module top_regs #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      irq_enable <= 12'd0;
+      irq_enable <= 16'd0;
     end else if (enable_write) begin
-      irq_enable <= wdata[11:0];
+      irq_enable <= wdata[15:0];
     end
   end
 
