@@ -56,16 +56,3 @@ equiv-creq_chan: $(EQ_NETLIST) build/grade/.done
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	sed "s|@LIBS@|$(shell echo "$(EQ_LIBS:%='%')" | sed 's/ /, /g')|" tools/eqcheck/creq_chan.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -n 1 run.log; exit $$status
-
-# release 1.2's top: the frozen top with the change in eco/, synthesized as the
-# top is, for the metal-only change and its equivalence check
-$(BUILD)/creq_top_eco/synth/synth.v: $(STAMPS)/synth_creq_top_eco.sha
-	@mkdir -p $(@D)
-	SYNTH_FLAVOURS="$(SYNTH_FLAVOURS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_MARGIN=$(SYNTH_MARGIN) \
-		SYNTH_CHAN_LIB=$(SYNTH_CHAN_LIB) \
-		$(GATESYN) tools/synth.tcl creq_top designs/creq_top_eco.json $(@D) > $(@D)/synth.log 2>&1 \
-		|| { tail -n 20 $(@D)/synth.log; echo "synthesis of creq_top_eco failed, see $(@D)/synth.log"; exit 1; }
-	@grep -h "FLOW-040" $(@D)/synth.log
-
-# the change's logic, mapped onto the kinds of cell that flow/eco.mk names
-ECO_MAPPER := $(GATESYN) tools/eco_map.tcl
