@@ -272,16 +272,21 @@ link-report: $(GRADED)
 		|| { tail -n 5 $(CHECKS)/link/link_report.log; exit 1; }
 	cat $(CHECKS)/link/link_report.rpt
 
-# cells of a level by kind, for the run record
+# cells of a level by role, with their area and routed wire, for the run record
+# the stages' DEF give the stage that inserted each cell, and the netlist the synthesized ones
 ACCOUNT_LEVEL ?= creq_top
 ACCOUNT_DB ?= $(BUILD)/$(ACCOUNT_LEVEL)/final/final.odb
+ACCOUNT_NETLIST ?= $(BUILD)/$(ACCOUNT_LEVEL)/synth/synth.v
+ACCOUNT_STAGES ?= $(wildcard $(foreach stage,place cts route eco,$(BUILD)/$(ACCOUNT_LEVEL)/$(stage)/$(stage).def))
+ACCOUNT_DIR ?= $(CHECKS)/cells/$(ACCOUNT_LEVEL)
 
 .PHONY: cell-account
 
 cell-account: $(GRADED)
-	@mkdir -p $(CHECKS)/cells
-	@rm -f $(CHECKS)/cells/cell_account.rpt
-	LEVEL=$(ACCOUNT_LEVEL) BUILD_DIR=$(BUILD) CHECK_DB=$(ACCOUNT_DB) CHECK_DIR=$(CHECKS)/cells \
-		$(PNR) scripts/cell_account.tcl > $(CHECKS)/cells/cell_account.log 2>&1 \
-		|| { tail -n 5 $(CHECKS)/cells/cell_account.log; exit 1; }
-	cat $(CHECKS)/cells/cell_account.rpt
+	@mkdir -p $(ACCOUNT_DIR)
+	@rm -f $(ACCOUNT_DIR)/cell_account.rpt
+	LEVEL=$(ACCOUNT_LEVEL) BUILD_DIR=$(BUILD) CHECK_DB=$(ACCOUNT_DB) CHECK_DIR=$(ACCOUNT_DIR) \
+		ACCOUNT_NETLIST=$(ACCOUNT_NETLIST) ACCOUNT_STAGES="$(ACCOUNT_STAGES)" \
+		$(PNR) scripts/cell_account.tcl > $(ACCOUNT_DIR)/cell_account.log 2>&1 \
+		|| { tail -n 5 $(ACCOUNT_DIR)/cell_account.log; exit 1; }
+	cat $(ACCOUNT_DIR)/cell_account.rpt
