@@ -652,6 +652,13 @@ proc check_grid {pin_layer} {
     }
 }
 
+# hold repair, the only step that may use the delay cells
+proc repair_hold {margin} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+    repair_timing -hold -hold_margin $margin
+    set_dont_use [get_lib_cells $::hold_cells]
+}
+
 # figures of the stages after placement
 proc cell_figures {} {
     set block [ord::get_db_block]

@@ -7,7 +7,7 @@ read_corner_libraries $repair_corners
 read_db $level_dir/place/place.odb
 read_constraints func
 unset_case_analysis [get_ports $scan_enable]
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $level_dont_use($level)]
 set block [ord::get_db_block]
 set dir [stage_dir cts]
 read_tool_hooks
@@ -135,7 +135,7 @@ proc report_memory_clocks {memory_clocks corners} {
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold [expr {$hold_margin - $placement_hold_allowance}]
 
 # hold buffers leave a few slow edges
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -6,7 +6,7 @@ set partition_budget_view 1
 read_corner_libraries $repair_corners
 read_db $level_dir/route/route.odb
 read_tree_constraints
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $level_dont_use($level)]
 set block [ord::get_db_block]
 set dir [stage_dir eco]
 if {$level eq "creq_top"} {
@@ -293,7 +293,7 @@ while {$eco_mode($level) eq "repair" && $found ne {} && $rounds < $eco_rounds} {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     if {[worst_slack -max -corner [lindex $repair_corners 0]] < $setup_margin} {
         repair_timing -setup -skip_pin_swap -setup_margin $setup_margin

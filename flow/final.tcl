@@ -2,7 +2,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
 
 read_corner_libraries $repair_corners
-read_db $level_dir/eco/eco.odb
+read_db $level_dir/recover/recover.odb
 read_tree_constraints
 set block [ord::get_db_block]
 set dir [stage_dir final]

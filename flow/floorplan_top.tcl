@@ -5,7 +5,7 @@ read_libraries
 read_verilog $level_dir/synth/synth.v
 link_design $level
 read_constraints func
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $level_dont_use($level)]
 set block [ord::get_db_block]
 
 # partitions, north to south

@@ -65,8 +65,13 @@ $(STAMPS)/eco_creq_chan.sha: $(CHAN)/route/route.odb
 $(CHAN)/eco/eco.odb $(CHAN)/eco/eco.def &: $(STAMPS)/eco_creq_chan.sha
 	$(call layout_stage,creq_chan,eco,eco)
 
-STAMP_final_creq_chan = $(CHAN)/eco/eco.odb flow/final.tcl flow/gds_merge.py $(FLOW_SETTINGS) $(CHAN_SDC)
-$(STAMPS)/final_creq_chan.sha: $(CHAN)/eco/eco.odb
+STAMP_recover_creq_chan = $(CHAN)/eco/eco.odb flow/recover.tcl $(FLOW_SETTINGS) $(CHAN_SDC)
+$(STAMPS)/recover_creq_chan.sha: $(CHAN)/eco/eco.odb
+$(CHAN)/recover/recover.odb $(CHAN)/recover/recover.def &: $(STAMPS)/recover_creq_chan.sha
+	$(call layout_stage,creq_chan,recover,recover)
+
+STAMP_final_creq_chan = $(CHAN)/recover/recover.odb flow/final.tcl flow/gds_merge.py $(FLOW_SETTINGS) $(CHAN_SDC)
+$(STAMPS)/final_creq_chan.sha: $(CHAN)/recover/recover.odb
 $(CHAN)/final/final.odb $(CHAN)/final/final.def $(CHAN)/final/final.v $(CHAN)/final/final.gds &: $(STAMPS)/final_creq_chan.sha
 	$(call layout_stage,creq_chan,final,final)
 
@@ -153,9 +158,14 @@ $(STAMPS)/eco_creq_top.sha: $(TOP)/route/route.odb $(CHAN_VIEWS)
 $(TOP)/eco/eco.odb $(TOP)/eco/eco.def &: $(STAMPS)/eco_creq_top.sha
 	$(call layout_stage,creq_top,eco,eco,ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR))
 
-STAMP_final_creq_top = $(TOP)/eco/eco.odb flow/final.tcl flow/gds_merge.py $(FLOW_SETTINGS) $(TOP_SDC) \
+STAMP_recover_creq_top = $(TOP)/eco/eco.odb flow/recover.tcl $(FLOW_SETTINGS) $(TOP_SDC) $(CHAN_VIEWS)
+$(STAMPS)/recover_creq_top.sha: $(TOP)/eco/eco.odb $(CHAN_VIEWS)
+$(TOP)/recover/recover.odb $(TOP)/recover/recover.def &: $(STAMPS)/recover_creq_top.sha
+	$(call layout_stage,creq_top,recover,recover)
+
+STAMP_final_creq_top = $(TOP)/recover/recover.odb flow/final.tcl flow/gds_merge.py $(FLOW_SETTINGS) $(TOP_SDC) \
 	$(CHAN_VIEWS) $(CHAN)/final/final.gds
-$(STAMPS)/final_creq_top.sha: $(TOP)/eco/eco.odb $(CHAN_VIEWS) $(CHAN)/final/final.gds
+$(STAMPS)/final_creq_top.sha: $(TOP)/recover/recover.odb $(CHAN_VIEWS) $(CHAN)/final/final.gds
 $(TOP)/final/final.odb $(TOP)/final/final.def $(TOP)/final/final.v $(TOP)/final/final.gds &: $(STAMPS)/final_creq_top.sha
 	$(call layout_stage,creq_top,final,final)
 

@@ -6,7 +6,7 @@ set partition_budget_view 1
 read_libraries
 read_db $level_dir/spares/spares.odb
 read_constraints func
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $level_dont_use($level)]
 set block [ord::get_db_block]
 set dir [stage_dir place]
 read_tool_hooks

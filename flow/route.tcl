@@ -6,7 +6,7 @@ set partition_budget_view 1
 read_corner_libraries $repair_corners
 read_db $level_dir/cts/cts.odb
 read_tree_constraints
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $level_dont_use($level)]
 set block [ord::get_db_block]
 set dir [stage_dir route]
 if {$level eq "creq_top"} {
@@ -57,7 +57,7 @@ if {[worst_slack -max -corner [lindex $repair_corners 0]] < $setup_margin} {
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 }
 if {[tcl::mathfunc::min {*}[lmap corner $repair_corners {worst_slack -min -corner $corner}]] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     # hold buffers legalized away from a crowded sink drive long wires of their own
     repair_design -slew_margin $route_slew_margin($level) -cap_margin $cap_margin
     if {[worst_slack -max -corner [lindex $repair_corners 0]] < $setup_margin} {

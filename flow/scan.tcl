@@ -4,7 +4,7 @@ source [file dirname [info script]]/common.tcl
 read_libraries
 read_db $level_dir/floorplan/floorplan.odb
 read_constraints func
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $level_dont_use($level)]
 set block [ord::get_db_block]
 
 # swap flops for their scan twins

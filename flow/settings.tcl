@@ -10,8 +10,21 @@ set macro_masters {fakeregfile_32x46 fakeregfile_64x64 fakeram7_256x32 fakeram7_
 set corner SS
 set threads 8
 
-# repairs keep off the thinnest cells and off flops without a scan twin
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
+# cells that the repairs never choose, by reason:
+#   *xp* and *x1p5: the thinnest drives, over 80 ps at SS within a few um of wire
+#   DFFHQx4: no scan twin
+#   SDFL*, DFFLQN*, DFFLQx4: falling-edge flops, which the design has none of
+#   DHL*, DLL*: latches, which the design has none of
+#   ICG*: the wrappers' clock gates stay as instantiated, and the tree drives them
+# scan flops may take a larger drive of SDFH, since a buffer behind an SDFHx1
+# costs more power than the flop's next size
+set dont_use {*xp*_ASAP7* *x1p5_ASAP7* DFFHQx4* SDFL* DFFLQN* DFFLQx4* DHL* DLL* ICG*}
+# the top's repeaters start at BUFx4, which carries twice the wire of a
+# BUFx2 within the 80 ps limit, so its link buses take fewer of them
+array set level_dont_use {creq_chan {} creq_top {BUFx2_ASAP7* BUFx3_ASAP7*}}
+# the kit's delay cells, about 2.5 times a BUFx2's delay at FF, are freed for
+# hold repair alone
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # floorplan
 set site asap7sc7p5t
@@ -29,8 +42,8 @@ set height_step 0.54
 set core_margin {1.296 2.16}
 
 # outlines frozen with the RTL, core and die in um; the plan derives them
-array set frozen_core {creq_chan {136.080 68.040} creq_top {179.280 363.960}}
-array set frozen_die {creq_chan {138.672 72.360} creq_top {181.872 368.280}}
+array set frozen_core {creq_chan {136.080 68.040} creq_top {172.800 363.960}}
+array set frozen_die {creq_chan {138.672 72.360} creq_top {175.392 368.280}}
 
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_step 25.0
@@ -45,8 +58,10 @@ set hold_room_density 0.5
 set partition_gap 8.0
 set north_block 50.0
 # the plan's 20 um left the channel's mouth at 120 to 160% of the router's
-# capacity once the partition's link pins moved to its south-east corner
-set east_channel 30.0
+# capacity once the partition's link pins moved to its south-east corner;
+# 30 um carried the link repeaters of release 1.1, and with repeaters from
+# BUFx4 up the global route of a 23.76 um channel leaves no overflow
+set east_channel 23.76
 set west_strip 10.0
 # the corner of the north block over the channel's mouth, left to the wires
 set mouth_overlap 15.0
@@ -165,6 +180,13 @@ array set route_slew_margin {creq_chan 10 creq_top 25}
 set cap_margin 10
 # hold is closed 6 ps past zero, because flat timing of the top reads it 4 to 6 ps worse
 set hold_margin 6
+# placement estimates read hold about 20 ps worse at FF than the extracted
+# layout, so the tree's repair stops this far short of the margin and the
+# repairs on global routes and extracted wires close the rest
+set placement_hold_allowance 15
+# flavours go back from SLVT to LVT and from LVT to RVT on the routed
+# layout wherever every path through the cell keeps this much setup slack
+set vt_recovery_slack 20
 # the top's first ECO left 33 of 278 slew misses where its new wires detoured
 set eco_rounds 3
 # the partition's ECO repairs and routes again, the top's swaps flavours only

@@ -277,7 +277,7 @@ link-report: $(GRADED)
 ACCOUNT_LEVEL ?= creq_top
 ACCOUNT_DB ?= $(BUILD)/$(ACCOUNT_LEVEL)/final/final.odb
 ACCOUNT_NETLIST ?= $(BUILD)/$(ACCOUNT_LEVEL)/synth/synth.v
-ACCOUNT_STAGES ?= $(wildcard $(foreach stage,place cts route eco,$(BUILD)/$(ACCOUNT_LEVEL)/$(stage)/$(stage).def))
+ACCOUNT_STAGES ?= $(wildcard $(foreach stage,place cts route eco recover,$(BUILD)/$(ACCOUNT_LEVEL)/$(stage)/$(stage).def))
 ACCOUNT_DIR ?= $(CHECKS)/cells/$(ACCOUNT_LEVEL)
 
 .PHONY: cell-account
