@@ -128,24 +128,45 @@ set scan_enable scan_en
 set scan_mode scan_mode
 
 # spare cells, in clusters on a grid of each level's core; cells by drive and
-# function, x1 to x2, tie cells last
+# function, x1 to x4, tie cells last
 set spare_prefix spare_
 set spare_flop SDFHx1
-set spare_gates {
-    NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 INVx2 BUFx2
-    AO22x1 OA22x2 XOR2x1 XNOR2x1
+# gates by kind of cluster
+array set spare_gates {
+    creq_chan {
+        NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 INVx2 BUFx4 BUFx4
+        AO22x1 OA22x2 XOR2x1 XNOR2x1
+    }
+    field {
+        NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 INVx2 BUFx4 BUFx4
+        AO22x1 OA22x2 XOR2x1 XNOR2x1
+    }
+    creq_top {
+        NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 INVx2 BUFx2
+        AO22x1 OA22x2 XOR2x1 XNOR2x1
+    }
 }
 set spare_flavour ASAP7_75t_R
 # inputs tied high; every other spare input is tied low
 set spare_high_inputs {NOR2x1 OA22x2 XNOR2x1}
-# columns and rows of clusters over the partition's core and the top's north
-# block; the top adds one cluster beside each partition in the west strip and
-# in the east channel
-array set spare_grid {creq_chan {8 4} creq_top {8 2}}
+# clusters across and up over the partition's core; at the top, across west
+# and east of the field and up over the north block, and one beside each
+# partition in the west strip and in the east channel
+array set spare_grid {creq_chan {8 4} creq_top {4 1 2}}
+# field over the top's register block: clusters across and up, pitch in um,
+# and its east edge in um in from the north block's, which moves with the
+# east channel
+set spare_field {6 4}
+set spare_field_pitch {11.2 12.6}
+set spare_field_anchor 22.4
 # flops of a cluster by clock; the channels' clusters hold none
 array set spare_flops {creq_chan {clk clk} creq_top {clk clk hclk}}
-# no register farther than this from its nearest cluster, in um
+# farthest register from a cluster, and in the field from a field cluster, in um
 array set spare_reach {creq_chan 14.0 creq_top 17.0}
+set spare_field_reach 11.9
+# wire that a one-unit gate and a BUFx4 drive within 80 ps at SS, in um
+set spare_gate_reach 18.0
+set spare_buffer_reach 60.0
 
 # corners for repair after placement, and for the timing views
 set repair_corners {SS FF}
