@@ -192,9 +192,20 @@ check-floorplan-selftest: $(CHAN)/place/place.def
 	! cmp -s $< $(CHECK_DIR)/moved_pin.def
 	! $(CHECK_FLOORPLAN) --level creq_chan --def $(CHECK_DIR)/moved_pin.def > $(CHECK_DIR)/moved_pin.log 2>&1
 	grep -q "smp_valid is on the east edge, not the west" $(CHECK_DIR)/moved_pin.log
-	# and on one whose spare NAND2 of cluster c00 was resized
+	# on one whose spare NAND2 of cluster c00 was resized
 	sed -e 's/^\( *- spare_c00_nand2x1_1 \)NAND2x1_/\1NAND2x2_/' $< > $(CHECK_DIR)/resized_spare.def
 	! cmp -s $< $(CHECK_DIR)/resized_spare.def
 	! $(CHECK_FLOORPLAN) --level creq_chan --def $(CHECK_DIR)/resized_spare.def > $(CHECK_DIR)/resized_spare.log 2>&1
 	grep -q "spare_c00_nand2x1_1 is NAND2x2_ASAP7_75t_R, not NAND2x1_ASAP7_75t_R" $(CHECK_DIR)/resized_spare.log
+	# on one whose tie cell of cluster c13 was put a row up
+	awk '/^ *- spare_c13_tielo / { $$8 = $$8 + 270 } { print }' $< > $(CHECK_DIR)/split_cluster.def
+	! cmp -s $< $(CHECK_DIR)/split_cluster.def
+	! $(CHECK_FLOORPLAN) --level creq_chan --def $(CHECK_DIR)/split_cluster.def > $(CHECK_DIR)/split_cluster.log 2>&1
+	grep -q "cluster c13 stands in 2 rows, not one" $(CHECK_DIR)/split_cluster.log
+	# and on settings that hold every register within 8 um of a cluster
+	sed -e 's/^array set spare_reach {creq_chan [0-9.]*/array set spare_reach {creq_chan 8.0/' flow/settings.tcl \
+		> $(CHECK_DIR)/short_reach.tcl
+	! cmp -s flow/settings.tcl $(CHECK_DIR)/short_reach.tcl
+	! $(CHECK_FLOORPLAN) --level creq_chan --def $< --settings $(CHECK_DIR)/short_reach.tcl > $(CHECK_DIR)/short_reach.log 2>&1
+	grep -q "from the nearest spare cluster, over 8.0 um" $(CHECK_DIR)/short_reach.log
 	@echo "check-floorplan-selftest: PASS"

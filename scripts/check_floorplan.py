@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import itertools
 import json
 import os
 import re
@@ -13,6 +14,7 @@ from collections import defaultdict
 MOST_GROWTH = 0.24
 CHANNEL_LIMIT_UM = 10.0
 PARTITION_CHAINS = 16
+ONE_UNIT = re.compile(r"^(?!TIE).*x1$")
 
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 SETTINGS_DUMP = r"""
@@ -241,44 +243,52 @@ class Checker:
         self.report("utilization", problems, figures)
 
     def spare_plan(self):
-        """Cluster name and the cells the plan gives it, as (suffix, master base)."""
-        columns, rows = (int(v) for v in tcl_list(self.settings["spare_grid"][self.level]))
-        clocks = tcl_list(self.settings["spare_flops"][self.level])
-        gates = tcl_list(self.settings["spare_gates"])
+        """Each cluster's kind and the cells the plan gives it, as (suffix, master base)."""
         flop = self.settings["spare_flop"]
-        first = "c" if self.level == "creq_chan" else "n"
-        clusters = {f"{first}{index:02d}": clocks for index in range(columns * rows)}
-        if self.level == "creq_top":
-            partitions = self.blocks({"creq_chan"})
-            for index in range(len(partitions)):
-                clusters[f"w{index}"] = []
-                clusters[f"e{index}"] = []
+        gates = {kind: tcl_list(text) for kind, text in self.settings["spare_gates"].items()}
+        clocks = tcl_list(self.settings["spare_flops"][self.level])
+        grid = [int(v) for v in tcl_list(self.settings["spare_grid"][self.level])]
+        kinds = {}
+        if self.level == "creq_chan":
+            columns, rows = grid
+            kinds.update({f"c{index:02d}": "creq_chan" for index in range(columns * rows)})
+        else:
+            columns, rows = (int(v) for v in tcl_list(self.settings["spare_field"]))
+            kinds.update({f"f{index:02d}": "field" for index in range(columns * rows)})
+            west, east, rows = grid
+            kinds.update({f"n{index:02d}": "creq_top" for index in range((west + east) * rows)})
+            for index in range(len(self.blocks({"creq_chan"}))):
+                kinds[f"w{index}"] = "channel"
+                kinds[f"e{index}"] = "channel"
         plan = {}
-        for cluster, flops in clusters.items():
+        for cluster, kind in kinds.items():
+            flops = [] if kind == "channel" else clocks
             cells = [(f"flop_{clock}{count}", flop) for count, clock in enumerate(flops, 1)]
-            cells += [(f"{gate.lower()}_{count}", gate) for count, gate in enumerate(gates, 1)]
+            cells += [(f"{gate.lower()}_{count}", gate) for count, gate in
+                      enumerate(gates[self.level if kind == "channel" else kind], 1)]
             cells += [("tiehi", "TIEHIx1"), ("tielo", "TIELOx1")]
-            plan[cluster] = cells
+            plan[cluster] = {"kind": kind, "cells": cells}
         return plan
 
     def check_spares(self):
         prefix = self.settings["spare_prefix"]
         flavour = self.settings["spare_flavour"]
         high_inputs = set(tcl_list(self.settings["spare_high_inputs"]))
-        reach = float(self.settings["spare_reach"][self.level])
+        row_height = self.number("row_height")
         plan = self.spare_plan()
         pins_of = defaultdict(dict)
         for net, connections in self.layout["nets"].items():
             for inst, pin in connections:
                 pins_of[inst][pin] = net
         problems = []
-        centres = {}
+        self.clusters = {}
         expected = set()
         in_use = set()
         left = defaultdict(list)
-        for cluster, cells in plan.items():
-            points = []
-            for suffix, base in cells:
+        for cluster, entry in plan.items():
+            boxes, points = [], []
+            rows = defaultdict(set)
+            for suffix, base in entry["cells"]:
                 name = f"{prefix}{cluster}_{suffix}"
                 expected.add(name)
                 component = self.components.get(name)
@@ -290,7 +300,9 @@ class Checker:
                 if component["status"] != "FIXED":
                     problems.append(f"{name} is {component['status']}, not FIXED")
                 box = self.box(name)
-                points.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+                boxes.append(box)
+                points.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, base))
+                rows["logic" if suffix[:4] not in ("flop", "tieh", "tiel") else "state"].add(round(box[1], 3))
                 if base.startswith("TIE"):
                     continue
                 # a spare that a change has wired in drives a net, or for a flop
@@ -316,23 +328,26 @@ class Checker:
                         net = pins_of[name].get(pin)
                         if net != f"{prefix}{cluster}_{tie}":
                             problems.append(f"{name}/{pin} is on {net}, not {prefix}{cluster}_{tie}")
-            if points:
-                centres[cluster] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            if not boxes:
+                continue
+            # a field cluster takes two adjacent rows, flops and ties in one and
+            # gates in the other; every other cluster takes one row
+            used_rows = sorted(rows["state"] | rows["logic"])
+            if entry["kind"] == "field":
+                if (len(rows["state"]) != 1 or len(rows["logic"]) != 1 or len(used_rows) != 2
+                        or abs(used_rows[1] - used_rows[0] - row_height) > 1e-3):
+                    problems.append(f"cluster {cluster} does not stand in two adjacent rows, "
+                                    f"flops and ties in one and gates in the other")
+            elif len(used_rows) != 1:
+                problems.append(f"cluster {cluster} stands in {len(used_rows)} rows, not one")
+            x1, y1 = min(b[0] for b in boxes), min(b[1] for b in boxes)
+            x2, y2 = max(b[2] for b in boxes), max(b[3] for b in boxes)
+            self.clusters[cluster] = {
+                "kind": entry["kind"], "corner": (x1, y1), "points": points,
+                "centre": (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)),
+                "extent": max(x2 - x1, y2 - y1)}
         extra = [name for name in self.components if self.is_spare(name) and name not in expected]
         problems += [f"{name} is not in the plan" for name in extra]
-        registers = [name for name, component in self.components.items()
-                     if not self.is_spare(name) and component["master"].startswith(("SDF", "DFF"))]
-        if not registers or not centres:
-            raise CheckError("no registers or no spare clusters to measure")
-        farthest, where = 0.0, ""
-        for name in registers:
-            box = self.box(name)
-            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-            distance = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres.values())
-            if distance > farthest:
-                farthest, where = distance, name
-        if farthest > reach:
-            problems.append(f"{where} lies {farthest:.1f} um from the nearest spare cluster, over {reach:.1f} um")
         spares = len(expected) - len([p for p in problems if p.endswith("is missing")])
         cells = len([n for n, c in self.components.items()
                      if self.masters[c["master"]]["class"] not in ("CORE SPACER", "CORE WELLTAP", "BLOCK")])
@@ -344,13 +359,139 @@ class Checker:
                     mapped.add(words[0])
             problems += [f"{name} is in the spare map but not wired in" for name in sorted(mapped - in_use)]
             problems += [f"{name} is wired in but not in the spare map" for name in sorted(in_use - mapped)]
+        by_kind = defaultdict(int)
+        for cluster, entry in plan.items():
+            by_kind[entry["kind"]] += len(entry["cells"])
         free = sum(len(kinds) for kinds in left.values())
         emptiest = sorted(left, key=lambda cluster: len(left[cluster]))[:3]
         self.report("spare cells", problems,
-                    f"({len(plan)} clusters, {spares} spare cells of {cells} cells, "
-                    f"{cells - spares} without them; {len(in_use)} used, {free} logic cells and flip-flops free, "
-                    f"fewest left in {', '.join(f'{c} ({len(left[c])})' for c in emptiest)}; "
-                    f"farthest register {farthest:.1f} um from a cluster)")
+                    f"({len(plan)} clusters, {spares} spare cells of {cells} cells, {cells - spares} without them; "
+                    f"by kind {', '.join(f'{kind} {count}' for kind, count in sorted(by_kind.items()))}; "
+                    f"{len(in_use)} used, {free} logic cells and flip-flops free, "
+                    f"fewest left in {', '.join(f'{c} ({len(left[c])})' for c in emptiest)})")
+
+    def field_targets(self):
+        """Centre of each field cluster on the grid, from the core's north-east corner."""
+        columns, rows = (int(v) for v in tcl_list(self.settings["spare_field"]))
+        pitch_x, pitch_y = (float(v) for v in tcl_list(self.settings["spare_field_pitch"]))
+        core = self.core()
+        x1 = core[2] - self.number("spare_field_anchor") - columns * pitch_x
+        y1 = core[3] - rows * pitch_y
+        targets = {f"f{row * columns + column:02d}": (x1 + (column + 0.5) * pitch_x, y1 + (row + 0.5) * pitch_y)
+                   for row in range(rows) for column in range(columns)}
+        return targets, [x1, y1, x1 + columns * pitch_x, core[3]], columns, rows
+
+    @staticmethod
+    def square_walk(points):
+        """Shortest wire, by Manhattan legs, that visits the four clusters of a square."""
+        return min(sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(order, order[1:]))
+                   for order in itertools.permutations(points))
+
+    def check_spare_reach(self):
+        clusters = self.clusters
+        if not clusters:
+            raise CheckError("no spare clusters to measure")
+        gate_reach = self.number("spare_gate_reach")
+        buffer_reach = self.number("spare_buffer_reach")
+        problems, figures = [], []
+        registers = [name for name, component in self.components.items()
+                     if not self.is_spare(name) and component["master"].startswith(("SDF", "DFF"))]
+        if not registers:
+            raise CheckError("no registers to measure")
+
+        def centre(name):
+            box = self.box(name)
+            return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+        def nearest(point, names):
+            return min(((point[0] - clusters[c]["centre"][0]) ** 2 + (point[1] - clusters[c]["centre"][1]) ** 2) ** 0.5
+                       for c in names)
+
+        # every register near a cluster
+        reach = float(self.settings["spare_reach"][self.level])
+        farthest, where = max((nearest(centre(name), clusters), name) for name in registers)
+        if farthest > reach:
+            problems.append(f"{where} lies {farthest:.1f} um from the nearest spare cluster, over {reach:.1f} um")
+        figures.append(f"farthest register {farthest:.1f} um from a cluster ({where})")
+
+        # squares of four clusters, for a decode's BUFx4 net; the rules hold in
+        # the field, and the partition's squares, planned at the limit, are
+        # only reported
+        if self.level == "creq_chan":
+            columns, rows = (int(v) for v in tcl_list(self.settings["spare_grid"][self.level]))
+            names = [f"c{index:02d}" for index in range(columns * rows)]
+            outside = 0.0
+        else:
+            targets, field, columns, rows = self.field_targets()
+            names = sorted(targets)
+            pitch_x, pitch_y = (float(v) for v in tcl_list(self.settings["spare_field_pitch"]))
+            # a decode's buffer may stand a pitch outside its square
+            outside = max(pitch_x, pitch_y)
+            if any(name not in clusters for name in names):
+                raise CheckError("the field has missing clusters")
+
+            # field pitch: each cluster in its own cell of the grid
+            for name, (x, y) in targets.items():
+                cx, cy = clusters[name]["centre"]
+                if abs(cx - x) > pitch_x / 2 or abs(cy - y) > pitch_y / 2:
+                    problems.append(f"field cluster {name} at {cx:.1f} {cy:.1f} um is off its grid cell "
+                                    f"at {x:.1f} {y:.1f} um")
+            across = [clusters[f"f{r * columns + c + 1:02d}"]["corner"][0] - clusters[f"f{r * columns + c:02d}"]["corner"][0]
+                      for r in range(rows) for c in range(columns - 1)]
+            up = [clusters[f"f{(r + 1) * columns + c:02d}"]["corner"][1] - clusters[f"f{r * columns + c:02d}"]["corner"][1]
+                  for r in range(rows - 1) for c in range(columns)]
+            figures.append(f"field x {field[0]:.1f} to {field[2]:.1f} um, y {field[1]:.1f} to {field[3]:.1f} um, "
+                           f"pitch {min(across):.2f} to {max(across):.2f} um across and "
+                           f"{min(up):.2f} to {max(up):.2f} um up")
+
+            # every one-unit cell reaches the farthest cell of each neighbour,
+            # cell centre to cell centre
+            worst, pair = 0.0, ""
+            for r in range(rows):
+                for c in range(columns):
+                    here = f"f{r * columns + c:02d}"
+                    neighbours = ([f"f{r * columns + c + 1:02d}"] if c + 1 < columns else []) + \
+                                 ([f"f{(r + 1) * columns + c:02d}"] if r + 1 < rows else [])
+                    for first, second in [(here, other) for other in neighbours] + [(other, here) for other in neighbours]:
+                        span = max(abs(a[0] - b[0]) + abs(a[1] - b[1])
+                                   for a in clusters[first]["points"] if ONE_UNIT.search(a[2])
+                                   for b in clusters[second]["points"] if not b[2].startswith("TIE"))
+                        if span > gate_reach:
+                            problems.append(f"a one-unit cell of {first} is {span:.1f} um from the far end of "
+                                            f"{second}, over {gate_reach:.1f} um")
+                        if span > worst:
+                            worst, pair = span, f"{first} to {second}"
+            figures.append(f"one-unit cell to a neighbour's far end {worst:.2f} um at most ({pair})")
+
+            # every register in the field near a field cluster
+            field_reach = self.number("spare_field_reach")
+            inside = [name for name in registers
+                      if field[0] <= centre(name)[0] <= field[2] and field[1] <= centre(name)[1] <= field[3]]
+            if inside:
+                distance, name = max((nearest(centre(name), names), name) for name in inside)
+                if distance > field_reach:
+                    problems.append(f"{name} lies {distance:.1f} um from the nearest field cluster, "
+                                    f"over {field_reach:.1f} um")
+                figures.append(f"{len(inside)} registers in the field, farthest {distance:.1f} um from one of its "
+                               f"clusters ({name})")
+            else:
+                problems.append("no register stands in the field")
+        worst, square, over = 0.0, "", 0
+        for r in range(rows - 1):
+            for c in range(columns - 1):
+                corners = [names[(r + dr) * columns + c + dc] for dr in (0, 1) for dc in (0, 1)]
+                wire = (self.square_walk([clusters[name]["centre"] for name in corners])
+                        + max(clusters[name]["extent"] for name in corners) + outside)
+                if wire > buffer_reach:
+                    over += 1
+                    if self.level == "creq_top":
+                        problems.append(f"a decode's buffer net over {'-'.join(corners)} is {wire:.1f} um, "
+                                        f"over {buffer_reach:.1f} um")
+                if wire > worst:
+                    worst, square = wire, "-".join(corners)
+        figures.append(f"buffer net across a square {worst:.1f} um at most ({square}), "
+                       f"{over} of {(rows - 1) * (columns - 1)} squares over {buffer_reach:.1f} um")
+        self.report("spare reach", problems, "(" + "; ".join(figures) + ")")
 
     def check_aspect(self):
         core = self.core()
@@ -639,6 +780,7 @@ class Checker:
         self.check_placed()
         self.check_utilization()
         self.check_spares()
+        self.check_spare_reach()
         self.check_aspect()
         self.check_channels()
         self.check_macros()
