@@ -36,21 +36,30 @@ proc spare_used {inst} {
     }
     return 0
 }
-set spares {}
+
+# kind of each cluster by the first letter of its name
+array set cluster_kinds {c partition f field n north_block w west_strip e east_channel}
+set members {}
 array set left {}
 array set used_count {}
+array set rows {}
+array set sums {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![string match ${spare_prefix}* $name]} {
         continue
     }
+    if {![regexp "^${spare_prefix}(\[^_\]+)_" $name -> cluster] || ![info exists cluster_kinds([string index $cluster 0])]} {
+        stage_failed "spare cell $name is in no known kind of cluster"
+    }
     lassign [$inst getLocation] x y
     set master [[$inst getMaster] getName]
     set used [spare_used $inst]
-    lappend spares [format "%-28s %-22s %10.3f %10.3f %-3s %s" $name $master [um $x] [um $y] [$inst getOrient] \
-        [expr {$used ? "used" : "free"}]]
-    regexp "^${spare_prefix}(\[^_\]+)_" $name -> cluster
-    set clusters($cluster) 1
+    dict lappend members $cluster [format "%-28s %-22s %10.3f %10.3f %-3s %s" $name $master [um $x] [um $y] \
+        [$inst getOrient] [expr {$used ? "used" : "free"}]]
+    lappend rows($cluster) $y
+    set box [$inst getBBox]
+    lappend sums($cluster) [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     if {![string match TIE* $master]} {
         if {$used} {
             incr used_count($cluster)
@@ -59,14 +68,28 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-if {![llength $spares]} {
+if {![dict size $members]} {
     stage_failed "no spare cells in $level"
 }
+set clusters [lsort -dictionary [dict keys $members]]
 set file [open $dir/${level}_spares.txt w]
-puts $file "# spare cells of $level: instance, cell, lower left x and y in um, orientation, used or free"
-puts $file [join [lsort $spares] \n]
-puts $file "# what each cluster has left: cluster, spares used, free cells by kind"
-foreach cluster [lsort [array names clusters]] {
+puts $file "# spare cells of $level by cluster: instance, cell, lower left x and y in um, orientation, used or free"
+foreach cluster $clusters {
+    set x 0.0
+    set y 0.0
+    foreach {cx cy} $sums($cluster) {
+        set x [expr {$x + $cx}]
+        set y [expr {$y + $cy}]
+    }
+    set count [llength [dict get $members $cluster]]
+    set height [llength [lsort -unique $rows($cluster)]]
+    puts $file [format "# cluster %s, %s, %d cells in %s, centre %.3f %.3f um" $cluster \
+        $cluster_kinds([string index $cluster 0]) $count [expr {$height == 1 ? "one row" : "$height rows"}] \
+        [um [expr {$x / $count}]] [um [expr {$y / $count}]]]
+    puts $file [join [lsort [dict get $members $cluster]] \n]
+}
+puts $file "# what each cluster has left: cluster, kind, spares used, free cells by kind"
+foreach cluster $clusters {
     set kinds {}
     if {![info exists left($cluster)]} {
         set left($cluster) {}
@@ -75,7 +98,7 @@ foreach cluster [lsort [array names clusters]] {
         lappend kinds "[llength [lsearch -all -exact $left($cluster) $kind]] $kind"
     }
     set count [expr {[info exists used_count($cluster)] ? $used_count($cluster) : 0}]
-    puts $file "# $cluster used $count, free [join $kinds {, }]"
+    puts $file "# $cluster $cluster_kinds([string index $cluster 0]) used $count, free [join $kinds {, }]"
 }
 close $file
 
