@@ -284,7 +284,7 @@ Release 1.2.1 makes the same change on all layers of release 1.1's routed top, b
 Spare plan for a new base
 -------------------------
 
-The spare plan below is built by the next release that places the top anew. It is sized to carry a change like release 1.2's in the metal alone, by the estimates below. Release 1.2.1 makes that change on all layers and adds no spare, so the flow's settings, its spare step and the floorplan check still hold the present plan.
+The spare plan below is built by the next release that places the top anew. It is sized to carry a change like release 1.2's in the metal alone, by the estimates below. Release 1.2.1 makes that change on all layers and adds no spare. The flow's settings, its spare step and the floorplan check now hold this plan, as built under `Spare plan as built`_.
 
 The plan rests on the length of routed wire that a spare can drive within the specification's 80 ps transition limit at SS. The kit's SS Liberty, at 40 ps of input transition, gives 80 ps at 4.8 to 5.2 fF for the one-unit gates (``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AO22x1``, ``XOR2x1``), 10.4 to 10.6 fF for the two-unit cells (``INVx2``, ``BUFx2``, ``OA22x2``), 20.0 fF for ``BUFx4`` and 31.1 fF for ``BUFx6f``. The change's routed nets on top flow run 53 carry 0.19 fF per um of M2 and M3 (59 nets of 10 um or more, by the flow's extraction), taken as 0.20. Less 1.5 fF of input pins, a one-unit gate reaches 16 to 19 um and a two-unit cell 44 to 46 um, and the plan keeps the 18 and 40 um of design review DR-32. The same nets bear these out at their far ends: an ``INVx1`` reads 77 ps over 23.0 um and 112 ps over 31.7 um, a ``NAND2x1`` 97 ps over 26.6 um, a ``BUFx2`` 62 ps over 28.0 um and 86 ps over 48.4 um. By load alone ``BUFx4`` would reach 92 um and ``BUFx6f`` 148 um, but on M2 and M3 the wire's own resistance adds to the far end. ``BUFx4`` is therefore taken at 60 um, where 12.0 fF of wire and 1.5 fF of pins give 57.5 ps at its output and leave 22 ps for the wire, which added about 10 ps over the 65.9 um net of a ``BUFx4f`` on run 53. ``BUFx6f`` is not used, because it has twice the input load (1.12 against 0.51 fF) and its reach on these layers was not derived.
 
@@ -423,7 +423,129 @@ On this plan release 1.2's change would have been placed as follows, with the ce
 - Each bit's read value is formed in its own cluster from the read selects and the top select, and a ``BUFx4`` of that cluster or the next carries it to a mend cluster beside the read multiplexer (``f09``, ``f10``, ``f11`` and ``f17``) over 17.7 to 52.7 um. The mends stand 4.5 to 9.7 um from the gates they feed. The mend of bit 12 stands 6.2 um from ``_15056_``, against the 14 um to ``n05`` in release 1.2, and the mends of bit 8 and of the interrupt level stand in ``f15`` and ``f14``, 6.2 and 8.1 um from theirs.
 - The change takes 10 of the field's 48 ``BUFx4``, and the gates of each channel's pair lie in its cluster and the neighbouring ones, within a one-unit gate's reach.
 
-The wire capacitance and the slews quoted above were measured on top flow run 53 with the flow's timer and extraction at SS, and the places, the free area and the utilizations come from top flow run 52 and partition flow run 51. The reach figures, the pitch and the placement of release 1.2's change are hand estimates from the cluster centres. No layout was built with this plan, the mapping was not run on it and nothing was timed. Neither the setup of the mended read data bit 12 nor the top's side of the ``cfg_rdata`` budget (design review DR-27) was derived for it. The shorter wire to the mend saves part of the 70 ps that release 1.2's mend took, and only a timed layout can show whether the budget is then met. Nor was it checked that the spare step finds a free pair of rows for every field cluster, or that hold is met on the added flops' scan paths.
+The wire capacitance and the slews quoted above were measured on top flow run 53 with the flow's timer and extraction at SS, and the places, the free area and the utilizations come from top flow run 52 and partition flow run 51. The reach figures, the pitch and the placement of release 1.2's change are hand estimates from the cluster centres. The mapping was not run on this plan and the change was not timed. Neither the setup of the mended read data bit 12 nor the top's side of the ``cfg_rdata`` budget (design review DR-27) was derived for it. The shorter wire to the mend saves part of the 70 ps that release 1.2's mend took, and only a timed layout can show whether the budget is then met.
+
+Spare plan as built
+-------------------
+
+The flow builds this plan at both levels. The figures below come from the layouts that ``make final-top`` built at commit 61a1c2e with the 30 um east channel, and from a top built the same way with ``east_channel`` at 24 um and the top's outline to match in a local copy of the settings.
+
+The field is placed from the north block's north-east corner. Its east edge stands 22.4 um (``spare_field_anchor``) in from the north block's east edge, which is the core's, and its rows are counted down from the north edge, so the field moves with the east channel. The register block moves less than the channel narrows and stays inside the field. The rest of the north block is split into four columns west of the field and one east of it, on two rows, with ``n00`` to ``n04`` on the south row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - east channel (um)
+     - field (x, um)
+     - rest of the north block, pitch across (um)
+     - ``u_regs`` on the placed top (x, um)
+     - farthest register of ``u_regs`` from a field cluster (um)
+     - engine's registers in the field
+   * - 30.240
+     - 91.0 to 158.2
+     - 22.4
+     - 109.6 to 118.6
+     - 8.1
+     - 1,857 of 2,274 (82%)
+   * - 24.192
+     - 84.9 to 152.1
+     - 20.9
+     - 107.3 to 115.6
+     - 6.6
+     - 1,853 of 2,274 (81%)
+
+The layout differs from the plan in four points:
+
+- The field's clusters stand on whole rows, 12.42, 12.69 and 12.69 um apart from the south.
+- A cluster's cells step past a tap in their row, so a tap may stand inside a cluster and lengthen it by 0.108 um. Kept whole between the tap columns, which stand 20 to 25 um apart, field clusters moved up to 2.7 um across and broke the first rule.
+- Field clusters may stand on the soft blockage over the mouth of the east channel, which covers the field's south-east corner, and ``f04`` and ``f05`` stand on it at both widths. Kept off it, they moved 8.8 and 7.1 um and broke the first rule. Every other cluster keeps off the mouth.
+- In the partition two of the 21 squares of four clusters exceed the 60 um of a ``BUFx4``. The square of ``c03``, ``c04``, ``c11`` and ``c12`` reads 63.3 um, because ``c03`` and ``c04`` give way to the tap file's halo and hold band. The square of ``c10``, ``c11``, ``c18`` and ``c19`` reads 60.3 um, because taps stand inside ``c18`` and ``c19`` and the first flop of ``c11`` steps past a tap, which moves the cluster 0.9 um east.
+
+These clusters stand more than 0.8 um from their places on the grid, measured at the centre of their cells' outline at the 30 um channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cluster
+     - moved (um)
+     - by
+   * - ``creq_chan``
+     - ``c00``, ``c08``
+     - 6.4, 3.8
+     - the history file's halo and hold band
+   * - ``creq_chan``
+     - ``c03``, ``c04``
+     - 1.3, 2.6
+     - the tap file's halo and hold band
+   * - ``creq_chan``
+     - ``c23``, ``c31``, ``c15``
+     - 5.7, 5.7, 0.8
+     - the sine table's halo and hold band
+   * - ``creq_chan``
+     - ``c11``
+     - 0.9
+     - a tap at its west end
+   * - ``creq_top``
+     - ``n09``
+     - 10.6
+     - ``mem_locked``, which covers its place
+   * - ``creq_top``
+     - ``n00``, ``n05``
+     - 3.5
+     - ``mem_means``'s halo and hold band
+   * - ``creq_top``
+     - ``n04``
+     - 1.9
+     - the mouth of the east channel
+   * - ``creq_top``
+     - ``n07``
+     - 1.5
+     - a tap at its west end
+
+The floorplan check holds the plan on the placed and the routed layouts. It finds every cluster of its kind with its cells and ties, a field cluster in two adjacent rows with its flops and ties in one of them, and every other cluster in one row. Every field cluster must stand within half a pitch of its place on the grid. The first rule is measured from every one-unit cell of a field cluster (its gates and flops of drive x1) to the farthest cell of each neighbour, between cell centres, against 18 um. The third rule is measured over every square of four field clusters, with the buffer one 12.6 um pitch outside the square, against 60 um. Every register must lie within 17 um of a cluster at the top and 14 um in the partition, and every register in the field within 11.9 um of a field cluster. The partition's squares are reported and not judged, since the plan sets them at the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``creq_chan``
+     - ``creq_top``, 30 um channel
+     - ``creq_top``, 24 um channel
+   * - spare cells
+     - 544 in 32 clusters
+     - 714 in 42 clusters
+     - 714 in 42 clusters
+   * - utilization placed, without spares
+     - 0.505, 0.497
+     - 0.673, 0.672
+     - 0.697, 0.696
+   * - utilization routed, without spares
+     - 0.518, 0.510
+     - 0.678, 0.676
+     - 0.702, 0.700
+   * - farthest register from a cluster (um)
+     - 11.9
+     - 13.9
+     - 13.5
+   * - farthest register in the field from a field cluster (um)
+     -
+     - 8.3
+     - 8.5
+   * - one-unit cell to a neighbour's far end (um)
+     -
+     - 17.98
+     - 17.33
+   * - ``BUFx4`` net across a square (um)
+     - 63.3, 2 of 21 squares over 60
+     - 53.9
+     - 53.4
+   * - routed top by the flow's timer
+     -
+     - setup +15.7 ps, hold +9.2 ps at FF, no slew miss, no overflow or DRC marker
+     - setup +7.0 ps, hold +8.4 ps at FF, 2 slew misses, no overflow or DRC marker
+
+Note that the first rule holds by 0.02 um at the 30 um channel, between a flop of ``f09`` and the far gate of ``f15`` over the 12.69 um row gap. No sign-off run was made on these layouts. The 24 um top was not checked beyond the floorplan check and the flow's own figures, and its two slew misses were not traced.
 
 Routing layers
 ==============
