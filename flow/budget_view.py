@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the partition's budget view at SS for the top's repair stages.
+"""Write the partition's budget views for the top's repair stages.
 
 The arcs of each pin with a port budget in the routed partition's SS view
 are shifted so that the view gives the partition's side of the path at
@@ -14,8 +14,15 @@ late one, which the view does not, and the top's derate lengthens the view
 again, so on top flow run 51 a budget view shifted by the slack let the
 top's side of cfg_rdata reach 747 ps against its budget of 735. The top,
 timed with this view, repairs its own side to the budget (design review
-DR-18). Hold arcs are left as they are. Sign-off
-and every check read the partition's real views.
+DR-18).
+
+At FF the hold constraints of each input pin with a hold budget are raised
+by that pin's hold slack in the partition against its budget, where that
+slack is positive, so that the view asks the top's side for the hold budget
+and not only for what the partition can bear. With the real view the top's
+side of rst_n into u_chan0 stopped at 26.2 ps against its hold budget of 40
+ps. Output pins keep their arcs at FF. Sign-off and every check read the
+partition's real views.
 """
 
 import argparse
@@ -57,16 +64,20 @@ def read_slacks(path):
                 fail(f"{path}:{number}: unreadable budget or slack: {line.rstrip()}")
     if not ports:
         fail(f"no budgeted ports in {path}")
-    for name in ("mean_arrival_ps", "available_ps"):
-        if name not in figures:
-            fail(f"no {name} in {path}")
-    return ports, figures["mean_arrival_ps"], figures["available_ps"]
+    if "mean_arrival_ps" not in figures:
+        fail(f"no mean_arrival_ps in {path}")
+    return ports, figures["mean_arrival_ps"], figures.get("available_ps")
 
 
-# arcs that carry a pin's side of the path, by pin direction
+# arcs that carry a pin's side of the path, by corner and pin direction
 TABLES = {
-    "out": ("rising_edge", ("cell_rise", "cell_fall")),
-    "in": ("setup_rising", ("rise_constraint", "fall_constraint")),
+    "SS": {
+        "out": ("rising_edge", ("cell_rise", "cell_fall")),
+        "in": ("setup_rising", ("rise_constraint", "fall_constraint")),
+    },
+    "FF": {
+        "in": ("hold_rising", ("rise_constraint", "fall_constraint")),
+    },
 }
 
 
@@ -129,7 +140,7 @@ def nominal(kind, direction):
     fail(f"a table of an {direction}put pin has the variable {kind}, which the budget view does not read")
 
 
-def parse_tables(lines, ports, templates):
+def parse_tables(lines, ports, templates, arcs):
     """Each budgeted pin's tables: list of (first line, last line, template)."""
     tables = {port: [] for port in ports}
     pin = None
@@ -148,7 +159,7 @@ def parse_tables(lines, ports, templates):
         match = re.match(r"(\w+)\((\w+)\)\s*\{", stripped)
         if match and pin in ports:
             direction = ports[pin][0]
-            if timing_type == TABLES[direction][0] and match.group(1) in TABLES[direction][1]:
+            if direction in arcs and timing_type == arcs[direction][0] and match.group(1) in arcs[direction][1]:
                 if match.group(2) not in templates:
                     fail(f"pin {pin} uses the unknown template {match.group(2)}")
                 current = [number, None, match.group(2)]
@@ -169,20 +180,25 @@ def shift_values(line, delta):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lib", required=True, help="the routed partition's SS view")
-    parser.add_argument("--slacks", required=True, help="port_slack_SS.txt of the same views run")
+    parser.add_argument("--corner", choices=sorted(TABLES), default="SS")
+    parser.add_argument("--lib", required=True, help="the routed partition's view at the corner")
+    parser.add_argument("--slacks", required=True, help="port_slack_CORNER.txt of the same views run")
     parser.add_argument("--grade", required=True, help="grade.tcl, for the late cell derate")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     ports, mean, available = read_slacks(args.slacks)
+    arcs = TABLES[args.corner]
+    ports = {port: entry for port, entry in ports.items() if entry[0] in arcs}
+    if args.corner == "SS" and available is None:
+        fail(f"no available_ps in {args.slacks}")
     match = re.search(r"^set grade_cell_late_derate ([\d.]+)\s*$", open(args.grade).read(), re.M)
     if not match:
         fail(f"no grade_cell_late_derate in {args.grade}")
     derate = float(match.group(1))
     lines = open(args.lib).read().split("\n")
     templates = read_templates(lines)
-    tables = parse_tables(lines, ports, templates)
+    tables = parse_tables(lines, ports, templates, arcs)
 
     missing = [port for port, found in tables.items() if not found]
     if missing:
@@ -197,11 +213,12 @@ def main():
             variables = {kind: nominal(kind, direction) for kind in templates[template]["variables"]}
             value = table_value(templates[template], values, variables)
             worst = value if worst is None else max(worst, value)
-        if direction == "out":
-            target = (mean + available - budget) / derate
+        if args.corner == "FF":
+            shifts[port] = max(0.0, ports[port][2])
+        elif direction == "out":
+            shifts[port] = (mean + available - budget) / derate - worst
         else:
-            target = available - mean - budget
-        shifts[port] = target - worst
+            shifts[port] = available - mean - budget - worst
 
     out = list(lines)
     for port, found in tables.items():
@@ -209,11 +226,11 @@ def main():
             for number in range(first, last + 1):
                 out[number] = shift_values(out[number], shifts[port])
 
-    header = ("/* budget view, written by flow/budget_view.py from the routed partition's SS view: "
-              "each budgeted pin's setup or clock to output arcs shifted to give its budget */\n")
+    header = (f"/* budget view, written by flow/budget_view.py from the routed partition's {args.corner} view: "
+              "each budgeted pin's setup, hold or clock to output arcs shifted to give its budget */\n")
     with open(args.out, "w") as handle:
         handle.write(header + "\n".join(out))
-    print(f"budget view: {len(shifts)} budgeted pins, {sum(len(t) for t in tables.values())} tables shifted "
+    print(f"budget view at {args.corner}: {len(shifts)} budgeted pins, {sum(len(t) for t in tables.values())} tables shifted "
           f"by {min(shifts.values()):.1f} to {max(shifts.values()):.1f} ps")
 
 

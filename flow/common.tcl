@@ -1,4 +1,5 @@
 set level $::env(LEVEL)
+set hold_margin $hold_margins($level)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set grade_dir [expr {[info exists ::env(GRADE_DIR)] ? $::env(GRADE_DIR) : "$build_dir/grade"}]
 set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
@@ -106,14 +107,14 @@ proc read_libraries {} {
 }
 
 # the routed partition's timing view of a corner; the repair stages of the top
-# set partition_budget_view and read the budget view at SS, in which the arcs
-# of each pin with a port budget are lengthened by that pin's slack in the
-# partition, so that the top's side of each such path is held to the
-# partition's budget (DR-18)
+# set partition_budget_view and read the budget views, in which the arcs of
+# each pin with a port budget give that budget at SS and at least the hold
+# budget at FF, so that the top's side of each such path is held to the
+# partition's budgets (DR-18)
 set partition_budget_view 0
 proc partition_view_lib {corner} {
-    if {$::partition_budget_view && $corner eq "SS"} {
-        set view $::build_dir/creq_chan/views/budget/creq_chan_SS.lib
+    if {$::partition_budget_view && $corner in {SS FF}} {
+        set view $::build_dir/creq_chan/views/budget/creq_chan_$corner.lib
     } else {
         set view $::build_dir/creq_chan/views/creq_chan_$corner.lib
     }

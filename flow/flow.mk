@@ -77,9 +77,9 @@ $(CHAN)/final/final.odb $(CHAN)/final/final.def $(CHAN)/final/final.v $(CHAN)/fi
 
 # timing views of the routed partition, one corner a session
 VIEW_CORNERS := SS TT FF
-# and the budget view at SS, for the top's repair stages
+# and the budget views at SS and FF, for the top's repair stages
 CHAN_VIEWS := $(CHAN)/views/creq_chan.lef $(VIEW_CORNERS:%=$(CHAN)/views/creq_chan_%.lib) \
-	$(CHAN)/views/budget/creq_chan_SS.lib
+	$(CHAN)/views/budget/creq_chan_SS.lib $(CHAN)/views/budget/creq_chan_FF.lib
 STAMP_views_creq_chan = $(CHAN)/final/final.odb flow/views.tcl flow/budget_view.py $(FLOW_SETTINGS) $(CHAN_SDC) \
 	build/grade/grade.tcl
 $(STAMPS)/views_creq_chan.sha: $(CHAN)/final/final.odb
@@ -92,8 +92,12 @@ $(CHAN_VIEWS) &: $(STAMPS)/views_creq_chan.sha
 			|| { tail -n 40 $(CHAN)/views/views_$$corner.log; echo "creq_chan views failed, see $(CHAN)/views/views_$$corner.log"; exit 1; }; \
 	done
 	@mkdir -p $(CHAN)/views/budget
-	$(PYTHON) flow/budget_view.py --lib $(CHAN)/views/creq_chan_SS.lib --slacks $(CHAN)/views/port_slack_SS.txt \
-		--grade $(BUILD)/grade/grade.tcl --out $(CHAN)/views/budget/creq_chan_SS.lib
+	@for corner in SS FF; do \
+		echo "$(PYTHON) flow/budget_view.py --corner $$corner"; \
+		$(PYTHON) flow/budget_view.py --corner $$corner --lib $(CHAN)/views/creq_chan_$$corner.lib \
+			--slacks $(CHAN)/views/port_slack_$$corner.txt --grade $(BUILD)/grade/grade.tcl \
+			--out $(CHAN)/views/budget/creq_chan_$$corner.lib || exit 1; \
+	done
 
 # this view of the placed partition serves the top's synthesis
 STAMP_abstract_creq_chan = $(CHAN)/place/place.odb flow/abstract.tcl $(FLOW_SETTINGS) $(CHAN_SDC)

@@ -95,8 +95,28 @@ proc swap_back {from to} {
         if {[worst_output $inst slack_max] < $::vt_recovery_slack} {
             continue
         }
+        # the cells that drive this one see a new input load
+        set drivers {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set pin [sta::db_to_sta_pin $other]
+                    lappend drivers $pin [get_property $pin slack_max]
+                }
+            }
+        }
         replace_cell [get_cells $name] [get_lib_cells */$new]
-        if {[worst_output $inst slack_max] < $::vt_recovery_slack || [worst_output $inst slew_max] > $slew_limit} {
+        set worse 0
+        foreach {pin before} $drivers {
+            set after [get_property $pin slack_max]
+            if {$before ne "" && $after ne "" && $after < min($before, $::vt_recovery_slack) - 0.01} {
+                set worse 1
+            }
+        }
+        if {$worse || [worst_output $inst slack_max] < $::vt_recovery_slack || [worst_output $inst slew_max] > $slew_limit} {
             replace_cell [get_cells $name] [get_lib_cells */$old]
             incr restored
         } else {
@@ -158,9 +178,8 @@ for {set pass 0} {$pass < 3 && [sta::max_slew_violation_count] > [dict get $befo
 set after [concat [timing_figures $repair_corners] [list leakage_nw [format %.1f [cell_leakage]]] [vt_counts]]
 
 # no end may fall below where it stood or below the recovery slack, whichever
-# is lower; a swap also changes the load on the cells before it, which the
-# cell's own check doesn't see, so 2 ps are allowed for that
-set setup_floor [expr {min([dict get $before wns_ps], $vt_recovery_slack - 2)}]
+# is lower
+set setup_floor [expr {min([dict get $before wns_ps], $vt_recovery_slack) - 0.05}]
 if {[dict get $after wns_ps] < $setup_floor} {
     stage_failed "setup fell to [dict get $after wns_ps] ps from [dict get $before wns_ps]"
 }

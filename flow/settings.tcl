@@ -23,7 +23,8 @@ set dont_use {*xp*_ASAP7* *x1p5_ASAP7* DFFHQx4* SDFL* DFFLQN* DFFLQx4* DHL* DLL*
 # BUFx2 within the 80 ps limit, so its link buses take fewer of them
 array set level_dont_use {creq_chan {} creq_top {BUFx2_ASAP7* BUFx3_ASAP7*}}
 # the kit's delay cells, about 2.5 times a BUFx2's delay at FF, are freed for
-# hold repair alone
+# hold repair alone; with HB3xp67 and HB4xp67 alone, their delay at SS took
+# the setup margin of the sample inputs and the top's symbol outputs
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # floorplan
@@ -200,7 +201,7 @@ set slew_margin 10
 array set route_slew_margin {creq_chan 10 creq_top 25}
 set cap_margin 10
 # hold is closed 6 ps past zero, because flat timing of the top reads it 4 to 6 ps worse
-set hold_margin 6
+array set hold_margins {creq_chan 6 creq_top 6}
 # placement estimates read hold about 20 ps worse at FF than the extracted
 # layout, so the tree's repair stops this far short of the margin and the
 # repairs on global routes and extracted wires close the rest
