@@ -194,6 +194,12 @@ proc read_tree_constraints {} {
         # first sign-off of the run read 108 ps of slew on them
         unset_case_analysis [get_ports $::scan_mode]
         set_false_path -setup -from [get_ports $::scan_mode]
+        # flat timing counts the top's own clk chain output from the mean
+        # arrival of every register, the partitions' too, and read it 49 ps
+        # worse than the top alone (-29.0 ps on top flow run 75), so the
+        # layout holds that port 60 ps tighter than its constraint
+        set_output_delay {*}[at_mean_arrival clk] -max [expr {$::scan_out_budget + $::flat_scan_out_allowance}] \
+            [get_ports "scan_out\\\[$::scan_first_port(creq_top)\\\]"]
     }
 }
 

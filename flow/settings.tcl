@@ -142,6 +142,10 @@ array set scan_chains {creq_chan 4 creq_top 2}
 array set scan_first_port {creq_chan 0 creq_top 16}
 set scan_enable scan_en
 set scan_mode scan_mode
+# the functional constraints' output delay of the top's scan_out ports on clk,
+# and what the layout adds to it for flat timing
+set scan_out_budget 94
+set flat_scan_out_allowance 60
 
 # spare cells, in clusters on a grid of each level's core; cells by drive and
 # function, x1 to x4, tie cells last
