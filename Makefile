@@ -26,6 +26,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include formal/formal.mk
 
 # stage inputs
 STAMP_synth_creq_chan = tools/synth.tcl designs/creq_chan.json $(RTL_CHAN) constraints/common.sdc \

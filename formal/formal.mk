@@ -1,0 +1,61 @@
+# machine proofs of the mutants that the bench leaves and the run record
+# argues equivalent, each beside a twin that is not equivalent
+# every proof runs one solver process; make -j decides how many run at once
+
+FORMAL := $(BUILD)/formal
+FORMAL_RUN := formal/run_proof.sh
+
+MUTANT_PROOFS := sequencer_ctrl means_sign_bit sequencer_fresh sequencer_fetch_word
+
+# sources of each changed copy
+FORMAL_SEQUENCER := rtl/top/lock_sequencer.sv rtl/lib/clock_gate.sv
+FORMAL_ENGINE := rtl/lib/clock_gate.sv rtl/lib/mem_means.sv rtl/lib/mem_locked.sv rtl/top/lock_sequencer.sv \
+	rtl/top/lock_engine.sv
+FORMAL_SOURCES_sequencer_ctrl := $(FORMAL_SEQUENCER)
+FORMAL_SOURCES_sequencer_fresh := $(FORMAL_SEQUENCER)
+FORMAL_SOURCES_sequencer_fetch_word := $(FORMAL_SEQUENCER)
+FORMAL_SOURCES_means_sign_bit := $(FORMAL_ENGINE)
+
+# proofs whose assumptions another proof shows
+FORMAL_NEEDS_sequencer_fresh := engine_lemmas
+FORMAL_NEEDS_sequencer_fetch_word := engine_lemmas
+
+.PHONY: mutant-proofs mutant-proofs-selftest
+
+mutant-proofs: $(MUTANT_PROOFS:%=$(FORMAL)/%.proved)
+	@echo "mutant-proofs: all $(words $(MUTANT_PROOFS)) mutants proved equivalent"
+
+mutant-proofs-selftest: $(MUTANT_PROOFS:%=$(FORMAL)/%_twin.failed) $(FORMAL)/engine_lemmas_twin.failed
+	@echo "mutant-proofs-selftest: every twin failed its proof"
+
+FORMAL_INPUTS = formal/$(1).sby $(wildcard formal/*.sv formal/*.svh formal/models/*.v) $(RTL_TOP) rtl/chan/chan_regs.sv \
+	$(FORMAL_RUN)
+
+# a proof and its twin, each on a changed copy of the RTL renamed beside the original
+define FORMAL_PROOF
+$(FORMAL)/src/$(1).sv $(FORMAL)/src/$(1)_twin.sv: $(FORMAL)/src/%.sv: formal/mutants/%.patch formal/mutant_copy.sh \
+		$(FORMAL_SOURCES_$(1))
+	formal/mutant_copy.sh $$< $$@ _mutant $(FORMAL_SOURCES_$(1))
+
+$(FORMAL)/$(1).proved: $(call FORMAL_INPUTS,$(1)) $(FORMAL)/src/$(1).sv $(FORMAL_NEEDS_$(1):%=$(FORMAL)/%.proved)
+	$(FORMAL_RUN) $(1) mutant $(FORMAL)/$(1) PASS
+	@touch $$@
+
+$(FORMAL)/$(1)_twin.failed: $(call FORMAL_INPUTS,$(1)) $(FORMAL)/src/$(1)_twin.sv
+	$(FORMAL_RUN) $(1) twin $(FORMAL)/$(1)_twin FAIL
+	@touch $$@
+endef
+
+$(foreach proof,$(MUTANT_PROOFS),$(eval $(call FORMAL_PROOF,$(proof))))
+
+# the engine's promises to its sequencers; its twin keeps the module names
+$(FORMAL)/src/engine_lemmas_twin.sv: formal/mutants/engine_lemmas_twin.patch formal/mutant_copy.sh rtl/top/lock_engine.sv
+	formal/mutant_copy.sh $< $@ "" rtl/top/lock_engine.sv
+
+$(FORMAL)/engine_lemmas.proved: $(call FORMAL_INPUTS,engine_lemmas)
+	$(FORMAL_RUN) engine_lemmas proof $(FORMAL)/engine_lemmas PASS
+	@touch $@
+
+$(FORMAL)/engine_lemmas_twin.failed: $(call FORMAL_INPUTS,engine_lemmas) $(FORMAL)/src/engine_lemmas_twin.sv
+	$(FORMAL_RUN) engine_lemmas twin $(FORMAL)/engine_lemmas_twin FAIL
+	@touch $@

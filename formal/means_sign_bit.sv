@@ -1,0 +1,122 @@
+// original and changed engine side by side on the same free inputs
+module means_sign_bit (
+  input logic              clk,
+  input logic              rst_n,
+  input logic              sel,
+  input logic              write,
+  input logic [11:2]       addr,
+  input logic [31:0]       wdata,
+  input logic [3:0]        lck_valid,
+  input logic [3:0][15:0]  lck_mean,
+  input logic [3:0]        lck_sat,
+  input logic [3:0]        engine_ack,
+  input logic [3:0][31:0]  engine_rdata,
+  input logic [15:0]       means_low,
+  input logic [15:0]       means_high_original,
+  input logic [15:0]       means_high_changed,
+  input logic [63:0]       locked_data
+);
+
+  lock_engine #(.N_TAPS(4)) original (
+    .clk, .rst_n, .scan_en(1'b0), .sel, .write, .addr, .wdata, .rdata(), .err(),
+    .lck_valid, .lck_mean, .lck_sat, .lck_ack(), .lck_centre(), .lck_boost(), .lck_ul(), .lck_ll(),
+    .engine_own(), .engine_req(), .engine_write(), .engine_addr(), .engine_wdata(), .engine_ack, .engine_rdata,
+    .lock_event(), .reacquire_event(), .rollback_event(), .start_fail(), .start_fail_chan()
+  );
+
+  lock_engine_mutant #(.N_TAPS(4)) changed (
+    .clk, .rst_n, .scan_en(1'b0), .sel, .write, .addr, .wdata, .rdata(), .err(),
+    .lck_valid, .lck_mean, .lck_sat, .lck_ack(), .lck_centre(), .lck_boost(), .lck_ul(), .lck_ll(),
+    .engine_own(), .engine_req(), .engine_write(), .engine_addr(), .engine_wdata(), .engine_ack, .engine_rdata,
+    .lock_event(), .reacquire_event(), .rollback_event(), .start_fail(), .start_fail_chan()
+  );
+
+  logic first = 1'b1;
+
+  always_ff @(posedge clk) first <= 1'b0;
+
+  // power-up: reset in the first cycle, both engines in the same unknown state
+  `define ENGINE_REGISTER(name) assume (original.name == changed.name);
+  `define SEQUENCER_REGISTER(name) assume (original.gen_sequencer[c].u_sequencer.name == changed.gen_sequencer[c].u_sequencer.name);
+
+  always_comb begin
+    if (first) begin
+      assume (!rst_n);
+      `include "engine_state.svh"
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : gen_start
+    always_comb begin
+      if (first) begin
+        `include "sequencer_state.svh"
+      end
+    end
+  end
+
+  // memories
+  // both last-locked memories return the same free word, and both means
+  // memories the same free bits 15:0 with bits 31:16 free in each; real
+  // memories do so as long as both copies drive them alike, asserted below
+  assign original.u_locked.u_macro.free = locked_data;
+  assign changed.u_locked.u_macro.free = locked_data;
+  assign original.u_means.u_macro.free = {means_high_original, means_low};
+  assign changed.u_means.u_macro.free = {means_high_changed, means_low};
+
+  always_comb begin
+    assert (original.u_locked.u_macro.ce_in == changed.u_locked.u_macro.ce_in);
+    if (original.u_locked.u_macro.ce_in) begin
+      assert (original.u_locked.u_macro.we_in == changed.u_locked.u_macro.we_in);
+      assert (original.u_locked.u_macro.addr_in == changed.u_locked.u_macro.addr_in);
+      if (original.u_locked.u_macro.we_in) begin
+        assert (original.u_locked.u_macro.wd_in == changed.u_locked.u_macro.wd_in);
+      end
+    end
+    assert (original.u_means.u_macro.ce_in == changed.u_means.u_macro.ce_in);
+    if (original.u_means.u_macro.ce_in) begin
+      assert (original.u_means.u_macro.we_in == changed.u_means.u_macro.we_in);
+      assert (original.u_means.u_macro.addr_in == changed.u_means.u_macro.addr_in);
+      if (original.u_means.u_macro.we_in) begin
+        assert (original.u_means.u_macro.wd_in[15:0] == changed.u_means.u_macro.wd_in[15:0]);
+      end
+    end
+  end
+
+  // outputs
+  always_comb begin
+    assert (original.rdata == changed.rdata);
+    assert (original.err == changed.err);
+    assert (original.lck_ack == changed.lck_ack);
+    assert (original.lck_centre == changed.lck_centre);
+    assert (original.lck_boost == changed.lck_boost);
+    assert (original.lck_ul == changed.lck_ul);
+    assert (original.lck_ll == changed.lck_ll);
+    assert (original.engine_own == changed.engine_own);
+    assert (original.engine_req == changed.engine_req);
+    assert (original.engine_write == changed.engine_write);
+    assert (original.engine_addr == changed.engine_addr);
+    assert (original.engine_wdata == changed.engine_wdata);
+    assert (original.lock_event == changed.lock_event);
+    assert (original.reacquire_event == changed.reacquire_event);
+    assert (original.rollback_event == changed.rollback_event);
+    assert (original.start_fail == changed.start_fail);
+    assert (original.start_fail_chan == changed.start_fail_chan);
+  end
+
+  // every register equal, which makes the outputs' equality inductive
+  `undef ENGINE_REGISTER
+  `undef SEQUENCER_REGISTER
+  `define ENGINE_REGISTER(name) assert (original.name == changed.name);
+  `define SEQUENCER_REGISTER(name) assert (original.gen_sequencer[c].u_sequencer.name == changed.gen_sequencer[c].u_sequencer.name);
+
+  always_comb begin
+    `include "engine_state.svh"
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : gen_same
+    always_comb begin
+      `include "sequencer_state.svh"
+    end
+  end
+
+endmodule
