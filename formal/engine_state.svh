@@ -1,4 +1,5 @@
-// every register of an engine outside its sequencers
+// every register of an engine outside its sequencers, less old_mean and
+// channel 1's history pointer
 `ENGINE_REGISTER(state)
 `ENGINE_REGISTER(scan)
 `ENGINE_REGISTER(chan)
@@ -9,7 +10,6 @@
 `ENGINE_REGISTER(sat_in)
 `ENGINE_REGISTER(mean)
 `ENGINE_REGISTER(sat)
-`ENGINE_REGISTER(old_mean)
 `ENGINE_REGISTER(product_high)
 `ENGINE_REGISTER(product_low)
 `ENGINE_REGISTER(avg_round)
@@ -49,8 +49,5 @@
 `ENGINE_REGISTER(gen_bank[2].return_count)
 `ENGINE_REGISTER(gen_bank[3].return_count)
 `ENGINE_REGISTER(gen_bank[0].position)
-`ifndef POINTER_1_DIFFERS
-`ENGINE_REGISTER(gen_bank[1].position)
-`endif
 `ENGINE_REGISTER(gen_bank[2].position)
 `ENGINE_REGISTER(gen_bank[3].position)

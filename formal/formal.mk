@@ -1,11 +1,12 @@
 # machine proofs of the mutants that the bench leaves and the run record
 # argues equivalent, each beside a twin that is not equivalent
-# every proof runs one solver process; make -j decides how many run at once
+# the proofs run one at a time, so that a proof by PDR takes one core and one
+# by k-induction two, its base case and its induction step
 
 FORMAL := $(BUILD)/formal
 FORMAL_RUN := formal/run_proof.sh
 
-MUTANT_PROOFS := sequencer_ctrl means_sign_bit sequencer_fresh sequencer_fetch_word
+MUTANT_PROOFS := sequencer_ctrl means_sign_bit sequencer_fresh sequencer_fetch_word history_pointer
 
 # sources of each changed copy
 FORMAL_SEQUENCER := rtl/top/lock_sequencer.sv rtl/lib/clock_gate.sv
@@ -15,6 +16,7 @@ FORMAL_SOURCES_sequencer_ctrl := $(FORMAL_SEQUENCER)
 FORMAL_SOURCES_sequencer_fresh := $(FORMAL_SEQUENCER)
 FORMAL_SOURCES_sequencer_fetch_word := $(FORMAL_SEQUENCER)
 FORMAL_SOURCES_means_sign_bit := $(FORMAL_ENGINE)
+FORMAL_SOURCES_history_pointer := $(FORMAL_ENGINE)
 
 # proofs whose assumptions another proof shows
 FORMAL_NEEDS_sequencer_fresh := engine_lemmas
@@ -22,10 +24,13 @@ FORMAL_NEEDS_sequencer_fetch_word := engine_lemmas
 
 .PHONY: mutant-proofs mutant-proofs-selftest
 
-mutant-proofs: $(MUTANT_PROOFS:%=$(FORMAL)/%.proved)
+# every proof runs, whichever fails, and the target fails if one did
+mutant-proofs:
+	$(MAKE) -j1 -k $(MUTANT_PROOFS:%=$(FORMAL)/%.proved)
 	@echo "mutant-proofs: all $(words $(MUTANT_PROOFS)) mutants proved equivalent"
 
-mutant-proofs-selftest: $(MUTANT_PROOFS:%=$(FORMAL)/%_twin.failed) $(FORMAL)/engine_lemmas_twin.failed
+mutant-proofs-selftest:
+	$(MAKE) -j1 -k $(MUTANT_PROOFS:%=$(FORMAL)/%_twin.failed) $(FORMAL)/engine_lemmas_twin.failed
 	@echo "mutant-proofs-selftest: every twin failed its proof"
 
 FORMAL_INPUTS = formal/$(1).sby $(wildcard formal/*.sv formal/*.svh formal/models/*.v) $(RTL_TOP) rtl/chan/chan_regs.sv \

@@ -43,6 +43,8 @@ module means_sign_bit (
     if (first) begin
       assume (!rst_n);
       `include "engine_state.svh"
+      `ENGINE_REGISTER(old_mean)
+      `ENGINE_REGISTER(gen_bank[1].position)
     end
   end
 
@@ -111,6 +113,8 @@ module means_sign_bit (
 
   always_comb begin
     `include "engine_state.svh"
+    `ENGINE_REGISTER(old_mean)
+    `ENGINE_REGISTER(gen_bank[1].position)
   end
 
   for (genvar c = 0; c < 4; c++) begin : gen_same
