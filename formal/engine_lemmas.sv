@@ -1,4 +1,3 @@
-// what the engine promises each sequencer, on free inputs
 module engine_lemmas (
   input logic              clk,
   input logic              rst_n,
@@ -50,8 +49,8 @@ module engine_lemmas (
       end
     end
 
-    // a sequence starts only on an idle sequencer, the memory grants only a
-    // requester, and a request is granted by its fourth cycle
+    // a sequence starts only on an idle sequencer, and the memory grants
+    // only a requester and by its fourth cycle
     always_comb begin
       if (!first) begin
         assert (!(start && u_engine.job_busy[c]));

@@ -1,5 +1,4 @@
-// every register of an engine outside its sequencers, less old_mean and
-// channel 1's history pointer
+// engine registers outside the sequencers, less old_mean and channel 1's pointer
 `ENGINE_REGISTER(state)
 `ENGINE_REGISTER(scan)
 `ENGINE_REGISTER(chan)

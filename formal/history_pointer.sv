@@ -1,5 +1,3 @@
-// original and changed engine side by side on the same free inputs, with
-// channel 1's words of each means memory held in the wrapper
 module history_pointer (
   input logic              clk,
   input logic              rst_n,
@@ -38,10 +36,10 @@ module history_pointer (
   );
 
   // means memories
-  // channel 1's 64 words of bits 15:0 are real in each copy; the other
-  // channels' words read the same free value in both, and bits 31:16 are free
-  // in each, which real memories match as long as both copies access the other
-  // channels' words alike, asserted below
+  // Bits 15:0 of channel 1's 64 words are held here for each copy. The other
+  // channels' words read one free value in both copies, and bits 31:16 are free
+  // in each. Real memories return as much only while both copies access the
+  // other channels' words alike, which is asserted.
   logic        access_original;
   logic        access_changed;
   logic        store_original;
@@ -80,10 +78,10 @@ module history_pointer (
   assign original.u_locked.u_macro.free = locked_data;
   assign changed.u_locked.u_macro.free = locked_data;
 
-  // where each copy writes channel 1's next mean
-  // the changed pointer reads inverted in bit 0 from the history write to the
-  // write-back, since its register advances from the inverted bit and takes it
-  // back at the write-back
+  // next write of channel 1
+  // The changed pointer is off by bit 0 from the history write to the
+  // write-back, because its register advances from the inverted bit and takes
+  // the inverted bit back at the write-back.
   logic       serving;
   logic [5:0] next_original;
   logic [5:0] next_changed;
@@ -172,11 +170,11 @@ module history_pointer (
   end
 
   // invariant
-  // every register equal but channel 1's pointer and old_mean; channel 1's
-  // last span words equal at the same distance behind each copy's next write;
-  // its fill count never more than span, so that a sum that subtracts reads a
-  // word 50 writes back from within the span; old_mean equal wherever the sum
-  // may use it
+  // Every register is equal except channel 1's pointer and old_mean. Channel
+  // 1's last span words are equal at the same distance behind each copy's next
+  // write, and its fill count never exceeds span, so a sum that subtracts reads
+  // a word 50 writes back from within the span. old_mean is equal wherever the
+  // sum can use it.
   `undef ENGINE_REGISTER
   `undef SEQUENCER_REGISTER
   `define ENGINE_REGISTER(name) assert (original.name == changed.name);

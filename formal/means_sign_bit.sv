@@ -1,4 +1,3 @@
-// original and changed engine side by side on the same free inputs
 module means_sign_bit (
   input logic              clk,
   input logic              rst_n,
@@ -57,9 +56,9 @@ module means_sign_bit (
   end
 
   // memories
-  // both last-locked memories return the same free word, and both means
-  // memories the same free bits 15:0 with bits 31:16 free in each; real
-  // memories do so as long as both copies drive them alike, asserted below
+  // Both last-locked memories return one free word, and both means memories
+  // one free value in bits 15:0 with bits 31:16 free in each. Real memories
+  // return as much only while both copies drive them alike, which is asserted.
   assign original.u_locked.u_macro.free = locked_data;
   assign changed.u_locked.u_macro.free = locked_data;
   assign original.u_means.u_macro.free = {means_high_original, means_low};

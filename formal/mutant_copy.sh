@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# mutant_copy.sh PATCH OUT SUFFIX FILE...
-# applies PATCH to a copy of rtl/ and writes the named files as one source
-# OUT, with every module they define renamed NAME_SUFFIX unless SUFFIX is empty
 set -euo pipefail
 
 patch_file=$1
@@ -19,6 +16,8 @@ for file in "$@"; do
   sources+=("$tree/$file")
 done
 
+# the changed copy stands beside the original in one design, so its modules
+# take new names
 mkdir -p "$(dirname "$out")"
 if [ -n "$suffix" ]; then
   modules=$(sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' "${sources[@]}" | paste -sd '|')

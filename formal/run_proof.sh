@@ -1,8 +1,4 @@
 #!/usr/bin/env bash
-# run_proof.sh NAME TASK DIR EXPECT
-# runs task TASK of formal/NAME.sby in DIR and prints its verdict line; exits
-# 0 only when SymbiYosys ends with EXPECT (PASS or FAIL), so a time-out, an
-# undecided proof or an error always fails
 set -uo pipefail
 
 name=$1
@@ -20,4 +16,6 @@ seconds=$(( $(date +%s) - start ))
 
 summary=$(grep -o 'summary: .*\(successful proof\|returned\|failed assertion\).*' "$log" | sed 's/^summary: //' | paste -sd ';' -)
 echo "PROOF $name $task: $status in $seconds s ($summary)"
+
+# a time-out, an undecided proof or an error matches neither PASS nor FAIL
 [ "$status" = "$expect" ]

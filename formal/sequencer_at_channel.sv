@@ -1,6 +1,3 @@
-// original and changed sequencer on the same inputs, with the real
-// arbiter and register block of their channel and the resets as the top
-// gives them; the engine's side is free within what engine_lemmas proves
 module sequencer_at_channel (
   input logic        clk,
   input logic        rst_n,
@@ -38,9 +35,7 @@ module sequencer_at_channel (
   logic        cfg_ack;
   logic [31:0] cfg_rdata;
 
-  // resets
-  // core_rst_n from the top's synchronizer, the arbiter's chan_rst_n one flop
-  // later and the register block's reset_n one more flop later, as in the partition
+  // resets as the top and the partition give them
   reset_sync u_reset_core (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -154,7 +149,7 @@ module sequencer_at_channel (
     end
   end
 
-  // the engine, as engine_lemmas proves it
+  // the engine's side, as engine_lemmas proves it
   always_comb begin
     if (!first) begin
       assume (!(start && original.busy));

@@ -1,4 +1,3 @@
-// original and changed sequencer side by side on the same free inputs
 module sequencer_ctrl (
   input logic        clk,
   input logic        rst_n,

@@ -1,4 +1,4 @@
-// the kit's integrated clock gate: enable latched while CLK is low
+// the kit's integrated clock gate, enable latched while CLK is low
 module ICGx1_ASAP7_75t_R (
   input  CLK,
   input  ENA,
