@@ -112,6 +112,16 @@ $(CHAN)/place/place.png: $(STAMPS)/picture_creq_chan.sha
 		> $(CHAN)/place/picture.log 2>&1 || { tail -n 20 $(CHAN)/place/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written, see $(CHAN)/place/picture.log"; exit 1; }
 
+# pictures of the routed levels, for the README and the physical plan
+.PHONY: pictures-final
+pictures-final: $(CHAN)/final/final.def $(TOP)/final/final.def
+	@for level in creq_chan creq_top; do \
+		LEVEL=$$level STAGE=final WIDTH=$$([ $$level = creq_top ] && echo 500 || echo 600) BUILD_DIR=$(BUILD) \
+			QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/picture.tcl > $(BUILD)/$$level/final/picture.log 2>&1 \
+			|| { tail -n 20 $(BUILD)/$$level/final/picture.log; exit 1; }; \
+		test -s $(BUILD)/$$level/final/final.png || { echo "no picture of $$level written"; exit 1; }; \
+	done
+
 # top
 # the top's layout places the routed partition's views, which sign-off reads too
 TOP_PARTITION_VIEWS := $(CHAN)/views/creq_chan.lef $(CHAN)/views/creq_chan_SS.lib
