@@ -4,6 +4,11 @@ Release 1.2: a metal-only change
 
 Release 1.2 adds the ``START_FAIL`` interrupt (``IRQ_STATUS[15:12]``, ``IRQ_ENABLE[15:12]``) and ``CONFIG.REVISION`` (specification, *Engine details*; interface specification, *Top registers*), made as a change after tape-out is made: on release 1.1's routed top (top flow run 52 with partition flow run 51), in the metal and via layers alone, with the spare cells that release 1.1 placed. The partition does not change. Figures are the flow's, with its extraction, at SS for setup and FF for hold, unless they are marked as the sign-off command's or a check's. The change's layout is top flow run 53; runs 54 and 55 were trials in folders of their own.
 
+.. figure:: ../doc/images/creq_top_eco.png
+   :width: 100%
+
+   Release 1.2's change over the top's north block, from top flow run 53 at the tag ``v1.2``: the nets that the change touched on M2 and M3, and the 75 spares in use. Its nets from cluster to cluster, 20 to 100 um, carry the transitions that fail.
+
 The change in the RTL
 =====================
 

@@ -4,6 +4,11 @@ Release 1.2.1: an all-layer change
 
 Release 1.2.1 has release 1.2's function (the patch ``eco/start_fail_irq.patch`` frozen at 99f2360, the same register map, ``CONFIG.REVISION`` 1), made on all layers of release 1.1's routed top with new library cells, and keeps release 1.1's placement, clock tree, ports and pins. Release 1.2's metal-only change could not meet the 80 ps data transition with release 1.1's spare cells (run record *Release 1.2: a metal-only change*, design review DR-32), and it stands as recorded, tagged ``v1.2`` and not signed off. The partition does not change, and ``rtl/`` does not change. Figures are the flow's, with its extraction, at SS for setup and FF for hold, unless they are marked as the sign-off command's or a check's. The change's layout is top flow run 61; runs 59 and 60 were trials.
 
+.. figure:: ../doc/images/creq_top_121.png
+   :width: 100%
+
+   Release 1.2.1's change over the top's north block (x = 55 to 182 um, y = 318 to 366 um), drawn by ``flow/eco_picture.tcl`` (``make eco-picture`` at the tag ``v1.2.1``) from top flow run 61: the 130 nets that the change routed highlighted over release 1.1's wiring on M2 and M3, and the 66 new cells and 8 spare flops in use selected.
+
 The base
 ========
 

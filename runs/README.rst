@@ -751,3 +751,183 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 22,168 (66 added)
      - 130 nets routed, 15 of them released from over new cells; sign-off +30.7 / +4.7 ps, no pin over 80 ps; both port checks pass
      - :doc:`010-release-1.2.1-all-layer-change`
+   * - 62
+     - ``creq_chan`` of release 1.3, first trial: ``SDFHx2`` to ``SDFHx4`` free, the delay cells for hold, the tree's hold repair 15 ps short, flavours swapped back
+     - 17098e9 with the flow changes of 44085db, release 1.2.1's spare plan
+     - GDS; ``--only slack,electrical``
+     - +19.9
+     - 0
+     - +15.0 / +7.2 at FF
+     - 0
+     - 0
+     - 31,420 (30,908 without spares)
+     - SLVT 3.0%; sign-off +17.3 / +7.1 ps; the ECO stage adds no cell (727 on run 51)
+     - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 63
+     - ``creq_top`` on 62, the same measures, 30 um channel
+     - as 62
+     - GDS
+     - +20.0
+     - 0
+     - +25.2 / +10.2 at FF
+     - 0
+     - 0
+     - 20,321 (19,937 without spares)
+     - SLVT 1.5%; not kept
+     - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 64
+     - trial of 63: 23.76 um channel, signal wires priced at the link buses' routed layers (23.3 ohm, 0.162 fF per um)
+     - as 62, settings changed, not kept
+     - ECO; the flavour stage failed
+     - -1.0
+     - -1.9
+     - +21.2 / +7.6 at FF
+     - 0 (tightest 118%)
+     - not recorded
+     - 21,364 at the route stage
+     - the repair on global routes found 562 slew misses and 202 long wires and added 2,503 cells; 22 slew misses after the flavour swap; not kept
+     - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 65
+     - trial of 63: 23.76 um channel, repeaters from ``BUFx4`` up
+     - 44085db
+     - GDS; ``--only slack,electrical``
+     - +2.0
+     - 0
+     - +26.6 / +9.6 at FF
+     - 0
+     - 0
+     - 19,992 (19,608 without spares)
+     - 3,209 link repeaters (4,206); sign-off +11.3 / +9.1 ps; the top's side of ``cfg_rdata`` 735.1 ps against 735 and of ``rst_n`` 39.9 ps against a hold budget of 40; not kept
+     - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 66
+     - ``creq_chan`` with the spare plan for a new base and ``HB3xp67`` and ``HB4xp67`` alone for hold
+     - merge of the spare plan, settings changed
+     - GDS
+     - +6.1
+     - 0
+     - +18.5 / +4.4 at FF
+     - 0
+     - 0
+     - 31,385 (30,841 without spares)
+     - the delay cells' SS delay took the sample inputs' setup margin; not kept
+     - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 67
+     - ``creq_top`` on 66
+     - as 66
+     - GDS
+     - +14.9
+     - 0
+     - +20.6 / +8.7 at FF
+     - 0
+     - 0
+     - 20,340 (19,626 without spares)
+     - the top's side of ``sym_i`` 579.9 ps against 575; not kept
+     - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 68
+     - ``creq_chan`` with the spare plan and all four delay cells
+     - as 66, settings changed
+     - GDS; whole sign-off run 14
+     - +16.9
+     - 0
+     - +18.2 / +4.8 at FF
+     - 0
+     - 0
+     - 31,493 (30,949 without spares)
+     - sign-off +15.5 / +5.4 ps, every check but ``record``; power 15.016 mW
+     - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 69
+     - ``creq_top`` on 68
+     - as 68
+     - GDS
+     - +20.1
+     - 0
+     - +20.3 / +6.4 at FF
+     - 0
+     - 0
+     - 21,059 (20,345 without spares)
+     - the top's side of ``lck_boost`` and ``rst_n`` into ``u_chan0`` 32.6 and 26.2 ps against their hold budget of 40; not kept
+     - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 70
+     - trial of 69: the top's hold closed 24 ps past zero
+     - as 68, settings changed, not kept
+     - GDS
+     - +20.1
+     - 0
+     - +40.8 / +19.4 at FF
+     - 0
+     - 0
+     - 21,528 (20,814 without spares)
+     - 1,408 hold buffers; ``cfg_wdata`` and ``rst_n`` still short of their hold budget; not kept
+     - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 71
+     - ``creq_top`` on 68 with the budget view at FF
+     - a1eeaf2 before its last change
+     - GDS
+     - +20.0
+     - 0
+     - +20.2 / +7.1 at FF
+     - 0
+     - 0
+     - 21,429 (20,715 without spares)
+     - every port and hold budget met; flat setup -29.0 ps on the top's ``scan_out[16]``
+     - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 72
+     - trial of 71: the top's repair after placement at the routing stage's 25% slew margin
+     - as 71, settings changed, not kept
+     - GDS
+     - +20.1
+     - 0
+     - +19.8 / +6.1 at FF
+     - 0
+     - 0
+     - 22,351 (21,637 without spares)
+     - still 1,661 link repeaters added on global routes; ``sym_q`` 581.0 ps against 575; not kept
+     - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 73
+     - trial of 71 in a folder of its own: the samples keep their real arcs in the budget view at SS
+     - as 71, not kept
+     - ECO; the flavour stage failed
+     - -9.6
+     - -9.6
+     - +13.1 / +4.9 at FF
+     - 0
+     - 0
+     - 21,381 at the route stage
+     - the repair on global routes started at -134 ps on ``cfg_rdata`` into ``u_bridge``; not kept
+     - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 74
+     - trial of 73: no field cluster on the mouth of the east channel
+     - as 73, spare step changed, not kept
+     - ECO; the flavour stage failed
+     - +2.1
+     - 0
+     - +23.6 / +7.8 at FF
+     - 0 (tightest 119%)
+     - 0
+     - 20,879 at the route stage
+     - not kept
+     - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 75
+     - 71 with the flavour swap guarding the cells that drive a swapped cell
+     - a1eeaf2
+     - GDS
+     - +20.0
+     - 0
+     - +20.2 / +7.1 at FF
+     - 0
+     - 0
+     - 21,429 (20,715 without spares)
+     - every port and hold budget met
+     - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 76
+     - release 1.3's layouts: 75 with the top's ``scan_out[16]`` held 60 ps tighter in the layout
+     - b3c6f84
+     - GDS; whole sign-off runs 15 (partition) and 7 (top)
+     - +16.9 (partition), +19.5 (top)
+     - 0
+     - +4.8 / +9.5 at FF
+     - 0
+     - 0
+     - partition 31,493 (30,949 without spares), top 20,394 (19,680 without spares)
+     - flat +16.9 / +7.6 ps; every port and hold budget met
+     - :doc:`011-release-1.3-area-and-power-recovery`
