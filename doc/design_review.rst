@@ -173,5 +173,30 @@ The plan was checked before design work by working concrete cases through it and
      - serious
      - Release 1.2 stays not signed off on it: 164 pins at SS over 80 ps (worst 426 ps, a spare ``NOR2x1`` input), and a trial that chained spare buffers cluster to cluster made setup worse by 200 ps. Release 1.2.1 makes the same change on all layers with new cells sized by the repair, on release 1.1's placement, and has no pin over 80 ps. The physical plan (*Spare plan for a new base*) gives the spare plan that would carry such a change in metal alone: clusters at 11.2 by 12.6 um over the register block with two ``BUFx4`` each, built when a release next places the top anew.
      - ``electrical`` of release 1.2.1's top, whole sign-off run 1 (run record *Release 1.2.1: an all-layer change*); release 1.2's figures in run record *Release 1.2: a metal-only change*
+   * - DR-33
+     - Found by the review of release 1.3's recovery order. A target of 60 hold buffers a partition copy would need about 71 ps less hold delay on each sample pin, which only a looser hold budget or a thinner margin gives.
+     - medium
+     - The target is 130 a copy, with the same hold delay from fewer cells: the kit's delay cells serve hold repair, and the tree's repair on placement estimates stops 15 ps short of the margin (physical plan, *Recovery in release 1.3*).
+     - the cell account (99 hold buffers on the samples of partition flow run 68, 262 on release 1.2.1) and ``make check-port-budgets`` at FF (samples within their hold budget)
+   * - DR-34
+     - Found by the same review. Top targets set by a flat percentage repeat routes that failed before: the buses held to M7 or to M6 and M7 (runs 23 to 29), ``BUFx12f`` every 100 um (389 to 598 slew misses) and repeater chains taken out before global routing (run 45).
+     - medium
+     - The channel's width comes from a global-route trial, and the repeaters are sized from ``BUFx4`` up and spaced by the repair, with no layer or spacing forced. The trial that priced the wires by the routed layers and let the global routes plan the repeaters (top flow run 64) is recorded and not kept.
+     - the global routes of top flow runs 64, 65 and 71 (no overflow at 23.76 um) and the slew figures of the run record *Release 1.3: area and power recovery*
+   * - DR-35
+     - Found by the same review. A missed recovery goal must not read as an unsigned release, nor push a margin away to be met.
+     - minor
+     - A recovery target missed after three well-founded attempts stands as a project row in ``signoff/pending`` with its best figure and cause, and the release is judged by the sign-off runs and the requirements' checks alone.
+     - the release run's verdicts beside ``signoff/pending`` (``runs/release-1.3/``)
+   * - DR-36
+     - Found by the same review. An older release's commit carries its own ``tb/``, so beside the bench locked for release 1.3 its ``lock`` group fails.
+     - minor
+     - The README's table of releases says so: an older release's layouts and hand-off set still rebuild from its commit.
+     - none
+   * - DR-37
+     - Found by the same review. The locked die-area goals would not follow a new outline, and a flavour swap-back at one level to its own +5 ps could leave flat timing under +5 ps.
+     - minor
+     - The goals are tightened to release 1.3's outlines once they land. The swap-back keeps 20 ps of setup at SS on every path through a swapped cell, far above the 5 ps floor, and flat timing is checked on release 1.3.
+     - ``make check-flat-timing`` on release 1.3 (run record *Release 1.3: area and power recovery*)
 
 The phase loop's stage table sums to 11 cycles, which leaves two spare against the bound of 13.

@@ -90,9 +90,9 @@ Both outlines were frozen with the RTL, as the specification gives under *Outlin
      - 138.672 x 72.360
      - 10,034.3
    * - ``creq_top``
-     - 179.280 x 363.960
-     - 181.872 x 368.280
-     - 66,979.8
+     - 172.800 x 363.960
+     - 175.392 x 368.280
+     - 64,593.4
 
 Coordinates below are from the die's lower-left corner. The routed top's DEF places all four partitions in orientation N with their lower-left corners at x = 11.664 um and y = 243.360 (``u_chan0``), 162.960, 82.560 and 2.160 um (``u_chan3``).
 
@@ -110,22 +110,22 @@ The pins of ``creq_top``, from its LEF abstract, are all at the die's edge, each
      - M4
      - 164
      - ``chC_smp_*``
-     - beside each partition, at y = 244.2 to 281.6 (channel 0), 163.7 to 201.2, 83.4 to 120.8 and 2.9 to 40.4 (channel 3)
+     - beside each partition, at y = 244.1 to 287.7 (channel 0), 163.6 to 207.2, 83.3 to 126.9 and 2.8 to 46.4 (channel 3)
    * - east
      - M4
      - 100
      - ``chC_sym_*``
-     - beside each partition, at y = 264.7 to 314.9 (channel 0), 184.3 to 234.5, 103.9 to 154.1 and 23.5 to 73.7 (channel 3)
+     - beside each partition, at y = 262.8 to 314.9 (channel 0), 182.4 to 234.5, 102.0 to 154.1 and 21.6 to 73.7 (channel 3)
    * - north
      - M5
      - 102
      - AHB-Lite, ``irq``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``
-     - x = 117.7 to 162.7, with ``clk`` at 131.292, ``rst_n`` at 128.124, ``hclk`` at 124.668 and ``hresetn`` at 125.436
+     - x = 10.8 to 155.9, with ``clk`` at 127.836, ``rst_n`` at 121.308, ``hclk`` at 121.500 and ``hresetn`` at 121.212
    * - south
      - M5
      - 38
      - ``scan_en``, ``scan_mode``, ``scan_in[17:0]``, ``scan_out[17:0]``
-     - x = 0.7 to 149.1
+     - x = 0.7 to 149.1 (as in release 1.2.1)
    * - over the die
      - M9
      - 57 straps
@@ -491,7 +491,7 @@ The grade tightens the kit for 15 years of outdoor service. Its values stand in 
      - M5 and M6 in the partition, M6 and M7 at the top, at most 25% SLVT
      - the block's own layout flow
 
-On the signed-off layouts SLVT cells make up 15.9% of the partition's 32,304 standard cells and 15.6% of the top's 22,102 (the project's SLVT check).
+On release 1.3's layouts SLVT cells make up 3.3% of the partition's 31,493 standard cells and 1.3% of the top's 20,394 (the project's SLVT check), against 15.9% and 15.6% on release 1.2.1.
 
 The graded Liberty differs from the kit only in its transition limits. The script sets the library's ``default_max_transition`` and every pin's ``max_transition`` to 80 ps, and the limit of every clock input pin to 50 ps, adding one where the kit has none. Derates are not written into the Liberty, so the chip's constraints must apply them, as the set's stand-alone SDC does. The script only tightens. It stops and names the pin when a kit limit is already tighter than the grade, and it refuses settings with an early derate above 1.0 or a late one below 1.0.
 
@@ -511,16 +511,22 @@ Both levels carry spare cells in clusters, so that a later change of function ca
      - spare cells
    * - ``creq_chan``, in each of ``u_chan0`` to ``u_chan3``
      - ``c00`` to ``c31``, 8 x 4 over the core
-     - 2 ``SDFHx1`` on ``clk``, 12 gates, a tie-high and a tie-low
-     - 512 in each copy
+     - 2 ``SDFHx1`` on ``clk``, 13 gates (two ``BUFx4`` among them), a tie-high and a tie-low
+     - 544 in each copy
    * - ``creq_top``
-     - ``n00`` to ``n15``, 8 x 2 over the north block
+     - ``f00`` to ``f23``, a field of 6 x 4 over the register block at 11.2 um across and 12.6 um up, each in two adjacent rows
+     - 2 ``SDFHx1`` on ``clk``, 1 on ``hclk``, 13 gates (two ``BUFx4`` among them) and two ties
+     - 432
+   * - ``creq_top``
+     - ``n00`` to ``n09`` over the rest of the north block
      - 2 ``SDFHx1`` on ``clk``, 1 on ``hclk``, 12 gates and two ties
-     - 272
+     - 170
    * - ``creq_top``
      - ``w0`` to ``w3`` in the west strip and ``e0`` to ``e3`` in the east channel, one beside each partition
      - 12 gates and two ties
      - 112
+
+Release 1.3 builds this plan (physical plan, *Spare plan for a new base* and *Spare plan as built*); releases 1.1 to 1.2.1 had 16 clusters ``n00`` to ``n15`` over the north block, 384 spares at the top and 512 in each partition.
 
 ``LEVEL_spares.txt`` in each level's folder of the hand-off set lists every spare cell with its instance name, cell, lower-left corner in um and orientation, and the manifest lists the file. Every spare is named ``spare_CLUSTER_CELL``, and its inputs are tied to ``spare_CLUSTER_high`` or ``spare_CLUSTER_low``. The spare flip-flops are scan flops on the clock tree and in the chains, with D tied low.
 
@@ -559,14 +565,25 @@ Release 1.2.1 has release 1.2's function and register map, ``CONFIG`` reads 0x00
 
 A chip that took release 1.2's metal layers in a metal-only respin takes release 1.2.1 as a change of all masks.
 
+Release 1.3
+===========
+
+Release 1.3 has release 1.2.1's function and register map (``CONFIG`` reads 0x00000144, as on releases 1.2 and 1.2.1), and places and routes both levels anew to give back area and power (physical plan, *Recovery in release 1.3*; run record *Release 1.3: area and power recovery*). For an integrator:
+
+- The top's die is 175.392 by 368.280 um (64,593.4 um2), 6.48 um narrower, because the east channel narrows from 30.24 to 23.76 um. Its east edge, with the symbol pins, moves 6.48 um west. The partitions keep their places, and the partition's outline, pins and pin order are release 1.2.1's.
+- The top's pins move along their edges: the sample and symbol pins by up to 6 um, the north edge's AHB-Lite, clock and reset pins spread over x = 10.8 to 155.9 um (table above). The scan pins stand where they stood.
+- The M8 and M9 mesh follows the new outline, and the bumps of the power sources lie in four columns for each rail at the same 50 um pitch.
+- Every view of both levels is new: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC. The ports and their budgets are unchanged, and the partition's views keep their arcs' names.
+- Power on the workload is 73.57 mW at the top and 15.02 mW in a partition (74.01 and 15.16 mW on release 1.2.1), of which the logic draws 2.54 and 4.75 mW (2.41 and 4.89 mW). The memories' and partitions' figures are estimates from typical-only views, as before.
+- The spare plan is the new one (*Spare cells and metal-only changes* above), and ``LEVEL_spares.txt`` lists the spares by cluster, each cluster headed by its kind, its cell count, its rows and its centre.
+
 Open items
 ==========
 
-``signoff/pending`` lists no item for release 1.2.1. Release 1.2 stays not signed off, with the items above.
+``signoff/pending`` lists four recovery targets of release 1.3 that the layouts miss: the top's cells, the logic power of both levels and the partition's leakage (run record *Release 1.3: area and power recovery*). None of them is a requirement of the specification, and the sign-off and every check of the requirements pass.
 
-These points stand from release 1.1, each with its figure in the run record *Spare cells, hold budgets and release 1.1*:
-
-- The top's hold margin at FF is +4.7 ps, on the AHB-Lite input ``hwdata[19]``. The chip's AHB-Lite fabric must give the block's inputs no less than the 0 ps minimum delay of the constraints.
+- The top's hold margin at FF is +9.6 ps, on the AHB-Lite input ``hwdata[31]``. The chip's AHB-Lite fabric must give the block's inputs no less than the 0 ps minimum delay of the constraints.
+- The partition's hold margin at FF is +5.4 ps, on ``smp_valid``, inside the block.
 - Inside the block the partitions' port and hold budgets (physical plan, *Port budgets* and *Hold budgets*) are set per group from the routed levels, and the top's layout holds its own side to them. They are the block's own and touch none of its ports.
-- A metal-only change on a path with less setup margin than its spare gates and their wire add must be timed before it is made; the partition's ``cfg_rdata`` bits (least margin 10.9 ps in the port budget check) are such paths.
-- Five mutants survive with a stated reason and no test (run record *East channel review, the top's added cells and sign-off*).
+- A metal-only change on a path with less setup margin than its spare gates and their wire add must be timed before it is made; the partition's ``cfg_rdata`` bits are such paths.
+- Two mutants of a second draw survive with no test, and five mutants of the sign-off's draws survive with a stated reason (run records *East channel review, the top's added cells and sign-off* and *Release 1.3: area and power recovery*).

@@ -111,7 +111,7 @@ The east edge is the busiest. Its 188 pins at two M4 tracks (0.096 um) take abou
 Top floorplan
 =============
 
-The top stacks the four partitions in one column, ``u_chan0`` at the north and ``u_chan3`` at the south, all in the same orientation, with 8 um channels between them. A north block of 50 um over the full width holds the AHB-Lite slave, the bridge, the lock engine, the reset synchronizers and the engine's two memories. A 30 um channel on the east side of the column carries the ``cfg_`` and ``lck_`` buses from the north block down to the partitions' east edges, with repeaters in its rows, and holds the symbol ports' buffers. The channel was planned at 20 um, but the first routed top overflowed at its mouth below the north block (117 edges, up to 161% of the router's capacity) once the partitions' link pins had moved to the lower part of their east edge, and at 30 um it routed without overflow. A 10 um strip on the west side holds the input buffers of the sample ports.
+The top stacks the four partitions in one column, ``u_chan0`` at the north and ``u_chan3`` at the south, all in the same orientation, with 8 um channels between them. A north block of 50 um over the full width holds the AHB-Lite slave, the bridge, the lock engine, the reset synchronizers and the engine's two memories. A 23.76 um channel on the east side of the column carries the ``cfg_`` and ``lck_`` buses from the north block down to the partitions' east edges, with repeaters in its rows, and holds the symbol ports' buffers. The channel was planned at 20 um, but the first routed top overflowed at its mouth below the north block (117 edges, up to 161% of the router's capacity) once the partitions' link pins had moved to the lower part of their east edge, and at 30 um it routed without overflow. Release 1.3 narrows it to 23.76 um, where the repeaters of the buses start at ``BUFx4`` and the global route leaves no overflow (*Recovery in release 1.3*). A 10 um strip on the west side holds the input buffers of the sample ports.
 
 .. list-table::
    :header-rows: 1
@@ -120,16 +120,16 @@ The top stacks the four partitions in one column, ``u_chan0`` at the north and `
      - arithmetic
      - um
    * - core width
-     - 10.368 west strip + 138.672 partition die + 30.240 east channel
-     - 179.280
+     - 10.368 west strip + 138.672 partition die + 23.760 east channel
+     - 172.800
    * - core height
      - 4 x 72.360 partition die + 3 x 8.040 channels + 50.400 north block
      - 363.960
    * - die
      - core and margins of 1.296 across and 2.160 up
-     - 181.872 x 368.280
+     - 175.392 x 368.280
 
-The strips and channels are rounded up to the sites across and to the M4 tracks up. The top's outline follows the partition's and is frozen with it, at a core of 179.280 by 363.960 um (65,250.7 um2) and a die of 181.872 by 368.280 um (66,979.8 um2), with the 30 um east channel of finding DR-13. After freeze the flow takes both outlines from its settings and fails if the column of partitions no longer fits the frozen core.
+The strips and channels are rounded up to the sites across and to the M4 tracks up. The top's outline follows the partition's and is frozen with it. Releases 1.0 to 1.2.1 have a core of 179.280 by 363.960 um (65,250.7 um2) and a die of 181.872 by 368.280 um (66,979.8 um2), with the 30 um east channel of finding DR-13. Release 1.3 has a core of 172.800 by 363.960 um (62,892.3 um2) and a die of 175.392 by 368.280 um (64,593.4 um2). After freeze the flow takes both outlines from its settings and fails if the column of partitions no longer fits the frozen core.
 
 The engine's memories sit in the corners of the north block, flush with its north edge, with the AHB-Lite pins between them.
 
@@ -183,9 +183,9 @@ They take the partition's halo and hold band.
 
 The 264 bits of fixed-latency traffic (41 sample and 25 symbol bits a channel) cross the west strip and the east channel straight, through one buffer and no register of the top.
 
-At the height of ``u_chan0`` the east channel carries all four partitions' buses, 163 wires each and 652 in all. Across the planned 20 um, M3, M5 and M7 give about 555, 416 and 312 vertical tracks, about 1,280 before the power straps, and the 30 um channel half as many again, and the top may also route on M7 over the column. The repeater spacing is set by the 80 ps transition limit.
+At the height of ``u_chan0`` the east channel carries all four partitions' buses, 163 wires each and 652 in all. Across the planned 20 um, M3, M5 and M7 give about 555, 416 and 312 vertical tracks, about 1,280 before the power straps, the 23.76 um channel of release 1.3 a fifth more, and the top may also route on M7 over the column. The repeater spacing is set by the 80 ps transition limit.
 
-Rows in the west strip (9.828 um after the partitions' halo of 0.54 um) and in the east channel (29.700 um) are too short for the stock tap step, which leaves rows under 14 um without taps. The top's tap step places taps in every row segment, at most 25 um apart, so that every cell lies within the kit's 30 um of a tap along both wells. The floorplan check tests each segment.
+Rows in the west strip (9.828 um after the partitions' halo of 0.54 um) and in the east channel (23.220 um in release 1.3, 29.700 um before) are too short for the stock tap step, which leaves rows under 14 um without taps. The top's tap step places taps in every row segment, at most 25 um apart, so that every cell lies within the kit's 30 um of a tap along both wells. The floorplan check tests each segment.
 
 Spare cells
 ===========
@@ -546,6 +546,145 @@ The floorplan check holds the plan on the placed and the routed layouts. It find
      - setup +7.0 ps, hold +8.4 ps at FF, 2 slew misses, no overflow or DRC marker
 
 Note that the first rule holds by 0.02 um at the 30 um channel, between a flop of ``f09`` and the far gate of ``f15`` over the 12.69 um row gap. No sign-off run was made on these layouts. The 24 um top was not checked beyond the floorplan check and the flow's own figures, and its two slew misses were not traced.
+
+Recovery in release 1.3
+=======================
+
+Release 1.3 places and routes both levels anew with release 1.2.1's function, to give back the area and power that closure spent. The figures of release 1.2.1 below come from its release run (sign-off on the workload at 941 ps, corner TT) and from ``make cell-account`` on its routed layouts.
+
+Where the power is
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - partition
+     - top
+   * - total (``power_mw``)
+     - 15.157
+     - 74.011
+   * - memories and partitions (``macro_power_mw``)
+     - 10.265
+     - 71.599
+   * - logic (total less macro)
+     - 4.892
+     - 2.412
+   * - of it clock, sequential, combinational
+     - 0.951, 1.612, 2.330
+     - 0.867, 1.075, 0.470
+   * - leakage (``leakage_power_mw``)
+     - 0.467
+     - 0.361
+   * - of it the memories
+     - 0.387
+     - 0.258
+   * - of it SLVT cells
+     - 0.071
+     - 0.095
+
+The top's macro figure counts each partition with the partition's own total and each memory with its library power and the limits' stated figure. The memories' leakage is 83% of the partition's and 71% of the top's, and no layout measure changes it. The partition's cells leak 80 uW in all, so even with no cell leakage at all the partition's leakage falls by 17%, not by the 25% asked. The target is taken on the cells' own leakage instead, and the total is recorded beside it.
+
+In the partition the buffers of the placement's slew and load repair (3,913 cells) take 0.52 mW, the clock tree 0.95 mW and the 943 hold buffers 0.15 mW. At the top the link repeaters and the other repair take 0.20 mW and the port buffers 0.19 mW, and 91% of the cells' leakage sits in SLVT cells, most of them ``BUFx12f`` and ``BUFx6f`` repeaters.
+
+Where the cells are
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - partition
+     - top
+   * - synthesized logic and scan flops
+     - 25,645
+     - 12,621
+   * - clock buffers and gates
+     - 147
+     - 224
+   * - repeaters on ``cfg_`` and ``lck_``
+     - 9
+     - 4,206
+   * - other slew, load and length repair
+     - 4,698
+     - 4,259
+   * - hold buffers (of them on the samples)
+     - 943 (262)
+     - 149
+   * - port buffers, tie cells and buffers behind ties
+     - 350
+     - 274
+   * - release 1.2.1's change
+     - 0
+     - 51
+   * - without spares
+     - 31,792
+     - 21,784
+   * - spares
+     - 512
+     - 384
+
+Three causes stand behind the large groups:
+
+- The repair prices every signal wire at the kit's 32.3 ohm and 0.173 fF per um, while the router puts the link buses 27% on M3, 30% on M5 and 26% on M7, about 1.5 times less RC. It buffers them with the smallest buffers first: 1,243 ``BUFx2`` and 1,083 ``BUFx3`` among the 4,206 repeaters, 23 to 32 um apart.
+- A scan flop drives its loads through a buffer, because the flow's ``dont_use`` barred every ``SDF*`` cell and with it ``SDFHx2`` to ``SDFHx4``. Of the partition's 3,913 slew and load buffers 3,676 come from the one repair after placement.
+- Hold is repaired on placement estimates that read it about 20 ps worse at FF than the extracted layout, with ``BUFx2`` and ``BUFx4`` (11.5 and 16.0 ps at FF), because ``*xp*`` in ``dont_use`` also barred the kit's delay cells ``HB1xp67`` to ``HB4xp67``. The 41 sample inputs take 2 to 8 buffers each, and their loads keep 20 to 34 ps of hold slack. The partition's ECO stage on extracted wires then added 727 cells to mend what the placement's figures had missed.
+
+Measures
+--------
+
+Each measure is a flow setting or stage, judged on the flow's own figures and then by sign-off. Run numbers are those of the run table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - expected from the tables
+     - trial
+     - result
+   * - scan flops may take ``SDFHx2`` to ``SDFHx4``; every ``dont_use`` entry has its reason in the settings
+     - fewer slew buffers behind flops, fewer late mends
+     - partition run 62
+     - the partition's ECO stage adds no cell (727 before); partition 30,908 cells without spares
+   * - ``HB1xp67`` to ``HB4xp67`` freed for hold repair alone, and the tree's hold repair 15 ps short of the margin
+     - about half the hold buffers, the rest closed on global routes and extracted wires
+     - runs 62 and 63; HB3 and HB4 alone in runs 66 and 67
+     - sample hold buffers 93 to 103 a copy; with HB3 and HB4 alone the sample inputs kept 6.1 ps of setup and the top's symbol outputs went 4.9 ps over their budget, so all four stay free
+   * - flavours swapped back on the routed layout (new stage ``recover``) wherever every path through the cell keeps 20 ps of setup at SS, and restored beside any new slew miss
+     - most of the SLVT cells' leakage
+     - every run from 62
+     - SLVT share 3.3% in the partition and 1.3% at the top (15.9% and 15.6% before); the cells' own leakage 28.7 and 13.0 uW (80.4 and 103.5)
+   * - the top's repeaters from ``BUFx4`` up
+     - about half the link repeaters, since ``BUFx4`` carries twice a ``BUFx2``'s wire within 80 ps
+     - top runs 65 and 76
+     - 3,209 and 3,217 link repeaters (4,206), 2,415 and 2,502 other repair cells (3,775)
+   * - the east channel at 23.76 um
+     - 2,296 um2 of die
+     - global route of top runs 64 and 65
+     - no overflow, tightest 118% of the detailed router's room at one spot in the channel; top die 64,593.4 um2
+   * - wires priced by the link buses' routed layers (23.3 ohm, 0.162 fF per um) at the top
+     - about a fifth fewer link repeaters
+     - top run 64, not kept
+     - the repair on global routes then found 562 slew misses and 202 long wires at its 25% margin and added 2,503 cells
+   * - the spare plan of *Spare plan for a new base*
+     - 714 spares at the top, 544 in the partition
+     - runs 66 to 76
+     - built as *Spare plan as built* says
+   * - a budget view at FF, each budgeted input's hold constraints raised by its hold slack in the partition
+     - the top's side of every path held to its hold budget
+     - top runs 69 to 71
+     - ``lck_boost`` and ``rst_n`` into ``u_chan0`` went from 32.6 and 26.2 ps to within their 40 ps budget, where closing the top's hold 24 ps past zero (run 70) took 1,408 hold buffers and still left two groups short
+   * - the top's own ``clk`` chain output held 60 ps tighter in the layout
+     - flat timing at the top's scan output, which counts the port from the mean arrival of every register
+     - top runs 71 and 76
+     - flat setup from -29.0 to +16.9 ps, and the repair on global routes added 645 link repeaters instead of 1,636
+
+The earlier attempts on the buses differ from these in what they forced. Top runs 23 to 29 held the buses to M7, or to M6 and M7 in the channel, which shorted where repeater pins climb, and placed ``BUFx12f`` every 100 um, which left 389 to 598 slew misses. Run 45 took the repeater chains out before global routing and repaired them on global routes, which gave more cells and put ``cfg_rdata`` over its budget. Release 1.3 forces no layer and no spacing: the repair after placement still plans the repeaters, from ``BUFx4`` up and at the kit's prices, the routes decide the layers, and the repair on global routes mends what they leave. Run 64 priced the repair after placement by the routed layers instead, and the repair on global routes then added 2,503 cells. The link repeaters are therefore not planned from global routes alone, as the recovery order asked.
+
+Results
+-------
+
+Release 1.3's layouts (partition and top flow run 76) give SIGNOFF PASS at both levels and pass every project check. Against release 1.2.1 the partition has 30,949 cells without spares (31,792) and 99 hold buffers on the samples of each copy (262), and the top 19,680 (21,784) on a die of 64,593.4 um2 (66,979.8). Logic power on the workload is 4.751 mW in the partition (4.892) and 2.542 mW at the top (2.412), and leakage 0.415 mW (0.467) and 0.271 mW (0.361). The top's cells, both levels' logic power and the partition's leakage miss their recovery targets, and each stands as a project row in ``signoff/pending`` with its cause. The larger scan flops that remove the late mends draw 0.157 mW more sequential power in the partition, and at the top, with the spare field's 54 flip-flops, 0.187 mW more, which outweighs what the fewer buffers save. The run record *Release 1.3: area and power recovery* gives the tables.
 
 Routing layers
 ==============

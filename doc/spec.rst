@@ -387,9 +387,9 @@ The partition's outline is derived from the specification's 52% utilization of t
      - 138.672 x 72.360
      - 10,034.3
    * - ``creq_top``
-     - 179.280 x 363.960
-     - 65,250.7
-     - 181.872 x 368.280
-     - 66,979.8
+     - 172.800 x 363.960
+     - 62,892.3
+     - 175.392 x 368.280
+     - 64,593.4
 
-The top's outline follows from four partition dies in one column with 8 um channels between them, a 50.4 um north block, a 30.2 um east channel and a 10.4 um west strip.
+The top's outline follows from four partition dies in one column with 8 um channels between them, a 50.4 um north block, a 23.8 um east channel and a 10.4 um west strip. Releases 1.0 to 1.2.1 had a 30.2 um east channel and a die of 181.872 by 368.280 um (66,979.8 um2).

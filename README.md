@@ -2,61 +2,62 @@
 
 Flamenco-CREQ is the four-channel adaptive equalizer and carrier recovery core of a microwave backhaul QAM demodulator. Each channel takes two complex 10-bit T/2 samples per cycle and delivers one equalized, derotated 12-bit I/Q symbol per cycle at 1.0625 GHz, which is 1.0625 GBd at up to 1024-QAM. A channel holds a T/2-spaced FFE with a decision-directed LMS, a derotator fed by an NCO and a quarter-wave sine table, a fourth-power phase detector on the 12 outermost points, a bounded limiter and a single-pole loop filter. The top shares one lock and limit-estimation engine between the channels and holds a 32-bit AHB-Lite slave. The block is built on ASAP7 at the long-life grade, as four copies of the partition `creq_chan` inside the top `creq_top`, with 14 SRAM macros.
 
-![routed top creq_top](doc/images/creq_top_routed.png)
+![routed top creq_top of release 1.3](doc/images/creq_top_13.png)
 
-The routed top `creq_top` of top flow run 52 (179.3 by 364.0 um core): the four partitions in one column, the north block with the lock engine and the AHB-Lite slave, and the east channel that carries the `cfg_` and `lck_` buses, drawn by `flow/picture.tcl` on M2 to M7. The partition's picture is in the physical plan (`doc/plan.rst`, *Partition floorplan*).
-
-![release 1.2.1's all-layer change over the north block](doc/images/creq_top_121.png)
-
-Release 1.2.1's change over the top's north block (x = 55 to 182 um, y = 318 to 366 um), drawn by `flow/eco_picture.tcl` (`make eco-picture`) from top flow run 61: the 130 nets that the change routed highlighted over release 1.1's wiring on M2 and M3, and the 66 new cells and 8 spare flops in use selected.
-
-![release 1.2's metal-only change over the north block](doc/images/creq_top_eco.png)
-
-Release 1.2's metal-only change over the same area, from top flow run 53 at the tag `v1.2`: the nets that the change touched on M2 and M3, and the 75 spares in use. Its nets from cluster to cluster, 20 to 100 um, carry the transitions that fail.
+The routed top `creq_top` of release 1.3, top flow run 76 (172.8 by 364.0 um core): the four partitions in one column, the north block with the lock engine and the AHB-Lite slave, and the 23.76 um east channel that carries the `cfg_` and `lck_` buses, drawn by `flow/picture.tcl` on M2 to M7 (`make pictures-final`). Pictures of both levels beside release 1.2.1's are in the run record `runs/011-release-1.3-area-and-power-recovery.rst`.
 
 ## Status
 
-Signed off: releases 1.0, 1.1 and 1.2.1. Not signed off: release 1.2 (tag `v1.2`).
+Signed off: releases 1.0, 1.1 and 1.2.1, and release 1.3's layouts at both levels. Not signed off: release 1.2. The table of releases below names each one's commits.
 
-**Release 1.2.1, signed off** (tag `v1.2.1`): release 1.2's function, the `START_FAIL` interrupt (`IRQ_STATUS[15:12]`, `IRQ_ENABLE[15:12]`) and `CONFIG.REVISION` 1, made on all layers of release 1.1's routed top with new library cells, on release 1.1's placement, clock tree, ports and pins (run record `runs/010-release-1.2.1-all-layer-change.rst`, integration notes *Release 1.2.1*). Figures below come from the layouts of commit 2f9415a (partition flow run 51, release 1.1's top flow run 52 and the change on it, top flow run 61), signed off in partition whole run 13 and release 1.2.1's top whole run 1, both SIGNOFF PASS, and recorded in `runs/signoff.csv`. The release candidate, commit 7be699a, was built from a clean checkout beside the locked limits with an empty `build/` by `make release` in 52 minutes: the partition and the top of release 1.2.1 SIGNOFF PASS at the release bars, every project check passes, the change's DEF and GDS are byte for byte the working ones, and the hand-off set holds 49 files with the spare lists and the mask list (`runs/release-1.2.1/`, run record 010). `signoff/pending` is empty.
-
-**Release 1.2, not signed off** (tag `v1.2`): its metal-only change on release 1.1's spare cells left 164 pins at SS over the 80 ps data transition and the top's side of `cfg_rdata` at 767.8 ps against 735 (run record 009). The project no longer builds it; its tag does. Releases 1.0 and 1.1 (tags `v1.0`, `v1.1`) stay buildable from their tags too.
-
-The RTL of releases 1.0 and 1.1 is frozen at c8a524c, and `rtl/` stays there so that the build reproduces release 1.1's layout. The RTL of releases 1.2 and 1.2.1 is that RTL with `eco/start_fail_irq.patch` applied, which the build applies to a copy, and is frozen at commit 99f2360.
+**Release 1.3** has release 1.2.1's function (`CONFIG.REVISION` 1) and its locked bench, and places and routes both levels anew to give back area and power (physical plan, *Recovery in release 1.3*; run record `runs/011-release-1.3-area-and-power-recovery.rst`; integration notes, *Release 1.3*). The figures below come from the layouts of commit b3c6f84 (partition and top flow run 76), signed off in the partition's whole run 15 and the top's whole run 7, both SIGNOFF PASS, recorded in `runs/signoff.csv`.
 
 Closed:
 
-- The all-layer change (`flow/eco.mk`): release 1.1's top rebuilt and checked by SHA-256 against its hand-off set; every mend written as an expression and proved, with read data bit 12 joined off the channels' `cfg_rdata[12]` path; the patch mapped onto 51 new library cells and the eight new registers put on spare `clk` flops chosen by distance, by the committed cell map `eco/cell_map.txt`, proved register by register; the new cells placed near their pins by slack-weighted means into free sites, 239 fill cells giving way, and repaired with every start cell held (15 buffers, no start cell resized); the 115 touched nets routed alone, with 15 held nets released where they shut in a new pin.
-- The sign-off of release 1.2.1's top: `frozen` (placement, clock tree, ports, pins, pin order, outline, M8, M9, V7 and V8 kept) finds 66 cells added, none removed, resized or moved, and 129 nets rerouted; `equiv` and `rtl` pass against the new RTL; no pin over 80 ps at any corner; setup +30.7 ps at SS and hold +4.7 ps at FF.
-- Every project check passes on it: the port budget check (top's side of `cfg_rdata` 706.2 ps against 735), flat timing (+6.0 ps setup, +5.9 ps hold), scan shift of all 18 chains, four-state simulation, clock wiring, skew and slew, SLVT share and hold budgets. The mask list now names the base layers that change: 25 of 46 layers differ.
-- The bench: `start_fail` reads the one-cycle window between `START_FAIL` and `ROLLBACK` and places clears in it, so both surviving hand mutants of release 1.2 now fail it; new runs play a release 1.1 driver on release 1.2 (DR-28), raise `START_FAIL` again with `ENG_NSTART` rewritten (DR-29) and check the initial-lock average of each channel on climbing means; `restore` reads `CTRL` back after the engine's save or restore. The new runs of release 1.2's logic stand in `eco/start_fail_irq_bench.patch`. Coverage stays at 100% of lines and branches; mutants 29 of 30 and 20 of 20 at the top, 29 of 30 and 17 of 20 in the partition.
-- The spare plan for the next base stands in the physical plan (*Spare plan for a new base*).
-- The partition `creq_chan` is release 1.1's layout and gives **SIGNOFF PASS** (whole run 13).
+- `rtl/` carries the `START_FAIL` change, `tb/` and the vectors equal the locked bench, and both levels' bench runs release 1.2.1's run list; the all-layer change's flow left the main line.
+- Both levels give SIGNOFF PASS, and every project check passes: scan shift of all 18 chains, four-state simulation, clock wiring, skew and slew, the SLVT share, every port and hold budget, flat timing (+16.9 ps setup, +7.6 ps hold) and the floorplan and spare check of both routed levels.
+- Recovery met: the partition's cells (30,949 without spares against 31,600) and the samples' hold buffers (99 a copy against 130), the top's east channel (23.76 um, die 64,593.4 um2), the top's leakage (-25.0%), and the partition's utilization (52.1%, 51.4% without spares).
+- The spare plan for a new base is built at both levels, 544 spares in the partition and 714 at the top, and the floorplan check holds its pitch and reach.
+- The five mutants that release 1.2.1 argued equivalent in writing are proved equivalent by SymbiYosys, each with a twin that fails (`make mutant-proofs`).
+- The top's hold at FF is +9.6 ps (+4.7 ps on release 1.2.1).
 
-Open:
+Open (project rows in `signoff/pending`):
 
-- The top's hold margin at FF is +4.7 ps (`hwdata[19]`, an AHB-Lite input), as in release 1.1.
-- Of the eight survivors of a second mutant draw (seed 1) in release 1.1's logic, two have no test: the LMS walk's end (`lms.sv` line 104) and the bus reset synchronizer's `meta`. Five are argued equivalent in writing, and no tool has checked the arguments; one is now caught (run record 010, *Bench*). Five mutants of the sign-off's draws survive with a stated reason (run records 006 and 009).
+- The top has 19,680 cells without spares against the recovery target of 19,600.
+- Logic power on the workload is 4.751 mW in the partition (-2.9%) and 2.542 mW at the top (+5.4%), against 5% below release 1.2.1's; the larger scan flops and the spare field's flops draw more sequential power than the fewer buffers save.
+- The partition's leakage is 0.415 mW (-11.1%) against 25% below; its memories leak 0.387 mW of it.
+- Of the eight survivors of a second mutant draw (seed 1), two have no test: the LMS walk's end (`lms.sv` line 104) and the bus reset synchronizer's `meta`; `tb/` is locked for this release. Five mutants of the sign-off's draws survive with a stated reason (run records 006 and 009).
 
 | target | specification | measured | where |
 |---|---|---|---|
-| clock | 941 ps (1.0625 GHz) | partition setup +7.7 ps at SS with OCV, aging derate and uncertainty, hold +13.0 ps at FF; top of release 1.2.1 setup +30.7 ps at SS, hold +4.7 ps at FF; flat setup +6.0 ps at SS, hold +5.9 ps | partition sign-off run 13; release 1.2.1 top sign-off run 1; flat timing check |
+| clock | 941 ps (1.0625 GHz) | partition setup +15.5 ps at SS with OCV, aging derate and uncertainty, hold +5.4 ps at FF; top setup +26.2 ps, hold +9.6 ps; flat setup +16.9 ps, hold +7.6 ps | whole sign-off runs 15 and 7; flat timing check |
 | shift mode | 10 ns | setup and hold met at both levels | sign-off slack checks |
 | symbols per cycle, lowest channel | 1.0 | 1.0 | bench `workload` |
 | sample-in to symbol-out | at most 13 cycles, equal on all channels | 8 cycles, spread 0 | bench `workload` |
 | phase loop | at most 13 cycles | 11 cycles | bench `workload` |
-| cells | about 30,000 per partition, 12,000 at the top | partition 32,304 placed and routed, 31,792 without its 512 spare cells (25,655 synthesized); top 22,102 routed for release 1.1, 21,718 without its 384 spare cells; 22,168 for release 1.2.1, with 66 cells added and 8 spare flops in use (12,634 synthesized for release 1.1, 12,615 for 1.2 and 1.2.1) | flow runs 51, 52 and 61, floorplan check |
-| outline | frozen: partition die 10,035 um2, top die 66,980 um2 at most | partition 138.672 by 72.360 um (10,034.3 um2), top 181.872 by 368.280 um (66,979.8 um2) | sign-off goals |
+| cells | about 30,000 per partition, 12,000 at the top | partition 31,493 placed and routed, 30,949 without its 544 spares (25,655 synthesized); top 20,394, 19,680 without its 714 spares (12,684 synthesized) | flow run 76, floorplan check |
+| outline | frozen: partition die 10,035 um2, top die 66,980 um2 at most | partition 138.672 by 72.360 um (10,034.3 um2), top 175.392 by 368.280 um (64,593.4 um2) | sign-off goals |
 | partition utilization | 52% | 52.1%, 51.4% without spare cells | floorplan check on the routed partition |
 | partition aspect | 2 to 1 | 2.000 to 1 (core 136.080 by 68.040 um) | floorplan check |
 | channels between partitions | at most 10 um | 8 um | floorplan check |
-| SLVT share | at most 25% of cells | partition 15.9%, top 15.6% | SLVT check on the routed levels |
-| maximum transition | 80 ps data, 50 ps clock | partition and top of release 1.2.1 pass at every corner; clock pins 41.0 ps (partition) and 44.2 ps (top) worst at SS | sign-off electrical, clock slew check |
-| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 0.0 um of trunk off its layers (partition 99.4% of 1,528 um on M5-M6, top 98.9% of 2,274 um on M6-M7, the rest pin access) | clock wiring report |
-| static IR drop | 0.5% in the partition, 2.0% at the top | partition 0.32%; top of release 1.2.1 1.34% | sign-off ir |
+| SLVT share | at most 25% of cells | partition 3.3%, top 1.3% | SLVT check on the routed levels |
+| maximum transition | 80 ps data, 50 ps clock | no pin over at any corner; worst data 77.6 ps (top) and 72.5 ps (partition) at SS; clock pins 40.9 ps (partition) and 46.0 ps (top) | sign-off electrical, clock slew check |
+| clock trunk layers | M5-M6 in the partition, M6-M7 at the top | 0.0 um of trunk off its layers (partition 99.6% of 1,691 um on M5-M6, top 98.7% of 2,274 um on M6-M7, the rest pin access) | clock wiring report |
+| static IR drop | 0.5% in the partition, 2.0% at the top | partition 0.32%, top 1.38% | sign-off ir |
 | DRC, LVS | clean | clean at both levels (markers of rules that stock blocks also break are not judged; ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins) | sign-off drc and lvs |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | lines and branches 100% at both levels (points excluded with reasons); mutants 29 of 30 and 17 of 20 (partition), 29 of 30 and 20 of 20 (top of release 1.2.1) | sign-off coverage and mutants |
-| power | | partition 15.2 mW, top of release 1.2.1 74.0 mW on the workload (memories from typical-only views: estimates) | sign-off power |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 caught | lines and branches 100% at both levels (points excluded with reasons); mutants 29 of 30 and 17 of 20 (partition), 29 of 30 and 20 of 20 (top) | sign-off coverage and mutants |
+| power | | partition 15.02 mW (logic 4.75 mW), top 73.57 mW (logic 2.54 mW) on the workload (memories from typical-only views: estimates) | sign-off power |
+
+## Releases
+
+Tags are not carried with the main line, so each release is named here by its commits. A release is built by checking out its candidate commit beside the locked limits, with `build/` empty, and running `make release`. An older release's commit carries its own `tb/`, so beside the bench locked for release 1.3 its `lock` group fails; its layouts, sign-off runs and hand-off set still rebuild from its commit.
+
+| release | candidate commit | release record commit | signed off | verdicts |
+|---|---|---|---|---|
+| 1.0 | 03b3986 | db68dad | yes | `runs/release-1.0/` |
+| 1.1 | 07c740b | 0d43718 | yes | `runs/release-1.1/` |
+| 1.2 | 409aad4 | dc86f2c | no: the top's transition misses and the port budget of `cfg_rdata` | `runs/release-1.2/` |
+| 1.2.1 | 7be699a | 1f63a46 | yes | `runs/release-1.2.1/` |
 
 ## Layout of the repository
 
@@ -78,12 +79,12 @@ Open:
 
 ## Use
 
-The tools are the installed synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` names, the open tools of the machine (OpenROAD, Verilator, KLayout, Python 3 with pytest, and the z3-solver package for the change's proofs, `pip install z3-solver`), and the installed `signoff` command, which is the project's sign-off. `build/` holds every result and can be a link to a folder elsewhere.
+The tools are the installed synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` names, the open tools of the machine (OpenROAD, Verilator, KLayout, SymbiYosys with Yosys and Yices, Python 3 with pytest), and the installed `signoff` command, which is the project's sign-off. `build/` holds every result and can be a link to a folder elsewhere.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the grade script's self-test, the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels of release 1.1 and on the top of release 1.2.1 (the RTL and bench with `eco/` applied), the partition's flow through placement with the floorplan, spare cell and scan check, the equivalence of the partition's placed netlist with the RTL, the top's synthesis, `signoff run --early` at both levels, the scan shift and four-state simulations with their self-tests, and the self-test of the port and hold budget check.
+It runs the grade script's self-test, the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with the floorplan, spare cell and scan check, the equivalence of the partition's placed netlist with the RTL, the top's synthesis, `signoff run --early` at both levels, the scan shift and four-state simulations with their self-tests, and the self-test of the port and hold budget check.
 
-Other targets: `make place` (both levels through placement), `make signoff` (the partition and release 1.1's top built to GDS, the all-layer change of release 1.2.1 on that top, whole sign-off runs of the partition and then release 1.2.1's top, then the project's checks: release 1.1's base checked against its hand-off set, the committed cell map against the patch and its proof with a self-test, the project's checks on the changed top, the floorplan and spare cell check of both routed levels, and the mask list with its self-test), `make release` (`make signoff` at the sign-off command's release bars, then `make handoff`; every step runs even where one fails, and the target then fails), `make handoff` (the hand-off set of both levels in `build/handoff/`, with its manifest) and `make handoff-selftest`, `make checks` (the project's own checks on the latest databases, `make check-port-budgets` among them), `make check-flat-timing-annotation-selftest` (after `make checks`), `make check-floorplan-routed` (the floorplan and spare cell targets on both routed levels), `make link-report` and `make cell-account` (reports on the routed top), `make vectors` (the model's vectors), `make eco-layout` (the change alone), `make eco-map` and `make eco-verify` (the cell map and its proof), `make mask-list`.
+Other targets: `make place` (both levels through placement), `make signoff` (both levels built to GDS, whole sign-off runs of the partition and then the top, then the project's checks and the floorplan and spare cell check of both routed levels), `make release` (`make signoff` at the sign-off command's release bars, then `make handoff`; every step runs even where one fails, and the target then fails), `make handoff` (the hand-off set of both levels in `build/handoff/`, with its manifest) and `make handoff-selftest`, `make checks` (the project's own checks on the latest databases, `make check-port-budgets` among them), `make check-flat-timing-annotation-selftest` (after `make checks`), `make check-floorplan-routed`, `make link-report` and `make cell-account` (reports on a routed level, `ACCOUNT_LEVEL=creq_chan` for the partition), `make pictures-final` (pictures of both routed levels), `make mutant-proofs` and `make mutant-proofs-selftest` (the proofs of the mutants argued equivalent and their twins, about 30 minutes), `make vectors` (the model's vectors).
