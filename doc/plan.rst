@@ -684,7 +684,7 @@ The earlier attempts on the buses differ from these in what they forced. Top run
 Results
 -------
 
-Release 1.3's layouts (partition and top flow run 76) give SIGNOFF PASS at both levels and pass every project check. Against release 1.2.1 the partition has 30,949 cells without spares (31,792) and 99 hold buffers on the samples of each copy (262), and the top 19,680 (21,784) on a die of 64,593.4 um2 (66,979.8). Logic power on the workload is 4.751 mW in the partition (4.892) and 2.542 mW at the top (2.412), and leakage 0.415 mW (0.467) and 0.271 mW (0.361). The top's cells, both levels' logic power and the partition's leakage miss their recovery targets, and each stands as a project row in ``signoff/pending`` with its cause. The larger scan flops that remove the late mends draw 0.157 mW more sequential power in the partition, and at the top, with the spare field's 54 flip-flops, 0.187 mW more, which outweighs what the fewer buffers save. The run record *Release 1.3: area and power recovery* gives the tables.
+Release 1.3's layouts (partition and top flow run 76) give SIGNOFF PASS at both levels and pass every project check. Against release 1.2.1 the partition has 30,949 cells without spares (31,792) and 99 hold buffers on the samples of each copy (262), and the top 19,680 (21,784) on a die of 64,593.4 um2 (66,979.8). Logic power on the workload is 4.751 mW in the partition (4.892) and 2.542 mW at the top (2.412), and leakage 0.415 mW (0.467) and 0.271 mW (0.361). The top's cells, both levels' logic power and the partition's leakage miss their recovery targets, and each stands as a project row in ``signoff/pending`` with its cause. The larger scan flops that remove the late mends draw 0.157 mW more sequential power in the partition, and at the top, with the spare field's 54 flip-flops, 0.187 mW more, which outweighs what the fewer buffers save. Barring ``SDFHx3`` and ``SDFHx4`` again (partition run 77) gave 4.717 mW with too little setup margin to keep. The run record *Release 1.3: area and power recovery* gives the tables.
 
 Routing layers
 ==============

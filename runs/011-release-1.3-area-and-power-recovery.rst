@@ -245,11 +245,26 @@ Every proof replaces the clock gate by a latch model reduced to a clock enable, 
 
 The patches are readings of the sign-off's netlist mutants in the RTL and were not compared with the sign-off's mutated netlists. The two survivors without a test, ``lms.sv`` line 104 (the walk's end) and the bus reset synchronizer's ``meta``, stay, since ``tb/`` is locked for this release.
 
+Release
+=======
+
+``make release`` on a clean checkout of the candidate b2e484d beside the locked limits and bench, with ``build/`` empty, took 48 minutes. The layouts it built are byte for byte those of flow run 76 (DEF and GDS of both levels), both levels give SIGNOFF PASS at the release bars with the lock check run, every project check passes, and the hand-off set holds 48 files (``runs/release-1.3/``):
+
+.. code-block:: text
+
+   SIGNOFF PASS creq_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS creq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   CHECK flat-timing: PASS setup WNS 16.9 ps at SS, hold WNS 7.6 ps over SS FF in func and shift modes (spef)
+   build/handoff/manifest.txt: 48 files at b2e484dac9b4, work tree clean
+
+The hand-off set no longer carries the mask list of releases 1.2 and 1.2.1, since every mask of a new base is new.
+
 Not done
 ========
 
 - Four recovery targets are missed and stand as project rows in ``signoff/pending``: the top's cells (19,680 against 19,600), the logic power of both levels (-2.9% in the partition, +5.4% at the top, against -5%), and the partition's leakage (-11.1% against -25%), which no layout measure can reach because its memories leak 83% of it. The top's leakage meets its target at -25.0%.
-- The power targets were measured on one layout each; no second or third attempt at logic power was made. The scan flops' larger drives, which removed the partition's late mends, cost 0.157 mW of sequential power in the partition and, with the spare field's 54 flops, 0.187 mW at the top. A trial that bars ``SDFHx3`` and ``SDFHx4`` again, or keeps them off the top, was not run.
+- Logic power was measured on two partition layouts and one top. The scan flops' larger drives, which removed the partition's late mends, cost 0.157 mW of sequential power in the partition and, with the spare field's 54 flops, 0.187 mW at the top. Partition run 77 barred ``SDFHx3`` and ``SDFHx4`` again: logic power 4.717 mW (-3.6%), still 0.070 mW over the target, with the flow's setup margin down to +3.6 ps, so it was not kept. No third attempt was made, and no trial at the top.
 - The link repeaters are planned by the repair after placement and mended on global routes, not planned from global routes alone (physical plan, *Recovery in release 1.3*).
 - Trials 64, 66, 67 and 69 to 75 ran on settings that were changed afterwards, in the working tree, and only 65, 68 and 76 were judged by the sign-off command (``--only slack,electrical`` on 62 and 65). Runs 73 and 74 ran in a folder of their own.
 - The partition's hold at FF is +5.4 ps against the 5 ps floor.
+- Recovery after routing swaps flavours only. Hold buffers are not taken out on extracted parasitics and repeaters are not resized, since either changes cells' outlines and needs a new route of their nets.

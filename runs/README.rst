@@ -931,3 +931,15 @@ Every run of the layout flow that decided something has a row here, and the rows
      - partition 31,493 (30,949 without spares), top 20,394 (19,680 without spares)
      - flat +16.9 / +7.6 ps; every port and hold budget met
      - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 77
+     - trial of 76's partition: ``SDFHx3`` and ``SDFHx4`` barred again (``SDFHx2`` left free, and also barred in a second build that gave the same layout), in a folder of its own
+     - b2e484d with the settings changed, not kept
+     - GDS; ``--only power``
+     - +3.6
+     - 0
+     - +6.5 at FF
+     - 0
+     - 0
+     - 31,427
+     - logic power 4.717 mW (-3.6% against release 1.2.1's 4.892), sequential 1.688 and clock 0.937 mW; setup margin too thin to keep; not kept
+     - :doc:`011-release-1.3-area-and-power-recovery`

@@ -8,9 +8,9 @@ The routed top `creq_top` of release 1.3, top flow run 76 (172.8 by 364.0 um cor
 
 ## Status
 
-Signed off: releases 1.0, 1.1 and 1.2.1, and release 1.3's layouts at both levels. Not signed off: release 1.2. The table of releases below names each one's commits.
+Signed off: releases 1.0, 1.1, 1.2.1 and 1.3. Not signed off: release 1.2. The table of releases below names each one's commits.
 
-**Release 1.3** has release 1.2.1's function (`CONFIG.REVISION` 1) and its locked bench, and places and routes both levels anew to give back area and power (physical plan, *Recovery in release 1.3*; run record `runs/011-release-1.3-area-and-power-recovery.rst`; integration notes, *Release 1.3*). The figures below come from the layouts of commit b3c6f84 (partition and top flow run 76), signed off in the partition's whole run 15 and the top's whole run 7, both SIGNOFF PASS, recorded in `runs/signoff.csv`.
+**Release 1.3** has release 1.2.1's function (`CONFIG.REVISION` 1) and its locked bench, and places and routes both levels anew to give back area and power (physical plan, *Recovery in release 1.3*; run record `runs/011-release-1.3-area-and-power-recovery.rst`; integration notes, *Release 1.3*). The figures below come from the layouts of commit b3c6f84 (partition and top flow run 76), signed off in the partition's whole run 15 and the top's whole run 7, both SIGNOFF PASS, recorded in `runs/signoff.csv`. The release candidate, commit b2e484d, was built from a clean checkout beside the locked limits and bench with an empty `build/` by `make release` in 48 minutes: both levels SIGNOFF PASS at the release bars, every project check passes, the layouts are byte for byte the working ones, and the hand-off set holds 48 files (`runs/release-1.3/`). Four recovery targets are missed and stand as project rows in `signoff/pending`; they are not requirements of the specification and do not make the release unsigned.
 
 Closed:
 
@@ -58,6 +58,7 @@ Tags are not carried with the main line, so each release is named here by its co
 | 1.1 | 07c740b | 0d43718 | yes | `runs/release-1.1/` |
 | 1.2 | 409aad4 | dc86f2c | no: the top's transition misses and the port budget of `cfg_rdata` | `runs/release-1.2/` |
 | 1.2.1 | 7be699a | 1f63a46 | yes | `runs/release-1.2.1/` |
+| 1.3 | b2e484d | the commit that adds `runs/release-1.3/` | yes | `runs/release-1.3/` |
 
 ## Layout of the repository
 
@@ -67,11 +68,11 @@ Tags are not carried with the main line, so each release is named here by its co
 | `rtl/` | SystemVerilog: `chan/` the partition, `top/` the top, `lib/` the wrappers of memories, clock gates and synchronizers |
 | `models/` | simulation models of the SRAM macros with the pins of their LEF |
 | `model/` | bit-true reference model and the generator of the vectors in `tests/cases/` |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, equal to the locked bench |
 | `constraints/` | SDC by level and mode |
 | `grade/` | the long-life grade script and its one settings file |
-| `flow/` | layout scripts, one for each stage, the change's on release 1.1's top (`eco*`) and the hand-off's |
-| `eco/` | the change of the RTL and bench as a patch, the bench's later runs as a second patch, the mends of the changed registers, the committed cell map and the SHA-256 of release 1.1's routed DEF |
+| `flow/` | layout scripts, one for each stage, and the hand-off's |
+| `formal/` | the proofs of the mutants argued equivalent, their patches and twins |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, run records and excerpts of the sign-off reports |
