@@ -58,7 +58,7 @@ Tags are not carried with the main line, so each release is named here by its co
 | 1.1 | 07c740b | 0d43718 | yes | `runs/release-1.1/` |
 | 1.2 | 409aad4 | dc86f2c | no: the top's transition misses and the port budget of `cfg_rdata` | `runs/release-1.2/` |
 | 1.2.1 | 7be699a | 1f63a46 | yes | `runs/release-1.2.1/` |
-| 1.3 | b2e484d | the commit that adds `runs/release-1.3/` | yes | `runs/release-1.3/` |
+| 1.3 | b2e484d | 2988aff | yes | `runs/release-1.3/` |
 
 ## Layout of the repository
 
