@@ -284,7 +284,7 @@ Release 1.2.1 makes the same change on all layers of release 1.1's routed top, b
 Spare plan for a new base
 -------------------------
 
-The spare plan below is built by the next release that places the top anew. It is sized to carry a change like release 1.2's in the metal alone, by the estimates below. Release 1.2.1 makes that change on all layers and adds no spare. The flow's settings, its spare step and the floorplan check now hold this plan, as built under `Spare plan as built`_.
+The spare plan below is sized to carry a change like release 1.2's in the metal alone, by the estimates below. Release 1.2.1 made that change on all layers and added no spare. Release 1.3, which places both levels anew, builds the plan, and the flow's settings, its spare step and the floorplan check hold it, as *Spare plan as built* gives.
 
 The plan rests on the length of routed wire that a spare can drive within the specification's 80 ps transition limit at SS. The kit's SS Liberty, at 40 ps of input transition, gives 80 ps at 4.8 to 5.2 fF for the one-unit gates (``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AO22x1``, ``XOR2x1``), 10.4 to 10.6 fF for the two-unit cells (``INVx2``, ``BUFx2``, ``OA22x2``), 20.0 fF for ``BUFx4`` and 31.1 fF for ``BUFx6f``. The change's routed nets on top flow run 53 carry 0.19 fF per um of M2 and M3 (59 nets of 10 um or more, by the flow's extraction), taken as 0.20. Less 1.5 fF of input pins, a one-unit gate reaches 16 to 19 um and a two-unit cell 44 to 46 um, and the plan keeps the 18 and 40 um of design review DR-32. The same nets bear these out at their far ends: an ``INVx1`` reads 77 ps over 23.0 um and 112 ps over 31.7 um, a ``NAND2x1`` 97 ps over 26.6 um, a ``BUFx2`` 62 ps over 28.0 um and 86 ps over 48.4 um. By load alone ``BUFx4`` would reach 92 um and ``BUFx6f`` 148 um, but on M2 and M3 the wire's own resistance adds to the far end. ``BUFx4`` is therefore taken at 60 um, where 12.0 fF of wire and 1.5 fF of pins give 57.5 ps at its output and leave 22 ps for the wire, which added about 10 ps over the 65.9 um net of a ``BUFx4f`` on run 53. ``BUFx6f`` is not used, because it has twice the input load (1.12 against 0.51 fF) and its reach on these layers was not derived.
 
