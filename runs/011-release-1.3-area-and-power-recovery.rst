@@ -163,6 +163,12 @@ Release 1.2.1's figures are from its release run and ``make cell-account`` on it
      - 0.892, 1.769, 2.090
      - 0.867, 1.075, 0.470
      - 0.939, 1.262, 0.340
+   * - internal and switching (mW)
+     -
+     - 7.395, 1.796
+     - 7.346, 1.755
+     - 7.384, 0.636
+     - 7.589, 0.651
    * - leakage (mW)
      - 25% below
      - 0.467
