@@ -573,7 +573,7 @@ Where the power is
    * - of it clock, sequential, combinational
      - 0.951, 1.612, 2.330
      - 0.867, 1.075, 0.470
-   * - internal and switching power of the cells (the top's without its partitions)
+   * - internal and switching power of the level's own instances, memories included
      - 7.395, 1.796
      - 7.384, 0.636
    * - leakage (``leakage_power_mw``)
