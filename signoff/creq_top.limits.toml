@@ -85,5 +85,5 @@ max = 0
 figure = "bench_phase_loop_cycles"  # derotator input back to the applied phase
 max = 13
 [[goal]]
-figure = "die_area_um2"             # frozen outline, 181.872 x 368.280 um die
-max = 66980
+figure = "die_area_um2"             # outline of release 1.3, 175.392 x 368.280 um die
+max = 64594
