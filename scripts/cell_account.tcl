@@ -363,7 +363,7 @@ set area {}
 set by_stage {}
 set stage_labels [concat synthesis [dict keys $stages] $last_stage]
 set table [open $check_dir/cell_roles_$level.tsv w]
-puts $table "instance\trole\tmaster\tstage"
+puts $table "instance\trole\tmaster\tstage\tgroup"
 foreach cell [dict keys $role] {
     set this [dict get $role $cell]
     set master [[dict get $inst_of $cell] getMaster]
@@ -372,7 +372,17 @@ foreach cell [dict keys $role] {
     dict set area $this [expr {[value_or $area $this 0.0] + [master_area $master]}]
     set stage [expr {[dict exists $synthesized $cell] ? "synthesis" : [first_stage $cell]}]
     dict incr by_stage "$this|$stage"
-    puts $table "$cell\t$this\t[$master getName]\t$stage"
+    puts $table "$cell\t$this\t[$master getName]\t$stage\t[value_or $group_of $cell -]"
+}
+
+# memories and partitions close the table, so that every instance has a role
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set this [expr {[$master getName] in $macro_masters ? "memories" : "partitions"}]
+    puts $table "[plain_name [$inst getName]]\t$this\t[$master getName]\t-\t-"
 }
 close $table
 
