@@ -290,3 +290,49 @@ cell-account: $(GRADED)
 		$(PNR) scripts/cell_account.tcl > $(ACCOUNT_DIR)/cell_account.log 2>&1 \
 		|| { tail -n 5 $(ACCOUNT_DIR)/cell_account.log; exit 1; }
 	cat $(ACCOUNT_DIR)/cell_account.rpt
+
+# power of a level by role, drive and register from a sign-off power run (POWER_RUN, required)
+POWER_RUN ?=
+POWER_NETLIST ?= $(BUILD)/$(ACCOUNT_LEVEL)/final/final.v
+POWER_LIBERTY ?= $(BUILD)/grade/lib
+POWER_DIR ?= $(CHECKS)/power/$(ACCOUNT_LEVEL)
+POWER_ROLES = $(ACCOUNT_DIR)/cell_roles_$(ACCOUNT_LEVEL).tsv
+POWER_ACCOUNT = $(PYTHON) scripts/power_account.py --level $(ACCOUNT_LEVEL) --liberty-dir $(POWER_LIBERTY)
+POWER_BAD := $(CHECKS)/power/selftest
+
+.PHONY: power-account power-account-selftest
+
+power-account: cell-account
+	@test -n "$(POWER_RUN)" || { echo "CHECK power-account-$(ACCOUNT_LEVEL): FAIL no POWER_RUN given"; exit 1; }
+	$(POWER_ACCOUNT) --run $(POWER_RUN) --roles $(POWER_ROLES) --netlist $(POWER_NETLIST) --out $(POWER_DIR)
+	cat $(POWER_DIR)/power_account.rpt
+
+# the check must pass on the run as it is, and fail on a power table without its leakage column,
+# on a roles table without one instance, on a garbled activity line and on a missing netlist
+power-account-selftest: cell-account
+	@test -n "$(POWER_RUN)" || { echo "power-account-selftest: FAIL no POWER_RUN given"; exit 1; }
+	rm -rf $(POWER_BAD)
+	mkdir -p $(POWER_BAD)/columns/power $(POWER_BAD)/activity/activity
+	$(POWER_ACCOUNT) --run $(POWER_RUN) --roles $(POWER_ROLES) --netlist $(POWER_NETLIST) \
+		--out $(POWER_BAD)/good > $(POWER_BAD)/good.log
+	grep -q "^CHECK power-account-$(ACCOUNT_LEVEL): PASS" $(POWER_BAD)/good.log
+	ln -s $(abspath $(POWER_RUN))/activity $(abspath $(POWER_RUN))/liberty $(POWER_BAD)/columns/
+	ln -s $(abspath $(POWER_RUN))/power/power.tcl $(POWER_BAD)/columns/power/
+	cut -f 1-4,6- $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/columns/power/instances.tsv
+	! $(POWER_ACCOUNT) --run $(POWER_BAD)/columns --roles $(POWER_ROLES) --netlist $(POWER_NETLIST) \
+		--out $(POWER_BAD)/columns/out > $(POWER_BAD)/columns.log
+	grep -q "FAIL .*instances.tsv: no column leakage_w" $(POWER_BAD)/columns.log
+	awk -F'\t' 'NR == 1 || $$2 != "clock gates" || found++' $(POWER_ROLES) > $(POWER_BAD)/roles.tsv
+	! cmp -s $(POWER_ROLES) $(POWER_BAD)/roles.tsv
+	! $(POWER_ACCOUNT) --run $(POWER_RUN) --roles $(POWER_BAD)/roles.tsv --netlist $(POWER_NETLIST) \
+		--out $(POWER_BAD)/roles > $(POWER_BAD)/roles.log
+	grep -q "FAIL 1 instances without a role" $(POWER_BAD)/roles.log
+	ln -s $(abspath $(POWER_RUN))/power $(abspath $(POWER_RUN))/liberty $(POWER_BAD)/activity/
+	sed '2s/{\(.*\)}$$/{\1 extra}/' $(POWER_RUN)/activity/activity.tcl > $(POWER_BAD)/activity/activity/activity.tcl
+	! $(POWER_ACCOUNT) --run $(POWER_BAD)/activity --roles $(POWER_ROLES) --netlist $(POWER_NETLIST) \
+		--out $(POWER_BAD)/activity/out > $(POWER_BAD)/activity.log
+	grep -q "FAIL .*activity.tcl line 2: unparsed line" $(POWER_BAD)/activity.log
+	! $(POWER_ACCOUNT) --run $(POWER_RUN) --roles $(POWER_ROLES) --netlist $(POWER_BAD)/none.v \
+		--out $(POWER_BAD)/netlist > $(POWER_BAD)/netlist.log
+	grep -q "FAIL missing netlist" $(POWER_BAD)/netlist.log
+	@echo "power-account-selftest: PASS"
