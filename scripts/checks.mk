@@ -290,3 +290,64 @@ cell-account: $(GRADED)
 		$(PNR) scripts/cell_account.tcl > $(ACCOUNT_DIR)/cell_account.log 2>&1 \
 		|| { tail -n 5 $(ACCOUNT_DIR)/cell_account.log; exit 1; }
 	cat $(ACCOUNT_DIR)/cell_account.rpt
+
+# drop-in for release 1.3: both levels' abstracts, the top's bumps and each
+# clock's reference arrival at SS, TT and FF against the files in
+# DROPIN_REFERENCE, written from release 1.3's hand-off set
+DROPIN_REFERENCE := runs/release-1.3/dropin
+DROPIN_CONFIG := signoff/creq_top.common.toml
+DROPIN_HANDOFF ?= $(HANDOFF)
+DROPIN_CHECK = $(PYTHON) scripts/check_dropin.py check --reference $(DROPIN_REFERENCE) --config $(DROPIN_CONFIG)
+
+.PHONY: dropin-reference check-dropin check-dropin-selftest
+
+dropin-reference:
+	@test -n "$(HANDOFF_REFERENCE)" || { echo "dropin-reference: give HANDOFF_REFERENCE, the folder of release 1.3's hand-off set"; exit 1; }
+	$(PYTHON) scripts/check_dropin.py write --handoff $(HANDOFF_REFERENCE) --out $(DROPIN_REFERENCE) --config $(DROPIN_CONFIG) \
+		--command "make dropin-reference (scripts/check_dropin.py write)"
+
+# the check reads the set as it stands and builds none of it, so make handoff
+# must run first
+check-dropin:
+	@test -f $(DROPIN_HANDOFF)/manifest.txt || { echo "CHECK dropin: FAIL no hand-off set in $(DROPIN_HANDOFF), run make handoff first"; exit 1; }
+	$(DROPIN_CHECK) --handoff $(DROPIN_HANDOFF)
+
+# must pass on an untouched copy and fail on one with the top's pin
+# ch0_smp_i0[0] one M4 track (0.048 um) further north, and on one with the
+# top's clk reference arrival 2.5 ps later at TT in the func mode; the copy is
+# a sample written from the reference files, needing no layout, unless
+# DROPIN_SELFTEST_FROM names a hand-off set, whose LEF and SDC are then copied
+DROPIN_SELFTEST_FROM ?=
+DROPIN_BAD := $(CHECKS)/dropin/selftest
+DROPIN_MOVE_PIN := $$pin = $$1 if /^\s*PIN (\S+)/; if ($$pin eq "ch0_smp_i0[0]" && !$$done && \
+	s/^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)/sprintf("%s%s %.3f %s %.3f", $$1, $$2, $$3 + 0.048, $$4, $$5 + 0.048)/e) { $$done = 1 }
+DROPIN_LATE_CLOCK := if (!$$done && s/^(\#   \S+: SS [-0-9.]+, TT )([-0-9.]+)/$$1 . sprintf("%.1f", $$2 + 2.5)/e) { $$done = 1 }
+
+check-dropin-selftest:
+	rm -rf $(DROPIN_BAD) && mkdir -p $(DROPIN_BAD)
+	if [ -n "$(DROPIN_SELFTEST_FROM)" ]; then \
+		for level in $(LEVELS); do \
+			mkdir -p $(DROPIN_BAD)/clean/$$level; \
+			cp $(DROPIN_SELFTEST_FROM)/$$level/$$level.lef $(DROPIN_SELFTEST_FROM)/$$level/$$level.*.sdc $(DROPIN_BAD)/clean/$$level/ || exit 1; \
+		done; \
+	else \
+		$(PYTHON) scripts/check_dropin.py sample --reference $(DROPIN_REFERENCE) --out $(DROPIN_BAD)/clean; \
+	fi
+	$(DROPIN_CHECK) --handoff $(DROPIN_BAD)/clean > $(DROPIN_BAD)/clean.log 2>&1 || { cat $(DROPIN_BAD)/clean.log; exit 1; }
+	@echo "check-dropin-selftest: the untouched copy passes"
+	cp -r $(DROPIN_BAD)/clean $(DROPIN_BAD)/pin
+	perl -pi -e '$(DROPIN_MOVE_PIN)' $(DROPIN_BAD)/pin/creq_top/creq_top.lef
+	! cmp -s $(DROPIN_BAD)/clean/creq_top/creq_top.lef $(DROPIN_BAD)/pin/creq_top/creq_top.lef
+	! $(DROPIN_CHECK) --handoff $(DROPIN_BAD)/pin > $(DROPIN_BAD)/pin.log 2>&1
+	grep -q "^  lost  shape ch0_smp_i0\[0\] M4 " $(DROPIN_BAD)/pin.log
+	grep -q "^  new   shape ch0_smp_i0\[0\] M4 " $(DROPIN_BAD)/pin.log
+	grep -q "^CHECK dropin: FAIL 1 difference from release 1.3$$" $(DROPIN_BAD)/pin.log
+	@echo "check-dropin-selftest: the moved pin fails"
+	cp -r $(DROPIN_BAD)/clean $(DROPIN_BAD)/arrival
+	perl -pi -e '$(DROPIN_LATE_CLOCK)' $(DROPIN_BAD)/arrival/creq_top/creq_top.func.sdc
+	! cmp -s $(DROPIN_BAD)/clean/creq_top/creq_top.func.sdc $(DROPIN_BAD)/arrival/creq_top/creq_top.func.sdc
+	! $(DROPIN_CHECK) --handoff $(DROPIN_BAD)/arrival > $(DROPIN_BAD)/arrival.log 2>&1
+	grep -q "^FAIL creq_top func clk at TT: reference arrival [0-9.]* ps, release 1.3 [0-9.]* ps (+2.5 ps, limit 2.0)$$" \
+		$(DROPIN_BAD)/arrival.log
+	grep -q "^CHECK dropin: FAIL 1 difference from release 1.3$$" $(DROPIN_BAD)/arrival.log
+	@echo "check-dropin-selftest: PASS"
