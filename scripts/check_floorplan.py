@@ -238,8 +238,11 @@ class Checker:
             low = target / (1.0 + MOST_GROWTH)
             if not low <= utilization <= target:
                 problems.append(f"placed utilization {utilization:.3f} outside {low:.3f} to {target:.3f}")
-        elif abs(utilization - target) > 0.02:
-            problems.append(f"utilization {utilization:.3f} is not within 0.02 of {target:.2f}")
+        else:
+            if abs(utilization - target) > 0.02:
+                problems.append(f"utilization {utilization:.3f} is not within 0.02 of {target:.2f}")
+            if abs(bare - target) > 0.02:
+                problems.append(f"utilization without spare cells {bare:.3f} is not within 0.02 of {target:.2f}")
         self.report("utilization", problems, figures)
 
     def spare_plan(self):
