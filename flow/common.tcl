@@ -660,6 +660,20 @@ proc check_grid {pin_layer} {
 }
 
 # hold repair, the only step that may use the delay cells
+# a faster flavour of the same cell, which has the same size and pins
+proc faster_master {master} {
+    set name [$master getName]
+    foreach {from to} {_R _L _L _SL} {
+        if {[regsub "${from}\$" $name $to faster_name]} {
+            set faster [[ord::get_db] findMaster $faster_name]
+            if {$faster ne "NULL" && [$faster getWidth] == [$master getWidth] && [$faster getHeight] == [$master getHeight]} {
+                return $faster
+            }
+        }
+    }
+    return ""
+}
+
 proc repair_hold {margin} {
     unset_dont_use [get_lib_cells $::hold_cells]
     repair_timing -hold -hold_margin $margin

@@ -67,20 +67,6 @@ set added 0
 set rounds 0
 set markers [dict get [read_summary $level_dir/route/summary.txt] drc_markers]
 
-# a faster flavour of the same cell, which has the same size and pins
-proc faster_master {master} {
-    set name [$master getName]
-    foreach {from to} {_R _L _L _SL} {
-        if {[regsub "${from}\$" $name $to faster_name]} {
-            set faster [[ord::get_db] findMaster $faster_name]
-            if {$faster ne "NULL" && [$faster getWidth] == [$master getWidth] && [$faster getHeight] == [$master getHeight]} {
-                return $faster
-            }
-        }
-    }
-    return ""
-}
-
 # the next drive strength of the same cell and flavour
 proc larger_master {master} {
     if {![regexp {^(.*x)(\d+)f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> stem drive flavour]} {

@@ -213,6 +213,31 @@ set placement_hold_allowance 15
 # flavours go back from SLVT to LVT and from LVT to RVT on the routed
 # layout wherever every path through the cell keeps this much setup slack
 set vt_recovery_slack 20
+# cells go down in drive on the routed layout by the same rule, and the hold
+# margin at FF as well; the thinnest drives, which the repairs never choose on
+# estimated wires, are timed here on their own extracted wire and may be taken
+set sizing 1
+set sizing_passes 2
+# paths within this of the hold margin at FF keep their cells' sizes and
+# their nets' wires, since new routes beside them moved the partition's
+# worst sample hold path by 0.3 ps
+set sizing_hold_guard 4
+# the new routes of a sized cell's nets lengthen the paths through it; a
+# cell goes down only where its paths keep this much more than the recovery
+# slack before the route
+set sizing_route_margin 10
+# the sized cells' nets are most of the level's, so a path that sizing did
+# not touch can still lose this much to its neighbours' new routes
+set sizing_route_allowance 3
+# and a hold path can lose this much at FF, where the sized registers' smaller
+# clock pins move the arrivals on their leaf nets by tenths of a picosecond
+set sizing_hold_allowance 0.5
+# the top's logic power is in its clock tree and its registers' clock pins,
+# and its repeaters draw 2% of it, so only its registers are sized
+array set sizing_scope {creq_chan all creq_top registers}
+# the partition's utilization without spares stays within 0.02 of its 52%
+array set sizing_least_utilization {creq_chan 0.505 creq_top 0}
+set sizing_dont_use {DFFHQx4* SDFL* DFFLQN* DFFLQx4* DHL* DLL* ICG*}
 # the top's first ECO left 33 of 278 slew misses where its new wires detoured
 set eco_rounds 3
 # the partition's ECO repairs and routes again, the top's swaps flavours only
