@@ -81,14 +81,16 @@ signoff-creq_chan signoff-creq_top: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # a release: every level built and signed off at the release bars, the
-# project's checks, then the hand-off set of both levels; all of it runs
+# project's checks, then the hand-off set of both levels and its drop-in
+# check against release 1.3; all of it runs
 # even where a sign-off or a check fails, and the target then fails
 .PHONY: release
 release:
 	status=0; \
 	$(MAKE) -k signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) handoff || status=1; \
-	if [ $$status -ne 0 ]; then echo "release: NOT SIGNED OFF: a sign-off run, a project check or the hand-off failed, see above"; fi; \
+	$(MAKE) check-dropin || status=1; \
+	if [ $$status -ne 0 ]; then echo "release: NOT SIGNED OFF: a sign-off run, a project check, the hand-off or its drop-in check failed, see above"; fi; \
 	exit $$status
 
 # the floorplan, spare cell and scan targets on the routed levels
@@ -112,4 +114,5 @@ equiv-placed: $(CHAN)/place/place.def
 	$(MAKE) equiv-creq_chan EQ_NETLIST=$(CHAN)/place/place.v
 
 ci: grade-test model-test bench $(CHAN)/place/place.def check-floorplan-chan check-floorplan-selftest \
-	equiv-placed early check-scan-creq_chan check-scan-selftest check-xprop check-xprop-selftest check-port-budgets-selftest
+	equiv-placed early check-scan-creq_chan check-scan-selftest check-xprop check-xprop-selftest check-port-budgets-selftest \
+	check-dropin-selftest
