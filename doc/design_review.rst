@@ -198,5 +198,35 @@ The plan was checked before design work by working concrete cases through it and
      - minor
      - The goals are tightened to release 1.3's outlines once they land. The swap-back keeps 20 ps of setup at SS on every path through a swapped cell, far above the 5 ps floor, and flat timing is checked on release 1.3.
      - ``make check-flat-timing`` on release 1.3 (run record *Release 1.3: area and power recovery*)
+   * - DR-38
+     - Found in reading release 1.3. Its order set the partition's leakage 25% below release 1.2.1's level figure, which counts its three memories (0.387 of 0.467 mW), so no layout measure could reach it. Restated on the cells' own leakage, the target would close without work, since release 1.3 already has 28.7 uW.
+     - minor
+     - The row ``recovery-partition-leakage`` stays open with its best figure and its cause, and release 1.4's cells may leak no more than release 1.3's (28.7 uW in the partition, 13.0 uW at the top).
+     - the sign-off's power per instance, memories apart (``make power-account``)
+   * - DR-39
+     - Found in reading release 1.3. Its trials 64, 66, 67 and 69 to 75 ran on settings that were changed afterwards, so their figures can't be rebuilt.
+     - minor
+     - Each trial of release 1.4 is judged on a routed layout built by make from a commit that its run record names.
+     - the commits named in the run record *Release 1.4: power recovery*
+   * - DR-40
+     - Found by the review of release 1.4's order. Sizing down to a +5 ps floor by the flow's timer leaves the sign-off near +3.6 ps (partition run 77) and flat timing lower.
+     - medium
+     - Sizing keeps 20 ps of setup at SS on every path through a sized cell, 30 ps before the new route, and the hold margin with a guard at FF; trials are judged on the sign-off's slack and flat timing as well as on power.
+     - the trials' ``--only`` sign-off runs and ``make check-flat-timing``
+   * - DR-41
+     - Found by the same review. Spare flip-flops taken off the running clock would stop the scan chains, shorten them for the integrator, or need a clock gate that the clusters don't hold and the reach rules leave no room for, for about 0.05 mW.
+     - minor
+     - The spare plan stays as built, each spare flip-flop on the clock tree and in its chain.
+     - scan shift of all chains (``make check-scan``) and the floorplan check of both routed levels
+   * - DR-42
+     - Found by the same review. Clock measures move the block's insertion delay, against which the chip's tree is balanced, while release 1.3's top keeps only +9.6 ps of hold at FF.
+     - medium
+     - Each clock's reference arrival in the hand-off's stand-alone SDC stays within 2 ps of release 1.3's at SS, TT and FF, and the pins, bumps and outline stay equal; else the integration notes ask for the chip's tree to be balanced again and the release is not a drop-in.
+     - ``make check-dropin`` against the reference files of release 1.3 in ``runs/release-1.3/dropin/`` (self-test ``make check-dropin-selftest``)
+   * - DR-43
+     - Found by the same review. The guards against a worse block were targets that could become project rows, so a release worse than release 1.3 could have been signed off.
+     - medium
+     - Release 1.4 is made only if each level's total power, logic power, cells' leakage and cell count are no worse than release 1.3's and setup and hold keep +5 ps at each level and in flat timing; a level that can't meet this keeps release 1.3's layout.
+     - the release's figures beside release 1.3's (run record *Release 1.4: power recovery*)
 
 The phase loop's stage table sums to 11 cycles, which leaves two spare against the bound of 13.
