@@ -689,6 +689,68 @@ Results
 
 Release 1.3's layouts (partition and top flow run 76) give SIGNOFF PASS at both levels and pass every project check. Against release 1.2.1 the partition has 30,949 cells without spares (31,792) and 99 hold buffers on the samples of each copy (262), and the top 19,680 (21,784) on a die of 64,593.4 um2 (66,979.8). Logic power on the workload is 4.751 mW in the partition (4.892) and 2.542 mW at the top (2.412), and leakage 0.415 mW (0.467) and 0.271 mW (0.361). The top's cells, both levels' logic power and the partition's leakage miss their recovery targets, and each stands as a project row in ``signoff/pending`` with its cause. The larger scan flops that remove the late mends draw 0.157 mW more sequential power in the partition, and at the top, with the spare field's 54 flip-flops, 0.187 mW more, which outweighs what the fewer buffers save. Barring ``SDFHx3`` and ``SDFHx4`` again (partition run 77) gave 4.717 mW with too little setup margin to keep. The run record *Release 1.3: area and power recovery* gives the tables.
 
+Power recovery in release 1.4
+=============================
+
+Release 1.4 keeps release 1.3's outlines, pins, bumps, clock arrivals and spare plan, and gives logic power (``power_mw`` less ``macro_power_mw``, on the workload at 941 ps and TT) its further attempts. The targets are 4.647 mW in the partition and 2.291 mW at the top, 5% below release 1.2.1. The figures below are the sign-off's per-instance power of release 1.3's layouts, summed by ``make power-account`` (``scripts/power_account.py``) by the roles of ``make cell-account``, with the activity of the same run.
+
+Where the logic power goes
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - uW (share of logic)
+     - partition
+     - top
+   * - clock tree buffers and gates
+     - 892 (18.8%)
+     - 939 (37.0%)
+   * - clock pins of the registers
+     - 1,369 (28.8%)
+     - 1,245 (49.0%)
+   * - registers, the rest
+     - 400 (8.4%)
+     - 18 (0.7%)
+   * - synthesized logic
+     - 1,513 (31.8%)
+     - 52 (2.0%)
+   * - slew, load and length repair
+     - 488 (10.3%)
+     - 64 (2.5%)
+   * - repeaters and hold buffers
+     - 67 (1.4%)
+     - 56 (2.2%)
+   * - port buffers
+     - 22 (0.5%)
+     - 168 (6.6%)
+   * - logic
+     - 4,751
+     - 2,542
+
+The clock pins' figures come from the Liberty tables of each register's clock pin at the pin's activity, which the power table holds only within each instance's internal power. Scan flops by drive draw, in the partition, 809 uW in 1,178 ``SDFHx1``, 624 uW in 864 ``SDFHx2`` and 249 uW in 234 ``SDFHx4``, and at the top 464, 364 and 320 uW in 890, 1,024 and 781. An ``SDFHx4``'s clock pin has 0.63 fF and takes 60% more energy an edge than those of ``SDFHx1`` to ``SDFHx3`` (0.47 fF).
+
+The partition's four clock gates are open on 27 to 33% of the cycles and hold 1,906 of its 2,351 registers. Its 441 ungated registers draw 603 uW, and the largest of them hold their data on nearly every cycle: ``u_nco.centre`` 48.7 uW, ``u_regs.cfg_rdata`` 48.3, ``u_loop_filter.adjust_held`` 41.1, ``u_regs.write_data`` 40.1. At the top the nine clock gates are open on 0 to 0.5% of the cycles, and the 1,006 registers on the free clock draw 1,256 uW while their data holds on over 99% of the edges: ``u_engine.centre`` 190 uW, ``lck_ll`` and ``lck_ul`` 91.5 and 90.3, ``mean_in`` 84.9, ``u_bridge.wdata`` and ``core_rdata`` 43.9 and 43.2, each ``cfg_wdata`` of the four arbiters about 42. The spare flip-flops draw 82.8 uW in the partition and 98.1 uW at the top, with 37.0 and 50.7 uW in tree buffers that reach only them; they stay on the running clock, since taking them off would stop or shorten the scan chains (DR-41).
+
+Measures
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - expected from the tables
+     - trial
+   * - sizing on the routed layout (stage ``recover``, after the flavour swaps): registers first, then logic cells, go down in drive where every path through them keeps 30 ps of setup at SS before the new route (20 ps after it) and the hold margin with a 4 ps guard at FF; the kit's thinnest drives may be chosen, each timed on its own extracted wire; nets beside paths under 20 ps of setup or within 4 ps of the hold margin keep their wires; the nets of every sized cell are routed again, extracted and timed, and a driver left over the slew or load limit takes a faster flavour of its size
+     - partition: ``SDFHx4`` down to ``SDFHx2`` saves about 0.34 uW a register (80 uW), logic and repair cells a tenth of their 2.0 mW; top: registers only, since repeaters and repair draw under 5% of its logic power, about 60 uW
+     - partition and top, trial A
+   * - the partition's cells held to 50.5% utilization without spares during sizing
+     - keeps the outline's 52% within 0.02 with and without spares
+     - trial A
+   * - clock gates on the top's registers that hold their data (an RTL change of the top alone, read against the requirements and the plan, DR-44)
+     - most of the 1.1 mW that the top's free registers spend at their clock pins on edges whose data holds, less the gates and the new branches of the tree
+     - top, trial B
+
 Routing layers
 ==============
 
