@@ -751,6 +751,8 @@ Measures
      - most of the 1.1 mW that the top's free registers spend at their clock pins on edges whose data holds, less the gates and the new branches of the tree
      - top, trial B
 
+Partition run 77 barred ``SDFHx3`` and ``SDFHx4`` from every repair, so the placement's repair met the same paths with buffers and smaller margins, and the flow's setup margin fell to +3.6 ps for 4.717 mW. Sizing after routing leaves the repairs as they are and takes a register down only where its paths keep 30 ps, so no path under 20 ps is touched and the layout's margins stay. Its gain in the partition is bounded by the outline: cells may lose only about 84 um2 before the utilization without spares falls under 50.5%, so registers, whose clock pins switch on every edge, go first.
+
 Routing layers
 ==============
 
