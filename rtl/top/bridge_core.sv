@@ -1,6 +1,7 @@
 module bridge_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        bus_req,
   input  logic        bus_write,
@@ -62,6 +63,9 @@ module bridge_core (
   logic        any_err;
   logic        local_err;
   logic [31:0] local_rdata;
+  logic        take_request;
+  logic        request_clk;
+  logic        response_clk;
 
   // synchronizers from hclk
   sync_2ff u_sync_req (
@@ -189,12 +193,19 @@ module bridge_core (
   end
 
   // request words held by the bus side, taken once the request is seen
-  always_ff @(posedge clk) begin
-    if ((state == IDLE) && !hold_core && !hold_bus && req_sync) begin
-      addr <= bus_addr;
-      write <= bus_write;
-      wdata <= bus_wdata;
-    end
+  assign take_request = (state == IDLE) && !hold_core && !hold_bus && req_sync;
+
+  clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (take_request),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    addr <= bus_addr;
+    write <= bus_write;
+    wdata <= bus_wdata;
   end
 
   // channel requests
@@ -213,12 +224,21 @@ module bridge_core (
   assign chan_wdata = wdata;
 
   // response words, held while core_ack is high and kept through a core reset
+  // the gate opens on the state alone, which keeps the late channel
+  // acknowledge off its enable
+  clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      ((state == DECODE) || (state == WAIT_CHAN)),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
   // a channel read selects by the address held here, so the late acknowledge only enables
-  always_ff @(posedge clk) begin
+  always_ff @(posedge response_clk) begin
     if (state == DECODE) begin
       core_err <= local_err && (chan_select == 4'b0000);
       core_rdata <= write ? 32'd0 : local_rdata;
-    end else if (state == WAIT_CHAN) begin
+    end else begin
       core_err <= core_err || any_err;
       if (!write && chan_ack[addr[13:12]]) begin
         core_rdata <= chan_rdata[addr[13:12]];

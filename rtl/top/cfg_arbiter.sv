@@ -2,6 +2,7 @@ module cfg_arbiter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        chan_rst_n,
+  input  logic        scan_en,
 
   input  logic        engine_own,
   input  logic        engine_req,
@@ -38,6 +39,7 @@ module cfg_arbiter (
   logic       start_probe;
   logic       start_engine;
   logic       start_bridge;
+  logic       access_clk;
 
   // the partition acknowledges nothing during its walk, so the first answer to this read means ready
   assign probe_pending = !ready && chan_rst_n;
@@ -76,7 +78,15 @@ module cfg_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // access words, clocked only when an access starts
+  clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (!rst_n || start_probe || start_engine || start_bridge),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       cfg_write <= 1'b0;
       cfg_addr <= 10'd0;
@@ -89,7 +99,7 @@ module cfg_arbiter (
       cfg_write <= engine_write;
       cfg_addr <= engine_addr;
       cfg_wdata <= engine_wdata;
-    end else if (start_bridge) begin
+    end else begin
       cfg_write <= bridge_write;
       cfg_addr <= bridge_addr;
       cfg_wdata <= bridge_wdata;

@@ -141,6 +141,9 @@ module lock_engine #(
   logic [2:0]         reg_field;
   logic               reg_chan_hit;
 
+  logic               config_write;
+  logic               config_clk;
+
   logic               history_enable;
   logic               history_write;
   logic [7:0]         history_addr;
@@ -166,9 +169,22 @@ module lock_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    mean_in <= lck_mean;
-    sat_in <= lck_sat;
+  // a channel's word is read only while its valid_in is set, so it is clocked
+  // only in the cycle that sets valid_in
+  for (genvar c = 0; c < 4; c++) begin : gen_input
+    logic input_clk;
+
+    clock_gate u_gate_input (
+      .clk         (clk),
+      .enable      (lck_valid[c] && !lck_ack[c]),
+      .test_enable (scan_en),
+      .gated_clk   (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      mean_in[c] <= lck_mean[c];
+      sat_in[c] <= lck_sat[c];
+    end
   end
 
   // derived limits
@@ -418,6 +434,8 @@ module lock_engine #(
     logic wake;
     logic sleep;
     logic bank_clk;
+    logic refresh;
+    logic limit_clk;
     context_t held;
     logic [5:0] position;
     logic [7:0] rollback_count;
@@ -467,6 +485,31 @@ module lock_engine #(
         rollback_count <= rollback_count + 8'(raise_rollback);
         narrow_count <= narrow_count + 8'(raise_narrow);
         return_count <= return_count + 8'(raise_reacquire);
+      end
+    end
+
+    // limits, clocked in the cycle after their bank or the enables may have changed
+    always_ff @(posedge clk) begin
+      refresh <= !rst_n || served || wake || sleep || config_write;
+    end
+
+    clock_gate u_gate_limit (
+      .clk         (clk),
+      .enable      (!rst_n || refresh),
+      .test_enable (scan_en),
+      .gated_clk   (limit_clk)
+    );
+
+    always_ff @(posedge limit_clk) begin
+      if (!rst_n) begin
+        lck_ul[c] <= 16'h7FFF;
+        lck_ll[c] <= 16'h8000;
+      end else if (enable[c] && (held.state == ADAPTIVE)) begin
+        lck_ul[c] <= held.nth[15] ? 16'h7FFF : held.nth;
+        lck_ll[c] <= held.nth[15] ? 16'h8000 : (16'd0 - held.nth);
+      end else begin
+        lck_ul[c] <= 16'h7FFF;
+        lck_ll[c] <= 16'h8000;
       end
     end
 
@@ -565,24 +608,15 @@ module lock_engine #(
     .read_data    (mem_rdata)
   );
 
-  // limits, boost and centre to the partitions
+  // boost and centre to the partitions
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       if (!rst_n) begin
         lck_boost[c] <= 2'd0;
-        lck_ul[c] <= 16'h7FFF;
-        lck_ll[c] <= 16'h8000;
       end else begin
         // the boost waits for the retune to end, so that it scales the filter state only
         // after the retuned amount has left it
         lck_boost[c] <= (enable[c] && (bank[c].state == BOOST) && !job_busy[c]) ? boost_shift : 2'd0;
-        if (enable[c] && (bank[c].state == ADAPTIVE)) begin
-          lck_ul[c] <= bank[c].nth[15] ? 16'h7FFF : bank[c].nth;
-          lck_ll[c] <= bank[c].nth[15] ? 16'h8000 : (16'd0 - bank[c].nth);
-        end else begin
-          lck_ul[c] <= 16'h7FFF;
-          lck_ll[c] <= 16'h8000;
-        end
       end
     end
   end
@@ -620,14 +654,23 @@ module lock_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign config_write = sel && write && !reg_chan_hit;
+
+  clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (!rst_n || config_write),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       enable <= 4'd0;
       nstart <= 16'd64;
       nmin <= 16'd2;
       boost_shift <= 2'd2;
       boost_steps <= 8'h10;
-    end else if (sel && write && !reg_chan_hit) begin
+    end else begin
       case (addr)
         10'h000: enable <= wdata[3:0];
         10'h001: nstart <= wdata[15:0];
@@ -643,13 +686,25 @@ module lock_engine #(
   end
 
   // the engine's retune wins over a host write of the same centre word in one cycle
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
+  for (genvar c = 0; c < 4; c++) begin : gen_centre
+    logic centre_write;
+    logic centre_clk;
+
+    assign centre_write = sel && write && reg_chan_hit && (reg_field == 3'd1) && (reg_chan == 2'(c));
+
+    clock_gate u_gate_centre (
+      .clk         (clk),
+      .enable      (!rst_n || retuned[c] || centre_write),
+      .test_enable (scan_en),
+      .gated_clk   (centre_clk)
+    );
+
+    always_ff @(posedge centre_clk) begin
       if (!rst_n) begin
         centre[c] <= 32'd0;
       end else if (retuned[c]) begin
         centre[c] <= new_centre[c];
-      end else if (sel && write && reg_chan_hit && (reg_field == 3'd1) && (reg_chan == 2'(c))) begin
+      end else begin
         centre[c] <= wdata;
       end
     end

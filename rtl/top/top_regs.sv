@@ -3,6 +3,7 @@ module top_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        sel,
   input  logic        write,
@@ -33,6 +34,8 @@ module top_regs #(
   logic [3:0]  start_fail_event;
   logic        status_write;
   logic        enable_write;
+  logic        status_clk;
+  logic        enable_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,7 +83,14 @@ module top_regs #(
   assign irq_events = {start_fail_event, rollback_event, reacquire_event, lock_event};
   assign irq_clear = status_write ? wdata[15:0] : 16'd0;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (!rst_n || status_write || (irq_events != 16'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       irq_status <= 16'd0;
     end else begin
@@ -88,10 +98,17 @@ module top_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_enable (
+    .clk         (clk),
+    .enable      (!rst_n || enable_write),
+    .test_enable (scan_en),
+    .gated_clk   (enable_clk)
+  );
+
+  always_ff @(posedge enable_clk) begin
     if (!rst_n) begin
       irq_enable <= 16'd0;
-    end else if (enable_write) begin
+    end else begin
       irq_enable <= wdata[15:0];
     end
   end
