@@ -64,3 +64,43 @@ $(FORMAL)/engine_lemmas.proved: $(call FORMAL_INPUTS,engine_lemmas)
 $(FORMAL)/engine_lemmas_twin.failed: $(call FORMAL_INPUTS,engine_lemmas) $(FORMAL)/src/engine_lemmas_twin.sv
 	$(FORMAL_RUN) engine_lemmas twin $(FORMAL)/engine_lemmas_twin FAIL
 	@touch $@
+
+# proofs that the top's gated modules keep release 1.3's outputs cycle for
+# cycle, each beside a twin whose gate misses one term of its enable
+# release 1.3's modules are rebuilt from the current ones by a reverse patch
+GATING_PROOFS := gating_regs gating_bridge gating_arbiter gating_engine
+
+GATING_SOURCE_gating_regs := rtl/top/top_regs.sv
+GATING_SOURCE_gating_bridge := rtl/top/bridge_core.sv
+GATING_SOURCE_gating_arbiter := rtl/top/cfg_arbiter.sv
+GATING_SOURCE_gating_engine := rtl/top/lock_engine.sv
+
+.PHONY: gating-proofs gating-proofs-selftest
+
+gating-proofs:
+	$(MAKE) -j1 -k $(GATING_PROOFS:%=$(FORMAL)/%.proved)
+	@echo "gating-proofs: all $(words $(GATING_PROOFS)) gated modules proved equal to release 1.3"
+
+gating-proofs-selftest:
+	$(MAKE) -j1 -k $(GATING_PROOFS:%=$(FORMAL)/%_twin.failed)
+	@echo "gating-proofs-selftest: every twin failed its proof"
+
+define GATING_PROOF
+$(FORMAL)/src/$(1)_release.sv: formal/gating/release_1.3.patch formal/mutant_copy.sh $(GATING_SOURCE_$(1))
+	formal/mutant_copy.sh $$< $$@ _release $(GATING_SOURCE_$(1))
+
+# the twin keeps the module names and stands in for the gated module
+$(FORMAL)/src/$(1)_twin.sv: formal/gating/$(patsubst gating_%,%,$(1))_twin.patch formal/mutant_copy.sh \
+		$(GATING_SOURCE_$(1))
+	formal/mutant_copy.sh $$< $$@ "" $(GATING_SOURCE_$(1))
+
+$(FORMAL)/$(1).proved: $(call FORMAL_INPUTS,$(1)) $(FORMAL)/src/$(1)_release.sv
+	$(FORMAL_RUN) $(1) gated $(FORMAL)/$(1) PASS
+	@touch $$@
+
+$(FORMAL)/$(1)_twin.failed: $(call FORMAL_INPUTS,$(1)) $(FORMAL)/src/$(1)_release.sv $(FORMAL)/src/$(1)_twin.sv
+	$(FORMAL_RUN) $(1) twin $(FORMAL)/$(1)_twin FAIL
+	@touch $$@
+endef
+
+$(foreach proof,$(GATING_PROOFS),$(eval $(call GATING_PROOF,$(proof))))
