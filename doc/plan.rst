@@ -767,6 +767,54 @@ The partition's clock pin sits at the centre of its north edge. Its tree runs a 
 
 The top's root sits in the north block, below the ``clk`` pin. Its trunk runs on M7 down over the column and on M6 in the 8 um channels, to each partition's clock pin and to the top's leaf buffers. The top's tree allows for each partition's insertion delay, taken from the routed partition's timing views at each corner, so that the top's registers and the partitions' registers see nearly the same mean arrival; the partitions' port budgets hold the offset that remains, since they are set from the routed levels (finding DR-18). ``hclk`` has a small tree of its own in the north block under the same layer rule.
 
+Most of the top's ``clk`` registers hold their value on nearly every cycle, so they are clocked through the kit's integrated clock gate (``ICGx1_ASAP7_75t_R``, behind the ``clock_gate`` wrapper) and take an edge only in a cycle where they may load. Each gate's enable includes the synchronous reset of its registers, and its test enable is ``scan_en``, so every gated register shifts. The gates below are added to the nine of the engine's working registers, banks and sequencers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - bits
+     - enable
+   * - ``u_engine.gen_centre[c].u_gate_centre``
+     - ``centre[c]``
+     - 4 by 32
+     - reset, a retune of channel ``c`` or a host write of its centre word
+   * - ``u_engine.gen_bank[c].u_gate_limit``
+     - ``lck_ul[c]``, ``lck_ll[c]``
+     - 4 by 32
+     - reset, or ``refresh``, a flop set in the cycle after reset, a write-back, wake or sleep of bank ``c``, or a write of the engine's configuration
+   * - ``u_engine.gen_input[c].u_gate_input``
+     - ``mean_in[c]``, ``sat_in[c]``
+     - 4 by 17
+     - ``lck_valid[c]`` without ``lck_ack[c]``, the condition that sets ``valid_in[c]``
+   * - ``u_engine.u_gate_config``
+     - ``enable``, ``nstart``, ``nmin``, ``boost_shift``, ``boost_steps``
+     - 46
+     - reset or a write of the engine's configuration
+   * - ``u_arbiter0`` to ``u_arbiter3``, ``u_gate_access``
+     - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - 4 by 43
+     - reset or the start of a probe, engine or bridge access
+   * - ``u_bridge.u_gate_request``
+     - ``addr``, ``write``, ``wdata``
+     - 47
+     - the request taken in ``IDLE``
+   * - ``u_bridge.u_gate_response``
+     - ``core_err``, ``core_rdata``
+     - 33
+     - ``DECODE`` or ``WAIT_CHAN``
+   * - ``u_regs.u_gate_status``
+     - ``irq_status``
+     - 16
+     - reset, a write of ``IRQ_STATUS`` or any interrupt event
+   * - ``u_regs.u_gate_enable``
+     - ``irq_enable``
+     - 16
+     - reset or a write of ``IRQ_ENABLE``
+
+The limits are computed from their bank and the channel enables, which are registers themselves, so they are reloaded only in the cycle after either may have changed. The response gate opens for the whole of ``WAIT_CHAN`` rather than on the channel acknowledge, because ``cfg_ack`` and ``cfg_err`` arrive at the end of the east channel's route and would have to meet the gate's earlier clock. The input gates take ``lck_valid`` from the same route, and its path to each gate's enable must be timed against the gate's clock pin, which lies ahead of the leaf flops by the insertion delay of the gated branch.
+
 A clock net from a clock pin down to the inputs of the leaf buffers is a trunk net. The nets that the leaf buffers drive are leaf nets and may use any signal layer. The clock wiring report lists, for every clock at each level, the routed wire length on each layer for trunk nets and for leaf nets. It fails when a trunk net has wire below its layers (M5 in the partition, M6 at the top) beyond the via stacks and pin access at its buffers.
 
 Long-life grade
