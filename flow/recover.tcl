@@ -437,6 +437,30 @@ proc drivers_of_misses {} {
     return [lsort -unique $names]
 }
 
+# drivers of the routed-again nets with a pin over a slew limit, since the
+# sign-off's extraction read such an edge up to 3 ps slower than the flow
+proc slow_rerouted_drivers {limit} {
+    set names {}
+    foreach name $::rerouted {
+        set net [[ord::get_db_block] findNet $name]
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getName]
+            }
+            set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$driver ne "" && $worst > $limit} {
+            lappend names $driver
+        }
+    }
+    return [lsort -unique $names]
+}
+
 # the nets on every pin of the sized cells lose their wires and are routed
 # again; cells keep their places, and the fill closes the space they leave
 proc route_sized {} {
@@ -465,6 +489,7 @@ proc route_sized {} {
     check_placement -verbose
     extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules -for_timing
     set ::changed {}
+    set ::rerouted [dict keys $nets]
     return [list [dict size $nets] $markers]
 }
 
@@ -515,12 +540,13 @@ if {$sizing} {
     lassign [route_sized] routed_nets markers
     puts "sizing: $sized_cells cells smaller, $routed_nets nets routed again, $markers router markers"
 
-    # a new route can leave a driver over the slew or load limit; it takes a
-    # faster flavour of its size, which keeps its wires
-    for {set pass 0} {$pass < 3 && ([sta::max_slew_violation_count] > [dict get $before max_slew_violations]
-        || [sta::max_capacitance_violation_count] > [dict get $before max_capacitance_violations])} {incr pass} {
+    # a new route can leave a driver over the slew or load limit, or within
+    # the repair's slew margin of it; it takes a faster flavour of its size,
+    # which keeps its wires
+    set slew_limit [expr {$grade_data_transition_ps * (100 - $slew_margin) / 100.0}]
+    for {set pass 0} {$pass < 3} {incr pass} {
         set count 0
-        foreach name [drivers_of_misses] {
+        foreach name [lsort -unique [concat [drivers_of_misses] [slow_rerouted_drivers $slew_limit]]] {
             set inst [$block findInst $name]
             if {[set faster [faster_master [$inst getMaster]]] ne ""} {
                 replace_cell [get_cells $name] [get_lib_cells */[$faster getName]]
@@ -528,7 +554,7 @@ if {$sizing} {
             }
         }
         incr sizing_faster $count
-        puts "sizing: $count drivers beside slew and capacitance misses take a faster flavour"
+        puts "sizing: $count drivers over the slew limits take a faster flavour"
         if {$count == 0} {
             break
         }
