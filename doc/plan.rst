@@ -747,6 +747,12 @@ Measures
    * - the partition's cells held to 50.5% utilization without spares during sizing
      - keeps the outline's 52% within 0.02 with and without spares
      - trial A
+   * - the top's signal pins placed where release 1.3's abstract has them, since the pin placer follows the netlist
+     - pins, shapes and layers equal to release 1.3's; the gated top's north pins had moved by up to 10 um (trial B)
+     - top, trial C
+   * - the mean ``clk`` and ``hclk`` arrivals at the top's registers brought back to release 1.3's reference arrivals (493.3 and 128.0 ps at SS, 259.1 and 69.0 ps at FF) on the routed layout, by flavour steps of the delay buffers at the root of each register tree and the two levels below it, which keep their wires
+     - the chip's tree stays balanced against the same insertion delay; a new top on new partition views read ``clk`` +11.3, +6.0 and +3.8 ps at SS, TT and FF (trial A), and the gated top +12.9, +8.2 and +5.9 ps with ``hclk`` +12.7 to +7.4 ps (trial B)
+     - top, trial C
    * - clock gates on the top's registers that hold their data (an RTL change of the top alone, read against the requirements and the plan, DR-44)
      - most of the 1.1 mW that the top's free registers spend at their clock pins on edges whose data holds, less the gates and the new branches of the tree
      - top, trial B

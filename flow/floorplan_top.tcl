@@ -145,5 +145,32 @@ foreach macro [list $means $locked] {
 place_pins -hor_layers $layers(horizontal) -ver_layers $layers(vertical) \
     -min_distance $pin_min_distance -min_distance_in_tracks {*}$excluded
 
+# a release that keeps an earlier one's abstract puts each signal pin back
+# where that release has it, since the pin placer follows the netlist
+if {[info exists frozen_pins($level)]} {
+    set file [open $frozen_pins($level)]
+    set placed 0
+    while {[gets $file line] >= 0} {
+        if {![regexp {^shape (\S+) (M\d) ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)$} $line -> name layer x1 y1 x2 y2]
+            || [$block findBTerm $name] eq "NULL" || [[$block findBTerm $name] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        incr placed
+    }
+    close $file
+    set signals 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] eq "SIGNAL"} {
+            incr signals
+        }
+    }
+    if {$placed != $signals} {
+        stage_failed "$frozen_pins($level) places $placed of the level's signal pins"
+    }
+    puts "$placed pins where $frozen_pins($level) puts them"
+}
+
 connect_supplies
 finish_stage floorplan 1

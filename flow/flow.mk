@@ -126,7 +126,7 @@ pictures-final: $(CHAN)/final/final.def $(TOP)/final/final.def
 # the top's layout places the routed partition's views, which sign-off reads too
 TOP_PARTITION_VIEWS := $(CHAN)/views/creq_chan.lef $(CHAN)/views/creq_chan_SS.lib
 STAMP_floorplan_creq_top = $(TOP)/synth/synth.v build/grade/grade.tcl $(TOP_PARTITION_VIEWS) flow/floorplan_top.tcl \
-	$(FLOW_SETTINGS) $(TOP_SDC)
+	$(FLOW_SETTINGS) $(TOP_SDC) runs/release-1.3/dropin/creq_top.abstract.txt
 $(STAMPS)/floorplan_creq_top.sha: $(TOP)/synth/synth.v $(GRADED) $(TOP_PARTITION_VIEWS)
 $(TOP)/floorplan/floorplan.odb $(TOP)/floorplan/floorplan.def &: $(STAMPS)/floorplan_creq_top.sha
 	$(call layout_stage,creq_top,floorplan_top,floorplan)

@@ -96,6 +96,9 @@ array set pin_layers {
     creq_top {horizontal M4 vertical M5}
 }
 set pin_min_distance 2
+# the top keeps release 1.3's pins, from the reference abstract that the
+# drop-in check compares against
+array set frozen_pins {creq_top runs/release-1.3/dropin/creq_top.abstract.txt}
 
 # port groups by edge
 array set port_edges {
@@ -232,6 +235,12 @@ set sizing_route_allowance 3
 # and a hold path can lose this much at FF, where the sized registers' smaller
 # clock pins move the arrivals on their leaf nets by tenths of a picosecond
 set sizing_hold_allowance 0.5
+# the chip's clock tree is balanced against the block's insertion delay, the
+# arrival of each clock at the reference register that the hand-off's
+# stand-alone SDC names; the top's clocks are brought back to release 1.3's
+# at SS and FF, in ps, within less than the 2 ps that a drop-in allows
+array set clock_reference_arrival {creq_top {clk {SS 493.3 FF 259.1} hclk {SS 128.0 FF 69.0}}}
+set arrival_tolerance 1.8
 # the top's logic power is in its clock tree and its registers' clock pins,
 # and its repeaters draw 2% of it, so only its registers are sized
 array set sizing_scope {creq_chan all creq_top registers}

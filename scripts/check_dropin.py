@@ -259,11 +259,24 @@ def read_arrivals(path, level, mode):
                 "pin": pin.group(1),
                 "reference": corner_figures(pin.group(2), f"{path} line {number + 1}"),
             }
-        if "-reference_pin" in raw:
-            found = re.search(r"-clock (\S+) -reference_pin \[get_pins \{([^}]+)\}\]", raw)
+
+    # a command may run over several lines, each but the last ending in a backslash
+    statement = ""
+    first = 0
+    for number, raw in enumerate(lines, 1):
+        if raw.lstrip().startswith("#"):
+            continue
+        if not statement:
+            first = number
+        statement += " " + raw.rstrip().rstrip("\\")
+        if raw.rstrip().endswith("\\"):
+            continue
+        if "-reference_pin" in statement:
+            found = re.search(r"-clock (\S+)\s+-reference_pin \[get_pins \{([^}]+)\}\]", statement)
             if not found:
-                raise Unreadable(f"unparsed line, {where}")
+                raise Unreadable(f"unparsed line, {path} line {first}")
             named.setdefault(found.group(1), set()).add(found.group(2))
+        statement = ""
 
     if not clocks:
         raise Unreadable(f"{path}: no section of reference arrivals")
