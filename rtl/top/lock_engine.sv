@@ -173,6 +173,8 @@ module lock_engine #(
   // only in the cycle that sets valid_in
   for (genvar c = 0; c < 4; c++) begin : gen_input
     logic input_clk;
+    logic [15:0] input_mean;
+    logic input_sat;
 
     clock_gate u_gate_input (
       .clk         (clk),
@@ -182,9 +184,12 @@ module lock_engine #(
     );
 
     always_ff @(posedge input_clk) begin
-      mean_in[c] <= lck_mean[c];
-      sat_in[c] <= lck_sat[c];
+      input_mean <= lck_mean[c];
+      input_sat <= lck_sat[c];
     end
+
+    assign mean_in[c] = input_mean;
+    assign sat_in[c] = input_sat;
   end
 
   // derived limits
@@ -436,6 +441,8 @@ module lock_engine #(
     logic bank_clk;
     logic refresh;
     logic limit_clk;
+    logic [15:0] upper_limit;
+    logic [15:0] lower_limit;
     context_t held;
     logic [5:0] position;
     logic [7:0] rollback_count;
@@ -502,14 +509,14 @@ module lock_engine #(
 
     always_ff @(posedge limit_clk) begin
       if (!rst_n) begin
-        lck_ul[c] <= 16'h7FFF;
-        lck_ll[c] <= 16'h8000;
+        upper_limit <= 16'h7FFF;
+        lower_limit <= 16'h8000;
       end else if (enable[c] && (held.state == ADAPTIVE)) begin
-        lck_ul[c] <= held.nth[15] ? 16'h7FFF : held.nth;
-        lck_ll[c] <= held.nth[15] ? 16'h8000 : (16'd0 - held.nth);
+        upper_limit <= held.nth[15] ? 16'h7FFF : held.nth;
+        lower_limit <= held.nth[15] ? 16'h8000 : (16'd0 - held.nth);
       end else begin
-        lck_ul[c] <= 16'h7FFF;
-        lck_ll[c] <= 16'h8000;
+        upper_limit <= 16'h7FFF;
+        lower_limit <= 16'h8000;
       end
     end
 
@@ -518,6 +525,8 @@ module lock_engine #(
     assign rollbacks[c] = rollback_count;
     assign narrowings[c] = narrow_count;
     assign returns[c] = return_count;
+    assign lck_ul[c] = upper_limit;
+    assign lck_ll[c] = lower_limit;
   end
 
   // interrupts
@@ -689,6 +698,7 @@ module lock_engine #(
   for (genvar c = 0; c < 4; c++) begin : gen_centre
     logic centre_write;
     logic centre_clk;
+    logic [31:0] centre_word;
 
     assign centre_write = sel && write && reg_chan_hit && (reg_field == 3'd1) && (reg_chan == 2'(c));
 
@@ -701,13 +711,15 @@ module lock_engine #(
 
     always_ff @(posedge centre_clk) begin
       if (!rst_n) begin
-        centre[c] <= 32'd0;
+        centre_word <= 32'd0;
       end else if (retuned[c]) begin
-        centre[c] <= new_centre[c];
+        centre_word <= new_centre[c];
       end else begin
-        centre[c] <= wdata;
+        centre_word <= wdata;
       end
     end
+
+    assign centre[c] = centre_word;
   end
 
 endmodule
