@@ -106,6 +106,7 @@ module gating_engine (
   `undef SEQUENCER_REGISTER
   `define SEQUENCER_REGISTER(name) assert (original.gen_sequencer[c].u_sequencer.name == changed.gen_sequencer[c].u_sequencer.name);
   `define SAME(name) assert (original.name == changed.name);
+  `define MOVED(name, register) assert (original.name == changed.register);
 
   always_comb begin
     `SAME(state)
@@ -131,14 +132,11 @@ module gating_engine (
     `SAME(rollback_event)
     `SAME(mem_turn)
     `SAME(lck_boost)
-    `SAME(lck_ul)
-    `SAME(lck_ll)
     `SAME(enable)
     `SAME(nstart)
     `SAME(nmin)
     `SAME(boost_shift)
     `SAME(boost_steps)
-    `SAME(centre)
   end
 
   for (genvar c = 0; c < 4; c++) begin : gen_same
@@ -148,9 +146,13 @@ module gating_engine (
       `SAME(gen_bank[c].rollback_count)
       `SAME(gen_bank[c].narrow_count)
       `SAME(gen_bank[c].return_count)
+      // the gated copy's own registers behind its buses
+      `MOVED(lck_ul[c], gen_bank[c].upper_limit)
+      `MOVED(lck_ll[c], gen_bank[c].lower_limit)
+      `MOVED(centre[c], gen_centre[c].centre_word)
       if (original.valid_in[c]) begin
-        `SAME(mean_in[c])
-        `SAME(sat_in[c])
+        `MOVED(mean_in[c], gen_input[c].input_mean)
+        `MOVED(sat_in[c], gen_input[c].input_sat)
       end
       `include "sequencer_state.svh"
     end
