@@ -674,6 +674,149 @@ proc faster_master {master} {
     return ""
 }
 
+# clock arrival
+# the top's registers wait behind a chain of buffers at the root of their
+# tree, and a faster or slower flavour of one of them, which keeps its wires,
+# moves every register's arrival by a few picoseconds
+proc root_waits {clock} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $clock] getNet]
+    set chain {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match clkbuf_wait_* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        lappend chain $next
+        set net [[$next findITerm Y] getNet]
+    }
+    return $chain
+}
+
+proc slower_master {master} {
+    set name [$master getName]
+    foreach {from to} {_SL _L _L _R} {
+        if {[regsub "${from}\$" $name $to slower_name]} {
+            set slower [[ord::get_db] findMaster $slower_name]
+            if {$slower ne "NULL" && [$slower getWidth] == [$master getWidth]} {
+                return $slower
+            }
+        }
+    }
+    return ""
+}
+
+proc arrival_errors {clock targets} {
+    set errors {}
+    foreach corner $::repair_corners {
+        dict set errors $corner [expr {[mean_clock_arrival $clock $corner] - [dict get $targets $corner]}]
+    }
+    return $errors
+}
+
+proc worst_error {errors} {
+    return [tcl::mathfunc::max {*}[lmap value [dict values $errors] {expr {abs($value)}}]]
+}
+
+# a buffer in the first levels below the chain, or below the clock port where
+# no chain waits, moves only the registers behind it, so its steps are finer
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match clkbuf_* [$load getName]]
+            && ![string match clkbuf_trunk_* [$load getName]] && ![string match clkbuf_wait_* [$load getName]]} {
+            lappend loads $load
+        }
+    }
+    return $loads
+}
+
+proc upper_tree {clock chain levels} {
+    set found $chain
+    if {$chain eq {}} {
+        set front [clock_loads [[[ord::get_db_block] findBTerm $clock] getNet]]
+        lappend found {*}$front
+    } else {
+        set front [list [lindex $chain end]]
+    }
+    for {set level 0} {$level < $levels} {incr level} {
+        set next {}
+        foreach inst $front {
+            lappend next {*}[clock_loads [[$inst findITerm Y] getNet]]
+        }
+        lappend found {*}$next
+        set front $next
+    }
+    return $found
+}
+
+# one flavour step at a time, the one that leaves the least error at the
+# worse corner, until no step lessens it
+proc trim_arrival {clock targets} {
+    set chain [upper_tree $clock [root_waits $clock] 2]
+    if {$chain eq {}} {
+        stage_failed "no buffers at the root of the $clock registers' tree"
+    }
+    set errors [arrival_errors $clock $targets]
+    set steps 0
+    while {$steps < 4 * [llength $chain]} {
+        set best ""
+        set best_error [expr {[worst_error $errors] - 0.05}]
+        foreach inst $chain {
+            set master [$inst getMaster]
+            foreach other [list [faster_master $master] [slower_master $master]] {
+                if {$other eq ""} {
+                    continue
+                }
+                replace_cell [get_cells [$inst getName]] [get_lib_cells */[$other getName]]
+                set trial [arrival_errors $clock $targets]
+                replace_cell [get_cells [$inst getName]] [get_lib_cells */[$master getName]]
+                if {[worst_error $trial] < $best_error} {
+                    set best [list $inst $other]
+                    set best_error [worst_error $trial]
+                    set best_errors $trial
+                }
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lassign $best inst other
+        replace_cell [get_cells [$inst getName]] [get_lib_cells */[$other getName]]
+        set errors $best_errors
+        incr steps
+        puts "arrival: [$inst getName] takes [$other getName], $clock's mean [join [lmap {corner value} $errors {format "%s %+.1f" $corner $value}] {, }] ps from its reference"
+    }
+    return [list $steps $errors]
+}
+
+# every clock that the settings give a reference arrival; the routed layout
+# must reach it within the tolerance, estimates on global routes need not
+proc trim_arrivals {{enforce 1}} {
+    set steps 0
+    set figures {}
+    if {![info exists ::clock_reference_arrival($::level)]} {
+        return [list $steps $figures]
+    }
+    foreach {clock targets} $::clock_reference_arrival($::level) {
+        lassign [trim_arrival $clock $targets] count errors
+        incr steps $count
+        dict for {corner value} $errors {
+            lappend figures ${clock}_arrival_${corner}_ps [format %+.1f $value]
+        }
+        if {$enforce && [worst_error $errors] > $::arrival_tolerance} {
+            stage_failed "$clock's mean arrival is [format %.1f [worst_error $errors]] ps from its reference after $count steps"
+        }
+    }
+    return [list $steps $figures]
+}
+
 proc repair_hold {margin} {
     unset_dont_use [get_lib_cells $::hold_cells]
     repair_timing -hold -hold_margin $margin

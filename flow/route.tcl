@@ -51,6 +51,12 @@ if {$overflow > 0} {
 # repair on the global routes
 estimate_parasitics -global_routing
 plain_setup_prices
+
+# the clock's wires first show on global routes: the top's mean arrival came
+# out 10 to 13 ps later than release 1.3's on a routed top laid out anew, and
+# the repair here grew the samples' 81 BUFx4f port buffers to BUFx6f for it,
+# so the arrival is brought back first
+lassign [trim_arrivals 0] trim_steps arrival_figures
 # repair only what misses its margin, since the timer sizes every cell once asked
 repair_design -slew_margin $route_slew_margin($level) -cap_margin $cap_margin
 if {[worst_slack -max -corner [lindex $repair_corners 0]] < $setup_margin} {
@@ -98,4 +104,4 @@ finish_stage route 1
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 timing_reports $dir/timing.rpt $repair_corners
 write_summary $dir/summary.txt [concat [cell_figures] [timing_figures $repair_corners] \
-    [list overflow $overflow drc_markers $markers]]
+    [list overflow $overflow drc_markers $markers arrival_steps $trim_steps] $arrival_figures]
