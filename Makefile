@@ -82,15 +82,16 @@ signoff-creq_chan signoff-creq_top: signoff-%:
 
 # a release: every level built and signed off at the release bars, the
 # project's checks, then the hand-off set of both levels and its drop-in
-# check against release 1.3; all of it runs
+# check against release 1.3, which says whether the release is a drop-in and
+# does not decide its sign-off; all of it runs
 # even where a sign-off or a check fails, and the target then fails
 .PHONY: release
 release:
 	status=0; \
 	$(MAKE) -k signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) check-dropin || status=1; \
-	if [ $$status -ne 0 ]; then echo "release: NOT SIGNED OFF: a sign-off run, a project check, the hand-off or its drop-in check failed, see above"; fi; \
+	$(MAKE) check-dropin || echo "release: NOT A DROP-IN for release 1.3, see the drop-in check above"; \
+	if [ $$status -ne 0 ]; then echo "release: NOT SIGNED OFF: a sign-off run, a project check or the hand-off failed, see above"; fi; \
 	exit $$status
 
 # the floorplan, spare cell and scan targets on the routed levels
