@@ -493,12 +493,12 @@ proc route_sized {} {
     return [list [dict size $nets] $markers]
 }
 
+# the clock's mean arrival is brought back before the flavour swaps, which
+# then see the paths that it sets, and once more after sizing; the figures
+# that the stage holds to are taken with the clock at its reference
+lassign [trim_arrivals] trim_steps arrival_figures
 set before [concat [timing_figures $repair_corners] [list leakage_nw [format %.1f [cell_leakage]]] [vt_counts]]
 timing_reports $dir/before.rpt $repair_corners
-
-# the clock's mean arrival is brought back before the flavour swaps, which
-# then see the paths that it sets, and once more after sizing
-lassign [trim_arrivals] trim_steps arrival_figures
 set swapped_from {}
 set lvt [swap_back SL L]
 set rvt [swap_back L R]

@@ -943,3 +943,51 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 31,427
      - logic power 4.717 mW (-3.6% against release 1.2.1's 4.892), sequential 1.688 and clock 0.937 mW; setup margin too thin to keep; not kept
      - :doc:`011-release-1.3-area-and-power-recovery`
+   * - 78
+     - trial A of release 1.4: sizing after routing at both levels (the partition's cells down to 50.5% utilization without spares, the top's registers)
+     - 93b7682
+     - GDS and hand-off set; ``--only power,slack,electrical``; drop-in check
+     - +15.5 (partition), +17.9 (top)
+     - 0
+     - +4.7 / +8.7 at FF
+     - 0
+     - 0
+     - partition 31,493 (30,949 without spares), top 20,240 (19,526 without spares)
+     - logic power 4.630 and 2.483 mW; the partition's electrical check fails on two pins at 80.6 and 80.3 ps; the top's clk arrival +11.3 ps at SS from release 1.3's; not kept
+     - :doc:`012-release-1.4-power-recovery`
+   * - 79
+     - trial B: 78 with a faster flavour for drivers over the slew margin on nets routed again, and the top's clock gates
+     - 2e2d06d
+     - GDS and hand-off set; ``--only power,slack,electrical``; drop-in check
+     - +15.5 (partition), +16.6 (top)
+     - 0
+     - +4.7 / +7.6 at FF
+     - 0
+     - 0
+     - partition 31,493 (30,949), top 20,193 (19,479)
+     - logic power 4.630 and 1.514 mW, partition setup +14.7 and hold +5.4 ps at sign-off, top +22.5 and +7.6 ps; the top's north pins moved, clk +12.9 and hclk +12.7 ps at SS, and its cells leak 13.82 uW; the partition is kept
+     - :doc:`012-release-1.4-power-recovery`
+   * - 80
+     - trial C: 79 with one writer for each gated register, the top's pins from release 1.3's abstract and the arrival trim of clk and hclk
+     - edb55e1
+     - recover stage of the top (stopped)
+     - +15.5 (partition)
+     - 0
+     - +4.7 at FF
+     - 0
+     - 0
+     - partition 31,493 (30,949)
+     - clk trimmed to +0.3 and -0.3 ps at SS and FF; hclk left 2.3 ps off at FF after four steps, and the stage stopped
+     - :doc:`012-release-1.4-power-recovery`
+   * - 81
+     - trial D: 80 with the trim of clk alone
+     - 7e39d16
+     - GDS and hand-off set; ``--only power,slack,electrical`` of the top
+     - -2.0 (top)
+     - -2.0
+     - +7.3 at FF
+     - 0
+     - 0
+     - top 20,161 (19,447)
+     - the top's setup misses by 2.8 ps at sign-off on ``u_means`` into ``u_engine.old_mean[1]``, behind twelve slew buffers, which the flow's own figures hid behind the samples' paths; not kept
+     - :doc:`012-release-1.4-power-recovery`
