@@ -757,13 +757,16 @@ proc upper_tree {clock chain levels} {
 }
 
 # one flavour step at a time, the one that leaves the least error at the
-# worse corner, until no step lessens it
+# worse corner, until no step lessens it; a step that puts a pin over its
+# slew or load limit is not taken
 proc trim_arrival {clock targets} {
     set chain [upper_tree $clock [root_waits $clock] 2]
     if {$chain eq {}} {
         stage_failed "no buffers at the root of the $clock registers' tree"
     }
     set errors [arrival_errors $clock $targets]
+    set slew_misses [sta::max_slew_violation_count]
+    set load_misses [sta::max_capacitance_violation_count]
     set steps 0
     while {$steps < 4 * [llength $chain]} {
         set best ""
@@ -776,8 +779,10 @@ proc trim_arrival {clock targets} {
                 }
                 replace_cell [get_cells [$inst getName]] [get_lib_cells */[$other getName]]
                 set trial [arrival_errors $clock $targets]
+                set clean [expr {[sta::max_slew_violation_count] <= $slew_misses
+                    && [sta::max_capacitance_violation_count] <= $load_misses}]
                 replace_cell [get_cells [$inst getName]] [get_lib_cells */[$master getName]]
-                if {[worst_error $trial] < $best_error} {
+                if {$clean && [worst_error $trial] < $best_error} {
                     set best [list $inst $other]
                     set best_error [worst_error $trial]
                     set best_errors $trial
