@@ -518,6 +518,7 @@ set routed_nets 0
 set markers 0
 set sizing_restored 0
 set sizing_faster 0
+set sizing [expr {$sizing && $sizing_scope($level) ne "none"}]
 if {$sizing} {
     remove_fillers
     read_tool_hooks

@@ -244,8 +244,10 @@ set sizing_hold_allowance 0.5
 array set clock_reference_arrival {creq_top {clk {SS 493.3 FF 259.1}}}
 set arrival_tolerance 1.8
 # the top's logic power is in its clock tree and its registers' clock pins,
-# and its repeaters draw 2% of it, so only its registers are sized
-array set sizing_scope {creq_chan all creq_top registers}
+# which its clock gates take, so the top is not sized: sizing its registers
+# gave 0.06 mW (top flow run 78), and the new routes of their 3,330 nets left
+# an untouched net of an SLVT inverter 2.8 ps over the slew limit (run 82)
+array set sizing_scope {creq_chan all creq_top none}
 # the partition's utilization without spares stays within 0.02 of its 52%
 array set sizing_least_utilization {creq_chan 0.505 creq_top 0}
 set sizing_dont_use {DFFHQx4* SDFL* DFFLQN* DFFLQx4* DHL* DLL* ICG*}
