@@ -65,6 +65,23 @@ proc worst_output {inst property} {
     return $worst
 }
 
+# the slowest edge on the nets that a cell drives, at its loads as well
+proc worst_net_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            set slew [get_property [sta::db_to_sta_pin $other] slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
 # every logic cell off the clock network, slackest first; a cell is swapped
 # while its paths keep vt_recovery_slack at SS and its output stays within the
 # repair's slew margin, else it goes back
@@ -121,7 +138,12 @@ proc swap_back {from to} {
                 set worse 1
             }
         }
-        if {$worse || [worst_output $inst slack_max] < $::vt_recovery_slack || [worst_output $inst slew_max] > $slew_limit} {
+        if {$::swap_slew_at_loads($::level)} {
+            set slew [worst_net_slew $inst]
+        } else {
+            set slew [worst_output $inst slew_max]
+        }
+        if {$worse || [worst_output $inst slack_max] < $::vt_recovery_slack || $slew > $slew_limit} {
             replace_cell [get_cells $name] [get_lib_cells */$old]
             incr restored
         } else {

@@ -216,6 +216,11 @@ set placement_hold_allowance 15
 # flavours go back from SLVT to LVT and from LVT to RVT on the routed
 # layout wherever every path through the cell keeps this much setup slack
 set vt_recovery_slack 20
+# and its edge stays within the slew margin at its output; at the top, whose
+# repeaters drive up to 60 um of wire, at every load of its nets as well,
+# since two repeaters swapped back to RVT read 80.2 and 80.1 ps at their far
+# pins at sign-off (top flow run 83)
+array set swap_slew_at_loads {creq_chan 0 creq_top 1}
 # cells go down in drive on the routed layout by the same rule, and the hold
 # margin at FF as well; the thinnest drives, which the repairs never choose on
 # estimated wires, are timed here on their own extracted wire and may be taken
