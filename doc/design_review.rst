@@ -228,5 +228,15 @@ The plan was checked before design work by working concrete cases through it and
      - medium
      - Release 1.4 is made only if each level's total power, logic power, cells' leakage and cell count are no worse than release 1.3's and setup and hold keep +5 ps at each level and in flat timing; a level that can't meet this keeps release 1.3's layout.
      - the release's figures beside release 1.3's (run record *Release 1.4: power recovery*)
+   * - DR-44
+     - Found by the review of the top's clock gating. ``mean_in``, ``sat_in``, ``lck_ul``, ``lck_ll`` and ``centre`` are packed buses whose elements were written from separate ``always_ff`` blocks, each on its own gated clock, which linters flag (five MULTIDRIVEN warnings) and tools handle differently.
+     - minor
+     - Each gated register now has one writer inside its generate block and is assigned into its bus, as the bank registers already were.
+     - ``verilator --lint-only -Wall`` on the top's RTL (no MULTIDRIVEN), ``make gating-proofs`` and ``make gating-proofs-selftest``, the top's bench, coverage and mutants
+   * - DR-45
+     - Found by the same review. The enables of the four input gates come from the partitions' ``lck_valid`` over the east channel, and a gate's enable must meet its clock pin, which sees the clock earlier than the registers behind it.
+     - medium
+     - The enables are timed as the gates' own checks at every corner, and the top's hold and the ``lck_`` budgets are checked on the routed layout.
+     - the sign-off's slack check of the gated top (gating checks included) and ``make check-port-budgets`` (run record *Release 1.4: power recovery*)
 
 The phase loop's stage table sums to 11 cycles, which leaves two spare against the bound of 13.

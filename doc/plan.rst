@@ -741,23 +741,34 @@ Measures
    * - measure
      - expected from the tables
      - trial
-   * - sizing on the routed layout (stage ``recover``, after the flavour swaps): registers first, then logic cells, go down in drive where every path through them keeps 30 ps of setup at SS before the new route (20 ps after it) and the hold margin with a 4 ps guard at FF; the kit's thinnest drives may be chosen, each timed on its own extracted wire; nets beside paths under 20 ps of setup or within 4 ps of the hold margin keep their wires; the nets of every sized cell are routed again, extracted and timed, and a driver left over the slew or load limit takes a faster flavour of its size
-     - partition: ``SDFHx4`` down to ``SDFHx2`` saves about 0.34 uW a register (80 uW), logic and repair cells a tenth of their 2.0 mW; top: registers only, since repeaters and repair draw under 5% of its logic power, about 60 uW
-     - partition and top, trial A
+   * - sizing on the routed layout (stage ``recover``, after the flavour swaps) in the partition: registers first, then logic cells, go down in drive where every path through them keeps 30 ps of setup at SS before the new route (20 ps after it) and the hold margin with a 4 ps guard at FF; the kit's thinnest drives may be chosen, each timed on its own extracted wire; nets beside paths under 20 ps of setup or within 4 ps of the hold margin keep their wires; the nets of every sized cell are routed again, extracted and timed, and a driver whose edge passes the slew margin there takes a faster flavour of its size
+     - ``SDFHx4`` down to ``SDFHx2`` saves about 0.34 uW a register (80 uW), logic and repair cells a tenth of their 2.0 mW
+     - partition, trials A and B
+   * - sizing of the top's registers by the same rule
+     - about 60 uW, since repeaters and repair cells draw under 5% of the top's logic power
+     - top, trials A and B; not kept (run 82)
    * - the partition's cells held to 50.5% utilization without spares during sizing
      - keeps the outline's 52% within 0.02 with and without spares
      - trial A
    * - the top's signal pins placed where release 1.3's abstract has them, since the pin placer follows the netlist
      - pins, shapes and layers equal to release 1.3's; the gated top's north pins had moved by up to 10 um (trial B)
      - top, trial C
-   * - the mean ``clk`` and ``hclk`` arrivals at the top's registers brought back to release 1.3's reference arrivals (493.3 and 128.0 ps at SS, 259.1 and 69.0 ps at FF) on the routed layout, by flavour steps of the delay buffers at the root of each register tree and the two levels below it, which keep their wires
+   * - the mean ``clk`` arrival at the top's registers brought back to release 1.3's reference arrival (493.3 ps at SS, 259.1 ps at FF) on global routes, before the repair there, and again on the routed layout, by flavour steps of the delay buffers at the root of the register tree and the two levels below it, which keep their wires; ``hclk`` likewise in trial C
      - the chip's tree stays balanced against the same insertion delay; a new top on new partition views read ``clk`` +11.3, +6.0 and +3.8 ps at SS, TT and FF (trial A), and the gated top +12.9, +8.2 and +5.9 ps with ``hclk`` +12.7 to +7.4 ps (trial B)
-     - top, trial C
+     - top, trials C and D, runs 82 to 84
+   * - at the top, the flavour swap-back holds the slew margin at every load of a cell's nets, not only at its output
+     - no repeater input over 80 ps at sign-off
+     - run 84
    * - clock gates on the top's registers that hold their data (an RTL change of the top alone, read against the requirements and the plan, DR-44)
      - most of the 1.1 mW that the top's free registers spend at their clock pins on edges whose data holds, less the gates and the new branches of the tree
      - top, trial B
 
 Partition run 77 barred ``SDFHx3`` and ``SDFHx4`` from every repair, so the placement's repair met the same paths with buffers and smaller margins, and the flow's setup margin fell to +3.6 ps for 4.717 mW. Sizing after routing leaves the repairs as they are and takes a register down only where its paths keep 30 ps, so no path under 20 ps is touched and the layout's margins stay. Its gain in the partition is bounded by the outline: cells may lose only about 84 um2 before the utilization without spares falls under 50.5%, so registers, whose clock pins switch on every edge, go first.
+
+Results
+-------
+
+Release 1.4's layouts (partition flow run 79, top flow run 84) give logic power on the workload of 4.629 mW in the partition and 1.495 mW at the top, both under their targets, with the cells' leakage at 28.2 and 12.7 uW (28.7 and 13.0 on release 1.3), 30,949 and 19,460 cells without spares, and setup and hold at sign-off of +14.7 and +5.4 ps in the partition and +26.1 and +7.1 ps at the top. The partition's outline, pins and ``clk`` arrival (within 0.4 ps) and the top's pins, bumps and ``clk`` arrival (within 0.8 ps) are release 1.3's; ``hclk`` reaches the top's registers 11.9, 8.2 and 6.7 ps later at SS, TT and FF. The run record *Release 1.4: power recovery* gives every trial.
 
 Routing layers
 ==============

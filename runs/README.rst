@@ -991,3 +991,27 @@ Every run of the layout flow that decided something has a row here, and the rows
      - top 20,161 (19,447)
      - the top's setup misses by 2.8 ps at sign-off on ``u_means`` into ``u_engine.old_mean[1]``, behind twelve slew buffers, which the flow's own figures hid behind the samples' paths; not kept
      - :doc:`012-release-1.4-power-recovery`
+   * - 82
+     - 81 with the clk trim on global routes too, before the repair there, and the recover stage's figures taken after the trim
+     - acfaec8
+     - recover stage of the top (stopped)
+     - -8.9 (top, samples against the budget view)
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0
+     - top 20,174 (19,460)
+     - the samples' port buffers back to release 1.3's 77 ``BUFx4f`` and 87 ``BUFx6f``; sizing the top's registers left an untouched SLVT inverter's net at 82.8 ps, and the stage stopped
+     - :doc:`012-release-1.4-power-recovery`
+   * - 83
+     - 82 with no sizing at the top
+     - aa2b6ef
+     - GDS; ``--only power,slack,electrical`` of the top
+     - +20.4 (top)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - top 20,174 (19,460)
+     - logic power 1.495 mW, cells' leakage 12.6 uW, setup +26.1 and hold +7.1 ps at sign-off; electrical fails on two repeater inputs at 80.2 and 80.1 ps, behind drivers that the swap-back had taken to RVT; not kept
+     - :doc:`012-release-1.4-power-recovery`
