@@ -580,10 +580,10 @@ Release 1.3 has release 1.2.1's function and register map (``CONFIG`` reads 0x00
 Release 1.4
 ===========
 
-Release 1.4 has release 1.3's function and register map (``CONFIG`` reads 0x00000144), and gives back logic power (physical plan, *Power recovery in release 1.4*; run record *Release 1.4: power recovery*). It is a drop-in for an integration built on release 1.3 in everything but ``hclk``'s insertion delay:
+Release 1.4, which is not signed off (see `Open items`_), has release 1.3's function and register map (``CONFIG`` reads 0x00000144), and gives back logic power (physical plan, *Power recovery in release 1.4*; run record *Release 1.4: power recovery*). It is a drop-in for an integration built on release 1.3 in everything but ``hclk``'s insertion delay:
 
 - Unchanged: both outlines, every pin's name, layer, shape and position, the power pins, the M8 and M9 mesh and the bumps, the ports and their budgets, the spare plan as built (544 spares in the partition, 714 at the top, each spare flip-flop on the clock tree and in its chain), and the partition's clock arrival within 0.4 ps. ``make check-dropin`` compares each release's hand-off set with release 1.3's (``runs/release-1.3/dropin/``).
-- ``clk`` reaches the top's reference register within 0.8 ps of release 1.3's arrival at SS, TT and FF, so the chip's ``clk`` tree stands as it was balanced. The reference register's name in the stand-alone SDC changes (``u_engine.gen_sequencer[...]`` in place of ``u_engine.centre[88]``), since it is the register nearest the mean.
+- ``clk`` reaches the top's reference register within 0.8 ps of release 1.3's arrival at SS, TT and FF, so the chip's ``clk`` tree stands as it was balanced. The reference register's name in the stand-alone SDC changes (``u_bridge.core_rdata[1]`` in place of ``u_engine.centre[88]``), since it is the register nearest the mean.
 - ``hclk`` reaches the top's registers 11.9, 8.2 and 6.7 ps at SS, TT and FF later than on release 1.3. The chip's ``hclk`` tree must be balanced again against the new arrival, which the stand-alone SDC of the hand-off set names; against the AHB-Lite budgets of 2.0 ns each way this is a shift of the reference only.
 - New: the timing views of both levels (Liberty at SS, TT and FF, SPEF, netlists and SDC), since cells are resized and the top's registers that hold their data now stand behind 21 more clock gates. In capture, a gated register loads only when its enable is true, which a test pattern generator must model; shift clocks every register, since each gate's test enable is ``scan_en``.
 - Power on the workload is 72.04 mW at the top and 14.89 mW in a partition (73.57 and 15.02 mW on release 1.3), of which the logic draws 1.50 and 4.63 mW (2.54 and 4.75 mW).
@@ -591,7 +591,7 @@ Release 1.4 has release 1.3's function and register map (``CONFIG`` reads 0x0000
 Open items
 ==========
 
-``signoff/pending`` lists one recovery target that the layouts miss, the partition's leakage, which its memories set (run record *Release 1.4: power recovery*). It is not a requirement of the specification, and the sign-off and every check of the requirements pass.
+Release 1.4 is not signed off: the top's side of ``sym_i`` takes 575.1 ps against its budget of 575 ps inside the block, and ``signoff/pending`` lists it beside the partition's leakage, a recovery target that the memories set (run record *Release 1.4: power recovery*). Release 1.3 stays the signed-off release to integrate; release 1.4's hand-off set is for evaluation of its power and views.
 
 - The top's hold margin at FF is +7.1 ps, on the AHB-Lite input ``hwdata[27]`` (+9.6 ps on release 1.3). The chip's AHB-Lite fabric must give the block's inputs no less than the 0 ps minimum delay of the constraints.
 - The partition's hold margin at FF is +5.4 ps, on ``smp_valid``, inside the block.

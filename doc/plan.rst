@@ -768,7 +768,7 @@ Partition run 77 barred ``SDFHx3`` and ``SDFHx4`` from every repair, so the plac
 Results
 -------
 
-Release 1.4's layouts (partition flow run 79, top flow run 84) give logic power on the workload of 4.629 mW in the partition and 1.495 mW at the top, both under their targets, with the cells' leakage at 28.2 and 12.7 uW (28.7 and 13.0 on release 1.3), 30,949 and 19,460 cells without spares, and setup and hold at sign-off of +14.7 and +5.4 ps in the partition and +26.1 and +7.1 ps at the top. The partition's outline, pins and ``clk`` arrival (within 0.4 ps) and the top's pins, bumps and ``clk`` arrival (within 0.8 ps) are release 1.3's; ``hclk`` reaches the top's registers 11.9, 8.2 and 6.7 ps later at SS, TT and FF. The run record *Release 1.4: power recovery* gives every trial.
+Release 1.4's layouts (partition flow run 79, top flow run 84) give logic power on the workload of 4.629 mW in the partition and 1.495 mW at the top, both under their targets, with the cells' leakage at 28.2 and 12.7 uW (28.7 and 13.0 on release 1.3), 30,949 and 19,460 cells without spares, and setup and hold at sign-off of +14.7 and +5.4 ps in the partition and +26.1 and +7.1 ps at the top. The partition's outline, pins and ``clk`` arrival (within 0.4 ps) and the top's pins, bumps and ``clk`` arrival (within 0.8 ps) are release 1.3's; ``hclk`` reaches the top's registers 11.9, 8.2 and 6.7 ps later at SS, TT and FF. The top's side of ``sym_i`` takes 575.1 ps against its budget of 575 ps, so release 1.4 is not signed off. The run record *Release 1.4: power recovery* gives every trial.
 
 Routing layers
 ==============
