@@ -59,7 +59,7 @@ Tags are not carried with the main line, so each release is named here by its co
 | 1.2 | 409aad4 | dc86f2c | no: the top's transition misses and the port budget of `cfg_rdata` | `runs/release-1.2/` |
 | 1.2.1 | 7be699a | 1f63a46 | yes | `runs/release-1.2.1/` |
 | 1.3 | b2e484d | 2988aff | yes | `runs/release-1.3/` |
-| 1.4 | 20d203a | RECORD | no: the top's side of `sym_i` 0.1 ps over its port budget, and the top's `record` check on its lower power | `runs/release-1.4/` |
+| 1.4 | 20d203a | 23553b2 | no: the top's side of `sym_i` 0.1 ps over its port budget, and the top's `record` check on its lower power | `runs/release-1.4/` |
 
 ## Layout of the repository
 
