@@ -1015,3 +1015,15 @@ Every run of the layout flow that decided something has a row here, and the rows
      - top 20,174 (19,460)
      - logic power 1.495 mW, cells' leakage 12.6 uW, setup +26.1 and hold +7.1 ps at sign-off; electrical fails on two repeater inputs at 80.2 and 80.1 ps, behind drivers that the swap-back had taken to RVT; not kept
      - :doc:`012-release-1.4-power-recovery`
+   * - 84
+     - release 1.4's candidate: 83 with the swap-back at the top holding the slew margin at every load of a cell's nets
+     - 20d203a
+     - GDS; whole sign-off runs of ``make release`` at the release bars; project checks; hand-off set
+     - +15.5 (partition), +20.4 (top)
+     - 0
+     - +4.7 / +8.0 at FF
+     - 0
+     - 0
+     - partition 31,493 (30,949 without spares), top 20,174 (19,460 without spares)
+     - partition SIGNOFF PASS; top: every check but ``record`` (power 72.04 mW, 2.1% under the recorded 73.574); logic power 4.629 and 1.495 mW; sign-off setup and hold +14.7 / +5.4 and +26.1 / +7.1 ps, flat +15.5 / +7.6 ps; the top's side of ``sym_i`` 575.1 ps against 575; ``hclk`` +11.9 ps at SS; not signed off
+     - :doc:`012-release-1.4-power-recovery`
