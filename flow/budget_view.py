@@ -1,20 +1,36 @@
 #!/usr/bin/env python3
 """Write the partition's budget views for the top's repair stages.
 
-The arcs of each pin with a port budget in the routed partition's SS view
-are shifted so that the view gives the partition's side of the path at
+At SS, every value of the arcs that carry a budgeted pin's side of the
+path (the clock to output delays of an output pin, the setup constraints of
+an input pin) is set to the one figure that gives the partition's side at
 exactly what the budget leaves of the cycle, counted from the partition's
-mean clock arrival: the clock to output delays of an output pin, the setup
-constraints of an input pin. The shift is read off the view's own tables at
-a nominal clock edge, data edge and load, and the top's late cell derate,
-which the top's timing applies to the view's delays, is allowed for. It is
+mean clock arrival, whatever the clock edge, data edge and load. That is
+how the port budget check counts the top's side: from the partition's mean
+to the required time at an output pin, or to the arrival at an input pin,
+and never through the partition's own arc. A view shifted so as to give the
+budget at one nominal point (15 ps clock edge, 4 fF load) gave it too early
+at the lighter loads that most of the top's pins carry: on release 1.4's top
+the flow read 7.9 ps of slack through u_chan2/sym_i[3], with 2.1 fF and an
+11.1 ps clock edge, where the check read 0.1 ps over the budget. The top's
+late cell derate, which the top's timing applies to the view's delays, is
+allowed for; the constraints of an input pin take no derate. For an input
+the top's setup timing captures at the partition's clock pin at its early
+arrival, and the check counts from its late one: on the top's trunk the two
+lie 37.7 to 41.3 ps apart at SS (top flow runs 84 and 86). Read so, the
+samples stood 8 to 14 ps under zero in the flow while the check gave them
+24 ps, and the repairs and the ECO's worst endpoints went to them, which the
+top can't mend, and not to the symbols' outputs. The inputs' constraints are
+therefore lowered by the settings' budget_input_clock_allowance, a little
+under the least spread, so that the flow reads an input's side as the check
+does and still a little worse. The figure is
 not taken from the partition's slack: that slack counts the partition's
 reference register at its early arrival and the launching register at its
 late one, which the view does not, and the top's derate lengthens the view
 again, so on top flow run 51 a budget view shifted by the slack let the
-top's side of cfg_rdata reach 747 ps against its budget of 735. The top,
-timed with this view, repairs its own side to the budget (design review
-DR-18).
+top's side of cfg_rdata reach 747 ps against its budget of 735. The output
+slews keep the real view's tables. The top, timed with this view, repairs
+its own side to the budget (design review DR-18).
 
 At FF the hold constraints of each input pin with a hold budget are raised
 by that pin's hold slack in the partition against its budget, where that
@@ -28,14 +44,6 @@ partition's real views.
 import argparse
 import re
 import sys
-
-# the nominal point at which the view is read: the clock edge at the
-# partition's clock pin and the data edge at an input, as the top's trunk
-# and repeaters give them, and the port load of the partition's constraints
-CLOCK_SLEW_PS = 15.0
-DATA_SLEW_PS = 30.0
-LOAD_FF = 4.0
-
 
 def fail(message):
     print(f"budget view: {message}", file=sys.stderr)
@@ -85,31 +93,6 @@ def numbers(text):
     return [float(value) for value in re.findall(r"[-\d.eE+]+", text)]
 
 
-def interpolate(axis, values, point):
-    """Linear interpolation on one axis, extrapolating past its ends."""
-    if len(axis) == 1:
-        return values[0]
-    for index in range(len(axis) - 1):
-        if point <= axis[index + 1] or index == len(axis) - 2:
-            low, high = axis[index], axis[index + 1]
-            share = (point - low) / (high - low)
-            return values[index] + share * (values[index + 1] - values[index])
-    return values[-1]
-
-
-def table_value(template, values, variables):
-    """The table's value at the nominal point for its variables."""
-    kinds = template["variables"]
-    indices = template["indices"]
-    point = [variables[kind] for kind in kinds]
-    if len(kinds) == 1:
-        return interpolate(indices[0], values, point[0])
-    columns = len(indices[1])
-    rows = [values[row * columns:(row + 1) * columns] for row in range(len(indices[0]))]
-    along = [interpolate(indices[1], row, point[1]) for row in rows]
-    return interpolate(indices[0], along, point[0])
-
-
 def read_templates(lines):
     templates = {}
     name = None
@@ -126,18 +109,6 @@ def read_templates(lines):
         elif name and stripped == "}":
             name = None
     return templates
-
-
-def nominal(kind, direction):
-    if kind == "input_net_transition":
-        return CLOCK_SLEW_PS
-    if kind == "total_output_net_capacitance":
-        return LOAD_FF
-    if kind == "constrained_pin_transition":
-        return DATA_SLEW_PS
-    if kind == "related_pin_transition":
-        return CLOCK_SLEW_PS
-    fail(f"a table of an {direction}put pin has the variable {kind}, which the budget view does not read")
 
 
 def parse_tables(lines, ports, templates, arcs):
@@ -178,12 +149,20 @@ def shift_values(line, delta):
     return re.sub(r'"([-\d.,eE+]+)"', shifted, line)
 
 
+def set_values(line, figure):
+    def flat(match):
+        count = len(match.group(1).split(","))
+        return '"' + ",".join([f"{figure:.2f}"] * count) + '"'
+    return re.sub(r'"([-\d.,eE+]+)"', flat, line)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", choices=sorted(TABLES), default="SS")
     parser.add_argument("--lib", required=True, help="the routed partition's view at the corner")
     parser.add_argument("--slacks", required=True, help="port_slack_CORNER.txt of the same views run")
     parser.add_argument("--grade", required=True, help="grade.tcl, for the late cell derate")
+    parser.add_argument("--settings", required=True, help="the flow's settings, for the inputs' clock allowance")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -196,6 +175,10 @@ def main():
     if not match:
         fail(f"no grade_cell_late_derate in {args.grade}")
     derate = float(match.group(1))
+    match = re.search(r"^set budget_input_clock_allowance ([\d.]+)\s*$", open(args.settings).read(), re.M)
+    if not match:
+        fail(f"no budget_input_clock_allowance in {args.settings}")
+    allowance = float(match.group(1))
     lines = open(args.lib).read().split("\n")
     templates = read_templates(lines)
     tables = parse_tables(lines, ports, templates, arcs)
@@ -204,34 +187,33 @@ def main():
     if missing:
         fail(f"{len(missing)} budgeted pins have no arc to shift in {args.lib}, such as {missing[0]}")
 
-    shifts = {}
-    for port, found in tables.items():
-        direction, budget, _ = ports[port]
-        worst = None
-        for first, last, template in found:
-            values = numbers(" ".join(lines[first:last + 1]).split("(", 1)[1])
-            variables = {kind: nominal(kind, direction) for kind in templates[template]["variables"]}
-            value = table_value(templates[template], values, variables)
-            worst = value if worst is None else max(worst, value)
+    # at SS the figure of every value of the pin's arcs, at FF the shift
+    figures = {}
+    for port in tables:
+        direction, budget, slack = ports[port]
         if args.corner == "FF":
-            shifts[port] = max(0.0, ports[port][2])
+            figures[port] = max(0.0, slack)
         elif direction == "out":
-            shifts[port] = (mean + available - budget) / derate - worst
+            figures[port] = (mean + available - budget) / derate
         else:
-            shifts[port] = available - mean - budget - worst
+            figures[port] = available - mean - budget - allowance
 
     out = list(lines)
     for port, found in tables.items():
         for first, last, _ in found:
             for number in range(first, last + 1):
-                out[number] = shift_values(out[number], shifts[port])
+                if args.corner == "FF":
+                    out[number] = shift_values(out[number], figures[port])
+                else:
+                    out[number] = set_values(out[number], figures[port])
 
     header = (f"/* budget view, written by flow/budget_view.py from the routed partition's {args.corner} view: "
-              "each budgeted pin's setup, hold or clock to output arcs shifted to give its budget */\n")
+              "each budgeted pin's setup or clock to output arcs set to give its budget, its hold arcs shifted to ask for its hold budget */\n")
     with open(args.out, "w") as handle:
         handle.write(header + "\n".join(out))
-    print(f"budget view at {args.corner}: {len(shifts)} budgeted pins, {sum(len(t) for t in tables.values())} tables shifted "
-          f"by {min(shifts.values()):.1f} to {max(shifts.values()):.1f} ps")
+    action = "shifted by" if args.corner == "FF" else "set to"
+    print(f"budget view at {args.corner}: {len(figures)} budgeted pins, {sum(len(t) for t in tables.values())} tables {action} "
+          f"{min(figures.values()):.1f} to {max(figures.values()):.1f} ps")
 
 
 if __name__ == "__main__":

@@ -95,7 +95,7 @@ $(CHAN_VIEWS) &: $(STAMPS)/views_creq_chan.sha
 	@for corner in SS FF; do \
 		echo "$(PYTHON) flow/budget_view.py --corner $$corner"; \
 		$(PYTHON) flow/budget_view.py --corner $$corner --lib $(CHAN)/views/creq_chan_$$corner.lib \
-			--slacks $(CHAN)/views/port_slack_$$corner.txt --grade $(BUILD)/grade/grade.tcl \
+			--slacks $(CHAN)/views/port_slack_$$corner.txt --grade $(BUILD)/grade/grade.tcl --settings flow/settings.tcl \
 			--out $(CHAN)/views/budget/creq_chan_$$corner.lib || exit 1; \
 	done
 

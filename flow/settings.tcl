@@ -240,6 +240,13 @@ set sizing_route_allowance 3
 # and a hold path can lose this much at FF, where the sized registers' smaller
 # clock pins move the arrivals on their leaf nets by tenths of a picosecond
 set sizing_hold_allowance 0.5
+# the partition's budget view lowers its inputs' setup constraints at SS by
+# this much, in ps, a little under the 37.7 to 41.3 ps by which the top's
+# clock reaches a partition's clock pin later at its late arrival than at its
+# early one (top flow runs 84 and 86): the port budget check counts an input's
+# side from the late arrival, the flow's setup timing captures at the early
+# one (see flow/budget_view.py)
+set budget_input_clock_allowance 36
 # the chip's clock tree is balanced against the block's insertion delay, the
 # arrival of each clock at the reference register that the hand-off's
 # stand-alone SDC names; the top's clk is brought back to release 1.3's at SS
