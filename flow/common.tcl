@@ -756,10 +756,34 @@ proc upper_tree {clock chain levels} {
     return $found
 }
 
-# one flavour step at a time, the one that leaves the least error at the
-# worse corner, until no step lessens it; a step that puts a pin over its
-# slew or load limit is not taken
-proc trim_arrival {clock targets} {
+# the next smaller and larger clock buffer of the same flavour, for steps on
+# global routes, where the cells are legalized and routed afterwards
+proc clock_buffer_sizes {master} {
+    if {![regexp {^(.*)_(R|L|SL)$} [$master getName] -> base flavour]} {
+        return {}
+    }
+    set sizes [lmap name $::clock_buffers {regsub {_R$} $name ""}]
+    set index [lsearch -exact $sizes $base]
+    if {$index < 0} {
+        return {}
+    }
+    set found {}
+    foreach other [list [expr {$index - 1}] [expr {$index + 1}]] {
+        if {$other >= 0 && $other < [llength $sizes]} {
+            set candidate [[ord::get_db] findMaster [lindex $sizes $other]_$flavour]
+            if {$candidate ne "NULL"} {
+                lappend found $candidate
+            }
+        }
+    }
+    return $found
+}
+
+# one step at a time, the one that leaves the least error at the worse
+# corner, until no step lessens it; a step that puts a pin over its slew or
+# load limit is not taken. On the routed layout a step is a flavour, which
+# keeps the cell's outline and wires; on global routes it may be a size too
+proc trim_arrival {clock targets {sizes 0}} {
     set chain [upper_tree $clock [root_waits $clock] 2]
     if {$chain eq {}} {
         stage_failed "no buffers at the root of the $clock registers' tree"
@@ -773,7 +797,11 @@ proc trim_arrival {clock targets} {
         set best_error [expr {[worst_error $errors] - 0.05}]
         foreach inst $chain {
             set master [$inst getMaster]
-            foreach other [list [faster_master $master] [slower_master $master]] {
+            set others [list [faster_master $master] [slower_master $master]]
+            if {$sizes} {
+                lappend others {*}[clock_buffer_sizes $master]
+            }
+            foreach other $others {
                 if {$other eq ""} {
                     continue
                 }
@@ -796,26 +824,40 @@ proc trim_arrival {clock targets} {
         replace_cell [get_cells [$inst getName]] [get_lib_cells */[$other getName]]
         set errors $best_errors
         incr steps
-        puts "arrival: [$inst getName] takes [$other getName], $clock's mean [join [lmap {corner value} $errors {format "%s %+.1f" $corner $value}] {, }] ps from its reference"
+        puts "arrival: [$inst getName] takes [$other getName], $clock's mean [join [lmap {corner value} $errors {format "%s %+.1f" $corner $value}] {, }] ps from its aim"
     }
     return [list $steps $errors]
 }
 
 # every clock that the settings give a reference arrival; the routed layout
-# must reach it within the tolerance, estimates on global routes need not
-proc trim_arrivals {{enforce 1}} {
+# must reach it within the tolerance, with flavour steps alone. On global
+# routes the steps take sizes as well and aim the estimate later than the
+# reference by the estimate's bias, since the routed clock comes out earlier
+# than its estimate and only a faster flavour is left to a tree of the
+# slowest one; the figures are the errors from the reference
+proc trim_arrivals {{routed 1}} {
     set steps 0
     set figures {}
     if {![info exists ::clock_reference_arrival($::level)]} {
         return [list $steps $figures]
     }
     foreach {clock targets} $::clock_reference_arrival($::level) {
-        lassign [trim_arrival $clock $targets] count errors
+        set aims $targets
+        if {!$routed} {
+            if {![info exists ::clock_estimate_bias($::level)]} {
+                stage_failed "no estimate bias for the reference arrivals of $::level"
+            }
+            dict for {corner bias} $::clock_estimate_bias($::level) {
+                dict set aims $corner [expr {[dict get $targets $corner] + $bias}]
+            }
+        }
+        lassign [trim_arrival $clock $aims [expr {!$routed}]] count errors
         incr steps $count
         dict for {corner value} $errors {
-            lappend figures ${clock}_arrival_${corner}_ps [format %+.1f $value]
+            set error [expr {$value + [dict get $aims $corner] - [dict get $targets $corner]}]
+            lappend figures ${clock}_arrival_${corner}_ps [format %+.1f $error]
         }
-        if {$enforce && [worst_error $errors] > $::arrival_tolerance} {
+        if {$routed && [worst_error $errors] > $::arrival_tolerance} {
             stage_failed "$clock's mean arrival is [format %.1f [worst_error $errors]] ps from its reference after $count steps"
         }
     }
