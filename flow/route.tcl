@@ -58,16 +58,17 @@ plain_setup_prices
 # so the arrival is brought back first
 lassign [trim_arrivals 0] trim_steps arrival_figures
 # repair only what misses its margin, since the timer sizes every cell once asked
+set setup_moves [expr {$route_setup_buffering($level) ? {} : {-skip_buffering}}]
 repair_design -slew_margin $route_slew_margin($level) -cap_margin $cap_margin
 if {[worst_slack -max -corner [lindex $repair_corners 0]] < $setup_margin} {
-    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+    repair_timing -setup -skip_pin_swap {*}$setup_moves -setup_margin $setup_margin
 }
 if {[tcl::mathfunc::min {*}[lmap corner $repair_corners {worst_slack -min -corner $corner}]] < $hold_margin} {
     repair_hold $hold_margin
     # hold buffers legalized away from a crowded sink drive long wires of their own
     repair_design -slew_margin $route_slew_margin($level) -cap_margin $cap_margin
     if {[worst_slack -max -corner [lindex $repair_corners 0]] < $setup_margin} {
-        repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+        repair_timing -setup -skip_pin_swap {*}$setup_moves -setup_margin $setup_margin
     }
 }
 # the setup repair above inserts and shrinks cells without holding every

@@ -213,6 +213,14 @@ array set hold_margins {creq_chan 6 creq_top 6}
 # layout, so the tree's repair stops this far short of the margin and the
 # repairs on global routes and extracted wires close the rest
 set placement_hold_allowance 15
+# the top's setup repair on global routes sizes and swaps cells but adds no
+# buffers: there its repeater chains down the east channel read up to 170 ps
+# worse than once routed (u_chan3/cfg_addr[8] at -119.5 ps on top flow run
+# 87, where top flow run 84, with no setup repair kept on global routes, gave
+# the group 55 ps at the port budget check), and the 535 buffers that the
+# repair added for them took the top to 19,895 cells without spares, over
+# release 1.3's 19,680
+array set route_setup_buffering {creq_chan 1 creq_top 0}
 # flavours go back from SLVT to LVT and from LVT to RVT on the routed
 # layout wherever every path through the cell keeps this much setup slack
 set vt_recovery_slack 20
