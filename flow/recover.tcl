@@ -519,6 +519,14 @@ proc route_sized {} {
 # then see the paths that it sets, and once more after sizing; the figures
 # that the stage holds to are taken with the clock at its reference
 lassign [trim_arrivals] trim_steps arrival_figures
+# the output and input delays count from the register nearest the mean
+# arrival, which the constraints pick when they are read: after a step they
+# are read again, since on top flow run 88 a step that moved one leaf's
+# registers 6 ps earlier left the outputs timed against a register that was
+# no longer at the mean (the symbols read -5.7 ps, 0.1 ps once read again)
+if {$trim_steps > 0} {
+    read_tree_constraints
+}
 set before [concat [timing_figures $repair_corners] [list leakage_nw [format %.1f [cell_leakage]]] [vt_counts]]
 timing_reports $dir/before.rpt $repair_corners
 set swapped_from {}
@@ -595,6 +603,9 @@ if {$sizing} {
 timing_reports $dir/sized.rpt $repair_corners
 lassign [trim_arrivals] more arrival_figures
 incr trim_steps $more
+if {$more > 0} {
+    read_tree_constraints
+}
 
 set after [concat [timing_figures $repair_corners] [list leakage_nw [format %.1f [cell_leakage]]] [vt_counts]]
 

@@ -57,6 +57,10 @@ plain_setup_prices
 # the repair here grew the samples' 81 BUFx4f port buffers to BUFx6f for it,
 # so the arrival is brought back first
 lassign [trim_arrivals 0] trim_steps arrival_figures
+# the port delays count from the register nearest the new mean (recover.tcl)
+if {$trim_steps > 0} {
+    read_tree_constraints
+}
 # repair only what misses its margin, since the timer sizes every cell once asked
 set setup_moves [expr {$route_setup_buffering($level) ? {} : {-skip_buffering}}]
 repair_design -slew_margin $route_slew_margin($level) -cap_margin $cap_margin
