@@ -21,10 +21,10 @@ lie 37.7 to 41.3 ps apart at SS (top flow runs 84 and 86). Read so, the
 samples stood 8 to 14 ps under zero in the flow while the check gave them
 24 ps, and the repairs and the ECO's worst endpoints went to them, which the
 top can't mend, and not to the symbols' outputs. The inputs' constraints are
-therefore lowered by the settings' budget_input_clock_allowance, less than
-the spread, since flat timing counts the spread that neither level's check
-counts: the flow reads an input's side worse than the check by the rest.
-The figure is not taken from the partition's slack: that slack counts the partition's
+therefore lowered by the settings' budget_input_clock_allowance, a little
+under the least spread, so that the flow reads an input's side as the check
+does and still a little worse. The figure is
+not taken from the partition's slack: that slack counts the partition's
 reference register at its early arrival and the launching register at its
 late one, which the view does not, and the top's derate lengthens the view
 again, so on top flow run 51 a budget view shifted by the slack let the

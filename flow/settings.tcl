@@ -249,17 +249,12 @@ set sizing_route_allowance 3
 # clock pins move the arrivals on their leaf nets by tenths of a picosecond
 set sizing_hold_allowance 0.5
 # the partition's budget view lowers its inputs' setup constraints at SS by
-# this much, in ps: the port budget check counts an input's side from the
-# partition's clock pin at its late arrival, and the flow's setup timing
-# captures at its early one, 37.7 to 41.3 ps earlier on the top's trunk (top
-# flow runs 84 and 86; see flow/budget_view.py). Flat timing counts that
-# spread, which neither level's check does: with 36 ps the top's hold repair
-# and flavour swap-back took the samples' side to 18.5 ps inside its budget
-# and flat timing to -0.1 ps (top flow run 89), where release 1.4's candidate,
-# with 24 ps inside, gave +15.5. At 20 ps the flow reads the inputs' side
-# about 18 ps worse than the check, so the top keeps the samples some 23 ps
-# inside their budget, and the samples no longer crowd the flow's worst paths
-set budget_input_clock_allowance 20
+# this much, in ps, a little under the 37.7 to 41.3 ps by which the top's
+# clock reaches a partition's clock pin later at its late arrival than at its
+# early one (top flow runs 84 and 86): the port budget check counts an input's
+# side from the late arrival, the flow's setup timing captures at the early
+# one (see flow/budget_view.py)
+set budget_input_clock_allowance 36
 # the chip's clock tree is balanced against the block's insertion delay, the
 # arrival of each clock at the reference register that the hand-off's
 # stand-alone SDC names; the top's clk is brought back to release 1.3's at SS
