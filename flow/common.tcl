@@ -864,6 +864,112 @@ proc trim_arrivals {{routed 1}} {
     return [list $steps $figures]
 }
 
+# a pin's clock arrival at a corner, the mean of its early and late arrival
+proc clock_pin_arrival {name corner} {
+    tee -variable text -quiet [list report_arrival -scene $corner -digits 3 $name]
+    set at [string first "(clk ^) r " $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+        stage_failed "no arrival at $name"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# a partition's registers see its pin's arrival plus the clock tree path of
+# its timing view
+proc view_insertion {corner} {
+    set file [open $::build_dir/creq_chan/views/creq_chan_$corner.lib]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach kind {min max} {
+        set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([\d.]+)}]
+        if {![regexp $pattern $text -> value]} {
+            stage_failed "no ${kind}_clock_tree_path in the $corner view"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# the partitions' registers against the top's, by corner: each partition's
+# clock pin plus its view's insertion, less the mean arrival at the top's
+# registers, averaged over the partitions
+proc partition_offsets_mean {corners} {
+    set partitions [find_macro creq_chan]
+    if {![llength $partitions]} {
+        stage_failed "no partition to balance"
+    }
+    set means {}
+    foreach corner $corners {
+        set mean [mean_clock_arrival clk $corner]
+        set insertion [view_insertion $corner]
+        set sum 0.0
+        foreach inst $partitions {
+            set sum [expr {$sum + [clock_pin_arrival [$inst getName]/clk $corner] + $insertion - $mean}]
+        }
+        dict set means $corner [expr {$sum / [llength $partitions]}]
+    }
+    return $means
+}
+
+# the trunk follows a trim of the top's registers: the partitions' mean
+# offsets are brought back to what the tree left, by flavour and size steps of
+# the trunk's buffers on global routes, one at a time, the one that leaves the
+# least error at the worse corner, until no step lessens it
+proc trim_trunk {targets} {
+    set trunk {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clkbuf_trunk_* [$inst getName]]} {
+            lappend trunk $inst
+        }
+    }
+    if {$trunk eq {}} {
+        stage_failed "no trunk buffers to trim"
+    }
+    set corners [dict keys $targets]
+    set errors {}
+    dict for {corner value} [partition_offsets_mean $corners] {
+        dict set errors $corner [expr {$value - [dict get $targets $corner]}]
+    }
+    set slew_misses [sta::max_slew_violation_count]
+    set load_misses [sta::max_capacitance_violation_count]
+    set steps 0
+    while {$steps < 2 * [llength $trunk]} {
+        set best ""
+        set best_error [expr {[worst_error $errors] - 0.05}]
+        foreach inst $trunk {
+            set master [$inst getMaster]
+            foreach other [concat [list [faster_master $master] [slower_master $master]] [clock_buffer_sizes $master]] {
+                if {$other eq ""} {
+                    continue
+                }
+                replace_cell [get_cells [$inst getName]] [get_lib_cells */[$other getName]]
+                set trial {}
+                dict for {corner value} [partition_offsets_mean $corners] {
+                    dict set trial $corner [expr {$value - [dict get $targets $corner]}]
+                }
+                set clean [expr {[sta::max_slew_violation_count] <= $slew_misses
+                    && [sta::max_capacitance_violation_count] <= $load_misses}]
+                replace_cell [get_cells [$inst getName]] [get_lib_cells */[$master getName]]
+                if {$clean && [worst_error $trial] < $best_error} {
+                    set best [list $inst $other]
+                    set best_error [worst_error $trial]
+                    set best_errors $trial
+                }
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lassign $best inst other
+        replace_cell [get_cells [$inst getName]] [get_lib_cells */[$other getName]]
+        set errors $best_errors
+        incr steps
+        puts "trunk: [$inst getName] takes [$other getName], the partitions' mean offset [join [lmap {corner value} $errors {format "%s %+.1f" $corner $value}] {, }] ps from the tree's"
+    }
+    return [list $steps $errors]
+}
+
 proc repair_hold {margin} {
     unset_dont_use [get_lib_cells $::hold_cells]
     repair_timing -hold -hold_margin $margin

@@ -124,14 +124,6 @@ proc beside_pin {iterm} {
     return [list $x $y]
 }
 
-proc pin_arrival {name corner} {
-    tee -variable text -quiet [list report_arrival -scene $corner -digits 3 $name]
-    set at [string first "(clk ^) r " $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
-        stage_failed "no arrival at $name"
-    }
-    return [expr {($early + $late) / 2}]
-}
 
 # memories
 # a memory's own buffer at its clock pin is fed by repeaters from the net of
@@ -240,7 +232,7 @@ proc hang_on_register_tree {detached corner} {
                 $repeater setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
                 space_repeaters $repeater $buffer $extra
                 estimate_parasitics -placement
-                set offset [expr {[pin_arrival $name $corner] - [mean_clock_arrival clk $corner]}]
+                set offset [expr {[clock_pin_arrival $name $corner] - [mean_clock_arrival clk $corner]}]
                 puts [format "%s: fed from %s with %d more repeaters, %+.1f ps from the registers' mean" \
                     $name [$feed getName] $extra $offset]
                 if {$choice eq "" || abs($offset) < abs($chosen)} {
@@ -305,22 +297,6 @@ proc build_partition_trunk {detached} {
     return $root
 }
 
-# a partition's registers see its pin's arrival plus the clock tree path of
-# its timing view
-proc view_insertion {corner} {
-    set file [open $::build_dir/creq_chan/views/creq_chan_$corner.lib]
-    set text [read $file]
-    close $file
-    set values {}
-    foreach kind {min max} {
-        set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([\d.]+)}]
-        if {![regexp $pattern $text -> value]} {
-            stage_failed "no ${kind}_clock_tree_path in the $corner view"
-        }
-        lappend values $value
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
-}
 
 # offsets are averaged over the corners, since the trunk's wires do not
 # scale with the cells
@@ -330,7 +306,7 @@ proc partition_offsets {corners} {
         set mean [mean_clock_arrival clk $corner]
         set insertion [view_insertion $corner]
         foreach inst [find_macro creq_chan] {
-            set offset [expr {[pin_arrival [$inst getName]/clk $corner] + $insertion - $mean}]
+            set offset [expr {[clock_pin_arrival [$inst getName]/clk $corner] + $insertion - $mean}]
             set sum [expr {[dict exists $offsets [$inst getName]] ? [dict get $offsets [$inst getName]] : 0.0}]
             dict set offsets [$inst getName] [expr {$sum + $offset / [llength $corners]}]
         }
@@ -393,7 +369,7 @@ proc report_partition_clocks {corners} {
         set mean [mean_clock_arrival clk $corner]
         set insertion [view_insertion $corner]
         foreach inst [find_macro creq_chan] {
-            set arrival [pin_arrival [$inst getName]/clk $corner]
+            set arrival [clock_pin_arrival [$inst getName]/clk $corner]
             set offset [expr {$arrival + $insertion - $mean}]
             puts [format "%s %s/clk: pin %.1f ps, insertion %.1f ps, registers %+.1f ps from the top's mean" \
                 $corner [$inst getName] $arrival $insertion $offset]

@@ -56,7 +56,23 @@ plain_setup_prices
 # out 10 to 13 ps later than release 1.3's on a routed top laid out anew, and
 # the repair here grew the samples' 81 BUFx4f port buffers to BUFx6f for it,
 # so the arrival is brought back first
+# the trunk then follows, so that the partitions' registers keep the offset
+# from the top's that the tree gave them: on top flow run 89 the trim had
+# moved the top's registers about 22 ps earlier and the partitions not, the
+# top then held the samples' inputs with 48 ps of hold delay, and flat timing
+# of a sample fell to -0.1 ps
+set trunk_steps 0
+set trunk_figures {}
+if {$level eq "creq_top"} {
+    set tree_offsets [partition_offsets_mean $repair_corners]
+}
 lassign [trim_arrivals 0] trim_steps arrival_figures
+if {$level eq "creq_top" && $trim_steps > 0} {
+    lassign [trim_trunk $tree_offsets] trunk_steps trunk_errors
+    dict for {corner value} $trunk_errors {
+        lappend trunk_figures trunk_offset_${corner}_ps [format %+.1f $value]
+    }
+}
 # the port delays count from the register nearest the new mean (recover.tcl)
 if {$trim_steps > 0} {
     read_tree_constraints
@@ -109,4 +125,4 @@ finish_stage route 1
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 timing_reports $dir/timing.rpt $repair_corners
 write_summary $dir/summary.txt [concat [cell_figures] [timing_figures $repair_corners] \
-    [list overflow $overflow drc_markers $markers arrival_steps $trim_steps] $arrival_figures]
+    [list overflow $overflow drc_markers $markers arrival_steps $trim_steps trunk_steps $trunk_steps] $arrival_figures $trunk_figures]
