@@ -238,5 +238,30 @@ The plan was checked before design work by working concrete cases through it and
      - medium
      - The enables are timed as the gates' own checks at every corner, and the top's hold and the ``lck_`` budgets are checked on the routed layout.
      - the sign-off's slack check of the gated top (gating checks included) and ``make check-port-budgets`` (run record *Release 1.4: power recovery*)
+   * - DR-46
+     - Found on release 1.4's candidate build, where the top's side of ``sym_i`` took 575.1 ps against its budget of 575. The partition's budget view gave each budget at one nominal point (15 ps clock edge, 4 fF load), so at the 2.1 fF of ``u_chan2/sym_i[3]`` the flow read 7.9 ps of slack where the check read 0.1 ps over; at the inputs the view read the other way, and the flow's early capture at the partition's clock pin put the samples 8 to 14 ps under zero while the check gave them 24 ps, so the repairs and the ECO's worst endpoints went to paths the top can't mend.
+     - medium
+     - At SS every value of a budgeted pin's arcs is the budget's figure, and the inputs' constraints are lowered by 36 ps, a little under the trunk's 37.7 to 41.3 ps between its late and early arrival; the flow then reads each group as the check does, the inputs a little worse.
+     - ``make check-port-budgets`` on top flow runs 86 to 89, beside the flow's own slack through the same pins (run record *Release 1.4: power recovery*, *Release 1.4.1*)
+   * - DR-47
+     - Found on top flow run 85. The routed layout's arrival trim takes flavour steps alone, so that wires stand, and a routed tree of the slowest flavour that came out 2.5 ps early had no step to slow it; the routed clock came out earlier than its estimate on both layouts that measured it (by 4.2 and 1.1 ps at SS).
+     - medium
+     - On global routes the trim also takes the next size of a buffer at the tree's root and leaves, and aims the estimate 3.0 ps (SS) and 1.2 ps (FF) late, so that the routed trim has steps that make it earlier.
+     - the recover stage's trim on top flow runs 86 to 89 and ``make check-dropin``
+   * - DR-48
+     - Found on top flow run 87. With the inputs timed as the check counts them, the top's setup repair on global routes buffered the ``cfg_`` repeater chains of the east channel against estimates up to 170 ps worse than the routed layout, and its 535 buffers took the top to 19,895 cells without spares, over release 1.3's 19,680.
+     - medium
+     - The top's setup repair on global routes sizes and swaps cells and adds no buffers; repair_design still places the repeaters that the slew and length limits need.
+     - the cell count and ``make check-port-budgets`` on top flow runs 88 and 89
+   * - DR-49
+     - Found on top flow run 88. The top's port delays count from the register nearest the mean arrival, which the constraints pick when read; after a trim step had moved one leaf's registers 6 ps, the flow timed the symbols against a register no longer at the mean (-5.7 ps, 0.1 ps once read again). A stale register later than the mean reads the outputs too well, and the swap-back can then slow them past the budget.
+     - medium
+     - The constraints are read again after every trim that took a step, on global routes and on the routed layout.
+     - ``make check-port-budgets`` on top flow run 89
+   * - DR-50
+     - Found on top flow run 89. The arrival trim on global routes moves the top's registers' tree and not the trunk to the partitions, so the offset between the partitions' registers and the top's that the tree balanced moves by the trim (about 22 ps there). The partitions stood 16.7 ps later than on release 1.4's candidate, the top held the samples' hold budget with 48 ps more delay on their inputs, and flat timing of ``smp_i1[8]`` into ``u_chan2`` fell to -0.1 ps.
+     - medium
+     - On global routes the trunk's buffers follow the trim by flavour and size steps, until the partitions' mean offset is back within about 1 ps of the tree's at SS and FF.
+     - ``make check-flat-timing`` and ``make check-port-budgets`` on top flow run 91
 
 The phase loop's stage table sums to 11 cycles, which leaves two spare against the bound of 13.

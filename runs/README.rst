@@ -1027,3 +1027,87 @@ Every run of the layout flow that decided something has a row here, and the rows
      - partition 31,493 (30,949 without spares), top 20,174 (19,460 without spares)
      - partition SIGNOFF PASS; top: every check but ``record`` (power 72.04 mW, 2.1% under the recorded 73.574); logic power 4.629 and 1.495 mW; sign-off setup and hold +14.7 / +5.4 and +26.1 / +7.1 ps, flat +15.5 / +7.6 ps; the top's side of ``sym_i`` 575.1 ps against 575; ``hclk`` +11.9 ps at SS; not signed off
      - :doc:`012-release-1.4-power-recovery`
+   * - 85
+     - top of release 1.4 with the budget view set flat at SS (work tree on 0b6e213)
+     - work tree
+     - stopped in ``recover``
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - not taken
+     - the routed ``clk`` 2.5 ps early at SS, all of the slowest flavour, with no flavour step to slow it
+     - :doc:`013-top-port-budgets-after-1.4`
+   * - 86
+     - 85 with the trim's size steps and aim on global routes (work tree)
+     - work tree
+     - GDS; ``make check-port-budgets``
+     - +9.8
+     - 0
+     - +6.9 at FF
+     - 0
+     - 0
+     - top 20,799 (20,085)
+     - ``sym_valid``, ``sym_i`` and ``sym_q`` 1.4, 1.1 and 0.7 ps over their budget; the samples at -13.8 ps in the flow crowded out the symbols, and the setup repair on global routes added 688 buffers
+     - :doc:`013-top-port-budgets-after-1.4`
+   * - 87
+     - 86 with the inputs' clock allowance of 36 ps in the budget view (work tree)
+     - work tree
+     - GDS; ``make check-port-budgets``
+     - +20.0
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0
+     - top 20,609 (19,895)
+     - every port budget met, least 8.5 ps (``sym_i``); 535 buffers from the setup repair on global routes take the top over release 1.3's 19,680 cells
+     - :doc:`013-top-port-budgets-after-1.4`
+   * - 88
+     - 87 with no buffering in the top's setup repair on global routes (work tree)
+     - work tree
+     - GDS; ``make check-port-budgets``
+     - +19.8
+     - 0
+     - +9.0 at FF
+     - 0
+     - 0
+     - top 20,127 (19,413)
+     - every port budget met, least 4.1 ps (``sym_q``); after the recover stage's trim the flow read the symbols at -5.7 ps against a stale reference register
+     - :doc:`013-top-port-budgets-after-1.4`
+   * - 89
+     - 88 with the constraints read again after each trim
+     - 4e4fd67
+     - GDS; ``make -k project-checks``; a whole sign-off run stopped after ``crossings``
+     - +19.7
+     - 0
+     - +9.2 at FF
+     - 0
+     - 0
+     - top 20,151 (19,437)
+     - every port and hold budget met (least 1.1 and 3.2 ps), every other project check passes but flat timing, -0.1 ps at SS on ``smp_i1[8]`` into ``u_chan2``
+     - :doc:`013-top-port-budgets-after-1.4`
+   * - 90
+     - 89 with the inputs' allowance at 20 ps
+     - 0085b23
+     - GDS
+     - -6.3
+     - n/a
+     - +7.0 at FF
+     - 0
+     - 0
+     - top 20,223 (19,509)
+     - 17 repeaters on ``u_chan3/lck_centre[8]`` from the hold repair on global routes; reverted by f38d84c
+     - :doc:`013-top-port-budgets-after-1.4`
+   * - 91
+     - 89 with the top's trunk following the trim of its registers on global routes
+     - 5a4db4e
+     - GDS; project checks; a whole sign-off run of the top with ``--record``
+     - +20.3
+     - 0
+     - +7.1 at FF
+     - 0
+     - 0
+     - top 20,132 (19,418)
+     - every port and hold budget met (least 9.7 and 11.8 ps), flat +15.5 / +7.1 ps; the flow's own worst path +7.5 ps on global routes
+     - :doc:`013-top-port-budgets-after-1.4`
