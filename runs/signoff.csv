@@ -21,16 +21,16 @@ creq_top,bench_latency_cycles,8
 creq_top,bench_latency_spread_cycles,0
 creq_top,bench_phase_loop_cycles,11
 creq_top,bench_symbols_per_cycle,1
-creq_top,cell_area_um2,3230.2
+creq_top,cell_area_um2,3126.26
 creq_top,core_area_um2,62892.3
 creq_top,die_area_um2,64593.4
 creq_top,excepted_endpoints,362
 creq_top,exceptions,10
-creq_top,hold_slack_ns,0.009629
+creq_top,hold_slack_ns,0.006913
 creq_top,max_delays_ns,4.941
 creq_top,period_ns,0.941
-creq_top,power_mw,73.574
-creq_top,setup_slack_ns,0.026188
-creq_top,synth_cells,12684
-creq_top,timed_endpoints,12829
-creq_top,wire_length_um,268892
+creq_top,power_mw,71.8919
+creq_top,setup_slack_ns,0.022096
+creq_top,synth_cells,12479
+creq_top,timed_endpoints,12887
+creq_top,wire_length_um,266354
