@@ -588,10 +588,21 @@ Release 1.4, which is not signed off (see `Open items`_), has release 1.3's func
 - New: the timing views of both levels (Liberty at SS, TT and FF, SPEF, netlists and SDC), since cells are resized and the top's registers that hold their data now stand behind 21 more clock gates. In capture, a gated register loads only when its enable is true, which a test pattern generator must model; shift clocks every register, since each gate's test enable is ``scan_en``.
 - Power on the workload is 72.04 mW at the top and 14.89 mW in a partition (73.57 and 15.02 mW on release 1.3), of which the logic draws 1.50 and 4.63 mW (2.54 and 4.75 mW).
 
+Release 1.4.1
+=============
+
+Release 1.4.1 is release 1.4 with the top laid out again by the flow changes of the run record *After release 1.4: the top's port budgets*: the partition's layout, netlist and views are release 1.4's, byte for byte, and the top's RTL, pins, outline and bumps are release 1.4's. For an integration built on release 1.3 it is a drop-in in everything but ``hclk``'s insertion delay, as release 1.4 is, and it holds the top's side of every partition port within its budget:
+
+- Unchanged against release 1.3: as for release 1.4 above.
+- ``clk`` reaches the top's reference register within 0.6 ps of release 1.3's arrival at SS, TT and FF (top flow run 91).
+- ``hclk`` reaches the top's registers 4.5, 3.7 and 2.9 ps at SS, TT and FF later than on release 1.3 (11.9, 8.2 and 6.7 ps on release 1.4), still over the 2 ps of a drop-in: the chip's ``hclk`` tree must be balanced again against the arrival that the stand-alone SDC names.
+- New against release 1.4: the top's timing views, netlist, SPEF and GDS. Inside the block the trunk to the partitions now follows the trim of the top's registers' tree, so the partitions are clocked as the tree balanced them; the chip sees none of it.
+- Power on the workload is 71.89 mW at the top (72.04 mW on release 1.4, 73.57 mW on release 1.3).
+
 Open items
 ==========
 
-Release 1.4 is not signed off: the top's side of ``sym_i`` takes 575.1 ps against its budget of 575 ps inside the block, and ``signoff/pending`` lists it beside the partition's leakage, a recovery target that the memories set (run record *Release 1.4: power recovery*). Release 1.3 stays the signed-off release to integrate; release 1.4's hand-off set is for evaluation of its power and views.
+Release 1.4 is not signed off: the top's side of ``sym_i`` takes 575.1 ps against its budget of 575 ps inside the block (run record *Release 1.4: power recovery*). Release 1.4.1 meets that budget; whether it is signed off, and so whether it replaces release 1.3 as the release to integrate, the table of releases in the README says. The partition's leakage stays in ``signoff/pending``, a recovery target that the memories set.
 
 - The top's hold margin at FF is +7.1 ps, on the AHB-Lite input ``hwdata[27]`` (+9.6 ps on release 1.3). The chip's AHB-Lite fabric must give the block's inputs no less than the 0 ps minimum delay of the constraints.
 - The partition's hold margin at FF is +5.4 ps, on ``smp_valid``, inside the block.

@@ -770,6 +770,8 @@ Results
 
 Release 1.4's layouts (partition flow run 79, top flow run 84) give logic power on the workload of 4.629 mW in the partition and 1.495 mW at the top, both under their targets, with the cells' leakage at 28.2 and 12.7 uW (28.7 and 13.0 on release 1.3), 30,949 and 19,460 cells without spares, and setup and hold at sign-off of +14.7 and +5.4 ps in the partition and +26.1 and +7.1 ps at the top. The partition's outline, pins and ``clk`` arrival (within 0.4 ps) and the top's pins, bumps and ``clk`` arrival (within 0.8 ps) are release 1.3's; ``hclk`` reaches the top's registers 11.9, 8.2 and 6.7 ps later at SS, TT and FF. The top's side of ``sym_i`` takes 575.1 ps against its budget of 575 ps, so release 1.4 is not signed off. The run record *Release 1.4: power recovery* gives every trial.
 
+Release 1.4.1 keeps release 1.4's partition and lays the top out again (run record *After release 1.4: the top's port budgets*). The partition's budget view gives each budget at every load and clock edge, its inputs lowered by 36 ps of the trunk's spread between late and early arrival; the top's constraints are read again after each clock trim, so that the port delays count from the register nearest the new mean; the trim on global routes takes a clock buffer's size as well as its flavour and aims 3.0 ps (SS) and 1.2 ps (FF) late, so that the routed trim, which takes flavours only, has a step either way; the top's setup repair on global routes adds no buffers; and the trunk to the partitions follows the trim of the top's registers, so that the partitions keep the offset that the tree gave them. On top flow run 91 the top's side of every port is inside its budget (least 9.7 ps), flat timing gives +15.5 and +7.1 ps, and the top has 19,418 cells without spares, 1.348 mW of logic power and 10.7 uW of cells' leakage.
+
 Routing layers
 ==============
 
