@@ -242,7 +242,7 @@ The plan was checked before design work by working concrete cases through it and
      - Found on release 1.4's candidate build, where the top's side of ``sym_i`` took 575.1 ps against its budget of 575. The partition's budget view gave each budget at one nominal point (15 ps clock edge, 4 fF load), so at the 2.1 fF of ``u_chan2/sym_i[3]`` the flow read 7.9 ps of slack where the check read 0.1 ps over; at the inputs the view read the other way, and the flow's early capture at the partition's clock pin put the samples 8 to 14 ps under zero while the check gave them 24 ps, so the repairs and the ECO's worst endpoints went to paths the top can't mend.
      - medium
      - At SS every value of a budgeted pin's arcs is the budget's figure, and the inputs' constraints are lowered by 36 ps, a little under the trunk's 37.7 to 41.3 ps between its late and early arrival; the flow then reads each group as the check does, the inputs a little worse.
-     - ``make check-port-budgets`` on top flow runs 86 to 89, beside the flow's own slack through the same pins (run record *Release 1.4: power recovery*, *Release 1.4.1*)
+     - ``make check-port-budgets`` on top flow runs 86 to 89, beside the flow's own slack through the same pins (run record *After release 1.4: the top's port budgets*)
    * - DR-47
      - Found on top flow run 85. The routed layout's arrival trim takes flavour steps alone, so that wires stand, and a routed tree of the slowest flavour that came out 2.5 ps early had no step to slow it; the routed clock came out earlier than its estimate on both layouts that measured it (by 4.2 and 1.1 ps at SS).
      - medium

@@ -2,7 +2,7 @@
 After release 1.4: the top's port budgets
 =============================================
 
-Release 1.4 (candidate 20d203a, top flow run 84) was not signed off: the top's side of ``sym_i`` took 575.1 ps against its budget of 575 ps, and the top's ``record`` check failed on its lower power. This record gives the causes that were found behind the budget miss, the flow changes made for them, and top flow runs 85 to 91, each built by make in a folder of its own from the partition of release 1.4 (whose layout every run rebuilt byte for byte). None of these runs is a release, and no whole sign-off run of any of them was completed: the figures below are the project's checks and the flow's own reports.
+Release 1.4 (candidate 20d203a, top flow run 84) was not signed off: the top's side of ``sym_i`` took 575.1 ps against its budget of 575 ps, and the top's ``record`` check failed on its lower power. This record gives the causes that were found behind the budget miss, the flow changes made for them, top flow runs 85 to 91, each built by make with release 1.4's partition (whose layout was rebuilt byte for byte, compared after runs 86 and 90), and release 1.4.1, built from run 91's flow. Runs 85 to 90 are trials judged by the project's checks and the flow's own reports; run 91 also had a whole sign-off run of the top.
 
 Causes
 ======
@@ -143,10 +143,28 @@ The routed trim took one more flavour step and left ``clk`` 0.3 ps early at SS a
    CHECK port-hold-budgets-creq_top: PASS 24 groups within their limits, least margin 11.8 ps (cfg_wdata)
    CHECK flat-timing: PASS setup WNS 15.5 ps at SS, hold WNS 7.1 ps over SS FF in func and shift modes (spef)
 
+Release 1.4.1
+=============
+
+``make release`` on a clean checkout of the candidate fef6ffc (run 91's flow with the top's figures renewed in ``runs/signoff.csv``) beside the locked limits and bench, with ``build/`` empty, built release 1.4's partition and run 91's top byte for byte (their GDS and the top's DEF compared with ``cmp``) and gave, in 79 minutes (``runs/release-1.4.1/``):
+
+.. code-block:: text
+
+   SIGNOFF PASS creq_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS creq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   CHECK flat-timing: PASS setup WNS 15.5 ps at SS, hold WNS 7.1 ps over SS FF in func and shift modes (spef)
+   CHECK port-budgets-creq_top: PASS 24 groups within their limits, least margin 9.7 ps (sym_i)
+   CHECK port-hold-budgets-creq_top: PASS 24 groups within their limits, least margin 11.8 ps (cfg_wdata)
+   check_floorplan creq_top: PASS
+   CHECK dropin: FAIL 6 differences from release 1.3
+   release: NOT A DROP-IN for release 1.3, see the drop-in check above
+
+Every project check passed, so release 1.4.1 is signed off. The drop-in check, which does not decide sign-off, finds the pins, outlines, power pins and bumps of both levels equal to release 1.3's and ``clk`` within 0.6 ps, and ``hclk`` 4.5, 3.7 and 2.9 ps late at SS, TT and FF in both modes. At sign-off the top's worst setup path is the memory read ``u_engine.u_means.u_macro/rd_out[2]`` to ``u_engine.old_mean[2]`` (+22.1 ps at SS) and its worst hold path a scan link in ``u_engine.gen_bank[3].upper_limit`` (+6.9 ps at FF); the top draws 71.89 mW on the workload, 1.348 mW of it in logic (``make power-account``: clock tree 0.700 mW, registers' clock pins 0.350 mW), with its cells leaking 10.7 uW, its worst data transition 76.1 ps at SS (``_20955_/A3``) and its IR drop 1.36%.
+
 Not done
 ========
 
-- No whole sign-off run of runs 85 to 91 was completed, and ``runs/signoff.csv`` still holds release 1.3's figures; the top's ``record`` check stays open.
-- No release was built from these changes.
+- No whole sign-off run of runs 85 to 90 was completed; runs 85 to 90 are trials only.
+- ``hclk`` stays 4.5, 3.7 and 2.9 ps later than release 1.3's; its tree was not trimmed or rebuilt.
 - Runs 85 to 88 can't be rebuilt from a commit of their own.
 - The budget view's inputs' allowance (36 ps) rests on two layouts' trunk spread; no check measures it on each run.

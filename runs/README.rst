@@ -1111,3 +1111,15 @@ Every run of the layout flow that decided something has a row here, and the rows
      - top 20,132 (19,418)
      - every port and hold budget met (least 9.7 and 11.8 ps), flat +15.5 / +7.1 ps; the flow's own worst path +7.5 ps on global routes
      - :doc:`013-top-port-budgets-after-1.4`
+   * - 92
+     - release 1.4.1's candidate: run 91 with the top's figures renewed in ``runs/signoff.csv``
+     - fef6ffc
+     - GDS; whole sign-off runs of ``make release`` at the release bars; project checks; hand-off set
+     - +20.3
+     - 0
+     - +7.1 at FF
+     - 0
+     - 0
+     - partition 31,493 (30,949 without spares), top 20,132 (19,418 without spares)
+     - byte for byte release 1.4's partition and run 91's top; SIGNOFF PASS at both levels and every project check passes; ``hclk`` +4.5 ps at SS; signed off
+     - :doc:`013-top-port-budgets-after-1.4`
