@@ -61,7 +61,7 @@ Tags are not carried with the main line, so each release is named here by its co
 | 1.2.1 | 7be699a | 1f63a46 | yes | `runs/release-1.2.1/` |
 | 1.3 | b2e484d | 2988aff | yes | `runs/release-1.3/` |
 | 1.4 | 20d203a | 23553b2 | no: the top's side of `sym_i` 0.1 ps over its port budget, and the top's `record` check on its lower power | `runs/release-1.4/` |
-| 1.4.1 | fef6ffc | the commit that adds `runs/release-1.4.1/` | yes | `runs/release-1.4.1/` |
+| 1.4.1 | fef6ffc | 25c96be | yes | `runs/release-1.4.1/` |
 
 ## Layout of the repository
 
