@@ -18,7 +18,7 @@ SAMPLE_STAGES = (
     "symbol",
     "output",
 )
-DETECTOR_STAGES = ("squares", "fourth power", "constant", "phase error")
+DETECTOR_STAGES = ("squares", "fourth power", "products", "phase error")
 LOOP_STAGES = ("limiter", "loop filter", "phase accumulator", "sine read", "operand")
 GRADIENT_STAGES = ("rotation products", "rotated error", "tap read", "tap sum", "tap write")
 
@@ -99,12 +99,13 @@ def decide(z, order):
     return index, (2 * index + 1) << (10 - b)
 
 
-# outer point classes of the fourth-power detector, after Adaptive phase error reduction in
-# QAM carrier recovery, section Proposed CR architecture
+# point classes and rings of the fourth-power detector, after Adaptive phase error reduction
+# in QAM carrier recovery, section Proposed CR architecture
 INNER = 0
 CORNER = 1
 FAMILY1 = 2
 FAMILY2 = 3
+NEIGHBOUR = 4
 
 
 def point_class(index_i, index_q, order):
@@ -127,6 +128,33 @@ def point_class(index_i, index_q, order):
     return INNER
 
 
+def outer_levels(order):
+    b = effective_order(order)
+    spacing = 1 << (10 - b)
+    return tuple(((1 << b) - k) * spacing for k in (1, 3, 5))
+
+
+# the ring below the neighbours is A^2 + C^2, but at 16-QAM C is -B and that ring is 2 B^2
+def detector_thresholds(order):
+    b = effective_order(order)
+    if b == 1:
+        return 0, 0
+    outer, inner, below = outer_levels(b)
+    corner = 2 * outer * outer
+    neighbour = outer * outer + inner * inner
+    lower = outer * outer + below * below if b >= 3 else 2 * inner * inner
+    return (corner + neighbour) // 2, (neighbour + lower) // 2
+
+
+def ring(magnitude, order):
+    upper, lower = DETECTOR_THRESHOLDS[effective_order(order)]
+    if magnitude >= upper:
+        return CORNER
+    if magnitude >= lower:
+        return NEIGHBOUR
+    return INNER
+
+
 def _power4(real, imag):
     for _ in range(2):
         real, imag = real * real - imag * imag, 2 * real * imag
@@ -137,15 +165,14 @@ def _quantize16(value):
     return math.floor(value * 65536 + Fraction(1, 2))
 
 
+# conj(d^4) / (4 |d|^8) of each outer point class
 def detector_constants(order):
     b = effective_order(order)
-    spacing = Fraction(1 << (10 - b), 1024)
-    outer = ((1 << b) - 1) * spacing
-    inner = ((1 << b) - 3) * spacing
+    outer, inner, _ = (Fraction(level, 1024) for level in outer_levels(b))
+    points = {CORNER: (outer, outer)}
+    if b > 1:
+        points[FAMILY1] = (outer, inner)
     constants = {}
-    points = {CORNER: (outer, outer), FAMILY1: (outer, inner)}
-    if b == 1:
-        del points[FAMILY1]
     for kind, (real, imag) in points.items():
         fourth_real, fourth_imag = _power4(real, imag)
         magnitude8 = (real * real + imag * imag) ** 4
@@ -159,7 +186,27 @@ def detector_constants(order):
     return constants
 
 
+# corners are 4 of 4^b points, so in acquisition their error is scaled by 4^b / 16, which
+# gives the loop the same gain from 16-QAM up
+def corner_shift(order):
+    return max(0, 2 * effective_order(order) - 4)
+
+
+DETECTOR_THRESHOLDS = {b: detector_thresholds(b) for b in range(1, 6)}
 DETECTOR_TABLE = {b: detector_constants(b) for b in range(1, 6)}
+
+
+def detector_select(kind, magnitude, order, engaged):
+    b = effective_order(order)
+    table = DETECTOR_TABLE[b]
+    if engaged:
+        return table[kind] + (0,) if kind != INNER else (0, 0, 0)
+    outer = ring(magnitude, b)
+    if outer == CORNER:
+        return table[CORNER][0], 0, corner_shift(b)
+    if outer == NEIGHBOUR:
+        return table[FAMILY1][0], 0, 0
+    return 0, 0, 0
 
 
 def square_terms(zi, zq):
@@ -170,16 +217,15 @@ def fourth_terms(si, sq):
     return rnd(si * si - sq * sq, 12), rnd(2 * si * sq, 12)
 
 
-def detector_output(ti, tq, dr, di):
-    return sat(rnd(ti * di + tq * dr, 20), 16)
+def detector_output(product, shift):
+    return sat(rnd(product, 20) << shift, 16)
 
 
-def phase_error(zi, zq, order):
+def phase_error(zi, zq, order, engaged=False):
     kind = point_class(decide(zi, order)[0], decide(zq, order)[0], order)
-    if kind == INNER:
-        return 0
-    dr, di = DETECTOR_TABLE[effective_order(order)][kind]
-    return detector_output(*fourth_terms(*square_terms(zi, zq)), dr, di)
+    dr, di, shift = detector_select(kind, zi * zi + zq * zq, order, engaged)
+    ti, tq = fourth_terms(*square_terms(zi, zq))
+    return detector_output(ti * di + tq * dr, shift)
 
 
 def loop_filter_step(state, limited, pole):
@@ -421,23 +467,23 @@ class Channel:
         return stage[1], stage[2]
 
     # detector
+    # the class and the ring ride along from the slicer's edge with the order, and the mode
+    # is taken where the constant is chosen
     def squares(self, stage):
         pair, zi, zq, cosine, sine = stage
         index_i, di = decide(zi, self.order)
         index_q, dq = decide(zq, self.order)
         kind = point_class(index_i, index_q, self.order)
-        return (pair, zi - di, zq - dq, cosine, sine) + square_terms(zi, zq) + (kind,)
+        return ((pair, zi - di, zq - dq, cosine, sine) + square_terms(zi, zq)
+                + (kind, zi * zi + zq * zq, self.order))
 
-    def fourth_power(self, stage):
-        si, sq, kind = stage[5:]
-        return fourth_terms(si, sq) + (kind,)
+    def fourth_power(self, stage, engaged=False):
+        si, sq, kind, magnitude, order = stage[5:]
+        return fourth_terms(si, sq) + detector_select(kind, magnitude, order, engaged)
 
-    def constant(self, stage):
-        ti, tq, kind = stage
-        if kind == INNER:
-            return ti, tq, 0, 0
-        dr, di = DETECTOR_TABLE[self.order][kind]
-        return ti, tq, dr, di
+    def products(self, stage):
+        ti, tq, dr, di, shift = stage
+        return ti * di + tq * dr, shift
 
     def phase_error(self, stage):
         return detector_output(*stage)
@@ -485,7 +531,9 @@ class Channel:
         stepping = self.enabled
         ep = self.detector[-1] or 0
         if self.running:
-            self.clock_datapath(valid and self.enabled, (i0, q0, i1, q1))
+            # the limiter's registered limits choose the detector's mode
+            engaged = upper != 32767 or lower != -32768
+            self.clock_datapath(valid and self.enabled, (i0, q0, i1, q1), engaged)
         self.clock_loop(ep, centre, boost, upper, lower)
         self.clock_mean(stepping, ep, upper, lower, ack)
 
@@ -517,14 +565,14 @@ class Channel:
                 new.append(function(previous) if function else previous)
         return new
 
-    def clock_datapath(self, accept, pair):
+    def clock_datapath(self, accept, pair, engaged=False):
         written = self.gradient[-1]
         new_gradient = self.clock_gradient(self.detector[0])
 
         detector_work = {
             "squares": self.squares,
-            "fourth power": self.fourth_power,
-            "constant": self.constant,
+            "fourth power": lambda stage: self.fourth_power(stage, engaged),
+            "products": self.products,
             "phase error": self.phase_error,
         }
         new_detector = self.shift(self.detector, DETECTOR_STAGES, self.sample[SYMBOL_STAGE], detector_work)

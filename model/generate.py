@@ -47,14 +47,15 @@ class Case:
 
 
 def workload_link(echoes, offset, phase):
-    return Link(adapt=True, loop=True, mu=6, gain=16, pole=4, main_tap=2, echoes=echoes,
+    return Link(adapt=True, loop=True, mu=6, gain=11, pole=4, main_tap=2, echoes=echoes,
                 offset=offset, phase=phase, snr=42, agc=0.985, evm_limit=WORKLOAD_EVM)
 
 
 # The workload keeps echoes at -25 dB or below, because stronger ones close the 1024-QAM eye
 # too far for decision-directed start-up from a unit tap. Its offsets stay below 1e-6 turns per
 # cycle and its gain control 1.5% short of unity, because the input has only 3% headroom above
-# the outer level and a clipped outer point is misdecided.
+# the outer level and a clipped outer point is misdecided. The loop gains trade the lag behind
+# an offset against the jitter from the detector's outer points, which grows with the gain.
 CASES = [
     Case("latency", 400, [Link(valid=0.8, random_samples=True)] * CHANNELS,
          "The unit tap of the walk, phase zero, no adaptation and the loop filter held at zero "
@@ -62,10 +63,10 @@ CASES = [
          seed=1),
     Case("orders", 4000, [
         Link(order=1, loop=True, gain=11, offset=1 / 2600, phase=0.3, snr=30),
-        Link(order=2, loop=True, gain=14, offset=-1 / 3000, phase=-0.2, snr=32, agc=0.9),
+        Link(order=2, loop=True, gain=16, offset=-1 / 3000, phase=-0.2, snr=32, agc=0.9),
         Link(order=3, loop=True, adapt=True, mu=7, gain=14, main_tap=2,
              echoes=((-24, 60), (-22, -120)), offset=3e-6, snr=38, valid=0.75),
-        Link(order=4, loop=True, adapt=True, mu=7, gain=16, main_tap=2,
+        Link(order=4, loop=True, adapt=True, mu=7, gain=14, main_tap=2,
              echoes=((-27, -45), (-25, 135)), offset=-2e-6, snr=40, valid=0.9),
     ], "Each channel runs another order from 1 to 4. Channels 0 and 1 track a carrier offset "
        "that turns the phase through all four quadrants. Channels 2 and 3 adapt with gaps in "

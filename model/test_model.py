@@ -11,11 +11,11 @@ import creq_model as model
 import generate
 from creq_model import (
     CTRL, CTRL_ADAPT, CTRL_ENABLE, CTRL_LOOP, LF_ADJUST, LF_STATE, LOOP, MU, TAP_BASE, Channel,
-    AccessError, decide, phase_error, point_class, sine_table,
+    AccessError, decide, phase_error, point_class, ring, sine_table,
 )
 from creq_top import BROADCAST_SINE, CONFIG, ENGINE_BASE, IRQ_ENABLE, IRQ_STATUS, Top
 from lock_engine import (
-    ADAPTIVE, BOOST, CH_NTH, CH_STATE, CHANNEL_BASE as ENGINE_CHANNEL_BASE,
+    ADAPTIVE, BOOST, CH_CENTRE, CH_NTH, CH_STATE, CHANNEL_BASE as ENGINE_CHANNEL_BASE,
     CHANNEL_STRIDE as ENGINE_STRIDE, ENG_CTRL, ENG_NSTART, IRQ_LOCK, IRQ_REACQ, IRQ_ROLLBACK, IRQ_START_FAIL,
     ITERATION_STEPS, LF_WORD, SEARCH, LockEngine,
 )
@@ -26,6 +26,15 @@ SPEC_CONSTANTS = {
     3: {model.CORNER: (-6988, 0), model.FAMILY1: (-9677, -7520), model.FAMILY2: (-9677, 7520)},
     4: {model.CORNER: (-5302, 0), model.FAMILY1: (-6637, -1946), model.FAMILY2: (-6637, 1946)},
     5: {model.CORNER: (-4651, 0), model.FAMILY1: (-5244, -703), model.FAMILY2: (-5244, 703)},
+}
+
+SPEC_CORNER_SHIFTS = {1: 0, 2: 0, 3: 2, 4: 4, 5: 6}
+
+SPEC_THRESHOLDS = {
+    2: (917504, 393216),
+    3: (1409024, 1081344),
+    4: (1728512, 1515520),
+    5: (1906688, 1787904),
 }
 
 ORDER5 = 5 << 4 | 9 << 8
@@ -67,6 +76,10 @@ def test_wrong_constant_is_caught():
         check_constants(tampered)
 
 
+def test_corner_shifts_match_specification():
+    assert {order: model.corner_shift(order) for order in range(1, 6)} == SPEC_CORNER_SHIFTS
+
+
 def test_sine_table_words():
     table = sine_table()
     assert table[0] == 0x40000000
@@ -95,16 +108,59 @@ def test_order_aliases():
 
 
 # fourth-power detector
+def constellation(order):
+    b = model.effective_order(order)
+    levels = [(2 * k - (1 << b) + 1) << (10 - b) for k in range(1 << b)]
+    return [(di, dq) for di in levels for dq in levels]
+
+
+def rotated(point, angle):
+    z = complex(*point) * cmath.exp(1j * angle)
+    return math.floor(z.real + 0.5), math.floor(z.imag + 0.5)
+
+
+def test_ring_thresholds_match_specification():
+    for order, expected in SPEC_THRESHOLDS.items():
+        assert model.DETECTOR_THRESHOLDS[order] == expected, order
+    assert ring(0, 1) == model.CORNER
+
+
+# the partition compares |z|^2 >> 9 with the thresholds
+def test_thresholds_are_midpoints_of_outer_rings():
+    for order in range(2, 6):
+        rings = sorted({di * di + dq * dq for di, dq in constellation(order)}, reverse=True)
+        counts = [sum(di * di + dq * dq == r for di, dq in constellation(order)) for r in rings[:2]]
+        upper, lower = model.DETECTOR_THRESHOLDS[order]
+        assert counts == [4, 8]
+        assert (upper, lower) == ((rings[0] + rings[1]) // 2, (rings[1] + rings[2]) // 2)
+        assert upper % 512 == 0 and lower % 512 == 0
+        assert [ring(m, order) for m in (upper, upper - 1, lower, lower - 1)] == \
+               [model.CORNER, model.NEIGHBOUR, model.NEIGHBOUR, model.INNER]
+
+
+@pytest.mark.parametrize("order", [2, 3, 4, 5])
+def test_ring_ignores_rotation(order):
+    for point in constellation(order):
+        kind = ring(point[0] ** 2 + point[1] ** 2, order)
+        for angle in (0.05, 0.3, 0.6, 1.0, -0.7):
+            zi, zq = rotated(point, angle)
+            assert ring(zi * zi + zq * zq, order) == kind, (point, angle)
+
+
 def test_corner_stages_by_hand():
     channel = Channel()
     squares = channel.squares((0, 960, 1023, 16384, 0))
-    assert squares[5:] == (-1952, 30690, model.CORNER)
-    fourth = channel.fourth_power(squares)
-    assert fourth == (-229020, -29251, model.CORNER)
-    assert channel.phase_error(channel.constant(fourth)) == 130
-    assert phase_error(992, 992, 5) == 0
+    assert squares[5:] == (-1952, 30690, model.CORNER, 1968129, 5)
+    engaged = channel.fourth_power(squares, engaged=True)
+    assert engaged == (-229020, -29251, -4651, 0, 0)
+    assert channel.phase_error(channel.products(engaged)) == 130
+    acquiring = channel.fourth_power(squares)
+    assert acquiring == (-229020, -29251, -4651, 0, 6)
+    assert channel.phase_error(channel.products(acquiring)) == 130 << 6
+    assert phase_error(992, 992, 5) == phase_error(992, 992, 5, engaged=True) == 0
 
 
+# engaged limits: the decided point's complex constant
 @pytest.mark.parametrize("point, angle, order", [
     ((992, 992), 0.01, 5),
     ((-992, -992), -0.01, 5),
@@ -116,17 +172,161 @@ def test_corner_stages_by_hand():
     ((768, 256), 0.03, 2),
     ((512, 512), -0.05, 1),
 ])
-def test_rotated_outer_point(point, angle, order):
-    z = complex(*point) * cmath.exp(1j * angle)
-    zi, zq = round(z.real), round(z.imag)
+def test_rotated_outer_point_engaged(point, angle, order):
+    zi, zq = rotated(point, angle)
     assert point_class(decide(zi, order)[0], decide(zq, order)[0], order) != model.INNER
     measured = cmath.phase(complex(zi, zq)) - cmath.phase(complex(*point))
-    assert abs(phase_error(zi, zq, order) - 4096 * measured) <= 2
+    assert abs(phase_error(zi, zq, order, engaged=True) - 4096 * measured) <= 2
+
+
+# released limits: corners scaled by 4^b / 16
+@pytest.mark.parametrize("point, angle, order", [
+    ((992, 992), 0.01, 5),
+    ((-992, -992), -0.01, 5),
+    ((-992, 992), 0.02, 5),
+    ((-960, 960), -0.02, 4),
+    ((896, 896), 0.02, 3),
+    ((768, -768), 0.03, 2),
+    ((512, 512), -0.05, 1),
+])
+def test_rotated_corner(point, angle, order):
+    zi, zq = rotated(point, angle)
+    measured = cmath.phase(complex(zi, zq)) - cmath.phase(complex(*point))
+    scale = 1 << SPEC_CORNER_SHIFTS[order]
+    assert abs(phase_error(zi, zq, order) - 4096 * scale * measured) <= 2 * scale
+
+
+def test_corner_saturates_after_scaling():
+    assert phase_error(*rotated((992, 992), 0.15), 5) == 32767
+    assert phase_error(*rotated((992, 992), -0.15), 5) == -32768
+
+
+# a neighbour gives Im(z^4) Re(conj(d^4)) / (4 |d|^8), so a pair of mirror images sums to
+# cos^2(4 theta) sin(4 phi) / 2
+@pytest.mark.parametrize("point, order", [((992, 928), 5), ((960, 832), 4), ((896, 640), 3), ((768, 256), 2)])
+def test_rotated_neighbour_pair(point, order):
+    mirror = (point[0], -point[1])
+    theta = cmath.phase(complex(*point))
+    for angle in (-0.05, 0.0, 0.02, 0.3):
+        errors = []
+        for d in (point, mirror):
+            zi, zq = rotated(d, angle)
+            z = complex(zi, zq)
+            exact = (z ** 4).imag * (complex(*d).conjugate() ** 4).real / (4 * abs(complex(*d)) ** 8)
+            error = phase_error(zi, zq, order)
+            assert abs(error - 4096 * exact) <= 1
+            errors.append(error)
+        assert abs(sum(errors) - 2048 * math.cos(4 * theta) ** 2 * math.sin(4 * angle)) <= 2
+
+
+# with released limits the mean over the whole constellation has one stable zero per quarter
+# turn, on the carrier, and the corners give the same slope from 16-QAM up
+@pytest.mark.parametrize("order", [1, 2, 3, 4, 5])
+def test_mean_error_has_one_zero_per_quarter_turn(order):
+    points = constellation(order)
+    corners = 0
+    for k in range(-39, 40):
+        angle = 0.02 * k
+        mean = sum(phase_error(*rotated(point, angle), order) for point in points) / len(points)
+        assert k == 0 or (mean > 0) == (angle > 0), angle
+    for di, dq in points:
+        if ring(di * di + dq * dq, order) == model.CORNER:
+            corners += phase_error(*rotated((di, dq), 0.03), order)
+    share = 1 if order == 1 else 1 / 4
+    assert corners / len(points) == pytest.approx(1024 * share * math.sin(0.12), rel=0.03)
 
 
 def test_inner_point_gives_no_error():
-    assert phase_error(900, 700, 5) == 0
-    assert phase_error(928, 896, 5) == 0
+    for engaged in (False, True):
+        assert phase_error(900, 700, 5, engaged) == 0
+        assert phase_error(928, 896, 5, engaged) == 0
+        assert phase_error(864, 864, 5, engaged) == 0
+
+
+# the mode follows the limits the limiter holds, both at their reset values or not
+@pytest.mark.parametrize("upper, lower, engaged", [
+    (32767, -32768, False), (64, -64, True), (32767, -32767, True), (32766, -32768, True),
+])
+def test_limits_choose_the_mode(upper, lower, engaged):
+    xi, xq = rotated((496, 464), 0.02)
+    zi, zq = 2 * xi, 2 * xq
+    assert phase_error(zi, zq, 5) != phase_error(zi, zq, 5, engaged=True)
+    channel = running_channel(CTRL_ENABLE | ORDER5)
+    channel.set_lock_inputs(upper=upper, lower=lower)
+    errors = []
+    for edge in range(20):
+        channel.step(int(edge == 0), 0, 0, xi, xq)
+        errors.append(channel.detector[-1] or 0)
+    assert [error for error in errors if error] == [phase_error(zi, zq, 5, engaged)]
+
+
+def test_invalid_symbol_gives_no_error():
+    channel = running_channel(CTRL_ENABLE | ORDER5)
+    errors = []
+    for edge in range(20):
+        channel.step(int(edge == 0), 0, 0, 500, 480)
+        errors.append(channel.detector[-1] or 0)
+    assert phase_error(1000, 960, 5) != 0
+    assert [error for error in errors if error] == [phase_error(1000, 960, 5)]
+
+
+# carrier recovery from a rotated constellation at 0.7 of the unit tap's level, with the main
+# tap making up the level; the loop alone, noise-free and without an offset
+CARRIER_TAP = 1497966
+QUARTER = math.pi / 2
+
+
+def quarter_error(phase, angle):
+    return (2 * math.pi * phase / 2 ** 32 - angle + QUARTER / 2) % QUARTER - QUARTER / 2
+
+
+def carrier_symbol(rng, order, angle):
+    levels = sorted({di for di, _ in constellation(order)})
+    d = complex(rng.choice(levels), rng.choice(levels))
+    x = 0.7 * d * cmath.exp(1j * angle) / 2
+    return d, (0, 0, math.floor(x.real + 0.5), math.floor(x.imag + 0.5))
+
+
+def decided_right(sent, outputs, order, window):
+    pairs = list(zip(sent, outputs))[-window:]
+    decided = [(s, complex(decide(zi, order)[1], decide(zq, order)[1])) for s, (zi, zq) in pairs]
+    return max(sum(d == s * 1j ** k for s, d in decided) for k in range(4)) / len(decided)
+
+
+def carrier_channel(order):
+    channel = Channel()
+    for _ in range(model.WALK_CYCLES):
+        channel.step()
+    for address, word in enumerate(sine_table()):
+        channel.write(model.SINE_BASE + 4 * address, word)
+    channel.write(TAP_BASE, CARRIER_TAP)
+    channel.write(CTRL, CTRL_ENABLE | CTRL_LOOP | order << 4 | 9 << 8)
+    return channel
+
+
+def run_carrier(order, angle, cycles, window=2000):
+    channel = carrier_channel(order)
+    rng = random.Random(7)
+    sent = []
+    outputs = []
+    errors = []
+    for _ in range(cycles):
+        d, pair = carrier_symbol(rng, order, angle)
+        sent.append(d)
+        out = channel.step(1, *pair)
+        if out is not None:
+            outputs.append(out)
+        errors.append(quarter_error(channel.phase, angle))
+    return errors, decided_right(sent, outputs, order, window)
+
+
+# released limits pull in about as fast at 1024-QAM as at 16-QAM, from either side of the
+# carrier and from close to the unstable point at pi/4
+@pytest.mark.parametrize("order, angle", [(2, 0.45), (2, 0.7), (2, -0.3), (5, 0.12), (5, 0.7), (5, -0.55)])
+def test_loop_settles_on_carrier_from_any_angle(order, angle):
+    errors, share = run_carrier(order, angle, 20000)
+    assert max(abs(error) for error in errors[-2000:]) < 4 * math.pi / 1024
+    assert share == 1
 
 
 # sample path
@@ -362,7 +562,7 @@ def test_mean_step():
     channel.set_lock_inputs(upper=100, lower=-100)
     for _ in range(3 * 512):
         channel.step(1, 0, 0, 480, 511)
-    ep = phase_error(960, 1022, 5)
+    ep = phase_error(960, 1022, 5, engaged=True)
     assert ep > 100
     assert channel.lock_valid and channel.overrun
     assert channel.lock_mean == ep and channel.lock_sat == 1
@@ -436,7 +636,7 @@ def test_lock_average_saturates():
 
 
 def test_engine_locks_on_carrier_offset():
-    link = replace(generate.CASES[1].links[1], gain=13, offset=-1 / 3000, phase=-0.05)
+    link = replace(generate.CASES[1].links[1], gain=15, offset=-1 / 3000, phase=-0.05)
     valid, pairs, symbols, _ = generate.stimulus(link, 29000, random.Random(4))
     top = Top()
     top.walk()
@@ -500,6 +700,38 @@ def test_retune_leaves_nco_step_unchanged(shift):
     increments = [model.wrap(after - before, 32) for before, after in zip(phases, phases[1:])]
     around = increments[lock - 40:adaptive + 40]
     assert max(abs(after - before) for before, after in zip(around, around[1:])) < retune // 4
+
+
+# the engine locks only once the loop has pulled in, and at 16-QAM then takes out the
+# offset's lag; one channel of the boot that the integration notes give
+@pytest.mark.parametrize("order, angle, offset, bound", [(2, 0.45, 20000, 0.1), (5, 0.3, 0, 0.01)])
+def test_engine_locks_on_carrier_after_pull_in(order, angle, offset, bound):
+    top = Top()
+    top.walk()
+    for address, word in enumerate(sine_table()):
+        top.write(BROADCAST_SINE + 4 * address, word)
+    top.write(0x6000 + TAP_BASE, CARRIER_TAP)
+    top.write(0x6000 + TAP_BASE + 4, 0)
+    top.write(ENGINE_BASE + ENGINE_CHANNEL_BASE + 2 * ENGINE_STRIDE + CH_CENTRE, 0)
+    top.write(0x6000 + CTRL, 0x907 | order << 4)
+    top.write(ENGINE_BASE + ENG_CTRL, 1 << 2)
+    top.write(IRQ_ENABLE, 0xF)
+
+    rng = random.Random(11)
+    sent = []
+    outputs = []
+    lock = None
+    for t in range(45000):
+        d, pair = carrier_symbol(rng, order, angle + 2 * math.pi * offset * t / 2 ** 32)
+        sent.append(d)
+        symbol = top.step([(), (), (1,) + pair, ()])[2]
+        if symbol is not None:
+            outputs.append(symbol)
+        if lock is None and top.read(IRQ_STATUS) & 1 << 2:
+            lock = t, quarter_error(top.channels[2].phase, angle + 2 * math.pi * offset * t / 2 ** 32)
+    assert lock is not None and lock[0] > 20000
+    assert abs(lock[1]) < bound
+    assert decided_right(sent, outputs, order, 5000) == 1
 
 
 def test_engine_saves_every_iteration():

@@ -237,12 +237,11 @@ module chan_regs #(
     if (!rst_n) begin
       cfg_ack <= 1'b0;
       cfg_err <= 1'b0;
+      cfg_rdata <= 32'd0;
     end else begin
       cfg_ack <= acknowledge;
       cfg_err <= acknowledge && state == IDLE && refused;
+      cfg_rdata <= (acknowledge && !write && !(state == IDLE && refused)) ? read_data : 32'd0;
     end
-
-  always_ff @(posedge clk)
-    cfg_rdata <= (acknowledge && !write && !(state == IDLE && refused)) ? read_data : 32'd0;
 
 endmodule

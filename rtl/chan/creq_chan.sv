@@ -85,6 +85,7 @@ module creq_chan #(
   logic signed [15:0]        ep;
   logic signed [15:0]        el;
   logic                      clamped;
+  logic                      engaged;
   logic signed [31:0]        lf;
   logic [31:0]               phase;
   logic                      overrun;
@@ -224,7 +225,6 @@ module creq_chan #(
 
   slicer u_slicer (
     .clk     (datapath_clk),
-    .valid   (valid[6]),
     .order   (order),
     .z_i     (z_i),
     .z_q     (z_q),
@@ -235,12 +235,14 @@ module creq_chan #(
   );
 
   phase_det u_phase_det (
-    .clk   (datapath_clk),
-    .z_i   (z_i),
-    .z_q   (z_q),
-    .point (point),
-    .level (level),
-    .ep    (ep)
+    .clk     (datapath_clk),
+    .valid   (valid[6]),
+    .engaged (engaged),
+    .z_i     (z_i),
+    .z_q     (z_q),
+    .point   (point),
+    .level   (level),
+    .ep      (ep)
   );
 
   limiter u_limiter (
@@ -250,7 +252,8 @@ module creq_chan #(
     .lck_ll  (lck_ll),
     .ep      (ep),
     .el      (el),
-    .clamped (clamped)
+    .clamped (clamped),
+    .engaged (engaged)
   );
 
   loop_filter u_loop_filter (

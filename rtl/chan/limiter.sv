@@ -5,7 +5,8 @@ module limiter (
   input  logic [15:0]        lck_ll,
   input  logic signed [15:0] ep,
   output logic signed [15:0] el,
-  output logic               clamped
+  output logic               clamped,
+  output logic               engaged
 );
 
   logic signed [15:0] upper;
@@ -18,6 +19,8 @@ module limiter (
     upper <= lck_ul;
     lower <= lck_ll;
   end
+
+  assign engaged = upper != 16'sh7fff || lower != -16'sh8000;
 
   assign raised = (ep < lower) ? lower : ep;
   assign limited = (raised > upper) ? upper : raised;

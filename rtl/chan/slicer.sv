@@ -1,6 +1,5 @@
 module slicer (
   input  logic               clk,
-  input  logic               valid,
   input  logic [2:0]         order,
   input  logic signed [11:0] z_i,
   input  logic signed [11:0] z_q,
@@ -66,9 +65,7 @@ module slicer (
   assign same_sign = index_i[5] == index_q[5];
 
   always_comb
-    if (!valid)
-      point_next = INNER;
-    else if (outer_i && outer_q)
+    if (outer_i && outer_q)
       point_next = CORNER;
     else if ((outer_i && next_q && same_sign) || (outer_q && next_i && !same_sign))
       point_next = FAMILY_1;
