@@ -49,13 +49,13 @@
       "+test=workload",
       "+test=orders +then=search_window",
       "+test=lock",
-      "+test=regs",
-      "+test=boot",
-      "+test=disable",
+      "+test=regs +then=lock_offset",
+      "+test=boot +then=pull_in",
+      "+test=disable +then=lock_1024",
       "+test=rst_core",
       "+test=rst_bus +then=nstart_rewrite",
-      "+test=restore",
-      "+test=gain",
+      "+test=restore +then=engaged",
+      "+test=gain +then=rings",
       "+test=retune +then=old_driver",
       "+test=limits +then=start_fail"
     ]

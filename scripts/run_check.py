@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--show", action="append", default=[], help="report file to print after the run")
+    parser.add_argument("--bench", action="store_true", help="the verdict is a bench's BENCH PASS or BENCH FAIL line")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -37,6 +38,8 @@ def main():
         if path.exists():
             print(path.read_text(), end="")
     text = log.read_text(errors="replace")
+    if args.bench:
+        text = re.sub(r"^BENCH (PASS|FAIL)", rf"CHECK {args.name}: \1", text, flags=re.M)
     verdicts = re.findall(rf"^CHECK {re.escape(args.name)}: (PASS|FAIL)(.*)$", text, re.M)
     if not verdicts:
         errors = re.findall(r"^.*(?:ERROR|Error|error:).*$", text, re.M)

@@ -70,6 +70,8 @@ module chan_lane
   logic signed [9:0] ring_x0q [0:RING-1];
   logic signed [9:0] ring_x1i [0:RING-1];
   logic signed [9:0] ring_x1q [0:RING-1];
+  int          ring_di [0:RING-1];
+  int          ring_dq [0:RING-1];
   int          ring_t [0:RING-1];
 
   // reference data path
@@ -95,6 +97,10 @@ module chan_lane
   int          symbols = 0;
   int          first_symbol_t = -1;
   int          last_symbol_t = -1;
+
+  // symbols decided as the point sent, for each quarter turn back
+  int          decisions = 0;
+  int          decided [0:3] = '{0, 0, 0, 0};
 
   initial begin
     smp_valid = 1'b0;
@@ -155,6 +161,18 @@ module chan_lane
     symbols = 0;
     first_symbol_t = -1;
     last_symbol_t = -1;
+  endfunction
+
+  function automatic void reset_decisions();
+    decisions = 0;
+    for (int k = 0; k < 4; k++) decided[k] = 0;
+  endfunction
+
+  function automatic int right_decisions();
+    int best;
+    best = 0;
+    for (int k = 0; k < 4; k++) if (decided[k] > best) best = decided[k];
+    return best;
   endfunction
 
   function automatic logic load_case(input string name);
@@ -243,6 +261,8 @@ module chan_lane
     x0q = 0;
     x1i = 0;
     x1q = 0;
+    di = 0;
+    dq = 0;
     r = next_random(seed);
     case (source)
       SRC_IDLE: begin
@@ -320,6 +340,8 @@ module chan_lane
     ring_x0q[slot] = 10'(x0q);
     ring_x1i[slot] = 10'(x1i);
     ring_x1q[slot] = 10'(x1q);
+    ring_di[slot] = int'(di);
+    ring_dq[slot] = int'(dq);
     smp_valid = valid;
     smp_i0 = 10'(x0i);
     smp_q0 = 10'(x0q);
@@ -499,6 +521,22 @@ module chan_lane
           end
         end else if (sym_valid === 1'b1) begin
           fault($sformatf("negedge %0d: symbol with no valid pair", now));
+        end
+      end
+      CHK_DECISION: begin
+        if (sym_valid === 1'b1 && pair_valid) begin
+          longint turned_i;
+          longint turned_q;
+          longint swap;
+          turned_i = seen_i;
+          turned_q = seen_q;
+          decisions++;
+          for (int k = 0; k < 4; k++) begin
+            if (decide(order, turned_i) == ring_di[slot] && decide(order, turned_q) == ring_dq[slot]) decided[k]++;
+            swap = turned_i;
+            turned_i = turned_q;
+            turned_q = -swap;
+          end
         end
       end
       default: ;

@@ -418,7 +418,8 @@ module creq_tb;
     verbose = $test$plusargs("verbose");
     case (test_name)
       "workload", "orders", "lock", "regs", "boot", "disable", "rst_core", "rst_bus", "restore", "gain", "retune", "limits",
-        "start_fail", "old_driver", "nstart_rewrite", "search_window": selected = 1'b1;
+        "start_fail", "old_driver", "nstart_rewrite", "search_window", "pull_in", "lock_offset",
+        "lock_1024", "rings", "engaged": selected = 1'b1;
       default: fail($sformatf("no run named %s", test_name));
     endcase
   end
@@ -433,6 +434,11 @@ module creq_tb;
       "old_driver": run_old_driver();
       "nstart_rewrite": run_nstart_rewrite();
       "search_window": run_search_window();
+      "pull_in": run_pull_in();
+      "lock_offset": run_lock_offset();
+      "lock_1024": run_lock_1024();
+      "rings": run_rings();
+      "engaged": run_engaged();
       default: fail($sformatf("no run named %s to follow", then_name));
     endcase
   endtask
@@ -440,18 +446,23 @@ module creq_tb;
   initial begin wait (selected); if (test_name == "workload") begin run_workload(); pass(); end end
   initial begin wait (selected); if (test_name == "orders") begin run_orders(); run_then(); pass(); end end
   initial begin wait (selected); if (test_name == "lock") begin run_lock(); pass(); end end
-  initial begin wait (selected); if (test_name == "regs") begin run_regs(); pass(); end end
-  initial begin wait (selected); if (test_name == "boot") begin run_boot(); pass(); end end
-  initial begin wait (selected); if (test_name == "disable") begin run_disable(); pass(); end end
+  initial begin wait (selected); if (test_name == "regs") begin run_regs(); run_then(); pass(); end end
+  initial begin wait (selected); if (test_name == "boot") begin run_boot(); run_then(); pass(); end end
+  initial begin wait (selected); if (test_name == "disable") begin run_disable(); run_then(); pass(); end end
   initial begin wait (selected); if (test_name == "rst_core") begin run_rst_core(); pass(); end end
   initial begin wait (selected); if (test_name == "rst_bus") begin run_rst_bus(); run_then(); pass(); end end
-  initial begin wait (selected); if (test_name == "restore") begin run_restore(); pass(); end end
-  initial begin wait (selected); if (test_name == "gain") begin run_gain(); pass(); end end
+  initial begin wait (selected); if (test_name == "restore") begin run_restore(); run_then(); pass(); end end
+  initial begin wait (selected); if (test_name == "gain") begin run_gain(); run_then(); pass(); end end
   initial begin wait (selected); if (test_name == "retune") begin run_retune(); run_then(); pass(); end end
   initial begin wait (selected); if (test_name == "limits") begin run_limits(); run_then(); pass(); end end
   initial begin wait (selected); if (test_name == "start_fail") begin run_start_fail(); pass(); end end
   initial begin wait (selected); if (test_name == "old_driver") begin run_old_driver(); pass(); end end
   initial begin wait (selected); if (test_name == "nstart_rewrite") begin run_nstart_rewrite(); pass(); end end
   initial begin wait (selected); if (test_name == "search_window") begin run_search_window(); pass(); end end
+  initial begin wait (selected); if (test_name == "pull_in") begin run_pull_in(); pass(); end end
+  initial begin wait (selected); if (test_name == "lock_offset") begin run_lock_offset(); pass(); end end
+  initial begin wait (selected); if (test_name == "lock_1024") begin run_lock_1024(); pass(); end end
+  initial begin wait (selected); if (test_name == "rings") begin run_rings(); pass(); end end
+  initial begin wait (selected); if (test_name == "engaged") begin run_engaged(); pass(); end end
 
 endmodule

@@ -6,7 +6,7 @@ package creq_tb_pkg;
 
   // channel source, check and acceptance
   typedef enum int {SRC_IDLE, SRC_RANDOM, SRC_GRID, SRC_ZERO, SRC_CARRIER, SRC_FILE, SRC_PROBE, SRC_LOOP, SRC_CONSTANT} source_t;
-  typedef enum int {CHK_OFF, CHK_MODEL, CHK_FILE, CHK_PROBE, CHK_LOOP} check_t;
+  typedef enum int {CHK_OFF, CHK_MODEL, CHK_FILE, CHK_PROBE, CHK_LOOP, CHK_DECISION} check_t;
   typedef enum int {ACCEPT_ALL, ACCEPT_NONE, ACCEPT_ANY, ACCEPT_DISABLING, ACCEPT_ENABLING} policy_t;
 
   // top registers
@@ -169,6 +169,99 @@ package creq_tb_pkg;
   // decision level of order b for index idx
   function automatic int qam_level(input int order, input int idx);
     return (2 * idx + 1) * (1 << (10 - order));
+  endfunction
+
+  // the slicer's decision on one axis
+  function automatic int decide(input int order, input longint z);
+    longint idx;
+    longint top;
+    top = longint'(1) <<< (order - 1);
+    idx = z >>> (11 - order);
+    if (idx > top - 1) idx = top - 1;
+    if (idx < -top) idx = -top;
+    return qam_level(order, int'(idx));
+  endfunction
+
+  // ring thresholds and constants of the detector, orders 1 to 5
+  function automatic longint ring_threshold(input int order, input logic corner);
+    longint corners [1:5] = '{0, 917504, 1409024, 1728512, 1906688};
+    longint neighbours [1:5] = '{0, 393216, 1081344, 1515520, 1787904};
+    return corner ? corners[order] : neighbours[order];
+  endfunction
+
+  function automatic longint corner_constant(input int order);
+    longint values [1:5] = '{-65536, -12945, -6988, -5302, -4651};
+    return values[order];
+  endfunction
+
+  function automatic void neighbour_constant(input int order, output longint real_part, output longint imaginary);
+    longint reals [1:5] = '{0, 11744, -9677, -6637, -5244};
+    longint imaginaries [1:5] = '{0, -40265, -7520, -1946, -703};
+    real_part = reals[order];
+    imaginary = imaginaries[order];
+  endfunction
+
+  // fourth power of z at scale 2^-16
+  function automatic void fourth_power(input longint zi, input longint zq, output longint ti, output longint tq);
+    longint si;
+    longint sq;
+    si = round_shift(zi * zi - zq * zq, 6);
+    sq = round_shift(2 * zi * zq, 6);
+    ti = round_shift(si * si - sq * sq, 12);
+    tq = round_shift(2 * si * sq, 12);
+  endfunction
+
+  // detector output with the limits released, the ring picked by |z|^2
+  function automatic longint acquisition_error(input int order, input longint zi, input longint zq);
+    longint m;
+    longint ti;
+    longint tq;
+    longint constant;
+    int k;
+    m = zi * zi + zq * zq;
+    k = 0;
+    if (order == 1 || m >= ring_threshold(order, 1'b1)) begin
+      constant = corner_constant(order);
+      if (order > 1) k = 2 * order - 4;
+    end else if (m >= ring_threshold(order, 1'b0)) begin
+      longint unused;
+      neighbour_constant(order, constant, unused);
+    end else begin
+      return 0;
+    end
+    fourth_power(zi, zq, ti, tq);
+    return saturate(round_shift(tq * constant, 20) <<< k, 16);
+  endfunction
+
+  // detector output with the limits engaged, the point picked by the slicer
+  function automatic longint engaged_error(input int order, input longint zi, input longint zq);
+    longint di;
+    longint dq;
+    longint outer;
+    longint next;
+    longint dr;
+    longint dim;
+    longint ti;
+    longint tq;
+    di = magnitude(decide(order, zi));
+    dq = magnitude(decide(order, zq));
+    outer = ((longint'(1) <<< order) - 1) <<< (10 - order);
+    next = ((longint'(1) <<< order) - 3) <<< (10 - order);
+    if (di == outer && dq == outer) begin
+      dr = corner_constant(order);
+      dim = 0;
+    end else if (order > 1 && ((di == outer && dq == next) || (dq == outer && di == next))) begin
+      logic same_sign;
+      logic family_1;
+      same_sign = (decide(order, zi) < 0) == (decide(order, zq) < 0);
+      family_1 = di == outer ? same_sign : !same_sign;
+      neighbour_constant(order, dr, dim);
+      if (!family_1) dim = -dim;
+    end else begin
+      return 0;
+    end
+    fourth_power(zi, zq, ti, tq);
+    return saturate(round_shift(ti * dim + tq * dr, 20), 16);
   endfunction
 
 endpackage

@@ -150,8 +150,8 @@
     for (int c = 0; c < 4; c++) begin
       expect_read(eng_channel(c, 0), 32'h0, $sformatf("CH_STATE[%0d]", c));
       expect_read(eng_channel(c, 4), 32'h0, $sformatf("CH_CENTRE[%0d]", c));
-      read_ok(eng_channel(c, 8), data);
-      read_ok(eng_channel(c, 12), data);
+      expect_read(eng_channel(c, 8), 32'h0, $sformatf("CH_NTH[%0d]", c));
+      expect_read(eng_channel(c, 12), 32'h7fff_8000, $sformatf("CH_LIMITS[%0d]", c));
       read_ok(eng_channel(c, 16), data);
       expect_read(eng_channel(c, 20), 32'h0, $sformatf("CH_EVENTS[%0d]", c));
       expect_read(chan(c, CH_CTRL), CTRL_RESET, "CTRL");
@@ -2838,4 +2838,464 @@
       write_ok(ENG_CTRL, 32'h0);
       $display("search_window: ch%0d locked on means from %0d to %0d, average %0d", c, low, high, average);
     end
+  endtask
+
+  // Carrier recovery. Each channel takes random points at 0.70 of their level, turned by its own
+  // carrier phase, and a main tap of 1/0.70 restores the gain, so a channel on its carrier
+  // decides every symbol as the point sent, up to a quarter turn.
+  localparam real QUARTER_TURN = 1.5707963267948966;
+  localparam real PHASE_TOLERANCE = 0.0123;
+  localparam logic [31:0] INVERSE_GAIN_TAP = 32'd1497966;
+  localparam int DECISION_WINDOW = 2048;
+
+  function automatic int lane_decisions(input int c);
+    case (c)
+      0: return lane0.decisions;
+      1: return lane1.decisions;
+      2: return lane2.decisions;
+      default: return lane3.decisions;
+    endcase
+  endfunction
+
+  function automatic int lane_right(input int c);
+    case (c)
+      0: return lane0.right_decisions();
+      1: return lane1.right_decisions();
+      2: return lane2.right_decisions();
+      default: return lane3.right_decisions();
+    endcase
+  endfunction
+
+  function automatic string decision_share(input int c);
+    int total;
+    total = lane_decisions(c);
+    return $sformatf("%0.1f%% of %0d symbols right", total == 0 ? 0.0 : 100.0 * real'(lane_right(c)) / real'(total), total);
+  endfunction
+
+  // PHASE less the carrier's phase, folded into a quarter turn
+  function automatic real phase_offset(input logic [31:0] phase, input real carrier);
+    real difference;
+    difference = real'(phase) / ACC_PER_RADIAN - carrier;
+    return difference - QUARTER_TURN * $floor(difference / QUARTER_TURN + 0.5);
+  endfunction
+
+  function automatic real magnitude_of(input real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  function automatic string qam_name(input int order);
+    return $sformatf("%0d-QAM", 1 << (2 * order));
+  endfunction
+
+  task automatic lanes_carrier(input int order, input real phases [0:3], input int frequency, input logic [31:0] seed);
+    for (int c = 0; c < 4; c++) begin
+      `LANE(c, order = order)
+      `LANE(c, carrier_scale = 0.70)
+      `LANE(c, carrier_phase = 32'(longint'($floor(phases[c] * ACC_PER_RADIAN + 0.5))))
+      `LANE(c, carrier_freq = frequency)
+      `LANE(c, carrier_jitter = 0)
+      `LANE(c, seed = seed + 32'(c) * 32'h9e37_79b9)
+      `LANE(c, source = SRC_CARRIER)
+      `LANE(c, check = CHK_DECISION)
+      `LANE(c, reset_decisions())
+    end
+  endtask
+
+  // A run that follows another starts with its lanes quiet, since the reset refuses pairs.
+  task automatic lanes_quiet();
+    for (int c = 0; c < 4; c++) begin
+      `LANE(c, source = SRC_IDLE)
+      `LANE(c, check = CHK_OFF)
+      set_policy(c, ACCEPT_NONE);
+    end
+  endtask
+
+  // main tap of 1/0.70, the other taps as the walk left them
+  task automatic inverse_gain_taps();
+    for (int c = 0; c < 4; c++) begin
+      write_ok(tap_i_addr(c, 0), INVERSE_GAIN_TAP);
+      write_ok(tap_q_addr(c, 0), 32'h0);
+    end
+  endtask
+
+  // Loop alone, with the engine off and so the limits released. Windows of symbols run until
+  // every channel decides a whole window right and PHASE sits on its carrier.
+  task automatic pull_in(input int order, input real phases [0:3], input int limit);
+    logic settled [0:3];
+    int settled_at [0:3];
+    int start;
+    int waiting;
+    logic [31:0] phase;
+    string report;
+    lanes_quiet();
+    start_run(test_name, 1.2 * real'(limit) * clk_period + 100000.0);
+    inverse_gain_taps();
+    lanes_carrier(order, phases, 0, 32'h9a11_0000 + 32'(order));
+    for (int c = 0; c < 4; c++) write_ok(chan(c, CH_CTRL), 32'h0905 | 32'(order << 4));
+    start = now_tick();
+    for (int c = 0; c < 4; c++) settled[c] = 1'b0;
+    waiting = 4;
+    while (waiting > 0) begin
+      for (int c = 0; c < 4; c++) `LANE(c, reset_decisions())
+      wait_clk(DECISION_WINDOW);
+      report = "";
+      for (int c = 0; c < 4; c++) begin
+        if (settled[c]) continue;
+        read_ok(chan(c, CH_PHASE), phase);
+        if (lane_decisions(c) > DECISION_WINDOW / 2 && lane_right(c) == lane_decisions(c) &&
+            magnitude_of(phase_offset(phase, phases[c])) < PHASE_TOLERANCE) begin
+          settled[c] = 1'b1;
+          settled_at[c] = now_tick() - start;
+          waiting--;
+          $display("%s %s: ch%0d from %0.2f rad settled within %0d cycles, PHASE %0.4f rad", test_name, qam_name(order),
+                   c, phases[c], settled_at[c], real'(phase) / ACC_PER_RADIAN);
+        end else begin
+          report = {report, $sformatf("; ch%0d from %0.2f rad, PHASE %0.4f rad, %s", c, phases[c],
+                                      real'(phase) / ACC_PER_RADIAN, decision_share(c))};
+        end
+      end
+      if (waiting > 0 && now_tick() - start >= limit)
+        fail($sformatf("%s: no carrier after %0d cycles%s", qam_name(order), now_tick() - start, report));
+    end
+  endtask
+
+  // Acquisition scales the corners so that pull-in takes about as long at 1024-QAM as at
+  // 16-QAM; the limits leave room for the slowest start near the unstable point.
+  task automatic run_pull_in();
+    real low [0:3];
+    real high [0:3];
+    test_name = "pull_in";
+    low = '{0.05, 0.20, 0.45, 0.70};
+    high = '{0.02, 0.12, 0.30, 0.55};
+    pull_in(2, low, 20000);
+    pull_in(5, high, 60000);
+  endtask
+
+  // The boot of the integration notes with the engine on. From the poll that first sees a
+  // channel's LOCK, a whole window of its symbols must be decided right, and so must a last
+  // window of every channel.
+  task automatic boot_and_lock(input int order, input real phases [0:3], input int frequency, input int limit);
+    logic locked [0:3];
+    logic judged [0:3];
+    int locked_at [0:3];
+    int start;
+    int waiting;
+    logic [31:0] status;
+    string report;
+    lanes_quiet();
+    start_run(test_name, 1.2 * real'(limit) * clk_period + 100000.0);
+    inverse_gain_taps();
+    for (int c = 0; c < 4; c++) write_ok(eng_channel(c, 4), 32'h0);
+    lanes_carrier(order, phases, frequency, 32'hb007_0000 + 32'(order));
+    for (int c = 0; c < 4; c++) write_ok(chan(c, CH_CTRL), 32'h0907 | 32'(order << 4));
+    write_ok(ENG_CTRL, 32'hf);
+    write_ok(TOP_IRQ_ENABLE, 32'hf);
+    start = now_tick();
+    for (int c = 0; c < 4; c++) begin
+      locked[c] = 1'b0;
+      judged[c] = 1'b0;
+    end
+    waiting = 4;
+    while (waiting > 0) begin
+      wait_clk(128);
+      read_ok(TOP_IRQ_STATUS, status);
+      for (int c = 0; c < 4; c++) begin
+        if (!locked[c] && status[IRQ_LOCK + c]) begin
+          locked[c] = 1'b1;
+          locked_at[c] = now_tick() - start;
+          `LANE(c, reset_decisions())
+        end else if (locked[c] && !judged[c] && lane_decisions(c) >= DECISION_WINDOW) begin
+          if (lane_right(c) != lane_decisions(c))
+            fail($sformatf("%s: ch%0d from %0.2f rad raised LOCK by cycle %0d, with %s after it", qam_name(order), c,
+                           phases[c], locked_at[c], decision_share(c)));
+          judged[c] = 1'b1;
+          waiting--;
+          $display("%s %s: ch%0d from %0.2f rad raised LOCK by cycle %0d, every symbol right after it", test_name,
+                   qam_name(order), c, phases[c], locked_at[c]);
+        end
+      end
+      if (waiting > 0 && now_tick() - start >= limit) begin
+        report = "";
+        for (int c = 0; c < 4; c++)
+          if (!judged[c]) report = {report, $sformatf("; ch%0d from %0.2f rad, %s", c, phases[c], decision_share(c))};
+        fail($sformatf("%s: LOCK not raised on every channel after %0d cycles (IRQ_STATUS 0x%08h)%s", qam_name(order),
+                       now_tick() - start, status, report));
+      end
+    end
+
+    for (int c = 0; c < 4; c++) `LANE(c, reset_decisions())
+    wait_clk(DECISION_WINDOW);
+    for (int c = 0; c < 4; c++)
+      if (lane_right(c) != lane_decisions(c))
+        fail($sformatf("%s: ch%0d from %0.2f rad lost its carrier after LOCK, %s", qam_name(order), c, phases[c],
+                       decision_share(c)));
+  endtask
+
+  // 16-QAM with a carrier offset of 20,000 units a cycle
+  task automatic run_lock_offset();
+    real phases [0:3];
+    test_name = "lock_offset";
+    phases = '{0.02, 0.20, 0.45, 0.70};
+    boot_and_lock(2, phases, 20000, 150000);
+  endtask
+
+  task automatic run_lock_1024();
+    real phases [0:3];
+    test_name = "lock_1024";
+    phases = '{0.01, 0.12, 0.30, 0.55};
+    boot_and_lock(5, phases, 0, 400000);
+  endtask
+
+  // Ring edges in acquisition. Every channel takes the same constant symbol with m = |z|^2 on
+  // either side of a threshold, placed so that each low bit of m >>> 9 decides the ring at some
+  // point. POLE 15 and GAIN 0 keep the NCO within its first table step, so the symbol stays 2x.
+  localparam logic [31:0] RING_LOOP = 32'h000f;
+  localparam int RING_WINDOW = 64;
+
+  // A point and its mirror about the diagonal give errors of opposite sign. The positive one
+  // keeps the accumulator above zero, where the table step stays at 0.
+  function automatic void positive_point(input int order, inout int xi, inout int xq);
+    int swap;
+    if (acquisition_error(order, 2 * xi, 2 * xq) < 0) begin
+      swap = xi;
+      xi = xq;
+      xq = swap;
+    end
+  endfunction
+
+  // (xi, xq) with m >>> 9 = level near the given angle
+  function automatic logic ring_point(input int order, input longint level, input real angle, output int xi,
+                                      output int xq);
+    real radius;
+    int start;
+    radius = $sqrt(real'(level) * 128.0 + 64.0);
+    start = int'(radius * $cos(angle));
+    for (int offset = 0; offset < 64; offset++) begin
+      for (int side = 0; side < 2; side++) begin
+        int i;
+        longint low;
+        longint q;
+        i = side == 0 ? start + offset : start - offset;
+        if (i < 1 || i > 511) continue;
+        low = level * 128 - longint'(i) * i;
+        if (low < 0) continue;
+        q = longint'($sqrt(real'(low)));
+        while (q * q < low) q++;
+        while (q > 0 && (q - 1) * (q - 1) >= low) q--;
+        if (q > 511 || q * q > low + 127 || q == i) continue;
+        xi = i;
+        xq = int'(q);
+        if (4 * (low + longint'(i) * i) >= ring_threshold(order, 1'b0) && acquisition_error(order, 2 * xi, 2 * xq) == 0)
+          continue;
+        positive_point(order, xi, xq);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // levels of m >>> 9 that set or clear each of bits 0 to 5 across the threshold, where one
+  // can, and two a bit further out
+  function automatic int edge_levels(input longint threshold, output longint levels [0:15]);
+    longint found [0:15];
+    int count;
+    found[0] = threshold - 1;
+    found[1] = threshold;
+    found[14] = threshold - 17;
+    found[15] = threshold + 16;
+    for (int j = 0; j < 6; j++) begin
+      found[2 + 2 * j] = -1;
+      found[3 + 2 * j] = -1;
+      for (longint v = threshold + (longint'(1) <<< j) - 1; v >= threshold; v--)
+        if (v[j]) found[2 + 2 * j] = v;
+      for (longint v = threshold - (longint'(1) <<< j); v < threshold; v++)
+        if (!v[j]) found[3 + 2 * j] = v;
+    end
+    count = 0;
+    for (int n = 0; n < 16; n++) begin
+      logic repeated;
+      repeated = found[n] < 0;
+      for (int k = 0; k < count; k++) if (levels[k] == found[n]) repeated = 1'b1;
+      if (!repeated) begin
+        levels[count] = found[n];
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // one filter update at POLE 15
+  function automatic longint held_update(input longint error, input longint state);
+    return sign_extend(64'(state + (((error <<< 16) - state) >>> 15)), 32);
+  endfunction
+
+  task automatic ring_case(input int order, input int xi, input int xq);
+    logic [31:0] earlier [0:3];
+    logic [31:0] later [0:3];
+    logic [31:0] state [0:3];
+    int on_first [0:3];
+    int on_last [0:3];
+    int read_first [0:3];
+    int read_last [0:3];
+    longint error;
+    longint m;
+    logic [31:0] loop_off;
+    loop_off = 32'h0901 | 32'(order << 4);
+    error = acquisition_error(order, 2 * xi, 2 * xq);
+    m = 4 * (longint'(xi) * xi + longint'(xq) * xq);
+    mark($sformatf("%s m = %0d (m >>> 9 = %0d), error %0d", qam_name(order), m, m >>> 9, error));
+    for (int c = 0; c < 4; c++) begin
+      `LANE(c, constant_i = xi)
+      `LANE(c, constant_q = xq)
+    end
+    wait_clk(24);
+    for (int c = 0; c < 4; c++) read_ok(chan(c, CH_PHASE), earlier[c]);
+    for (int c = 0; c < 4; c++) begin
+      on_first[c] = now_tick();
+      write_ok(chan(c, CH_CTRL), loop_off | CTRL_LOOP);
+      on_last[c] = now_tick();
+    end
+    wait_clk(RING_WINDOW);
+    for (int c = 0; c < 4; c++) begin
+      read_first[c] = now_tick();
+      read_ok(chan(c, CH_LF_STATE), state[c]);
+      read_last[c] = now_tick();
+    end
+    for (int c = 0; c < 4; c++) write_ok(chan(c, CH_CTRL), loop_off);
+    for (int c = 0; c < 4; c++) read_ok(chan(c, CH_PHASE), later[c]);
+
+    for (int c = 0; c < 4; c++) begin
+      logic seen;
+      longint lowest;
+      longint highest;
+      int fewest;
+      int most;
+      fewest = read_first[c] - on_last[c] - 3;
+      most = read_last[c] - on_first[c] + 3;
+      lowest = 0;
+      for (int n = 0; n < fewest; n++) lowest = held_update(error, lowest);
+      highest = lowest;
+      seen = longint'($signed(state[c])) == lowest;
+      for (int n = fewest; n < most; n++) begin
+        highest = held_update(error, highest);
+        if (longint'($signed(state[c])) == highest) seen = 1'b1;
+      end
+      if (!seen)
+        fail($sformatf("%s m = %0d (m >>> 9 = %0d) at (%0d, %0d): ch%0d LF_STATE %0d, expected %0d to %0d from an error of %0d",
+                       qam_name(order), m, m >>> 9, 2 * xi, 2 * xq, c, $signed(state[c]), lowest, highest, error));
+      if (error == 0 && later[c] != earlier[c])
+        fail($sformatf("%s m = %0d below T2: ch%0d PHASE moved from 0x%08h to 0x%08h", qam_name(order), m, c,
+                       earlier[c], later[c]));
+      if (error != 0 && $signed(later[c] - earlier[c]) <= 0 && lowest >= 2 * 65536)
+        fail($sformatf("%s m = %0d, error %0d: ch%0d PHASE from 0x%08h to 0x%08h", qam_name(order), m, error, c,
+                       earlier[c], later[c]));
+    end
+  endtask
+
+  task automatic run_rings();
+    int xi;
+    int xq;
+    int cases;
+    lanes_quiet();
+    start_run("rings", 6.0e5);
+    for (int c = 0; c < 4; c++) begin
+      write_ok(chan(c, CH_LOOP), RING_LOOP);
+      `LANE(c, constant_i = 0)
+      `LANE(c, constant_q = 0)
+      `LANE(c, source = SRC_CONSTANT)
+      `LANE(c, check = CHK_MODEL)
+      `LANE(c, set_phase(0))
+      set_policy(c, ACCEPT_NONE);
+    end
+    enable_channels(4'hf, 32'h0910);
+
+    // order 1, where every valid symbol is a corner
+    xi = 100;
+    xq = 37;
+    positive_point(1, xi, xq);
+    ring_case(1, xi, xq);
+    xi = 300;
+    xq = 211;
+    positive_point(1, xi, xq);
+    ring_case(1, xi, xq);
+    cases = 2;
+
+    // both thresholds of orders 2 to 5, near a corner's angle
+    for (int order = 2; order <= 5; order++) begin
+      for (int c = 0; c < 4; c++) write_ok(chan(c, CH_CTRL), 32'h0901 | 32'(order << 4));
+      for (int corner = 1; corner >= 0; corner--) begin
+        longint levels [0:15];
+        int count;
+        count = edge_levels(ring_threshold(order, corner[0]) >>> 9, levels);
+        for (int n = 0; n < count; n++) begin
+          if (!ring_point(order, levels[n], 0.733, xi, xq))
+            fail($sformatf("%s: no symbol with m >>> 9 = %0d", qam_name(order), levels[n]));
+          ring_case(order, xi, xq);
+          cases++;
+        end
+      end
+    end
+    disable_all("rings");
+    $display("rings: %0d symbols across the ring edges", cases);
+  endtask
+
+  // Adaptive lock on zero means, then constant symbols of order 3. Points off the 12 outer
+  // ones, with an axis at A or B, give no error, and an outer neighbour on its decision gives
+  // the engaged error and not the ring's.
+  task automatic run_engaged();
+    localparam logic [31:0] ENGAGED_CTRL = 32'h0935;
+    int points_i [0:2];
+    int points_q [0:2];
+    logic [31:0] data;
+    lanes_quiet();
+    start_run("engaged", 3.0e5);
+    write_ok(ENG_BOOST, 32'h0100);
+    for (int c = 0; c < 4; c++) begin
+      `LANE(c, valid_percent = 100)
+      `LANE(c, source = SRC_ZERO)
+      `LANE(c, check = CHK_OFF)
+      write_ok(chan(c, CH_CTRL), ENGAGED_CTRL);
+    end
+    write_ok(ENG_CTRL, 32'hf);
+    wait_states(STATE_ADAPTIVE, 80, "engaged");
+
+    // (D, A), (3D, B) and the neighbour (A, B) at order 3, sent as half the symbol
+    points_i = '{64, 192, 448};
+    points_q = '{448, 320, 320};
+    for (int p = 0; p < 3; p++) begin
+      logic [31:0] earlier [0:3];
+      logic [31:0] later [0:3];
+      longint error;
+      int xi;
+      int xq;
+      for (int c = 0; c < 4; c++) begin
+        xi = (c % 2 == 0) ? points_i[p] : -points_q[p];
+        xq = (c % 2 == 0) ? points_q[p] : points_i[p];
+        `LANE(c, constant_i = xi)
+        `LANE(c, constant_q = xq)
+        `LANE(c, source = SRC_CONSTANT)
+      end
+      wait_clk(24);
+      for (int c = 0; c < 4; c++) begin
+        read_ok(eng_channel(c, 0), data);
+        if (data[1:0] != 2'(STATE_ADAPTIVE)) fail($sformatf("engaged: ch%0d CH_STATE 0x%08h", c, data));
+        read_ok(chan(c, CH_PHASE), earlier[c]);
+      end
+      wait_clk(150);
+      for (int c = 0; c < 4; c++) begin
+        xi = (c % 2 == 0) ? points_i[p] : -points_q[p];
+        xq = (c % 2 == 0) ? points_q[p] : points_i[p];
+        error = engaged_error(3, 2 * xi, 2 * xq);
+        read_ok(chan(c, CH_PHASE), later[c]);
+        if ((error == 0) != (later[c] == earlier[c]))
+          fail($sformatf("engaged: ch%0d symbol (%0d, %0d) with an error of %0d moved PHASE from 0x%08h to 0x%08h",
+                         c, 2 * xi, 2 * xq, error, earlier[c], later[c]));
+        read_ok(eng_channel(c, 0), data);
+        if (data[1:0] != 2'(STATE_ADAPTIVE)) fail($sformatf("engaged: ch%0d CH_STATE 0x%08h", c, data));
+      end
+      for (int c = 0; c < 4; c++) `LANE(c, source = SRC_ZERO)
+      wait_clk(24);
+    end
+    write_ok(ENG_CTRL, 32'h0);
+    disable_all("engaged");
   endtask
