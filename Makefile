@@ -115,5 +115,9 @@ equiv-placed: $(CHAN)/place/place.def
 	$(MAKE) equiv-creq_chan EQ_NETLIST=$(CHAN)/place/place.v
 
 ci: grade-test model-test bench $(CHAN)/place/place.def check-floorplan-chan check-floorplan-selftest \
-	equiv-placed early check-scan-creq_chan check-scan-selftest check-xprop check-xprop-selftest check-port-budgets-selftest \
-	check-dropin-selftest
+	equiv-placed early check-scan-creq_chan check-scan-selftest-creq_chan check-xprop check-xprop-selftest \
+	check-partition-bench check-partition-bench-selftest \
+	check-port-budgets-selftest check-dropin-selftest
+
+# with no routed level, CI shifts the placed partition
+ci: SCAN_STAGE = place

@@ -10,43 +10,66 @@ CHECK_LEVEL_ENV = LEVEL=$* BUILD_DIR=$(BUILD)
 
 .PHONY: checks checks-selftest
 
-checks: check-scan check-xprop check-clock-wiring check-clock-skew check-flat-timing check-slvt check-clock-slew \
-	check-port-budgets
+checks: check-scan check-xprop check-partition-bench check-clock-wiring check-clock-skew check-flat-timing check-slvt \
+	check-clock-slew check-port-budgets
 
-checks-selftest: check-scan-selftest check-xprop-selftest check-clock-wiring-selftest check-flat-timing-selftest \
+checks-selftest: check-scan-selftest check-xprop-selftest check-partition-bench-selftest check-clock-wiring-selftest check-flat-timing-selftest \
 	check-slvt-selftest check-clock-slew-selftest check-port-budgets-selftest
 
 # scan shift
-# the chains' lengths come from the layout, and the netlist of the same stage is shifted
-SCAN_STAGE ?= place
-SCAN_NETLIST_creq_chan ?= $(CHAN)/$(SCAN_STAGE)/$(SCAN_STAGE).v
-SCAN_DEF_creq_chan ?= $(CHAN)/$(SCAN_STAGE)/$(SCAN_STAGE).def
-SCAN_NETLIST_creq_top ?= $(TOP)/$(SCAN_STAGE)/$(SCAN_STAGE).v
-SCAN_DEF_creq_top ?= $(TOP)/$(SCAN_STAGE)/$(SCAN_STAGE).def
-SCAN_RUN = $(PYTHON) scripts/scan_chains.py run --kit-models $(CELL_MODELS) $(MACRO_MODELS:%=--model %) \
-	--bench tests/scan_shift_tb.sv --simulator "$(SIM)" --timeout $(CHECK_TIMEOUT)
+# each level's hand-off netlist is shifted, with the chains traced in the final
+# layout it is copied from, and the top holds the partition's hand-off netlist
+# in each of its instances; SCAN_STAGE=place (or final) shifts that stage's
+# netlists instead
+SCAN_STAGE ?= handoff
+scan_netlist = $(if $(filter handoff,$(SCAN_STAGE)),$(HANDOFF)/$(1)/$(1).v,$(BUILD)/$(1)/$(SCAN_STAGE)/$(SCAN_STAGE).v)
+scan_layout = $(if $(filter handoff,$(SCAN_STAGE)),$(HANDOFF_FROM_$(1))/final/final.def,$(BUILD)/$(1)/$(SCAN_STAGE)/$(SCAN_STAGE).def)
+SCAN_NETLIST_creq_chan ?= $(call scan_netlist,creq_chan)
+SCAN_DEF_creq_chan ?= $(call scan_layout,creq_chan)
+SCAN_NETLIST_creq_top ?= $(call scan_netlist,creq_top)
+SCAN_DEF_creq_top ?= $(call scan_layout,creq_top)
 
-.PHONY: check-scan check-scan-creq_chan check-scan-creq_top check-scan-selftest
+SCAN_BLOCKS_creq_chan =
+SCAN_BLOCKS_creq_top = --block creq_chan=$(SCAN_DEF_creq_chan)
+SCAN_PARTS_creq_chan =
+SCAN_PARTS_creq_top = --netlist $(SCAN_NETLIST_creq_chan)
+SCAN_INPUTS_creq_chan = $(SCAN_NETLIST_creq_chan) $(SCAN_DEF_creq_chan)
+SCAN_INPUTS_creq_top = $(SCAN_INPUTS_creq_chan) $(SCAN_NETLIST_creq_top) $(SCAN_DEF_creq_top)
+SCAN_RUN = $(PYTHON) scripts/scan_chains.py run --stage $(SCAN_STAGE) --kit-models $(CELL_MODELS) \
+	$(MACRO_MODELS:%=--model %) --bench tests/scan_shift_tb.sv --simulator "$(SIM)" --timeout $(CHECK_TIMEOUT)
+
+# a hand-off netlist that make handoff has not copied yet is copied here by the
+# set's own rule, so the file shifted is the one the set carries
+scan_inputs = $(MAKE) --no-print-directory $(SCAN_INPUTS_$(1)) \
+	|| { echo "CHECK scan-$(1): FAIL cannot make $(SCAN_INPUTS_$(1))"; exit 1; }
+
+.PHONY: check-scan check-scan-creq_chan check-scan-creq_top
+.PHONY: check-scan-selftest check-scan-selftest-creq_chan check-scan-selftest-creq_top
 
 check-scan: check-scan-creq_chan check-scan-creq_top
 
-check-scan-creq_chan:
-	$(SCAN_RUN) --level creq_chan --layout $(SCAN_DEF_creq_chan) --netlist $(SCAN_NETLIST_creq_chan) \
-		--out $(CHECKS)/scan/creq_chan
+check-scan-creq_chan check-scan-creq_top: check-scan-%:
+	@$(call scan_inputs,$*)
+	$(SCAN_RUN) --level $* --layout $(SCAN_DEF_$*) $(SCAN_BLOCKS_$*) --netlist $(SCAN_NETLIST_$*) $(SCAN_PARTS_$*) \
+		--out $(CHECKS)/scan/$*
 
-check-scan-creq_top:
-	$(SCAN_RUN) --level creq_top --layout $(SCAN_DEF_creq_top) --block creq_chan=$(SCAN_DEF_creq_chan) \
-		--netlist $(SCAN_NETLIST_creq_top) --netlist $(SCAN_NETLIST_creq_chan) --out $(CHECKS)/scan/creq_top
+# the check must fail on a netlist with one flop of a chain bypassed: the
+# partition's first chain, and the top's chain 16, stitched again by the clock tree
+SCAN_SELFTEST_CHAIN_creq_chan := 0
+SCAN_SELFTEST_CHAIN_creq_top := 16
 
-# the check must fail on a partition netlist whose first chain skips one flop
-check-scan-selftest:
-	@mkdir -p $(CHECKS)/scan/selftest
-	$(PYTHON) scripts/scan_chains.py break --layout $(SCAN_DEF_creq_chan) --netlist $(SCAN_NETLIST_creq_chan) \
-		--out $(CHECKS)/scan/selftest/bypassed.v
-	! $(SCAN_RUN) --level creq_chan --layout $(SCAN_DEF_creq_chan) --netlist $(CHECKS)/scan/selftest/bypassed.v \
-		--out $(CHECKS)/scan/selftest > $(CHECKS)/scan/selftest/run.log 2>&1
-	grep -q "^CHECK scan-creq_chan: FAIL chain scan_in\[0\]: [0-9]* of [0-9]* bits wrong" $(CHECKS)/scan/selftest/run.log
-	@echo "check-scan-selftest: PASS"
+check-scan-selftest: check-scan-selftest-creq_chan check-scan-selftest-creq_top
+
+check-scan-selftest-creq_chan check-scan-selftest-creq_top: check-scan-selftest-%:
+	@$(call scan_inputs,$*)
+	@mkdir -p $(CHECKS)/scan/selftest/$*
+	$(PYTHON) scripts/scan_chains.py break --layout $(SCAN_DEF_$*) $(SCAN_BLOCKS_$*) \
+		--chain $(SCAN_SELFTEST_CHAIN_$*) --netlist $(SCAN_NETLIST_$*) --out $(CHECKS)/scan/selftest/$*/bypassed.v
+	! $(SCAN_RUN) --level $* --layout $(SCAN_DEF_$*) $(SCAN_BLOCKS_$*) --netlist $(CHECKS)/scan/selftest/$*/bypassed.v \
+		$(SCAN_PARTS_$*) --out $(CHECKS)/scan/selftest/$* > $(CHECKS)/scan/selftest/$*/run.log 2>&1
+	grep -q "^CHECK scan-$*: FAIL chain scan_in\[$(SCAN_SELFTEST_CHAIN_$*)\]: [0-9]* of [0-9]* bits wrong" \
+		$(CHECKS)/scan/selftest/$*/run.log
+	@echo "check-scan-selftest-$*: PASS"
 
 # four-state simulation of the top from reset
 XPROP_RTL ?= -f models/files.f -f rtl/chan/files.f -f rtl/top/files.f
@@ -71,6 +94,29 @@ check-xprop-selftest:
 	grep -q "^CHECK xprop: FAIL [0-9]* unknown control outputs" $(XPROP_BAD)/run.log
 	grep -q "^unknown ch[0-3]_sym_valid" $(XPROP_BAD)/sim.log
 	@echo "check-xprop-selftest: PASS"
+
+# the partition's own bench, for what the top's ports can't show
+PARTITION_BENCH_RUN = $(RUN_CHECK) --name partition-bench --bench --timeout $(CHECK_TIMEOUT)
+PARTITION_BENCH = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/creq_chan_tb.sv --top creq_chan_tb
+PARTITION_BENCH_BAD := $(CHECKS)/partition_bench/selftest
+
+.PHONY: check-partition-bench check-partition-bench-selftest
+
+check-partition-bench:
+	$(PARTITION_BENCH_RUN) --log $(CHECKS)/partition_bench/sim.log -- $(SIM) -f models/files.f -f rtl/chan/files.f \
+		$(PARTITION_BENCH)
+
+# the bench must fail on a copy of the channel registers whose cfg_rdata has no reset
+check-partition-bench-selftest:
+	@mkdir -p $(PARTITION_BENCH_BAD)
+	sed "/cfg_rdata <= 32'd0;/d" rtl/chan/chan_regs.sv > $(PARTITION_BENCH_BAD)/chan_regs.sv
+	! cmp -s rtl/chan/chan_regs.sv $(PARTITION_BENCH_BAD)/chan_regs.sv
+	sed "s|^rtl/chan/chan_regs.sv$$|$(PARTITION_BENCH_BAD)/chan_regs.sv|" rtl/chan/files.f > $(PARTITION_BENCH_BAD)/chan.f
+	! cmp -s rtl/chan/files.f $(PARTITION_BENCH_BAD)/chan.f
+	! $(PARTITION_BENCH_RUN) --log $(PARTITION_BENCH_BAD)/sim.log -- $(SIM) -f models/files.f \
+		-f $(PARTITION_BENCH_BAD)/chan.f $(PARTITION_BENCH) > $(PARTITION_BENCH_BAD)/run.log 2>&1
+	grep -q "^CHECK partition-bench: FAIL .*read data outside an acknowledge" $(PARTITION_BENCH_BAD)/run.log
+	@echo "check-partition-bench-selftest: PASS"
 
 # clock trees: wiring by layer, skew and insertion delay
 # the latest of the routed and tree databases; the tree's alone carries global-route guides

@@ -252,10 +252,13 @@ def write_include(path, chains, level):
 def break_chain(args):
     """Copy a netlist with one flop of a chain bypassed, so that the chain is one flop short."""
     layouts = {name: Layout(path) for name, path in (item.split("=", 1) for item in args.block)}
-    chain = Tracer(Layout(args.layout), layouts).all_chains()[0]
+    chains = Tracer(Layout(args.layout), layouts).all_chains()
+    chain = next((chain for chain in chains if port_index(chain["in"]) == args.chain), None)
+    if chain is None:
+        raise CheckError(f"no chain from scan_in[{args.chain}] in {args.layout}")
     flops = [member for member in chain["members"] if "/" not in member]
     if len(flops) < 3:
-        raise CheckError("the first chain is too short to break")
+        raise CheckError(f"chain {chain['in']} has too few flops of its own to break")
     skipped, victim = flops[len(flops) // 2 - 1], flops[len(flops) // 2]
     text = pathlib.Path(args.netlist).read_text()
 
@@ -273,6 +276,49 @@ def break_chain(args):
     print(f"{victim}/SI rewired to the scan input of {skipped} on chain {chain['in']}")
 
 
+# every scan flop of a level, and every chain of each block placed in it, must be on a chain
+def check_coverage(layout, chains, blocks):
+    flops = {inst for inst, master in layout.master.items() if SCAN_FLOP.match(master)}
+    members = {member for chain in chains for member in chain["members"]}
+    idle = sorted(flops - members)
+    if idle:
+        raise CheckError(f"{layout.path}: {len(idle)} of {len(flops)} scan flops are on no chain, "
+                         f"{' '.join(idle[:4])}")
+    for inst, master in sorted(layout.master.items()):
+        if master not in blocks:
+            continue
+        pins = [f"{inst}/{pin}" for pin in blocks[master].ports("scan_in").values()]
+        idle = [pin for pin in pins if pin not in members]
+        if idle:
+            raise CheckError(f"{layout.path}: {' '.join(idle[:4])} on no chain")
+
+
+def flop_counts(chains, tracer):
+    """Scan flops of the level itself, and of each block instance on its chains."""
+    own, blocks = 0, {}
+    for chain in chains:
+        for member in chain["members"]:
+            if "/" not in member:
+                own += 1
+                continue
+            inst, pin = member.split("/", 1)
+            master = tracer.layout.master[inst]
+            blocks.setdefault(inst, [master, 0])[1] += tracer.block_chain(master, pin)["length"]
+    return own, blocks
+
+
+def describe_flops(level, own, blocks):
+    total = own + sum(count for _, count in blocks.values())
+    if not blocks:
+        return f"{total} scan flops"
+    parts = []
+    for master in sorted({master for master, _ in blocks.values()}):
+        counts = [count for name, count in blocks.values() if name == master]
+        sizes = ", ".join(str(count) for count in sorted(set(counts)))
+        parts.append(f"{sizes} in each of {len(counts)} {master}")
+    return f"{total} scan flops ({own} in {level} itself, {'; '.join(parts)})"
+
+
 def run(args):
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -282,11 +328,17 @@ def run(args):
             raise CheckError(f"missing input {path}")
 
     blocks = {master: Layout(path) for master, path in (item.split("=", 1) for item in args.block)}
-    chains = Tracer(Layout(args.layout), blocks).all_chains()
+    for block in blocks.values():
+        check_coverage(block, Tracer(block, {}).all_chains(), {})
+    layout = Layout(args.layout)
+    tracer = Tracer(layout, blocks)
+    chains = tracer.all_chains()
+    check_coverage(layout, chains, blocks)
     (out / "chains.json").write_text(json.dumps(chains, indent=1) + "\n")
     for chain in chains:
         print(f"{chain['in']} -> {chain['out']}: {chain['length']} flops, "
               f"{'inverting' if chain['invert'] else 'not inverting'}")
+    own, block_flops = flop_counts(chains, tracer)
     write_include(out / "chains.svh", chains, args.level)
 
     kit = kit_modules(args.kit_models)
@@ -314,10 +366,13 @@ def run(args):
         raise CheckError(f"{detail}, see {log}")
     if int(summary.group(3)) or int(summary.group(1)) != len(chains):
         raise CheckError(f"{summary.group(0)}, see {log}")
-    lengths = sorted(chain["length"] for chain in chains)
+    first, last = port_index(chains[0]["in"]), port_index(chains[-1]["in"])
+    lengths = " ".join(str(chain["length"]) for chain in chains)
     inverting = sum(chain["invert"] for chain in chains)
-    print(f"CHECK {name}: PASS {len(chains)} chains of {lengths[0]} to {lengths[-1]} flops "
-          f"({inverting} inverting) shifted {summary.group(2)} cycles in {time.time() - started:.0f} s")
+    print(f"CHECK {name}: PASS {args.stage} netlist {' '.join(args.netlist)}, chain order of {args.layout}, "
+          f"{len(chains)} chains (scan_in[{first}..{last}]) of {lengths} flops ({inverting} inverting), "
+          f"{describe_flops(args.level, own, block_flops)}, shifted {summary.group(2)} cycles "
+          f"in {time.time() - started:.0f} s")
 
 
 def main():
@@ -325,6 +380,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     check = commands.add_parser("run")
     check.add_argument("--level", required=True)
+    check.add_argument("--stage", required=True, help="where the netlist comes from, named in the verdict")
     check.add_argument("--layout", required=True, help="DEF whose chains give the expected lengths")
     check.add_argument("--block", action="append", default=[], help="MASTER=DEF of a hardened block")
     check.add_argument("--netlist", action="append", required=True)
@@ -339,6 +395,7 @@ def main():
     broken.add_argument("--layout", required=True)
     broken.add_argument("--block", action="append", default=[])
     broken.add_argument("--netlist", required=True)
+    broken.add_argument("--chain", type=int, default=0, help="index of the scan_in port whose chain is broken")
     broken.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
