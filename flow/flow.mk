@@ -232,10 +232,12 @@ check-floorplan-selftest: $(CHAN)/place/place.def
 	! cmp -s flow/settings.tcl $(CHECK_DIR)/short_reach.tcl
 	! $(CHECK_FLOORPLAN) --level creq_chan --def $< --settings $(CHECK_DIR)/short_reach.tcl > $(CHECK_DIR)/short_reach.log 2>&1
 	grep -q "from the nearest spare cluster, over 8.0 um" $(CHECK_DIR)/short_reach.log
-	# and, as a routed level, on a target that the level meets with its spares and misses without them
+	# and, as a routed level, on a target that the level meets with its spares and misses without them;
+	# the log gives three decimals, so the target stands 0.0195 above the figure read, which the
+	# level meets however the figure was rounded
 	$(CHECK_FLOORPLAN) --level creq_chan --def $< --stage route > $(CHECK_DIR)/routed.log 2>&1 || true
 	sed -n 's/.*(utilization \([0-9.]*\), \([0-9.]*\) without spare cells.*/\1 \2/p' $(CHECK_DIR)/routed.log | head -n 1 \
-		| awk '{ if ($$1 - $$2 < 0.001) exit 1; printf "%.4f\n", $$1 + 0.0199 }' > $(CHECK_DIR)/spare_target.txt
+		| awk '{ if ($$1 - $$2 < 0.002) exit 1; printf "%.4f\n", $$1 + 0.0195 }' > $(CHECK_DIR)/spare_target.txt
 	sed -e "s/^set utilization .*/set utilization $$(cat $(CHECK_DIR)/spare_target.txt)/" flow/settings.tcl > $(CHECK_DIR)/spare_target.tcl
 	! cmp -s flow/settings.tcl $(CHECK_DIR)/spare_target.tcl
 	! $(CHECK_FLOORPLAN) --level creq_chan --def $< --stage route --settings $(CHECK_DIR)/spare_target.tcl \

@@ -264,11 +264,13 @@ set budget_input_clock_allowance 36
 array set clock_reference_arrival {creq_top {clk {SS 493.3 FF 259.1}}}
 set arrival_tolerance 1.8
 # on global routes the arrival is aimed this much later than the reference,
-# in ps: the routed clock came out earlier than its estimate on both top
-# layouts that measured it, by 4.2 ps at SS and 2.1 at FF on release 1.4's
-# candidate and by 1.1 and 0.8 on top flow run 85, where the routed tree,
-# all of the slowest flavour, was left 2.5 ps early with no step to slow it
-array set clock_estimate_bias {creq_top {SS 3.0 FF 1.2}}
+# in ps, so that the routed trim, which has only flavour steps, is left with
+# steps that make it earlier: the routed clock came out earlier than its
+# estimate on every top layout that measured it, by 4.2 ps at SS and 2.1 at
+# FF on release 1.4's candidate, 1.1 and 0.8 on top flow run 85, and 6.5 and
+# 3.3 on the first top of the two-mode detector, whose routed tree stood 2.7
+# and 3.4 ps early with no step to slow it
+array set clock_estimate_bias {creq_top {SS 6.5 FF 3.4}}
 # the top's logic power is in its clock tree and its registers' clock pins,
 # which its clock gates take, so the top is not sized: sizing its registers
 # gave 0.06 mW (top flow run 78), and the new routes of their 3,330 nets left
