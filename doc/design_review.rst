@@ -263,5 +263,40 @@ The plan was checked before design work by working concrete cases through it and
      - medium
      - On global routes the trunk's buffers follow the trim by flavour and size steps, until the partitions' mean offset is back within about 1 ps of the tree's at SS and FF.
      - ``make check-flat-timing`` and ``make check-port-budgets`` on top flow run 91
+   * - DR-51
+     - Found after release 1.4.1 with legal input. The detector took each symbol's constant from the slicer's decision, so once the residual phase passed the angle at which a corner crosses its decision boundary (16.9 degrees at 16-QAM, 1.87 at 1024-QAM) symbols got another point's constant or none. Averaged over the constellation the error had stable zeros off the carrier: the loop alone from 0.45 rad at 16-QAM settled at -0.044 rad with 26% of symbols right, at 1024-QAM from 0.12 rad no symbol was decided onto an outer point and the loop never moved, and the engine's lock test, met as well at a false zero, raised ``LOCK`` on all four channels of a boot with 6.6% to 0.4% of symbols right on three of them.
+     - serious
+     - The detector acquires while the limits are released (search, boost, engine off): the ring is chosen by ``|z|^2``, which a rotation leaves unchanged, the ring's constant is real and a corner's error is scaled by 4^b/16, so the mean error has the sign of ``sin(4 phi)`` and the loop reaches the carrier before the 50-mean lock test. The decided point's constant serves only with the limits engaged in adaptive lock.
+     - ``pull_in``, ``lock_offset`` and ``lock_1024`` (each fails on release 1.4.1's RTL), the model's tests of both modes
+   * - DR-52
+     - Found after release 1.4.1 with legal input. A ``TAP_I`` or ``SINE`` read taken at X+1 with the partition's ``rst_n`` sampled low at X+2 left the word on ``cfg_rdata`` at X+3 with ``cfg_ack`` 0, since ``cfg_rdata`` had no reset while ``cfg_ack``, ``cfg_err`` and the access state had one.
+     - minor
+     - ``cfg_rdata`` is cleared by the reset. The other output registers of both levels were read against their port rules and need no change.
+     - the partition's bench ``creq_chan_tb`` (``make check-partition-bench`` and the partition's extra bench), whose self-test removes the reset again
+   * - DR-53
+     - Found by the review of the two-mode detector. Acquisition picks the rings by ``|z|^2`` against fixed thresholds, so it needs the equalizer's gain within about 1.6% at 1024-QAM, and the decision-directed LMS, which the boot sequence starts together with the loop, pulls the gain down while the constellation still turns. In the model, at 1024-QAM with ``MU.SHIFT`` 10 from 0.78 rad the gain fell to 0.959 within 12,000 cycles, the detector fell silent below 0.953, means of 0 or 1 passed the lock test and ``LOCK`` rose at -0.773 rad; at 16-QAM with ``MU.SHIFT`` 8 from 0.78 rad the gain settled near 0.85, where corners read as neighbours, and the loop locked near -pi/4. With a carrier offset of 25,000 units a cycle or more the loop cannot pull in at 1024-QAM and the same drift ends in a false lock.
+     - serious
+     - Not mended in this release. At the reset ``MU.SHIFT`` of 12 the loop reaches the carrier before the gain moves (every channel right from 0.01 to 0.78 rad at 16- and 1024-QAM in the model, lowest gain 0.985), and at 1024-QAM it recovers carrier offsets up to 12,000 units a cycle. The integration notes' boot sequence keeps ``MU.SHIFT`` at 12 or more until ``LOCK`` and holds ``ADAPT`` until then where the offset may be larger. Thresholds that follow the measured power of the symbols would remove the dependence; they are open.
+     - ``lock_1024`` and ``pull_in`` at the reset ``MU``; the model's runs of the boot at ``MU.SHIFT`` 6 to 12 and offsets to 200,000 units a cycle (run record *Release 1.5: carrier recovery from any phase*)
+   * - DR-54
+     - Found by the review of the two-mode detector. At the switch to adaptive lock the loop's gain changes with the detector's slope, from about 0.29, 0.33, 0.28 and 0.26 of the phase error in acquisition at b = 2 to 5 to 12/4^b engaged (0.75, 0.19, 0.047, 0.012), which the specification did not state: 22 times less at 1024-QAM.
+     - medium
+     - The specification states both slopes and the change at the switch. The engaged mode is the detector that the lock, rollback and narrowing tests were written for, and software chooses ``LOOP.GAIN`` with it.
+     - the specification's detector section; ``lock``, ``restore``, ``limits`` and ``lock_1024``
+   * - DR-55
+     - Found by the same review. With ``ENG_NSTART`` of 32768 or more the limits come out released in adaptive lock, so the detector acquires there until the first narrowing, against the statement that it acquires only outside adaptive lock.
+     - minor
+     - The specification states that a ``Nth`` of 32768 or more leaves the limits released and the detector acquiring. The behaviour is safe, since acquisition has no false zero.
+     - none: a statement of the specification
+   * - DR-56
+     - Found by the same review. The limits while the engine is off were not given (``CH_LIMITS`` had no reset value), so the statement that the detector acquires whenever the engine is off could not be checked.
+     - minor
+     - The specification states that the limits are released in every state but adaptive lock and while a channel's ``EN`` bit is 0, and ``CH_LIMITS`` resets to 0x7FFF8000.
+     - ``regs`` (``CH_LIMITS`` and ``CH_NTH`` after reset), ``pull_in`` (engine off)
+   * - DR-57
+     - Found after release 1.4.1. The scan shift check shifted the placed netlists, while the clock-tree stage stitches the top's chains 16 and 17 again by clock leaf and hold repair and the ECO add cells on scan paths at both levels, so the netlists of the hand-off set, from which the test program is built, had never been shifted; on the routed top none of chain 16's 2,668 flops keeps its placed position. The routed floorplan check traces each chain but does not simulate ``SE``, the clock gates' test enables or a shift.
+     - medium
+     - ``make checks``, ``make signoff`` and ``make release`` shift each level's hand-off netlist with the chain order traced in its final layout, the top with the partition's in its four instances, and the check also fails on a scan flop or partition chain left off every chain. CI shifts the placed partition.
+     - ``make check-scan`` and ``make check-scan-selftest`` (the partition's chain 0 and the top's chain 16 each broken once)
 
 The phase loop's stage table sums to 11 cycles, which leaves two spare against the bound of 13.

@@ -348,7 +348,7 @@ Reset leaves the sine tables and the engine's memories as they were. After power
 Scan
 ====
 
-There are 18 chains, each with its own port pair and each in one clock domain, so no lockup latch is needed. The lengths are those of the scan shift check, which shifted all 18 chains with none failing, and the set's netlists hold the same 2,347 scan flip-flops in each partition and 2,749 at the top, the spare flip-flops among them (64 in each partition, 48 at the top).
+There are 18 chains, each with its own port pair and each in one clock domain, so no lockup latch is needed. The lengths below are those of the project's scan shift check on the set's own netlists, ``creq_top.v`` with ``creq_chan.v`` in each of its four partitions, shifted through every chain with the chain order traced in the final layouts of release 1.5 (partition flow run 94, top flow run 96). These netlists hold 2,365 scan flip-flops in each partition and 2,815 at the top, 12,275 in all, the spare flip-flops among them (64 in each partition, 48 at the top).
 
 .. list-table::
    :header-rows: 1
@@ -361,20 +361,20 @@ There are 18 chains, each with its own port pair and each in one clock domain, s
    * - 4 C to 4 C + 3
      - partition C
      - ``clk``
-     - 586, 587, 587, 587
-     - all but 4 C
+     - 591, 591, 591, 592
+     - all but 4 C + 3
    * - 16
      - top
      - ``clk``
-     - 2,620
+     - 2,668
      - no
    * - 17
      - top
      - ``hclk``
-     - 129
+     - 147
      - yes
 
-In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns, with 3.0 ns each way on every port against the clock of its chain or bus. Chain 16 sets the load at 2,620 shift cycles. In the ``func`` mode both are 0, and the scan ports keep 94 ps each way on ``clk`` (400 ps on ``hclk`` for chain 17) as the test controller's budget.
+In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns, with 3.0 ns each way on every port against the clock of its chain or bus. Chain 16 sets the load at 2,668 shift cycles. In the ``func`` mode both are 0, and the scan ports keep 94 ps each way on ``clk`` (400 ps on ``hclk`` for chain 17) as the test controller's budget.
 
 The reset synchronizers hold the only asynchronous flip-flops and stay out of the chains. The clock gates take ``scan_en`` as their test enable, so every gated register shifts. The kit's scan flip-flop has only an inverted output, so the chains of odd length invert. The constraints cover the ``func`` and ``shift`` modes only, so capture with ``scan_mode`` at 1 has not been timed.
 
@@ -456,7 +456,9 @@ After power-up and core-ready, software sets the block up in this order. The reg
 #. Enable each channel by writing ``CTRL`` with ``ENABLE``, ``ADAPT`` and ``LOOP`` set and its ``ORDER`` and ``NMC`` (0x957 for 1024-QAM and 512-cycle steps).
 #. Set the ``ENG_CTRL.EN`` bit of each channel that is to lock, then ``IRQ_ENABLE``.
 
-A sine table can be rewritten only while its channel is disabled and drained (``STATUS.IDLE``), and taps only while ``CTRL.ADAPT`` is 0. The engine rewrites ``CTRL`` and the taps of a channel at each save and restore, so software clears the channel's ``ENG_CTRL.EN`` bit before it changes them.
+The loop acquires with the equalizer's gain as loaded, and the LMS, which runs from the enable, must not move that gain by more than about 1.6% at 1024-QAM before the loop reaches the carrier (the specification's *Fourth-power phase detector*). Keep ``MU.SHIFT`` at 12 or more until the channel's ``LOCK`` rises, and where the carrier may be offset by more than 12,000 units a cycle (about 3.0 kHz) at 1024-QAM, enable the channel with ``ADAPT`` clear, and once ``LOCK`` has risen set it by a write of ``CTRL`` with the other fields unchanged. The engine's sequences own the channel's ``cfg_`` port while they run, so that write lands between them, and each sequence writes ``CTRL`` back as it read it.
+
+A sine table can be rewritten only while its channel is disabled and drained (``STATUS.IDLE``), and taps only while ``CTRL.ADAPT`` is 0. The engine rewrites ``CTRL`` and the taps of a channel at each save and restore, so software clears the channel's ``ENG_CTRL.EN`` bit before it changes them, the setting of ``ADAPT`` above aside.
 
 Long-life grade
 ===============
@@ -599,13 +601,27 @@ Release 1.4.1 is release 1.4 with the top laid out again by the flow changes of 
 - New against release 1.4: the top's timing views, netlist, SPEF and GDS. Inside the block the trunk to the partitions now follows the trim of the top's registers' tree, so the partitions are clocked as the tree balanced them; the chip sees none of it.
 - Power on the workload is 71.89 mW at the top (72.04 mW on release 1.4, 73.57 mW on release 1.3).
 
+Release 1.5
+===========
+
+Release 1.5 mends two faults of release 1.4.1's RTL, and both levels are laid out again from it (run record *Release 1.5: carrier recovery from any phase*). The register map is release 1.4.1's (``CONFIG`` reads 0x00000144), and the outlines, pins, bumps, spare plan and port budgets are unchanged. For an integrator:
+
+- The phase detector acquires by the symbols' magnitude while the engine's limits are released and takes the decided point only in adaptive lock (the specification's *Fourth-power phase detector*), so a channel reaches its carrier from any starting phase, and ``LOCK`` rises only once it has. A driver that boots as above keeps working; the boot sequence now bounds ``MU.SHIFT`` until ``LOCK``, and holds ``ADAPT`` where the carrier offset may exceed the loop's pull-in range.
+- ``cfg_rdata`` inside the block is 0 while a partition is in reset; the chip sees no change.
+- ``CH_LIMITS`` is 0x7FFF8000 after reset and whenever the limits are released, as before; the interface specification now gives it.
+- The top's pins, outline, power pins and bumps are release 1.3's, and ``clk`` reaches the top's reference register within 1.8 ps of release 1.3's arrival at SS, TT and FF, so the chip's ``clk`` tree stands. ``hclk`` reaches the top's registers 13.1, 9.3 and 7.2 ps later than on release 1.3 at SS, TT and FF (4.5, 3.7 and 2.9 ps on release 1.4.1), so the chip's ``hclk`` tree must be balanced again against the arrival that the stand-alone SDC names (``runs/release-1.5/dropin.txt``).
+- Inside the block the partition's ``clk`` arrives 18.8, 15.0 and 12.4 ps earlier at SS, TT and FF and 226 of its 242 pin shapes moved along their edges; the top's tree and routes take both up, and a chip that places only ``creq_top`` sees neither.
+- Power on the workload is 71.77 mW at the top and 14.85 mW in a partition (71.89 and 14.89 mW on release 1.4.1), of which the logic draws 1.40 and 4.59 mW.
+- Every view of both levels is new: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC. Each partition holds 2,365 scan flip-flops in chains of 591, 591, 591 and 592 (2,347 in chains of 586 and 587 on release 1.4.1), so the test program must be set up again from the lengths under `Scan`_.
+
 Open items
 ==========
 
-Release 1.4 is not signed off: the top's side of ``sym_i`` takes 575.1 ps against its budget of 575 ps inside the block (run record *Release 1.4: power recovery*). Release 1.4.1 meets that budget; whether it is signed off, and so whether it replaces release 1.3 as the release to integrate, the table of releases in the README says. The partition's leakage stays in ``signoff/pending``, a recovery target that the memories set.
+Whether release 1.5 is signed off, and so whether it replaces release 1.4.1 as the release to integrate, the table of releases in the README says. The partition's leakage stays in ``signoff/pending``, a recovery target that the memories set.
 
-- The top's hold margin at FF is +7.1 ps, on the AHB-Lite input ``hwdata[27]`` (+9.6 ps on release 1.3). The chip's AHB-Lite fabric must give the block's inputs no less than the 0 ps minimum delay of the constraints.
-- The partition's hold margin at FF is +5.4 ps, on ``smp_valid``, inside the block.
+- The loop acquires with the equalizer's gain as loaded, so the boot sequence above bounds ``MU.SHIFT`` until ``LOCK`` and holds ``ADAPT`` where the carrier offset may exceed the loop's pull-in range (design review DR-53).
+- At 1024-QAM a channel in adaptive lock can leave it and lock again on its carrier a few times in 300,000 cycles, raising ``REACQ`` each time, while its symbols stay right (run record *Release 1.5: carrier recovery from any phase*).
+- The top's hold margin at FF is +7.6 ps and the partition's +6.7 ps (whole sign-off runs of top flow run 96 and partition flow run 94). The chip's AHB-Lite fabric must give the block's inputs no less than the 0 ps minimum delay of the constraints.
 - Inside the block the partitions' port and hold budgets (physical plan, *Port budgets* and *Hold budgets*) are set per group from the routed levels, and the top's layout holds its own side to them. They are the block's own and touch none of its ports.
 - A metal-only change on a path with less setup margin than its spare gates and their wire add must be timed before it is made; the partition's ``cfg_rdata`` bits are such paths.
 - Two mutants of a second draw survive with no test, and five mutants of the sign-off's draws survive with a stated reason (run records *East channel review, the top's added cells and sign-off* and *Release 1.3: area and power recovery*); the gated top's draws leave the same survivors.

@@ -254,12 +254,12 @@ Engine registers
    * - 0x028 + 0x20 C
      - ``CH_NTH``
      - RO
-     -
+     - 0
      - [15:0] Nth, [31:16] Nprev
    * - 0x02C + 0x20 C
      - ``CH_LIMITS``
      - RO
-     -
+     - 0x7FFF8000
      - [31:16] UL, [15:0] LL
    * - 0x030 + 0x20 C
      - ``CH_MEAN``

@@ -772,6 +772,8 @@ Release 1.4's layouts (partition flow run 79, top flow run 84) give logic power 
 
 Release 1.4.1 keeps release 1.4's partition and lays the top out again (run record *After release 1.4: the top's port budgets*). The partition's budget view gives each budget at every load and clock edge, its inputs lowered by 36 ps of the trunk's spread between late and early arrival; the top's constraints are read again after each clock trim, so that the port delays count from the register nearest the new mean; the trim on global routes takes a clock buffer's size as well as its flavour and aims 3.0 ps (SS) and 1.2 ps (FF) late, so that the routed trim, which takes flavours only, has a step either way; the top's setup repair on global routes adds no buffers; and the trunk to the partitions follows the trim of the top's registers, so that the partitions keep the offset that the tree gave them. On top flow run 91 the top's side of every port is inside its budget (least 9.7 ps), flat timing gives +15.5 and +7.1 ps, and the top has 19,418 cells without spares, 1.348 mW of logic power and 10.7 uW of cells' leakage.
 
+Release 1.5 lays both levels out again from the RTL with the two-mode phase detector and ``cfg_rdata``'s reset (run record *Release 1.5: carrier recovery from any phase*), with no change to the floorplan. The detector keeps the decision-directed datapath for adaptive lock and adds the magnitude rings beside it, so the partition grows by 484 synthesized cells and stays at 51.2% utilization (50.5% without spares); on run 93 the rings alone had left it at 48.5%. On the top the routed ``clk`` came out 6.5 ps (SS) and 3.3 ps (FF) earlier than its estimate, more than on either earlier layout, and stood early with no flavour step to slow it (run 95), so the trim on global routes now aims 6.5 and 3.4 ps late; on run 96 the routed ``clk`` is +1.5 and -1.8 ps from release 1.3's, within the drop-in's 2 ps.
+
 Routing layers
 ==============
 

@@ -125,19 +125,43 @@ The slicer error is ``e = z - d`` (13 bits).
 Fourth-power phase detector
 ---------------------------
 
-The detector works only on valid symbols whose decision lies on one of the 12 outermost points, following the reference document *Adaptive phase error reduction in QAM carrier recovery*, section *Proposed CR architecture*. With the outer level A = (2^b - 1) D and the next level B = (2^b - 3) D:
+The detector follows the reference document *Adaptive phase error reduction in QAM carrier recovery*, section *Proposed CR architecture*, and works only on valid symbols on the 12 outermost points of the constellation, the four corners and their eight neighbours. With the outer level A = (2^b - 1) D, the next level B = (2^b - 3) D and C = (2^b - 5) D, the corners lie on the ring ``|d|^2 = 2 A^2`` and the neighbours on ``A^2 + B^2``. For b = 1 all four points are corners and there are no neighbours.
 
-- corners are the four points with both ``|di| = A`` and ``|dq| = A``;
-- neighbours are the eight points with one axis at A and the other at B;
-- for b = 1 all four points are corners and there are no neighbours.
+The detector has two modes, chosen by the limits that the limiter holds (see *Limiter, loop filter and NCO*):
 
-Other symbols, and invalid ones, give ``ep = 0``. For an outer point the detector forms the fourth power of ``z`` and multiplies it by ``D' = conj(d^4) / (4 |d|^8)``, so that ``Im(z^4 D')`` is the phase error in radians for small errors, with no bias on the neighbours:
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Limits held
+     - Points used
+     - Constant
+     - Corner scale
+   * - Engaged
+     - ``UL != 32767`` or ``LL != -32768``
+     - by the decided point
+     - complex ``(Dr, Di)`` of the point
+     - 1
+   * - Acquisition
+     - ``UL = 32767`` and ``LL = -32768``
+     - by the magnitude of ``z``
+     - real ``Dr`` of the ring
+     - ``2^(2b-4)`` for b >= 2, 1 for b = 1
+
+The engine holds the limits engaged only in adaptive lock, so the detector acquires in search and boost and whenever the engine is off. Other symbols, and invalid ones, give ``ep = 0`` in both modes.
+
+Both modes form the fourth power of ``z`` and multiply it by a constant at scale 2^-16:
 
 1. ``A2 = zi^2 - zq^2``, ``B2 = 2 zi zq``, ``si = round(A2, 6)``, ``sq = round(B2, 6)`` (scale 2^-14).
 2. ``A4 = si^2 - sq^2``, ``B4 = 2 si sq``, ``ti = round(A4, 12)``, ``tq = round(B4, 12)`` (scale 2^-16).
-3. ``ep = sat16(round(ti Di + tq Dr, 20))``.
+3. ``ep = sat16(round(ti Di + tq Dr, 20) <<< k)``.
 
-``(Dr, Di)`` is a constant at scale 2^-16 chosen by the order and the point. All rotations of a point by 90 degrees share it. Family 1 holds the neighbours with ``|di| = A`` and equal signs, or ``|dq| = A`` and opposite signs. Family 2 holds the other neighbours, and its constant is the conjugate of family 1's.
+``k`` is ``2b - 4`` for a corner in acquisition with b >= 2, and 0 otherwise. The shift acts on the rounded product, before the saturation.
+
+Engaged mode
+~~~~~~~~~~~~
+
+The slicer's decision picks the point. Corners are the points with both ``|di| = A`` and ``|dq| = A``, and neighbours those with one axis at A and the other at B. The constant is ``D' = conj(d^4) / (4 |d|^8)`` of the decided point, so that ``Im(z^4 D')`` is the phase error in radians for small errors, with no bias on the neighbours. All rotations of a point by 90 degrees share it. Family 1 holds the neighbours with ``|di| = A`` and equal signs, or ``|dq| = A`` and opposite signs. Family 2 holds the other neighbours, and its constant is the conjugate of family 1's.
 
 .. list-table::
    :header-rows: 1
@@ -169,16 +193,77 @@ Other symbols, and invalid ones, give ``ep = 0``. For an outer point the detecto
 
 The constants are ``floor(v 2^16 + 0.5)`` of the exact values, with A and B as values (code times 2^-10). The reference model computes them from this formula.
 
+Once a turned constellation is decided wrong, the decided points give the detector stable zeros off the carrier. The engine engages the limits only after the loop has locked in acquisition, and leaving adaptive lock releases them, so a search never runs in this mode.
+
+Acquisition mode
+~~~~~~~~~~~~~~~~
+
+The ring is chosen by ``m = zi^2 + zq^2`` in codes, which a residual rotation leaves unchanged. The thresholds lie halfway between the rings. The ring below the neighbours is ``A^2 + C^2``, or ``2 B^2`` for b = 2.
+
+- A symbol is a corner when ``m >= T1``, with ``T1 = (3 A^2 + B^2) / 2``.
+- It is a neighbour when ``T2 <= m < T1``, with ``T2 = (2 A^2 + B^2 + C^2) / 2``, or ``T2 = (A^2 + 3 B^2) / 2`` for b = 2.
+- For b = 1 every valid symbol is a corner.
+
+``Di`` is 0, and ``Dr`` is the real part of the engaged mode's constant for the ring, which both neighbour families share. Every threshold is a multiple of 512, so ``m >>> 9`` decides exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - b
+     - T1
+     - T2
+     - corner Dr
+     - neighbour Dr
+     - corner k
+   * - 1
+     - 0
+     -
+     - -65536
+     -
+     - 0
+   * - 2
+     - 917,504
+     - 393,216
+     - -12945
+     - 11744
+     - 0
+   * - 3
+     - 1,409,024
+     - 1,081,344
+     - -6988
+     - -9677
+     - 2
+   * - 4
+     - 1,728,512
+     - 1,515,520
+     - -5302
+     - -6637
+     - 4
+   * - 5
+     - 1,906,688
+     - 1,787,904
+     - -4651
+     - -5244
+     - 6
+
+A point at angle theta on a selected ring, turned by a residual phase phi, gives ``cos(4 theta) sin(4 theta + 4 phi) / 4`` rad before the corner's scale. Because the ring and the constant do not depend on phi, and each ring's constant has the sign of ``cos(4 theta)``, the mean over a square constellation has the sign of ``sin(4 phi)``. The loop therefore has one stable point in each quarter turn, on the carrier. A neighbour gives ``cos^2(4 theta)`` of the phase error on average, with a zero-mean error of ``sin(4 theta) cos(4 theta) / 4`` rad on top, which adds phase jitter in proportion to the loop gain.
+
+The corners are 4 of the ``4^b`` points, and their scale of ``4^b / 16`` makes them give a quarter of the mean slope at every order from 16-QAM up, so pull-in takes about as long at 1024-QAM as at 16-QAM. At 1024-QAM a scaled corner saturates beyond about 0.13 rad, which bounds the mean there but leaves its sign. The scale also multiplies the corners' noise, and with it the jitter.
+
+Over all symbols the mean slope is about 0.29, 0.33, 0.28 and 0.26 of the phase error in acquisition at b = 2 to 5, and 12/4^b of it in engaged mode (0.75, 0.19, 0.047 and 0.012). At the switch to adaptive lock the loop's gain therefore rises 2.6 times at 16-QAM and falls 1.7, 6 and 22 times at b = 3, 4 and 5. At b = 1 the two modes are the same.
+
+The ring of a symbol is that of its decided point only while the equalizer's gain is right. At 1024-QAM the corner and neighbour bands are each about 1.6% wide in ``|z|``, so a gain error of 1.6% moves the corners out of their band. The decision-directed LMS pulls the gain down while the constellation still turns. At the reset ``MU.SHIFT`` of 12 the loop reaches the carrier first, and in the reference model the gain stayed above 0.985 from every starting phase at 16- and 1024-QAM. A faster LMS, or a carrier offset beyond the loop's pull-in range (12,000 units a cycle at 1024-QAM in the reference model), lets the gain leave the bands, and the detector then falls silent or finds a false stable point, where the engine declares lock (design review, DR-53).
+
 Limiter, loop filter and NCO
 ----------------------------
 
-The limiter clamps ``ep`` to the engine's bounds: ``el = min(max(ep, LL), UL)`` with ``LL`` and ``UL`` from ``lck_ll`` and ``lck_ul``. Before initial lock the engine drives the full range (-32768, 32767), so the error passes unclamped.
+The limiter clamps ``ep`` to the engine's bounds: ``el = min(max(ep, LL), UL)`` with ``LL`` and ``UL`` from ``lck_ll`` and ``lck_ul``. Before initial lock the engine drives the full range (-32768, 32767), so the error passes unclamped. The detector takes its mode from the same registered bounds.
 
 The loop filter is a single pole at ``1 - 2^-s`` with unity DC gain, where s is ``LOOP.POLE`` (1 to 15, 0 acts as 1). Every cycle
 
 ``lf <- lf + (((el <<< 16) - lf) >>> s) - adjust``
 
-where ``adjust`` is the value of a write to ``LF_ADJUST`` taken at the third edge before this one, and 0 otherwise. A write to ``LF_STATE`` replaces ``lf``, and an adjust due on the same edge is lost. While ``CTRL.LOOP`` is 0 the state is held at zero, and an adjust that is written or waiting in that time is lost.
+where ``adjust`` is the value of a write to ``LF_ADJUST`` taken at the third edge before this one, and 0 otherwise. ``(el <<< 16) - lf`` is formed exactly, in 33 bits, and only ``lf`` wraps, modulo 2^32. A write to ``LF_STATE`` replaces ``lf``, and an adjust due on the same edge is lost. While ``CTRL.LOOP`` is 0 the state is held at zero, and an adjust that is written or waiting in that time is lost.
 
 The adjust waits three edges so that it meets the retuned centre word. The write is taken at edge A, where ``cfg_ack`` rises; the top loads the centre word, retuned on that acknowledge, at A+2, and the NCO registers ``lck_centre`` at A+3. At A+3 ``lf`` drops by ``avg 2^16``, so from A+4 on ``lf >>> (16 - g)`` is ``avg 2^g`` lower while ``centre`` is ``avg 2^g`` higher, and the accumulator's step is unchanged. The top's accesses are at least four edges apart, so no second adjust arrives while one waits.
 
@@ -215,7 +300,7 @@ The 256-word quarter-wave table holds, at address a, ``C = round(16384 cos(2 pi 
 Phase loop timing
 -----------------
 
-The phase loop is closed through these registers, each one cycle: derotator products (S5), symbol (S6), squares and decision (P1), fourth power and outer-point flag (P2), constant select (P3), phase error ``ep`` (P4), limiter ``el``, loop filter ``lf``, NCO ``acc``, the sine table's read register, and the quadrant-mapped derotator operand. A symbol in the derotator's input register at edge E therefore changes the operand used by the symbol in that register at edge E+11, so the phase loop takes P = 11 cycles, within the bound of 13.
+The phase loop is closed through these registers, each one cycle: derotator products (S5), symbol (S6), squares, ``|z|^2`` and decision (P1), fourth power and constant select (P2), products with the constant (P3), phase error ``ep`` with the corner's scale (P4), limiter ``el``, loop filter ``lf``, NCO ``acc``, the sine table's read register, and the quadrant-mapped derotator operand. A symbol in the derotator's input register at edge E therefore changes the operand used by the symbol in that register at edge E+11, so the phase loop takes P = 11 cycles, within the bound of 13.
 
 Decision-directed LMS
 ---------------------
@@ -250,16 +335,17 @@ Cycle details of the partition
 
 These details follow from the pipeline above and are given for verification.
 
-- ``cfg_`` inputs are registered at the partition's edge. A request first sampled high at edge X is taken at X+1. Register writes take effect at X+1, where ``cfg_ack`` rises for register accesses and refused accesses. Tap and table writes are acknowledged at X+2, and tap and table reads at X+3. A ``CTRL`` write with ``ADAPT`` 0 is acknowledged at X+2 or later, once no LMS update is in flight. ``cfg_rdata`` is 0 except in the acknowledge of a successful read, and a register read gives the value held before X+1.
+- ``cfg_`` inputs are registered at the partition's edge. A request first sampled high at edge X is taken at X+1. Register writes take effect at X+1, where ``cfg_ack`` rises for register accesses and refused accesses. Tap and table writes are acknowledged at X+2, and tap and table reads at X+3. A tap written through the window is loaded, with its working tap, at X+2, so the pair captured at X+2 is the first to use it. A ``CTRL`` write with ``ADAPT`` 0 is acknowledged at X+2 or later, once no LMS update is in flight. ``cfg_rdata`` is 0 except in the acknowledge of a successful read, and a register read gives the value held before X+1.
 - ``sym_i`` and ``sym_q`` are 0 in cycles with ``sym_valid`` 0.
 - ``lck_centre``, ``lck_boost``, ``lck_ul`` and ``lck_ll`` are used one cycle after they arrive, and ``lck_ack`` at once. A mean completed at the edge that samples ``lck_ack`` keeps ``lck_valid`` high and is no overrun.
-- Symbol m takes part in adaptation when ``ADAPT`` is 1 in every cycle from edge E+6 to E+10. Its tap k counts such symbols since ``ADAPT`` was last 0. ``ORDER`` is taken in the cycle before E+7, ``MU.SHIFT`` in the cycle before E+11 and ``MU.MAIN`` in the cycle before E+12.
-- A mean step runs in cycles with ``ENABLE`` and ``READY``, and otherwise its count and sum are cleared. It sums the ``ep`` held in each cycle. ``NMC`` is read every cycle, and a step ends when its count reaches 2^n - 1 for the current n.
-- The limiter, loop filter and NCO advance every cycle, also while the channel is disabled. ``lf`` wraps modulo 2^32. While ``LOOP`` is 0, writes of ``LF_STATE`` and ``LF_ADJUST`` are lost.
+- A symbol captured at edge E takes the detector's mode from the limits held in the cycle before E+8, which arrived on ``lck_ul`` and ``lck_ll`` in the cycle before E+7.
+- Symbol m takes part in adaptation when ``ADAPT`` is 1 in each of the four cycles between edges E+6 and E+10. Its tap k counts such symbols since ``ADAPT`` was last 0. ``ORDER`` is taken in the cycle before E+7, ``MU.SHIFT`` in the cycle before E+11 and ``MU.MAIN`` in the cycle before E+12.
+- A mean step runs in cycles with ``ENABLE`` and ``READY``, and otherwise its count and sum are cleared. It sums the ``ep`` held in each cycle. ``NMC`` is read every cycle, and a step ends in the first cycle whose count is 2^n - 1 or more for the current n.
+- The limiter, loop filter and NCO advance every cycle, also while the channel is disabled. While ``LOOP`` is 0, writes of ``LF_STATE`` and ``LF_ADJUST`` are lost.
 - The quadrant map negates in 16 bits.
-- ``IDLE`` means that ``ENABLE`` is 0 and no pair is in the 11 stages after capture.
+- ``IDLE`` rises at edge E+11 after the last pair, captured at E, so a read or sine access taken at E+12 or later sees it.
 - When ``rst_n`` is first sampled high at edge R, ``READY`` rises at R+64, and the first pair or request is taken at R+65. A low ``rst_n`` sampled at edge R resets the channel's registers at R+1.
-- A tap access with k of ``N_TAPS`` or more is acknowledged without error.
+- A tap access with k of ``N_TAPS`` or more is acknowledged without error while ``ADAPT`` is 0.
 - If a ``CTRL`` write and a new overrun fall on the same edge, ``OVERRUN`` stays set.
 - The history file is written only for accepted pairs.
 
@@ -274,7 +360,7 @@ Each channel has a state (off, search, boost, adaptive), a stability count, the 
 
 **Boost.** ``lck_boost`` is ``ENG_BOOST.SHIFT`` for ``ENG_BOOST.STEPS`` steps. It rises on the edge after the channel's retune sequence ends (A+3 in the loop filter's terms), so the NCO, which registers it at A+4, applies the boost only to a filter state that the retuned amount has already left; a boost that came earlier would scale the whole offset still held in the filter and step the NCO's frequency. When the boost ends, the NCO's step changes only by the part of the settled filter state that the boost added.
 
-The loop's stability depends on ``LOOP.GAIN`` plus ``ENG_BOOST.SHIFT`` and on the share of symbols that drive the detector. With the detector working on every symbol, the reference model's loop oscillated at a sum of 15 or more, so software keeps the sum lower. The engine then enters adaptive lock with ``Nth = Nprev = ENG_NSTART``, sets ``UL = Nth`` and ``LL = -Nth``, saves the channel's taps and loop state into the last-locked memory, and sets the saved flag.
+The loop's stability depends on ``LOOP.GAIN`` plus ``ENG_BOOST.SHIFT`` and on the detector's mean slope and noise in acquisition. With the detector working on every symbol (b = 1), the reference model's loop oscillated at a sum of 15 or more. From 16-QAM up the corners' scale gives about a quarter of that slope, but it also scales their noise: at 1024-QAM with an SNR of 42 dB, echoes and adaptation, the reference model's loop lost the carrier at a sum of 13 and held it at 12. Software keeps the sum lower than these. The engine then enters adaptive lock with ``Nth = Nprev = ENG_NSTART``, sets ``UL = Nth`` and ``LL = -Nth``, saves the channel's taps and loop state into the last-locked memory, and sets the saved flag.
 
 **Adaptive lock.** Each iteration is 50 steps, over which the engine keeps the largest ``|mean|`` (``mvmax``). A mean with ``lck_sat`` set leaves adaptive lock at once. At the end of an iteration:
 
@@ -295,12 +381,12 @@ Engine details
 
 These details follow from the algorithm above and are given for verification.
 
-- A mean from a channel whose ``EN`` bit is 0 is acknowledged and dropped. Clearing ``EN`` resets ``CH_STATE``, ``CH_NTH`` and ``CH_LIMITS``. ``CH_MEAN`` and ``CH_EVENTS`` keep their values until reset.
+- Setting a channel's ``EN`` bit puts it in search at once. A mean from a channel whose ``EN`` bit is 0 is acknowledged and dropped. Clearing ``EN`` resets ``CH_STATE``, ``CH_NTH`` and ``CH_LIMITS``. ``CH_NTH`` is 0 after a cleared ``EN`` bit, and search and boost keep its last values. ``CH_MEAN`` and ``CH_EVENTS`` keep their values until reset.
 - ``ENG_BOOST.STEPS`` = 0 acts as 1.
 - The average is ``avg = sat16(round(1311 sum, 16))``, since it can reach 32,774.
-- The limits are ``UL = min(Nth, 32767)`` and ``LL = -min(Nth, 32768)``.
+- The limits are ``UL = min(Nth, 32767)`` and ``LL = -min(Nth, 32768)`` in adaptive lock. In every other state, and while the channel's ``EN`` bit is 0, they are released (``UL = 32767``, ``LL = -32768``). With ``Nth`` of 32768 or more they are released in adaptive lock too, so the detector acquires there until a narrowing takes ``Nth`` below 32768.
 - A rollback that leaves adaptive lock raises only ``REACQ`` and counts as a return to search, not as a rollback.
-- ``CH_STATE[31:16]`` counts the boost steps in boost and the step within the iteration in adaptive lock. The stability count stays at 50 after lock until the next search. ``CH_MEAN[31:16]`` is also updated by an iteration that ends by leaving.
+- ``CH_STATE[31:16]`` is the number of means taken in boost, or in the current iteration of adaptive lock (0 on entry and after each iteration's end). The stability count stays at 50 after lock until the next search. ``CH_MEAN[31:16]`` is updated when an iteration reaches its 50th step, leaving or not, and a mean with ``lck_sat`` that leaves earlier keeps it.
 - The retune adds ``avg 2^g`` to the centre word as it stands when ``LF_ADJUST`` is acknowledged, and loads it on the second edge after the edge where ``cfg_ack`` rises (A+2 in the loop filter's terms). The engine wins over a host write of ``CH_CENTRE`` in the same cycle.
 - Each channel's save, restore or retune runs in a sequencer of its own while the engine takes the next mean, and a channel's mean waits while its own sequence runs. A save takes about 60 cycles at 4 taps, so four channels finish within about 120 cycles of the 512-cycle step (114 measured).
 - ``IRQ_STATUS.START_FAIL`` of a channel is set at the clock edge that ends the cycle in which the engine writes that channel's step back after a rollback that leaves the start-failure flag set, one cycle before the same rollback's ``ROLLBACK`` bit. A rollback that leaves adaptive lock (flag already set at ``ENG_NSTART``) raises ``REACQ`` and no ``START_FAIL``. The write-back's sample of the channel's ``EN`` bit decides both bits: a channel whose ``EN`` is 0 at write-back raises neither, since its state is cleared instead. Only a rewrite of ``ENG_NSTART`` while a channel's flag is set can bring a rollback with ``Nth`` different from ``ENG_NSTART`` that keeps the flag set; that rollback raises ``START_FAIL`` again although the flag does not change. The bit says nothing of the flag's later clearing by a narrowing or saving iteration, a return to search, a cleared ``EN`` bit or reset.
@@ -309,7 +395,7 @@ These details follow from the algorithm above and are given for verification.
 AHB-Lite slave and clock-domain bridge
 ======================================
 
-The slave is 32 bits wide on ``hclk`` (250 MHz, asynchronous to ``clk``) and decodes ``haddr[15:0]``. Only word accesses (``hsize`` = 2, ``haddr[1:0]`` = 0) are served. IDLE and BUSY transfers get a zero-wait OKAY. Each NONSEQ or SEQ transfer is one access, ``hburst`` and ``hprot`` are ignored, and the slave holds ``hreadyout`` low until the access completes. ERROR is the usual two-cycle response.
+The slave is 32 bits wide on ``hclk`` (250 MHz, asynchronous to ``clk``) and decodes ``haddr[15:0]``. Only word accesses (``hsize`` = 2, ``haddr[1:0]`` = 0) are served. A NONSEQ or SEQ transfer of another size or alignment gets ERROR and performs nothing. IDLE and BUSY transfers get a zero-wait OKAY. Each NONSEQ or SEQ transfer is one access, ``hburst`` and ``hprot`` are ignored, and the slave holds ``hreadyout`` low until the access completes. ERROR is the usual two-cycle response.
 
 Accesses cross to ``clk`` through a four-phase request and acknowledge bridge with two-flop synchronizers, one access at a time. The bus side holds the address, direction and write data stable while its request is high, and the core side holds the read data and the error flag stable while its acknowledge is high.
 
