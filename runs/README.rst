@@ -1123,3 +1123,51 @@ Every run of the layout flow that decided something has a row here, and the rows
      - partition 31,493 (30,949 without spares), top 20,132 (19,418 without spares)
      - byte for byte release 1.4's partition and run 91's top; SIGNOFF PASS at both levels and every project check passes; ``hclk`` +4.5 ps at SS; signed off
      - :doc:`013-top-port-budgets-after-1.4`
+   * - 93
+     - partition, detector rings by ``|z|^2`` only
+     - working tree on af00898
+     - GDS
+     - +19.2
+     - 0
+     - +6.2 at FF
+     - 0
+     - 0
+     - partition 28,648
+     - utilization 48.5% against 52%; at 1024-QAM the engine still locked before the loop pulled in (model); not taken
+     - :doc:`014-release-1.5-carrier-recovery`
+   * - 94
+     - partition, two-mode detector and ``cfg_rdata`` reset
+     - b40b59f
+     - GDS; project checks; sign-off ``slack`` and ``electrical``, then a whole sign-off run with ``--record``
+     - +0.8
+     - 0
+     - +6.9 at FF
+     - 0
+     - 0
+     - partition 31,834 (31,290)
+     - utilization 51.2% (50.5% without spares); sign-off slack +7.3 / +6.7 ps; port budgets least 5.4 ps (``smp_i0``)
+     - :doc:`014-release-1.5-carrier-recovery`
+   * - 95
+     - top on run 94, ``clk`` aimed 3.0 / 1.2 ps late on global routes
+     - b40b59f
+     - stopped in recover
+     - not taken
+     - not taken
+     - not taken
+     - 0
+     - not taken
+     - not taken
+     - routed ``clk`` 2.7 ps (SS) and 3.4 ps (FF) early with no flavour step to slow it
+     - :doc:`014-release-1.5-carrier-recovery`
+   * - 96
+     - top on run 94, ``clk`` aimed 6.5 / 3.4 ps late on global routes
+     - 3bef6e9
+     - GDS; project checks; sign-off ``slack`` and ``electrical``, then a whole sign-off run with ``--record``
+     - +8.7
+     - 0
+     - +7.7 at FF
+     - 0
+     - 0
+     - top 20,052 (19,338)
+     - routed ``clk`` +1.5 / -1.8 ps from release 1.3's; sign-off slack +15.8 / +7.6 ps; flat +7.4 / +6.9 ps; port budgets least 8.1 ps (``sym_q``)
+     - :doc:`014-release-1.5-carrier-recovery`
