@@ -145,3 +145,19 @@ Commits
 =======
 
 Runs 93 to 97 were first made on commits of a history that did not reach the main line. The commits named here and in the run table are the main line's commits that hold the same files that each run reads. On a new machine, from an empty ``build/``, the flow rebuilt runs 94 and 96 at cf47e4f, whose flow, RTL and constraints are those of 3bef6e9, byte for byte: the partition's netlist and GDS and the top's netlist and GDS have the hashes of ``runs/release-1.5/manifest.txt``.
+
+Release
+=======
+
+``make release`` on a clean checkout of candidate ef65c4a beside the locked limits, with an empty ``build/``, rebuilt runs 94 and 96 byte for byte (the hand-off manifest equals the one above but for its commit line) and took 46 minutes. Both levels gave SIGNOFF PASS at the release bars, every project check passed and the hand-off set was made (``runs/release-1.5/``):
+
+::
+
+    SIGNOFF PASS creq_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS creq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    CHECK scan-creq_top: PASS handoff netlist build/handoff/creq_top/creq_top.v build/handoff/creq_chan/creq_chan.v, ...
+    CHECK partition-bench: PASS
+    CHECK dropin: FAIL 13 differences from release 1.3
+
+The drop-in check finds the top's abstract and bumps equal to release 1.3's and its ``clk`` within 1.8 ps. The differences are ``hclk`` at the top (+13.1, +9.3 and +7.2 ps at SS, TT and FF, against +4.5, +3.7 and +2.9 on release 1.4.1), the partition's ``clk`` (-18.8, -15.0 and -12.4 ps) and 226 moved pin shapes of the partition, which the top takes up inside the block. The ``hclk`` tree was not trimmed, as on earlier releases, so release 1.5 is not a drop-in for ``hclk``. CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed on the candidate in 12 min 21 s, with the release run going on the same machine.
+

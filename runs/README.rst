@@ -1171,3 +1171,15 @@ Every run of the layout flow that decided something has a row here, and the rows
      - top 20,052 (19,338)
      - routed ``clk`` +1.5 / -1.8 ps from release 1.3's; sign-off slack +15.8 / +7.6 ps; flat +7.4 / +6.9 ps; port budgets least 8.1 ps (``sym_q``)
      - :doc:`014-release-1.5-carrier-recovery`
+   * - 97
+     - release 1.5's candidate: runs 94 and 96 with both levels' figures renewed in ``runs/signoff.csv``
+     - ef65c4a
+     - GDS; whole sign-off runs of ``make release`` at the release bars; project checks; hand-off set
+     - +7.3 (partition), +15.8 (top)
+     - 0
+     - +6.7 and +7.6 at FF
+     - 0
+     - 0
+     - partition 31,834 (31,290 without spares), top 20,052 (19,338 without spares)
+     - byte for byte runs 94 and 96; SIGNOFF PASS at both levels and every project check passes; ``hclk`` +13.1 ps at SS; signed off
+     - :doc:`014-release-1.5-carrier-recovery`

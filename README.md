@@ -8,9 +8,9 @@ The routed top `creq_top` of release 1.5, top flow run 96 (172.8 by 364.0 um cor
 
 ## Status
 
-Signed off: releases 1.0, 1.1, 1.2.1, 1.3 and 1.4.1. Not signed off: releases 1.2 and 1.4. This commit is release 1.5's candidate; until its release run has passed, release 1.4.1 is the release to integrate. The table of releases below names each one's commits.
+Signed off: releases 1.0, 1.1, 1.2.1, 1.3, 1.4.1 and 1.5. Not signed off: releases 1.2 and 1.4. Release 1.5 is the release to integrate. The table of releases below names each one's commits.
 
-**Release 1.5** mends two faults of release 1.4.1's RTL (run record `runs/014-release-1.5-carrier-recovery.rst`). The phase detector took each symbol's constant from the slicer's decision, so once a turned constellation was decided wrong it had stable zeros off the carrier, and the engine declared lock there (16-QAM from 0.45 rad settled at -0.044 rad, 0.49 rad off the carrier, with 26% of symbols right; 1024-QAM from 0.12 rad never moved). It now acquires by the symbols' magnitude while the engine's limits are released and takes the decided point only in adaptive lock (specification, *Fourth-power phase detector*). `cfg_rdata` now has the partition's reset. Both levels are laid out again from that RTL with the same floorplan; the top's clock estimate on global routes is aimed 6.5 and 3.4 ps late (SS, FF). The figures below come from partition flow run 94 (commit b40b59f) and top flow run 96 (commit 3bef6e9), which the flow rebuilt byte for byte at cf47e4f from an empty `build/`, their project checks, and whole sign-off runs of both levels with `--record` (`runs/signoff.csv`): the partition's gave SIGNOFF PASS, and the top's passed every check but `gatesim`, whose netlist runs read the bench while it was being written and which passed alone on the final bench (run record 014). Whether release 1.5 is signed off is decided by the release run of this candidate, `make release` from a clean checkout beside the locked limits with an empty `build/`, which the table of releases records. The top's pins, outline and bumps are release 1.3's and its `clk` arrives within 1.8 ps, but `hclk` arrives 13.1, 9.3 and 7.2 ps later (SS, TT, FF), so it is not a drop-in for `hclk`. Release 1.5 needs no ECO or metal-change script: both layouts come from the flow.
+**Release 1.5** mends two faults of release 1.4.1's RTL (run record `runs/014-release-1.5-carrier-recovery.rst`). The phase detector took each symbol's constant from the slicer's decision, so once a turned constellation was decided wrong it had stable zeros off the carrier, and the engine declared lock there (16-QAM from 0.45 rad settled at -0.044 rad, 0.49 rad off the carrier, with 26% of symbols right; 1024-QAM from 0.12 rad never moved). It now acquires by the symbols' magnitude while the engine's limits are released and takes the decided point only in adaptive lock (specification, *Fourth-power phase detector*). `cfg_rdata` now has the partition's reset. Both levels are laid out again from that RTL with the same floorplan; the top's clock estimate on global routes is aimed 6.5 and 3.4 ps late (SS, FF). The figures below come from partition flow run 94 (commit b40b59f) and top flow run 96 (commit 3bef6e9), which the flow rebuilt byte for byte at cf47e4f from an empty `build/`, their project checks, and whole sign-off runs of both levels with `--record` (`runs/signoff.csv`): the partition's gave SIGNOFF PASS, and the top's passed every check but `gatesim`, whose netlist runs read the bench while it was being written and which passed alone on the final bench (run record 014). The release run of candidate ef65c4a, `make release` from a clean checkout beside the locked limits with an empty `build/` (`runs/release-1.5/`, 46 minutes), rebuilt both layouts byte for byte (the hand-off manifest equals that of runs 94 and 96); both levels give SIGNOFF PASS at the release bars and every project check passes, so release 1.5 is signed off. The top's pins, outline and bumps are release 1.3's and its `clk` arrives within 1.8 ps, but `hclk` arrives 13.1, 9.3 and 7.2 ps later (SS, TT, FF), so it is not a drop-in for `hclk`. Release 1.5 needs no ECO or metal-change script: both layouts come from the flow.
 
 Closed:
 
@@ -63,7 +63,7 @@ Tags are not carried with the main line, so each release is named here by its co
 | 1.3 | b2e484d | 2988aff | yes | `runs/release-1.3/` |
 | 1.4 | 20d203a | 23553b2 | no: the top's side of `sym_i` 0.1 ps over its port budget, and the top's `record` check on its lower power | `runs/release-1.4/` |
 | 1.4.1 | fef6ffc | 25c96be | yes | `runs/release-1.4.1/` |
-| 1.5 | this commit | not yet made | release run not yet made | `runs/release-1.5/` |
+| 1.5 | ef65c4a | this commit's | yes | `runs/release-1.5/` |
 
 ## Layout of the repository
 
