@@ -28,7 +28,7 @@ Open:
 - The partition's leakage is 0.415 mW against 25% below release 1.2.1's 0.467 mW, a project row in `signoff/pending`: its memories leak 0.387 mW of it (DR-38); the cells' own leakage is 28.5 uW.
 - The top is not sized after routing, hold buffers are neither taken out nor made smaller beyond what sizing's guard allows in the partition, and the clock tree's buffers are resized only by the arrival and trunk trims.
 - The budget view's allowance for the inputs (36 ps) rests on the trunk's spread measured on two layouts; no check measures it on each run (run record 013).
-- Of the eight survivors of an earlier second mutant draw (seed 1), two have no test: the LMS walk's end (`lms.sv` line 104) and the bus reset synchronizer's `meta`. The five survivors of the sign-off's draws (partition 12, 97, 98 and 105, top 23) are those of earlier releases and stand with the reasons of run record 006.
+- Of the eight survivors of an earlier second mutant draw (seed 1), two have no test: the LMS walk's end (`lms.sv` line 104) and the bus reset synchronizer's `meta`. A bench trial on release 1.5's RTL, not kept, adapted every channel at `MU.SHIFT` 1 from the first pair after `rst_n`, twice, after two different histories: the taps came out equal with the walk ended after 56 words and after 32 words with nonzero data, so the history words that the walk writes are overwritten by traffic before any tap update reads them, and a channel's shorter walk is hidden at the top behind the other channels' `READY`; only the partition's own pins can show that mutant, by the cycle of the first `cfg_ack` after reset, which no test checks yet. The five survivors of the sign-off's draws (partition 12, 97, 98 and 105, top 23) are those of earlier releases and stand with the reasons of run record 006.
 
 | target | specification | measured | where |
 |---|---|---|---|
