@@ -146,11 +146,39 @@ def detector_thresholds(order):
     return (corner + neighbour) // 2, (neighbour + lower) // 2
 
 
-def ring(magnitude, order):
-    upper, lower = DETECTOR_THRESHOLDS[effective_order(order)]
-    if magnitude >= upper:
+# mean |d|^2 of the square constellation, 2 (4^b - 1) / 3 spacings squared
+def mean_power(order):
+    b = effective_order(order)
+    spacing = 1 << (10 - b)
+    return 2 * ((1 << 2 * b) - 1) * spacing * spacing // 3
+
+
+# the thresholds as ratios to the mean power at scale 2^-6
+def detector_ratios(order):
+    return tuple(math.floor(Fraction(64 * threshold, mean_power(order)) + Fraction(1, 2))
+                 for threshold in detector_thresholds(order))
+
+
+# the power estimate holds |z|^2 >> 9 at scale 2^-12 and starts at 1024-QAM's mean power
+POWER_SHIFT = 12
+POWER_START = mean_power(5) >> 9
+
+
+def power_update(power_sum, magnitude):
+    return power_sum + (magnitude >> 9) - (power_sum >> POWER_SHIFT)
+
+
+def ring_limits(order, power=POWER_START):
+    return tuple(((power >> 2) * ratio) >> 4 for ratio in DETECTOR_RATIOS[effective_order(order)])
+
+
+def ring(magnitude, order, power=POWER_START):
+    if effective_order(order) == 1:
         return CORNER
-    if magnitude >= lower:
+    upper, lower = ring_limits(order, power)
+    if magnitude >> 9 >= upper:
+        return CORNER
+    if magnitude >> 9 >= lower:
         return NEIGHBOUR
     return INNER
 
@@ -186,24 +214,29 @@ def detector_constants(order):
     return constants
 
 
-# corners are 4 of 4^b points, so in acquisition their error is scaled by 4^b / 16, which
-# gives the loop the same gain from 16-QAM up
+# corners are 4 of 4^b points, so in acquisition their error is scaled by 4^b / 16 from
+# 64-QAM up, which gives them a quarter of the mean slope, and by 3 at 16-QAM, where they
+# give three quarters as in engaged mode
 def corner_shift(order):
     return max(0, 2 * effective_order(order) - 4)
 
 
-DETECTOR_THRESHOLDS = {b: detector_thresholds(b) for b in range(1, 6)}
+def corner_factor(order):
+    return 3 if effective_order(order) == 2 else 1
+
+
+DETECTOR_RATIOS = {b: detector_ratios(b) for b in range(1, 6)}
 DETECTOR_TABLE = {b: detector_constants(b) for b in range(1, 6)}
 
 
-def detector_select(kind, magnitude, order, engaged):
+def detector_select(kind, magnitude, order, engaged, power=POWER_START):
     b = effective_order(order)
     table = DETECTOR_TABLE[b]
     if engaged:
         return table[kind] + (0,) if kind != INNER else (0, 0, 0)
-    outer = ring(magnitude, b)
+    outer = ring(magnitude, b, power)
     if outer == CORNER:
-        return table[CORNER][0], 0, corner_shift(b)
+        return corner_factor(b) * table[CORNER][0], 0, corner_shift(b)
     if outer == NEIGHBOUR:
         return table[FAMILY1][0], 0, 0
     return 0, 0, 0
@@ -221,9 +254,9 @@ def detector_output(product, shift):
     return sat(rnd(product, 20) << shift, 16)
 
 
-def phase_error(zi, zq, order, engaged=False):
+def phase_error(zi, zq, order, engaged=False, power=POWER_START):
     kind = point_class(decide(zi, order)[0], decide(zq, order)[0], order)
-    dr, di, shift = detector_select(kind, zi * zi + zq * zq, order, engaged)
+    dr, di, shift = detector_select(kind, zi * zi + zq * zq, order, engaged, power)
     ti, tq = fourth_terms(*square_terms(zi, zq))
     return detector_output(ti * di + tq * dr, shift)
 
@@ -260,6 +293,8 @@ class Channel:
 
         self.sample = [None] * LATENCY
         self.detector = [None] * len(DETECTOR_STAGES)
+        self.power_sum = POWER_START << POWER_SHIFT
+        self.ring_power = POWER_START
         self.gradient = [None] * (len(GRADIENT_STAGES) - 1)
         self.round_robin = 0
 
@@ -479,7 +514,7 @@ class Channel:
 
     def fourth_power(self, stage, engaged=False):
         si, sq, kind, magnitude, order = stage[5:]
-        return fourth_terms(si, sq) + detector_select(kind, magnitude, order, engaged)
+        return fourth_terms(si, sq) + detector_select(kind, magnitude, order, engaged, self.ring_power)
 
     def products(self, stage):
         ti, tq, dr, di, shift = stage
@@ -575,7 +610,11 @@ class Channel:
             "products": self.products,
             "phase error": self.phase_error,
         }
+        # the rings of a symbol take the power of the symbols ahead of it
+        self.ring_power = self.power_sum >> POWER_SHIFT
         new_detector = self.shift(self.detector, DETECTOR_STAGES, self.sample[SYMBOL_STAGE], detector_work)
+        if self.detector[0] is not None:
+            self.power_sum = power_update(self.power_sum, self.detector[0][8])
 
         captured = None
         if accept:

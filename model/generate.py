@@ -63,7 +63,7 @@ CASES = [
          seed=1),
     Case("orders", 4000, [
         Link(order=1, loop=True, gain=11, offset=1 / 2600, phase=0.3, snr=30),
-        Link(order=2, loop=True, gain=16, offset=-1 / 3000, phase=-0.2, snr=32, agc=0.9),
+        Link(order=2, loop=True, gain=14, offset=-1 / 3000, phase=-0.2, snr=32, agc=0.9),
         Link(order=3, loop=True, adapt=True, mu=7, gain=14, main_tap=2,
              echoes=((-24, 60), (-22, -120)), offset=3e-6, snr=38, valid=0.75),
         Link(order=4, loop=True, adapt=True, mu=7, gain=14, main_tap=2,

@@ -9,6 +9,7 @@ ADAPTIVE = 3
 
 STABLE_STEPS = 50
 STABLE_RANGE = 100
+AVERAGE_STEPS = 25
 ITERATION_STEPS = 50
 HISTORY_WORDS = 64
 SAVED_WORDS = 32
@@ -191,7 +192,7 @@ class LockEngine:
             return
 
         # initial lock
-        average = sat(rnd(1311 * sum(state.window), 16), 16)
+        average = rnd(2621 * sum(state.window[-AVERAGE_STEPS:]), 16)
         gain = min(16, (self.channels[c].read(LOOP) >> 8) & 31)
         self.channels[c].write(LF_ADJUST, (average << 16) & MASK32)
         self.retunes[c] = (0, sat(self.centre[c] + (average << gain), 32))

@@ -37,6 +37,10 @@ SPEC_THRESHOLDS = {
     5: (1906688, 1787904),
 }
 
+SPEC_RATIOS = {1: (0, 0), 2: (90, 38), 3: (131, 101), 4: (159, 139), 5: (175, 164)}
+SPEC_POWER_START = 1364
+SPEC_CORNER_FACTORS = {1: 1, 2: 3, 3: 1, 4: 1, 5: 1}
+
 ORDER5 = 5 << 4 | 9 << 8
 
 
@@ -121,21 +125,59 @@ def rotated(point, angle):
 
 def test_ring_thresholds_match_specification():
     for order, expected in SPEC_THRESHOLDS.items():
-        assert model.DETECTOR_THRESHOLDS[order] == expected, order
+        assert model.detector_thresholds(order) == expected, order
+    assert model.DETECTOR_RATIOS == SPEC_RATIOS
+    assert model.POWER_START == SPEC_POWER_START
     assert ring(0, 1) == model.CORNER
+    assert ring(0, 1, power=0) == model.CORNER
 
 
-# the partition compares |z|^2 >> 9 with the thresholds
+# at the order's own mean power each limit keeps at least 40% of the gap to the rings on either
+# side, which the partition compares with |z|^2 >> 9
 def test_thresholds_are_midpoints_of_outer_rings():
     for order in range(2, 6):
         rings = sorted({di * di + dq * dq for di, dq in constellation(order)}, reverse=True)
         counts = [sum(di * di + dq * dq == r for di, dq in constellation(order)) for r in rings[:2]]
-        upper, lower = model.DETECTOR_THRESHOLDS[order]
         assert counts == [4, 8]
-        assert (upper, lower) == ((rings[0] + rings[1]) // 2, (rings[1] + rings[2]) // 2)
-        assert upper % 512 == 0 and lower % 512 == 0
-        assert [ring(m, order) for m in (upper, upper - 1, lower, lower - 1)] == \
+        midpoints = ((rings[0] + rings[1]) // 2, (rings[1] + rings[2]) // 2)
+        assert model.detector_thresholds(order) == midpoints
+        upper, lower = model.ring_limits(order, model.mean_power(order) >> 9)
+        for limit, outside, inside in ((upper, rings[0], rings[1]), (lower, rings[1], rings[2])):
+            gap = (outside - inside) / 512
+            assert outside / 512 - limit >= 0.4 * gap and limit - inside / 512 >= 0.4 * gap, (order, limit)
+        assert [ring(m << 9, order, model.mean_power(order) >> 9) for m in (upper, upper - 1, lower, lower - 1)] == \
                [model.CORNER, model.NEIGHBOUR, model.NEIGHBOUR, model.INNER]
+
+
+# the limits follow the power, so a constellation scaled by any gain keeps its rings
+@pytest.mark.parametrize("order", [2, 3, 4, 5])
+def test_rings_follow_the_gain(order):
+    points = constellation(order)
+    for gain in (0.80, 0.96, 0.98, 1.0, 1.02, 1.04, 1.10):
+        scaled = [(math.floor(gain * di + 0.5), math.floor(gain * dq + 0.5)) for di, dq in points]
+        power = sum(zi * zi + zq * zq for zi, zq in scaled) // len(scaled) >> 9
+        for (di, dq), (zi, zq) in zip(points, scaled):
+            assert ring(zi * zi + zq * zq, order, power) == ring(di * di + dq * dq, order), (gain, di, dq)
+
+
+def test_wrong_power_moves_the_rings():
+    assert ring(992 * 992 * 2, 5, power=1364) == model.CORNER
+    assert ring(992 * 992 * 2, 5, power=1420) == model.NEIGHBOUR
+    assert ring(992 * 992 + 928 * 928, 5, power=1300) == model.CORNER
+
+
+# the estimate follows the power of valid symbols only, over about 4096 of them
+def test_power_estimate_follows_symbols():
+    channel = running_channel(CTRL_ENABLE | ORDER5)
+    assert channel.power_sum == SPEC_POWER_START << 12
+    for _ in range(40):
+        channel.step()
+    assert channel.power_sum == SPEC_POWER_START << 12
+    xi, xq = 400, 300
+    magnitude = (4 * (xi * xi + xq * xq)) >> 9
+    for _ in range(4096 * 8):
+        channel.step(1, 0, 0, xi, xq)
+    assert abs((channel.power_sum >> 12) - magnitude) <= 1
 
 
 @pytest.mark.parametrize("order", [2, 3, 4, 5])
@@ -179,7 +221,7 @@ def test_rotated_outer_point_engaged(point, angle, order):
     assert abs(phase_error(zi, zq, order, engaged=True) - 4096 * measured) <= 2
 
 
-# released limits: corners scaled by 4^b / 16
+# released limits: corners scaled by 4^b / 16, and by 3 at 16-QAM
 @pytest.mark.parametrize("point, angle, order", [
     ((992, 992), 0.01, 5),
     ((-992, -992), -0.01, 5),
@@ -192,7 +234,7 @@ def test_rotated_outer_point_engaged(point, angle, order):
 def test_rotated_corner(point, angle, order):
     zi, zq = rotated(point, angle)
     measured = cmath.phase(complex(zi, zq)) - cmath.phase(complex(*point))
-    scale = 1 << SPEC_CORNER_SHIFTS[order]
+    scale = SPEC_CORNER_FACTORS[order] << SPEC_CORNER_SHIFTS[order]
     assert abs(phase_error(zi, zq, order) - 4096 * scale * measured) <= 2 * scale
 
 
@@ -220,7 +262,8 @@ def test_rotated_neighbour_pair(point, order):
 
 
 # with released limits the mean over the whole constellation has one stable zero per quarter
-# turn, on the carrier, and the corners give the same slope from 16-QAM up
+# turn, on the carrier, and the corners give a quarter of the slope from 64-QAM up and three
+# quarters at 16-QAM
 @pytest.mark.parametrize("order", [1, 2, 3, 4, 5])
 def test_mean_error_has_one_zero_per_quarter_turn(order):
     points = constellation(order)
@@ -232,7 +275,7 @@ def test_mean_error_has_one_zero_per_quarter_turn(order):
     for di, dq in points:
         if ring(di * di + dq * dq, order) == model.CORNER:
             corners += phase_error(*rotated((di, dq), 0.03), order)
-    share = 1 if order == 1 else 1 / 4
+    share = {1: 1, 2: 3 / 4}.get(order, 1 / 4)
     assert corners / len(points) == pytest.approx(1024 * share * math.sin(0.12), rel=0.03)
 
 
@@ -594,7 +637,7 @@ def test_engine_sequence():
     for step in range(51):
         engine.take(0, 20 + step % 3, 0)
     assert engine.state[0].mode == BOOST
-    average = model.rnd(1311 * sum(20 + step % 3 for step in range(1, 51)), 16)
+    average = model.rnd(2621 * sum(20 + step % 3 for step in range(26, 51)), 16)
     boosts = [engine.outputs(0)[1]]
     centres = [engine.centre[0]]
     for _ in range(4):
@@ -623,20 +666,33 @@ def test_engine_sequence():
     assert engine.state[0].mode == SEARCH and engine.irq_status & 1 << 4
 
 
-def test_lock_average_saturates():
+# the retune takes the last 25 of the 50 stable means, so a pull-in in the first half of the
+# window does not reach the centre word
+def test_lock_average_takes_the_last_25_means():
+    channels = [FakeChannel() for _ in range(4)]
+    engine = LockEngine(channels)
+    engine.write(0x000, 1)
+    for _ in range(26):
+        engine.take(0, 90, 0)
+    for _ in range(25):
+        engine.take(0, 40, 0)
+    assert (model.LF_ADJUST, 40 << 16) in channels[0].writes
+    engine.clock()
+    engine.clock()
+    assert engine.centre[0] == 40 << 12
+
+
+def test_lock_average_of_extreme_means():
     channels = [FakeChannel() for _ in range(4)]
     engine = LockEngine(channels)
     engine.write(0x000, 1)
     for _ in range(51):
         engine.take(0, 32767, 0)
-    assert (model.LF_ADJUST, 32767 << 16) in channels[0].writes
-    engine.clock()
-    engine.clock()
-    assert engine.centre[0] == 32767 << 12
+    assert (model.LF_ADJUST, 32762 << 16) in channels[0].writes
 
 
 def test_engine_locks_on_carrier_offset():
-    link = replace(generate.CASES[1].links[1], gain=15, offset=-1 / 3000, phase=-0.05)
+    link = replace(generate.CASES[1].links[1], gain=13, offset=-1 / 3000, phase=-0.05)
     valid, pairs, symbols, _ = generate.stimulus(link, 29000, random.Random(4))
     top = Top()
     top.walk()

@@ -236,6 +236,7 @@ module creq_chan #(
 
   phase_det u_phase_det (
     .clk     (datapath_clk),
+    .rst_n   (reset_n),
     .valid   (valid[6]),
     .engaged (engaged),
     .z_i     (z_i),

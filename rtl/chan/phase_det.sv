@@ -1,5 +1,6 @@
 module phase_det (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic               valid,
   input  logic               engaged,
   input  logic signed [11:0] z_i,
@@ -12,6 +13,7 @@ module phase_det (
   localparam logic [1:0] INNER = 2'd0;
   localparam logic [1:0] CORNER = 2'd1;
   localparam logic [1:0] FAMILY_2 = 2'd3;
+  localparam logic [14:0] POWER_START = 15'd1364;
 
   logic signed [23:0] power_i;
   logic signed [23:0] power_q;
@@ -26,9 +28,14 @@ module phase_det (
   logic signed [37:0] fourth_q;
   logic signed [23:0] t_i;
   logic signed [23:0] t_q;
-  logic [14:0]        upper;
-  logic [14:0]        lower;
+  logic [26:0]        power_sum;
+  logic [14:0]        power;
+  logic [7:0]         upper_ratio;
+  logic [7:0]         lower_ratio;
+  logic [15:0]        upper;
+  logic [15:0]        lower;
   logic signed [16:0] corner_r;
+  logic signed [16:0] corner_acquire;
   logic signed [16:0] family_r;
   logic signed [16:0] family_i;
   logic [1:0]         corner_shift;
@@ -54,8 +61,7 @@ module phase_det (
   assign square_i = 25'(power_i) - 25'(power_q);
   assign square_q = 25'(z_i * z_q) <<< 1;
 
-  // the ring thresholds are multiples of 512 at every order, so the low nine bits of |z|^2
-  // never change a ring and are not kept
+  // the low nine bits of |z|^2 are below the thresholds' resolution and are not kept
   assign magnitude_next = 15'((24'(power_i) + 24'(power_q)) >> 9);
 
   always_ff @(posedge clk) begin
@@ -74,46 +80,60 @@ module phase_det (
     t_q <= 24'((fourth_q + 38'sd2048) >>> 12);
   end
 
-  // rings on |z|^2 / 512, constants at scale 2^-16 and the corner scale 4^(b-2) as a
-  // shift of 2 corner_shift
+  // symbol power, |z|^2 / 512 averaged over about 4096 symbols
+  always_ff @(posedge clk)
+    if (!rst_n)
+      power_sum <= {POWER_START, 12'd0};
+    else if (valid_1)
+      power_sum <= power_sum + 27'(magnitude) - 27'(power_sum[26:12]);
+
+  assign power = power_sum[26:12];
+
+  // ring thresholds as ratios to the mean power at scale 2^-6, constants at scale 2^-16
+  // and the corner scale 4^(b-2) as a shift of 2 corner_shift
   always_comb begin
     case (level)
       3'd1: begin
-        upper = 15'd0;
-        lower = 15'd0;
+        upper_ratio = 8'd0;
+        lower_ratio = 8'd0;
         corner_r = -17'sd65536;
+        corner_acquire = -17'sd65536;
         family_r = -17'sd65536;
         family_i = 17'sd0;
         corner_shift = 2'd0;
       end
       3'd2: begin
-        upper = 15'd1792;
-        lower = 15'd768;
+        upper_ratio = 8'd90;
+        lower_ratio = 8'd38;
         corner_r = -17'sd12945;
+        corner_acquire = -17'sd38835;
         family_r = 17'sd11744;
         family_i = -17'sd40265;
         corner_shift = 2'd0;
       end
       3'd3: begin
-        upper = 15'd2752;
-        lower = 15'd2112;
+        upper_ratio = 8'd131;
+        lower_ratio = 8'd101;
         corner_r = -17'sd6988;
+        corner_acquire = -17'sd6988;
         family_r = -17'sd9677;
         family_i = -17'sd7520;
         corner_shift = 2'd1;
       end
       3'd4: begin
-        upper = 15'd3376;
-        lower = 15'd2960;
+        upper_ratio = 8'd159;
+        lower_ratio = 8'd139;
         corner_r = -17'sd5302;
+        corner_acquire = -17'sd5302;
         family_r = -17'sd6637;
         family_i = -17'sd1946;
         corner_shift = 2'd2;
       end
       default: begin
-        upper = 15'd3724;
-        lower = 15'd3492;
+        upper_ratio = 8'd175;
+        lower_ratio = 8'd164;
         corner_r = -17'sd4651;
+        corner_acquire = -17'sd4651;
         family_r = -17'sd5244;
         family_i = -17'sd703;
         corner_shift = 2'd3;
@@ -121,13 +141,21 @@ module phase_det (
     endcase
   end
 
+  assign upper = 16'((20'(power[14:2]) * 20'(upper_ratio)) >> 4);
+  assign lower = 16'((20'(power[14:2]) * 20'(lower_ratio)) >> 4);
+
   // engaged limits take the decided point's complex constant, released ones the ring's
   // real constant
-  assign corner = engaged ? point == CORNER : magnitude >= upper;
-  assign selected = engaged ? point != INNER : magnitude >= lower;
+  assign corner = engaged ? point == CORNER : 16'(magnitude) >= upper;
+  assign selected = engaged ? point != INNER : 16'(magnitude) >= lower;
 
   always_ff @(posedge clk) begin
-    select_r <= corner ? corner_r : family_r;
+    if (!corner)
+      select_r <= family_r;
+    else if (engaged)
+      select_r <= corner_r;
+    else
+      select_r <= corner_acquire;
     if (!engaged || corner)
       select_i <= 17'sd0;
     else if (point == FAMILY_2)

@@ -44,7 +44,7 @@ module lock_engine #(
   // stability rule and iteration length of the reference algorithm
   localparam logic signed [16:0] STABLE_SPAN = 17'sd100;
   localparam logic [7:0] STABLE_STEPS = 8'd50;
-  localparam logic [5:0] SUM_DEPTH = 6'd50;
+  localparam logic [5:0] SUM_DEPTH = 6'd25;
   localparam logic [7:0] ITERATION_STEPS = 8'd50;
 
   localparam logic [1:0] KIND_SAVE = 2'd0;
@@ -76,7 +76,7 @@ module lock_engine #(
     DECIDE,
     AVERAGE_SUM,
     AVERAGE_ROUND,
-    AVERAGE_CLAMP,
+    AVERAGE_LOAD,
     WRITEBACK
   } state_t;
 
@@ -262,9 +262,9 @@ module lock_engine #(
           state <= AVERAGE_ROUND;
         end
         AVERAGE_ROUND: begin
-          state <= AVERAGE_CLAMP;
+          state <= AVERAGE_LOAD;
         end
-        AVERAGE_CLAMP: begin
+        AVERAGE_LOAD: begin
           state <= WRITEBACK;
           job_start <= 1'b1;
         end
@@ -313,17 +313,17 @@ module lock_engine #(
     end
   end
 
-  // initial-lock average, avg = round(1311 sum, 16)
+  // initial-lock average of the last 25 means, avg = round(2621 sum, 16)
   always_ff @(posedge work_clk) begin
     if (state == AVERAGE_SUM) begin
-      product_high <= (35'(work.sum) <<< 10) + (35'(work.sum) <<< 8) + (35'(work.sum) <<< 4);
-      product_low <= (35'(work.sum) <<< 3) + (35'(work.sum) <<< 2) + (35'(work.sum) <<< 1) + 35'(work.sum);
+      product_high <= (35'(work.sum) <<< 11) + (35'(work.sum) <<< 9) + (35'(work.sum) <<< 5);
+      product_low <= (35'(work.sum) <<< 4) + (35'(work.sum) <<< 3) + (35'(work.sum) <<< 2) + 35'(work.sum);
     end
     if (state == AVERAGE_ROUND) begin
       avg_round <= 19'((product_high + product_low + 35'sd32768) >>> 16);
     end
-    if (state == AVERAGE_CLAMP) begin
-      avg <= (avg_round > 19'sd32767) ? 16'sh7FFF : (avg_round < -19'sd32768) ? 16'sh8000 : avg_round[15:0];
+    if (state == AVERAGE_LOAD) begin
+      avg <= avg_round[15:0];
     end
   end
 
@@ -421,7 +421,7 @@ module lock_engine #(
             end
           endcase
         end
-        AVERAGE_CLAMP: begin
+        AVERAGE_LOAD: begin
           work.state <= BOOST;
           work.steps <= 8'd0;
         end
