@@ -47,13 +47,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=orders +then=search_window",
+      "+test=orders +then=search_window,level_1024",
       "+test=lock",
       "+test=regs +then=lock_offset",
-      "+test=boot +then=pull_in",
-      "+test=disable +then=lock_1024",
+      "+test=boot +then=pull_in,offset_16",
+      "+test=disable +then=lock_1024,churn_1024",
       "+test=rst_core",
-      "+test=rst_bus +then=nstart_rewrite",
+      "+test=rst_bus +then=nstart_rewrite,echo_retune",
       "+test=restore +then=engaged",
       "+test=gain +then=rings",
       "+test=retune +then=old_driver",

@@ -106,6 +106,17 @@ check-partition-bench:
 	$(PARTITION_BENCH_RUN) --log $(CHECKS)/partition_bench/sim.log -- $(SIM) -f models/files.f -f rtl/chan/files.f \
 		$(PARTITION_BENCH)
 
+# bench runs that stand as listed misses, outside the sign-off bench and CI:
+# fast_lms fails until the LMS is held while the engine searches (README, Open)
+TOP_BENCH = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/creq_tb_pkg.sv tb/ahb_master.sv tb/chan_lane.sv \
+	tb/creq_tb.sv -I tb --top creq_tb
+
+.PHONY: bench-misses
+
+bench-misses:
+	$(RUN_CHECK) --name fast-lms --bench --timeout $(CHECK_TIMEOUT) --log $(CHECKS)/misses/fast_lms.log -- \
+		$(SIM) -f models/files.f -f rtl/chan/files.f -f rtl/top/files.f $(TOP_BENCH) +test=fast_lms
+
 # the bench must fail on a copy of the channel registers whose cfg_rdata has no reset
 check-partition-bench-selftest:
 	@mkdir -p $(PARTITION_BENCH_BAD)

@@ -40,9 +40,31 @@ module chan_lane
   int          carrier_jitter = 0;
   real         carrier_scale = 0.92;
 
+  // T-spaced echo of the point before, as a share of a symbol
+  real         carrier_echo = 0.0;
+  longint      echo_i = 0;
+  longint      echo_q = 0;
+
   // constant source, sample 1 only
   int          constant_i = 0;
   int          constant_q = 0;
+
+  // pattern source on sample 1, a prelude and then a cycle from pattern_repeat, which can hand
+  // over to the constant source where the cycle starts
+  logic        pattern_valid [0:15];
+  int          pattern_i [0:15];
+  int          pattern_q [0:15];
+  int          pattern_length = 1;
+  int          pattern_repeat = 0;
+  int          pattern_probe = -1;
+  int          pattern_index = 0;
+  logic        pattern_stop = 1'b0;
+
+  // power estimate of the detector, and p as the probe symbols saw it
+  longint      power_sum = POWER_RESET;
+  longint      probe_least = -1;
+  longint      probe_most = -1;
+  int          probes = 0;
 
   // one table word at every address, for a phase that stays at zero
   logic        flat_table = 1'b0;
@@ -72,6 +94,7 @@ module chan_lane
   logic signed [9:0] ring_x1q [0:RING-1];
   int          ring_di [0:RING-1];
   int          ring_dq [0:RING-1];
+  logic        ring_probe [0:RING-1];
   int          ring_t [0:RING-1];
 
   // reference data path
@@ -110,6 +133,7 @@ module chan_lane
     smp_q1 = '0;
     for (int i = 0; i < RING; i++) begin
       ring_valid[i] = 1'b0;
+      ring_probe[i] = 1'b0;
       ring_t[i] = -1;
     end
     unit_taps();
@@ -163,6 +187,27 @@ module chan_lane
     last_symbol_t = -1;
   endfunction
 
+  function automatic void reset_power();
+    power_sum = POWER_RESET;
+    reset_probes();
+  endfunction
+
+  function automatic void reset_probes();
+    probe_least = -1;
+    probe_most = -1;
+    probes = 0;
+  endfunction
+
+  function automatic void start_pattern(input int length, input int repeat_from, input int probe);
+    pattern_length = length;
+    pattern_repeat = repeat_from;
+    pattern_probe = probe;
+    pattern_index = 0;
+    pattern_stop = 1'b0;
+    reset_probes();
+    source = SRC_PATTERN;
+  endfunction
+
   function automatic void reset_decisions();
     decisions = 0;
     for (int k = 0; k < 4; k++) decided[k] = 0;
@@ -211,6 +256,13 @@ module chan_lane
     return 10'(saturate(value, 10));
   endfunction
 
+  // a point of symbol codes turned by angle, as a sample at carrier_scale
+  function automatic void turn_point(input real point_i, input real point_q, input real angle, output longint xi,
+                                     output longint xq);
+    xi = clip10(longint'($floor(carrier_scale * (point_i * $cos(angle) - point_q * $sin(angle)) / 2.0 + 0.5)));
+    xq = clip10(longint'($floor(carrier_scale * (point_i * $sin(angle) + point_q * $cos(angle)) / 2.0 + 0.5)));
+  endfunction
+
   function automatic int random_index(input int bits);
     logic [31:0] r;
     r = next_random(seed);
@@ -256,7 +308,9 @@ module chan_lane
     logic [31:0] r;
     real angle;
     int slot;
+    logic probe;
     valid = 1'b0;
+    probe = 1'b0;
     x0i = 0;
     x0q = 0;
     x1i = 0;
@@ -294,14 +348,37 @@ module chan_lane
         x1i = constant_i;
         x1q = constant_q;
       end
+      SRC_PATTERN: begin
+        if (pattern_stop && pattern_index == pattern_repeat) begin
+          source = SRC_CONSTANT;
+          valid = 1'b1;
+          x1i = constant_i;
+          x1q = constant_q;
+        end else begin
+          valid = pattern_valid[pattern_index];
+          probe = pattern_index == pattern_probe;
+          x1i = pattern_i[pattern_index];
+          x1q = pattern_q[pattern_index];
+          pattern_index++;
+          if (pattern_index >= pattern_length) pattern_index = pattern_repeat;
+        end
+      end
       SRC_CARRIER: begin
         valid = 1'b1;
         grid_point(di, dq);
         r = next_random(seed);
         angle = 2.0 * 3.14159265358979323846 / 4294967296.0 *
                 (real'(carrier_phase) + real'(int'(r % (2 * carrier_jitter + 1)) - carrier_jitter));
-        x1i = clip10(longint'($floor(carrier_scale * (real'(di) * $cos(angle) - real'(dq) * $sin(angle)) / 2.0 + 0.5)));
-        x1q = clip10(longint'($floor(carrier_scale * (real'(di) * $sin(angle) + real'(dq) * $cos(angle)) / 2.0 + 0.5)));
+        if (carrier_echo == 0.0) begin
+          turn_point(real'(di), real'(dq), angle, x1i, x1q);
+        end else begin
+          turn_point((real'(di) + carrier_echo * real'(echo_i)) / (1.0 + carrier_echo),
+                     (real'(dq) + carrier_echo * real'(echo_q)) / (1.0 + carrier_echo), angle, x1i, x1q);
+          turn_point(real'(di + echo_i) / (2.0 + 2.0 * carrier_echo),
+                     real'(dq + echo_q) / (2.0 + 2.0 * carrier_echo), angle, x0i, x0q);
+        end
+        echo_i = di;
+        echo_q = dq;
         carrier_phase = carrier_phase + 32'(carrier_freq);
       end
       SRC_FILE: begin
@@ -335,6 +412,7 @@ module chan_lane
     endcase
     slot = now % RING;
     ring_valid[slot] = valid;
+    ring_probe[slot] = probe;
     ring_t[slot] = now;
     ring_x0i[slot] = 10'(x0i);
     ring_x0q[slot] = 10'(x0q);
@@ -425,6 +503,18 @@ module chan_lane
                       now, now - latency, zi, zq, seen_i, seen_q, yi, yq, phase));
   endfunction
 
+  // every valid symbol is compared with p and then updates it
+  function automatic void track_power(input logic probe, input longint zi, input longint zq);
+    longint power;
+    power = power_sum >>> 12;
+    if (probe) begin
+      if (probes == 0 || power < probe_least) probe_least = power;
+      if (probes == 0 || power > probe_most) probe_most = power;
+      probes++;
+    end
+    power_sum = power_update(power_sum, zi, zq);
+  endfunction
+
   task automatic check_output(input int now);
     int pair_t;
     int slot;
@@ -442,6 +532,7 @@ module chan_lane
       fault($sformatf("negedge %0d: symbol data %h %h with sym_valid 0", now, sym_i, sym_q));
     if (sym_valid === 1'b1) begin
       if ($isunknown({sym_i, sym_q})) fault($sformatf("negedge %0d: unknown symbol %h %h", now, sym_i, sym_q));
+      else track_power(pair_valid && ring_probe[slot], seen_i, seen_q);
       symbols++;
       if (first_symbol_t < 0) first_symbol_t = now;
       last_symbol_t = now;

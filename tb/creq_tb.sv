@@ -324,6 +324,7 @@ module creq_tb;
     for (int c = 0; c < 4; c++) begin
       `LANE(c, clear_history())
       `LANE(c, unit_taps())
+      `LANE(c, reset_power())
     end
     wait_hclk(4);
     xcheck = 1'b1;
@@ -419,17 +420,16 @@ module creq_tb;
     case (test_name)
       "workload", "orders", "lock", "regs", "boot", "disable", "rst_core", "rst_bus", "restore", "gain", "retune", "limits",
         "start_fail", "old_driver", "nstart_rewrite", "search_window", "pull_in", "lock_offset",
-        "lock_1024", "rings", "engaged": selected = 1'b1;
+        "lock_1024", "rings", "engaged", "level_1024", "fast_lms", "offset_16", "echo_retune",
+        "churn_1024": selected = 1'b1;
       default: fail($sformatf("no run named %s", test_name));
     endcase
   end
 
-  // +then=NAME runs a second test after the first, from a reset, since the
-  // sign-off bench takes at most 12 runs
-  task automatic run_then();
-    string then_name;
-    if (!$value$plusargs("then=%s", then_name)) return;
-    case (then_name)
+  // +then=NAME,NAME,... runs more tests after the first, in order and each from a reset, since
+  // the sign-off bench takes at most 12 runs
+  task automatic run_next(input string name);
+    case (name)
       "start_fail": run_start_fail();
       "old_driver": run_old_driver();
       "nstart_rewrite": run_nstart_rewrite();
@@ -439,8 +439,26 @@ module creq_tb;
       "lock_1024": run_lock_1024();
       "rings": run_rings();
       "engaged": run_engaged();
-      default: fail($sformatf("no run named %s to follow", then_name));
+      "level_1024": run_level_1024();
+      "fast_lms": run_fast_lms();
+      "offset_16": run_offset_16();
+      "echo_retune": run_echo_retune();
+      "churn_1024": run_churn_1024();
+      default: fail($sformatf("no run named %s to follow", name));
     endcase
+  endtask
+
+  task automatic run_then();
+    string names;
+    int first;
+    if (!$value$plusargs("then=%s", names)) return;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        run_next(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
   endtask
 
   initial begin wait (selected); if (test_name == "workload") begin run_workload(); pass(); end end
@@ -464,5 +482,10 @@ module creq_tb;
   initial begin wait (selected); if (test_name == "lock_1024") begin run_lock_1024(); pass(); end end
   initial begin wait (selected); if (test_name == "rings") begin run_rings(); pass(); end end
   initial begin wait (selected); if (test_name == "engaged") begin run_engaged(); pass(); end end
+  initial begin wait (selected); if (test_name == "level_1024") begin run_level_1024(); pass(); end end
+  initial begin wait (selected); if (test_name == "fast_lms") begin run_fast_lms(); pass(); end end
+  initial begin wait (selected); if (test_name == "offset_16") begin run_offset_16(); pass(); end end
+  initial begin wait (selected); if (test_name == "echo_retune") begin run_echo_retune(); pass(); end end
+  initial begin wait (selected); if (test_name == "churn_1024") begin run_churn_1024(); pass(); end end
 
 endmodule

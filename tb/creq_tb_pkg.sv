@@ -5,7 +5,8 @@ package creq_tb_pkg;
   typedef enum int {OKAY_DONE, ERROR_DONE, ABORTED} outcome_t;
 
   // channel source, check and acceptance
-  typedef enum int {SRC_IDLE, SRC_RANDOM, SRC_GRID, SRC_ZERO, SRC_CARRIER, SRC_FILE, SRC_PROBE, SRC_LOOP, SRC_CONSTANT} source_t;
+  typedef enum int {SRC_IDLE, SRC_RANDOM, SRC_GRID, SRC_ZERO, SRC_CARRIER, SRC_FILE, SRC_PROBE, SRC_LOOP, SRC_CONSTANT,
+                    SRC_PATTERN} source_t;
   typedef enum int {CHK_OFF, CHK_MODEL, CHK_FILE, CHK_PROBE, CHK_LOOP, CHK_DECISION} check_t;
   typedef enum int {ACCEPT_ALL, ACCEPT_NONE, ACCEPT_ANY, ACCEPT_DISABLING, ACCEPT_ENABLING} policy_t;
 
@@ -182,16 +183,11 @@ package creq_tb_pkg;
     return qam_level(order, int'(idx));
   endfunction
 
-  // ring thresholds and constants of the detector, orders 1 to 5
-  function automatic longint ring_threshold(input int order, input logic corner);
-    longint corners [1:5] = '{0, 917504, 1409024, 1728512, 1906688};
-    longint neighbours [1:5] = '{0, 393216, 1081344, 1515520, 1787904};
-    return corner ? corners[order] : neighbours[order];
-  endfunction
-
-  function automatic longint corner_constant(input int order);
-    longint values [1:5] = '{-65536, -12945, -6988, -5302, -4651};
-    return values[order];
+  // constants of the detector, orders 1 to 5
+  function automatic longint corner_constant(input int order, input logic acquiring);
+    longint engaged [1:5] = '{-65536, -12945, -6988, -5302, -4651};
+    longint acquisition [1:5] = '{-65536, -38835, -6988, -5302, -4651};
+    return acquiring ? acquisition[order] : engaged[order];
   endfunction
 
   function automatic void neighbour_constant(input int order, output longint real_part, output longint imaginary);
@@ -211,26 +207,65 @@ package creq_tb_pkg;
     tq = round_shift(2 * si * sq, 12);
   endfunction
 
-  // detector output with the limits released, the ring picked by |z|^2
-  function automatic longint acquisition_error(input int order, input longint zi, input longint zq);
-    longint m;
+  // power estimate ps of acquisition, p = ps >>> 12
+  localparam longint POWER_RESET = 1364 * 4096;
+
+  function automatic longint power_update(input longint sum, input longint zi, input longint zq);
+    return sum + ((zi * zi + zq * zq) >>> 9) - (sum >>> 12);
+  endfunction
+
+  // limits of m >>> 9 at power p, from the ratios R1 and R2 at scale 2^-6
+  function automatic longint ring_limit(input int order, input longint power, input logic corner);
+    longint corners [1:5] = '{0, 90, 131, 159, 175};
+    longint neighbours [1:5] = '{0, 38, 101, 139, 164};
+    return ((power >>> 2) * (corner ? corners[order] : neighbours[order])) >>> 4;
+  endfunction
+
+  localparam int RING_NONE = 0;
+  localparam int RING_NEIGHBOUR = 1;
+  localparam int RING_CORNER = 2;
+
+  // ring of a symbol with m >>> 9 = level, compared with p
+  function automatic int ring_of(input int order, input longint power, input longint level);
+    if (order == 1 || level >= ring_limit(order, power, 1'b1)) return RING_CORNER;
+    if (level >= ring_limit(order, power, 1'b0)) return RING_NEIGHBOUR;
+    return RING_NONE;
+  endfunction
+
+  function automatic string ring_name(input int ring);
+    case (ring)
+      RING_CORNER: return "corner";
+      RING_NEIGHBOUR: return "neighbour";
+      default: return "no ring";
+    endcase
+  endfunction
+
+  // detector output with the limits released for a given ring
+  function automatic longint ring_error(input int order, input int ring, input longint zi, input longint zq);
     longint ti;
     longint tq;
     longint constant;
+    longint unused;
     int k;
-    m = zi * zi + zq * zq;
     k = 0;
-    if (order == 1 || m >= ring_threshold(order, 1'b1)) begin
-      constant = corner_constant(order);
-      if (order > 1) k = 2 * order - 4;
-    end else if (m >= ring_threshold(order, 1'b0)) begin
-      longint unused;
-      neighbour_constant(order, constant, unused);
-    end else begin
-      return 0;
-    end
+    case (ring)
+      RING_CORNER: begin
+        constant = corner_constant(order, 1'b1);
+        if (order > 1) k = 2 * order - 4;
+      end
+      RING_NEIGHBOUR: begin
+        if (order == 1) return 0;
+        neighbour_constant(order, constant, unused);
+      end
+      default: return 0;
+    endcase
     fourth_power(zi, zq, ti, tq);
     return saturate(round_shift(tq * constant, 20) <<< k, 16);
+  endfunction
+
+  // detector output with the limits released, the ring picked by |z|^2 against p
+  function automatic longint acquisition_error(input int order, input longint power, input longint zi, input longint zq);
+    return ring_error(order, ring_of(order, power, (zi * zi + zq * zq) >>> 9), zi, zq);
   endfunction
 
   // detector output with the limits engaged, the point picked by the slicer
@@ -248,7 +283,7 @@ package creq_tb_pkg;
     outer = ((longint'(1) <<< order) - 1) <<< (10 - order);
     next = ((longint'(1) <<< order) - 3) <<< (10 - order);
     if (di == outer && dq == outer) begin
-      dr = corner_constant(order);
+      dr = corner_constant(order, 1'b0);
       dim = 0;
     end else if (order > 1 && ((di == outer && dq == next) || (dq == outer && di == next))) begin
       logic same_sign;

@@ -1433,15 +1433,15 @@
             model.prev = m;
           end
           model.window.push_back(m);
-          if (model.window.size() > 50) void'(model.window.pop_front());
+          if (model.window.size() > 25) void'(model.window.pop_front());
           if (model.count == 50) begin
             longint sum;
             longint average;
             sum = 0;
             foreach (model.window[i]) sum += model.window[i];
-            average = saturate(round_shift(1311 * sum, 16), 16);
+            average = round_shift(2621 * sum, 16);
             read_ok(eng_channel(0, 4), data);
-            if (model.window.size() == 50) begin
+            if (model.window.size() == 25) begin
               if (data !== 32'(saturate(model.centre + (average <<< GAIN), 32)))
                 fail($sformatf("%s: CH_CENTRE 0x%08h after initial lock, expected 0x%08h (average %0d)", where, data,
                                32'(saturate(model.centre + (average <<< GAIN), 32)), average));
@@ -1953,7 +1953,7 @@
 
       // After the retune the filter climbs back towards the error by at most 2 |avg| + 1 a
       // cycle, which moves PHASE by at most about share 2^boost n^2 / 2^16 in n cycles.
-      average = saturate(round_shift(1311 * 50 * error[c], 16), 16);
+      average = round_shift(2621 * 25 * error[c], 16);
       size = magnitude(average);
       delta = longint'($signed(data - rest[c]));
       age = last - resting + 2;
@@ -2754,7 +2754,7 @@
   endtask
 
   // Initial lock on means that climb through the search. A channel's centre word after the lock
-  // must take the average of its last 50 means, which an average over another window of the
+  // must take the average of its last 25 means, which an average over another window of the
   // history misses. The channels run one at a time, so that one poll a step stays in step with
   // the channel's means.
   localparam int SEARCH_GAIN = 10;
@@ -2826,12 +2826,12 @@
       foreach (window[i]) begin
         if (window[i] < low) low = window[i];
         if (window[i] > high) high = window[i];
-        sum += window[i];
+        if (i >= window.size() - 25) sum += window[i];
       end
       if (window.size() != 50 || high - low < 100)
         fail($sformatf("ch%0d: %0d means polled, from %0d to %0d, the check needs 50 spread over 100 or more", c,
                        window.size(), low, high));
-      average = saturate(round_shift(1311 * sum, 16), 16);
+      average = round_shift(2621 * sum, 16);
       expect_read(eng_channel(c, 4), 32'(saturate(average <<< SEARCH_GAIN, 32)),
                   $sformatf("ch%0d CH_CENTRE after initial lock on means from %0d to %0d, average %0d", c, low, high,
                             average));
@@ -3046,26 +3046,42 @@
     boot_and_lock(5, phases, 0, 400000);
   endtask
 
-  // Ring edges in acquisition. Every channel takes the same constant symbol with m = |z|^2 on
-  // either side of a threshold, placed so that each low bit of m >>> 9 decides the ring at some
+  // Ring edges in acquisition. Every channel takes the same stream, a probe symbol with m = |z|^2
+  // on either side of a limit, placed so that each low bit of m >>> 9 decides the ring at some
   // point. POLE 15 and GAIN 0 keep the NCO within its first table step, so the symbol stays 2x.
+  // The probe repeats in a short cycle of holders that give no error and bring ps back to where
+  // the cycle began, so every probe is compared with the same p, which the lanes track.
   localparam logic [31:0] RING_LOOP = 32'h000f;
   localparam int RING_WINDOW = 64;
+  // Above m >>> 9 of about 3780 many levels have no probe symbol. At the high power every limit
+  // and the level under it still have one.
+  localparam longint RING_HIGH_POWER = 1434;
+  localparam longint RING_LOW_POWER = 1282;
+  localparam longint RING_RISING_POWER = 1367;
+  localparam longint RING_FALLING_POWER = 1364;
+
+  function automatic longint root_up(input longint value);
+    longint root;
+    root = longint'($sqrt(real'(value)));
+    while (root * root < value) root++;
+    while (root > 0 && (root - 1) * (root - 1) >= value) root--;
+    return root;
+  endfunction
 
   // A point and its mirror about the diagonal give errors of opposite sign. The positive one
   // keeps the accumulator above zero, where the table step stays at 0.
-  function automatic void positive_point(input int order, inout int xi, inout int xq);
+  function automatic void positive_point(input int order, input longint power, inout int xi, inout int xq);
     int swap;
-    if (acquisition_error(order, 2 * xi, 2 * xq) < 0) begin
+    if (acquisition_error(order, power, 2 * xi, 2 * xq) < 0) begin
       swap = xi;
       xi = xq;
       xq = swap;
     end
   endfunction
 
-  // (xi, xq) with m >>> 9 = level near the given angle
-  function automatic logic ring_point(input int order, input longint level, input real angle, output int xi,
-                                      output int xq);
+  // (xi, xq) with m >>> 9 = level near the given angle, with a different error in every ring
+  function automatic logic ring_point(input int order, input longint power, input longint level, input real angle,
+                                      output int xi, output int xq);
     real radius;
     int start;
     radius = $sqrt(real'(level) * 128.0 + 64.0);
@@ -3075,23 +3091,123 @@
         int i;
         longint low;
         longint q;
+        longint corner;
+        longint neighbour;
         i = side == 0 ? start + offset : start - offset;
         if (i < 1 || i > 511) continue;
         low = level * 128 - longint'(i) * i;
         if (low < 0) continue;
-        q = longint'($sqrt(real'(low)));
-        while (q * q < low) q++;
-        while (q > 0 && (q - 1) * (q - 1) >= low) q--;
+        q = root_up(low);
         if (q > 511 || q * q > low + 127 || q == i) continue;
         xi = i;
         xq = int'(q);
-        if (4 * (low + longint'(i) * i) >= ring_threshold(order, 1'b0) && acquisition_error(order, 2 * xi, 2 * xq) == 0)
-          continue;
-        positive_point(order, xi, xq);
+        corner = ring_error(order, RING_CORNER, 2 * xi, 2 * xq);
+        neighbour = ring_error(order, RING_NEIGHBOUR, 2 * xi, 2 * xq);
+        if (corner == 0 || (order > 1 && (neighbour == 0 || neighbour == corner))) continue;
+        positive_point(order, power, xi, xq);
         return 1'b1;
       end
     end
     return 1'b0;
+  endfunction
+
+  // a level that some point reaches with no error at power: below the neighbours, on an axis or
+  // on a diagonal
+  function automatic logic quiet_level(input int order, input longint power, input longint level);
+    longint root;
+    if (level < 0 || level > 4095) return 1'b0;
+    if (order > 1 && level < ring_limit(order, power, 1'b0)) return 1'b1;
+    root = root_up(level * 128);
+    if (root <= 511 && root * root <= level * 128 + 127) return 1'b1;
+    root = root_up(level * 64);
+    return root <= 511 && root * root <= level * 64 + 63;
+  endfunction
+
+  // (xi, xq) with m >>> 9 = level, and with no error at power when quiet is set
+  function automatic logic level_point(input int order, input longint power, input longint level, input logic quiet,
+                                       output int xi, output int xq);
+    for (int i = 0; i < 512; i++) begin
+      longint low;
+      longint q;
+      low = level * 128 - longint'(i) * i;
+      if (low < 0) break;
+      q = root_up(low);
+      if (q > 511 || q * q > low + 127) continue;
+      if (quiet && acquisition_error(order, power, 2 * i, 2 * q) != 0) continue;
+      xi = i;
+      xq = int'(q);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Quiet levels that take ps from one value to another, at most steps of them, with p at keep
+  // between them unless keep is negative. Every step but the last two is tried from a coarse set
+  // of levels only, to bound the search.
+  function automatic int settle(input int order, input longint from, input longint to, input int steps,
+                                input longint keep, output longint levels [0:2]);
+    longint target;
+    longint rest [0:2];
+    int count;
+    if (from == to) return 0;
+    target = to - from + (from >>> 12);
+    if (quiet_level(order, from >>> 12, target)) begin
+      levels[0] = target;
+      return 1;
+    end
+    if (steps < 2) return -1;
+    for (longint level = 0; level < 4096; level += (steps > 2 ? 64 : 1)) begin
+      if (!quiet_level(order, from >>> 12, level)) continue;
+      if (keep >= 0 && (from + level - (from >>> 12)) >>> 12 != keep) continue;
+      count = settle(order, from + level - (from >>> 12), to, steps - 1, keep, rest);
+      if (count >= 0) begin
+        levels[0] = level;
+        for (int n = 0; n < count; n++) levels[n + 1] = rest[n];
+        return count + 1;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Levels of a case's stream: a prelude from ps = start to the cycle's own start, then the
+  // cycle, which opens with the probe and returns ps there. Timed streams make p differ from the
+  // probe's for the symbol ahead of it and after its own update, at values where the probe's
+  // ring differs too.
+  function automatic int ring_stream(input int order, input longint start, input longint level, input logic timed,
+                                     output longint levels [0:7], output int cycle_start);
+    longint power;
+    longint prelude [0:2];
+    longint holders [0:2];
+    int leading;
+    int trailing;
+    power = start >>> 12;
+    for (longint low = 4095; low >= 0; low--) begin
+      longint opening;
+      longint sum;
+      longint ahead;
+      opening = timed ? power * 4096 + low : start;
+      sum = opening + level - power;
+      if (timed && ring_of(order, sum >>> 12, level) == ring_of(order, power, level)) continue;
+      trailing = settle(order, sum, opening, 3, timed ? sum >>> 12 : -1, holders);
+      if (trailing < 0) begin
+        if (timed) continue;
+        return -1;
+      end
+      ahead = power;
+      for (int n = 0; n < trailing; n++) begin
+        ahead = sum >>> 12;
+        sum = sum + holders[n] - ahead;
+      end
+      if (timed && ring_of(order, ahead, level) == ring_of(order, power, level)) continue;
+      leading = settle(order, start, opening, 3, -1, prelude);
+      if (leading < 0) continue;
+      for (int n = 0; n < leading; n++) levels[n] = prelude[n];
+      levels[leading] = level;
+      for (int n = 0; n < trailing; n++) levels[leading + 1 + n] = holders[n];
+      cycle_start = leading;
+      return leading + 1 + trailing;
+    end
+    return -1;
   endfunction
 
   // levels of m >>> 9 that set or clear each of bits 0 to 5 across the threshold, where one
@@ -3129,7 +3245,111 @@
     return sign_extend(64'(state + (((error <<< 16) - state) >>> 15)), 32);
   endfunction
 
-  task automatic ring_case(input int order, input int xi, input int xq);
+  // lanes' power model
+  function automatic longint lane_power(input int c);
+    case (c)
+      0: return lane0.power_sum;
+      1: return lane1.power_sum;
+      2: return lane2.power_sum;
+      default: return lane3.power_sum;
+    endcase
+  endfunction
+
+  function automatic void lane_probes(input int c, output longint least, output longint most, output int count);
+    case (c)
+      0: begin least = lane0.probe_least; most = lane0.probe_most; count = lane0.probes; end
+      1: begin least = lane1.probe_least; most = lane1.probe_most; count = lane1.probes; end
+      2: begin least = lane2.probe_least; most = lane2.probe_most; count = lane2.probes; end
+      default: begin least = lane3.probe_least; most = lane3.probe_most; count = lane3.probes; end
+    endcase
+  endfunction
+
+  function automatic logic lane_holding(input int c);
+    case (c)
+      0: return lane0.source == SRC_CONSTANT;
+      1: return lane1.source == SRC_CONSTANT;
+      2: return lane2.source == SRC_CONSTANT;
+      default: return lane3.source == SRC_CONSTANT;
+    endcase
+  endfunction
+
+  task automatic common_power(output longint sum);
+    for (int c = 1; c < 4; c++)
+      if (lane_power(c) != lane_power(0))
+        fail($sformatf("rings: ps of ch%0d is %0d, of ch0 %0d", c, lane_power(c), lane_power(0)));
+    sum = lane_power(0);
+  endtask
+
+  // constant symbol at m >>> 9 = p, which leaves ps as it stands
+  task automatic hold_point(input longint power);
+    int xi;
+    int xq;
+    if (!level_point(1, power, power, 1'b0, xi, xq)) fail($sformatf("rings: no symbol with m >>> 9 = %0d", power));
+    for (int c = 0; c < 4; c++) begin
+      `LANE(c, constant_i = xi)
+      `LANE(c, constant_q = xq)
+    end
+  endtask
+
+  // Held at another level, p reaches it exactly, because ps moves by at least one unit a symbol
+  // until it does.
+  task automatic move_power(input longint power);
+    hold_point(power);
+    for (int c = 0; c < 4; c++) `LANE(c, source = SRC_CONSTANT)
+    for (int tries = 0; tries < 160; tries++) begin
+      logic there;
+      wait_clk(512);
+      there = 1'b1;
+      for (int c = 0; c < 4; c++) if (lane_power(c) >>> 12 != power) there = 1'b0;
+      if (there) begin
+        mark($sformatf("p = %0d after %0d cycles", power, 512 * (tries + 1)));
+        return;
+      end
+    end
+    fail($sformatf("rings: p never reached %0d, ps %0d", power, lane_power(0)));
+  endtask
+
+  // A single run of far symbols takes p to the value within a few symbols, and a symbol at
+  // m >>> 9 = p then holds it. The loop is off, so their errors are not seen.
+  task automatic jump_power(input longint power);
+    int jump_i [0:15];
+    int jump_q [0:15];
+    longint sum;
+    int count;
+    common_power(sum);
+    count = 0;
+    while (sum >>> 12 != power) begin
+      longint level;
+      level = sum >>> 12 < power ? 4080 : 0;
+      if (count == 16 || !level_point(1, power, level, 1'b0, jump_i[count], jump_q[count]))
+        fail($sformatf("rings: no jump from ps %0d to p = %0d", sum, power));
+      sum = power_update(sum, 2 * jump_i[count], 2 * jump_q[count]);
+      count++;
+    end
+    if (count == 0) return;
+
+    hold_point(power);
+    for (int c = 0; c < 4; c++) begin
+      for (int n = 0; n < count; n++) begin
+        `LANE(c, pattern_valid[n] = 1'b1)
+        `LANE(c, pattern_i[n] = jump_i[n])
+        `LANE(c, pattern_q[n] = jump_q[n])
+      end
+      `LANE(c, start_pattern(count, count, -1))
+      `LANE(c, pattern_stop = 1'b1)
+    end
+    for (int c = 0; c < 4; c++) while (!lane_holding(c)) wait_clk(1);
+    wait_clk(2 * PHASE_LOOP);
+    for (int c = 0; c < 4; c++)
+      if (lane_power(c) != sum) fail($sformatf("rings: ch%0d ps %0d after a jump, %0d planned", c, lane_power(c), sum));
+    mark($sformatf("p = %0d after %0d symbols, ps %0d", power, count, sum));
+  endtask
+
+  task automatic set_order(input int order);
+    for (int c = 0; c < 4; c++) write_ok(chan(c, CH_CTRL), 32'h0901 | 32'(order << 4));
+  endtask
+
+  task automatic ring_case(input int order, input longint level, input real angle, input logic timed);
     logic [31:0] earlier [0:3];
     logic [31:0] later [0:3];
     logic [31:0] state [0:3];
@@ -3137,17 +3357,78 @@
     int on_last [0:3];
     int read_first [0:3];
     int read_last [0:3];
+    longint levels [0:7];
+    longint errors [0:15];
+    logic entries_valid [0:15];
+    int entries_i [0:15];
+    int entries_q [0:15];
+    longint start;
+    longint opening;
+    longint power;
+    longint sum;
     longint error;
-    longint m;
+    int count;
+    int cycle_start;
+    int length;
+    int cycle;
+    int xi;
+    int xq;
+    string what;
     logic [31:0] loop_off;
     loop_off = 32'h0901 | 32'(order << 4);
-    error = acquisition_error(order, 2 * xi, 2 * xq);
-    m = 4 * (longint'(xi) * xi + longint'(xq) * xq);
-    mark($sformatf("%s m = %0d (m >>> 9 = %0d), error %0d", qam_name(order), m, m >>> 9, error));
-    for (int c = 0; c < 4; c++) begin
-      `LANE(c, constant_i = xi)
-      `LANE(c, constant_q = xq)
+
+    // stream
+    common_power(start);
+    power = start >>> 12;
+    what = $sformatf("%s m >>> 9 = %0d at p = %0d%s", qam_name(order), level, power, timed ? ", timed" : "");
+    count = ring_stream(order, start, level, timed, levels, cycle_start);
+    if (count < 0) fail($sformatf("%s: no stream holds p", what));
+    if (!ring_point(order, power, level, angle, xi, xq)) fail($sformatf("%s: no probe symbol", what));
+    error = acquisition_error(order, power, 2 * xi, 2 * xq);
+    what = $sformatf("%s (%s) at (%0d, %0d), error %0d", what, ring_name(ring_of(order, power, level)), 2 * xi,
+                     2 * xq, error);
+
+    // An invalid pair follows the probe. Its sample is far above every limit, so p would move
+    // if it were counted.
+    sum = start;
+    length = 0;
+    for (int n = 0; n < count; n++) begin
+      int pi;
+      int pq;
+      if (n == cycle_start) begin
+        opening = sum;
+        pi = xi;
+        pq = xq;
+      end else if (!level_point(order, sum >>> 12, levels[n], 1'b1, pi, pq)) begin
+        fail($sformatf("%s: no quiet symbol with m >>> 9 = %0d", what, levels[n]));
+      end
+      if (n >= cycle_start) errors[length - cycle_start] = acquisition_error(order, sum >>> 12, 2 * pi, 2 * pq);
+      sum = power_update(sum, 2 * pi, 2 * pq);
+      entries_valid[length] = 1'b1;
+      entries_i[length] = pi;
+      entries_q[length] = pq;
+      length++;
+      if (n == cycle_start) begin
+        errors[length - cycle_start] = 0;
+        entries_valid[length] = 1'b0;
+        entries_i[length] = 511;
+        entries_q[length] = -511;
+        length++;
+      end
     end
+    if (sum != opening) fail($sformatf("%s: the cycle leaves ps at %0d, not %0d", what, sum, opening));
+    cycle = length - cycle_start;
+    mark($sformatf("%s, ps %0d, %0d symbols ahead of a cycle of %0d", what, start, cycle_start, cycle));
+    for (int c = 0; c < 4; c++) begin
+      for (int n = 0; n < length; n++) begin
+        `LANE(c, pattern_valid[n] = entries_valid[n])
+        `LANE(c, pattern_i[n] = entries_i[n])
+        `LANE(c, pattern_q[n] = entries_q[n])
+      end
+      `LANE(c, start_pattern(length, cycle_start, cycle_start))
+    end
+
+    // loop on for a window
     wait_clk(24);
     for (int c = 0; c < 4; c++) read_ok(chan(c, CH_PHASE), earlier[c]);
     for (int c = 0; c < 4; c++) begin
@@ -3164,6 +3445,22 @@
     for (int c = 0; c < 4; c++) write_ok(chan(c, CH_CTRL), loop_off);
     for (int c = 0; c < 4; c++) read_ok(chan(c, CH_PHASE), later[c]);
 
+    // end of the cycle, then held at its opening
+    hold_point(opening >>> 12);
+    for (int c = 0; c < 4; c++) `LANE(c, pattern_stop = 1'b1)
+    for (int c = 0; c < 4; c++) while (!lane_holding(c)) wait_clk(1);
+    wait_clk(2 * PHASE_LOOP);
+    for (int c = 0; c < 4; c++) begin
+      longint least;
+      longint most;
+      int probes;
+      lane_probes(c, least, most, probes);
+      if (probes == 0 || least != power || most != power)
+        fail($sformatf("%s: ch%0d saw p from %0d to %0d over %0d probes", what, c, least, most, probes));
+      if (lane_power(c) != opening)
+        fail($sformatf("%s: ch%0d ps %0d after the cycle, %0d planned", what, c, lane_power(c), opening));
+    end
+
     for (int c = 0; c < 4; c++) begin
       logic seen;
       longint lowest;
@@ -3172,68 +3469,128 @@
       int most;
       fewest = read_first[c] - on_last[c] - 3;
       most = read_last[c] - on_first[c] + 3;
+      seen = 1'b0;
       lowest = 0;
-      for (int n = 0; n < fewest; n++) lowest = held_update(error, lowest);
-      highest = lowest;
-      seen = longint'($signed(state[c])) == lowest;
-      for (int n = fewest; n < most; n++) begin
-        highest = held_update(error, highest);
-        if (longint'($signed(state[c])) == highest) seen = 1'b1;
+      highest = 0;
+      for (int phase = 0; phase < cycle; phase++) begin
+        longint filter;
+        filter = 0;
+        for (int n = 0; n <= most; n++) begin
+          if (n > 0) filter = held_update(errors[(phase + n - 1) % cycle], filter);
+          if (n < fewest) continue;
+          if (longint'($signed(state[c])) == filter) seen = 1'b1;
+          if ((phase == 0 && n == fewest) || filter < lowest) lowest = filter;
+          if ((phase == 0 && n == fewest) || filter > highest) highest = filter;
+        end
       end
       if (!seen)
-        fail($sformatf("%s m = %0d (m >>> 9 = %0d) at (%0d, %0d): ch%0d LF_STATE %0d, expected %0d to %0d from an error of %0d",
-                       qam_name(order), m, m >>> 9, 2 * xi, 2 * xq, c, $signed(state[c]), lowest, highest, error));
+        fail($sformatf("%s: ch%0d LF_STATE %0d, expected %0d to %0d", what, c, $signed(state[c]), lowest, highest));
       if (error == 0 && later[c] != earlier[c])
-        fail($sformatf("%s m = %0d below T2: ch%0d PHASE moved from 0x%08h to 0x%08h", qam_name(order), m, c,
-                       earlier[c], later[c]));
+        fail($sformatf("%s: ch%0d PHASE moved from 0x%08h to 0x%08h", what, c, earlier[c], later[c]));
       if (error != 0 && $signed(later[c] - earlier[c]) <= 0 && lowest >= 2 * 65536)
-        fail($sformatf("%s m = %0d, error %0d: ch%0d PHASE from 0x%08h to 0x%08h", qam_name(order), m, error, c,
-                       earlier[c], later[c]));
+        fail($sformatf("%s: ch%0d PHASE from 0x%08h to 0x%08h", what, c, earlier[c], later[c]));
+    end
+  endtask
+
+  // a symbol at the level moves from one ring at the reset power to another at the present p
+  task automatic ring_follows(input int order, input longint level, input int reset_ring, input int moved_ring);
+    longint power;
+    common_power(power);
+    power = power >>> 12;
+    if (ring_of(order, POWER_RESET >>> 12, level) != reset_ring || ring_of(order, power, level) != moved_ring)
+      fail($sformatf("rings: %s m >>> 9 = %0d is no %s at p = %0d and %s at p = %0d", qam_name(order), level,
+                     ring_name(reset_ring), POWER_RESET >>> 12, ring_name(moved_ring), power));
+    ring_case(order, level, 0.733, 1'b0);
+  endtask
+
+  // both sides of each limit at the present p
+  task automatic moved_limits(input int order);
+    longint power;
+    common_power(power);
+    power = power >>> 12;
+    for (int corner = 1; corner >= 0; corner--) begin
+      ring_case(order, ring_limit(order, power, corner[0]) - 1, 0.733, 1'b0);
+      ring_case(order, ring_limit(order, power, corner[0]), 0.733, 1'b0);
     end
   endtask
 
   task automatic run_rings();
-    int xi;
-    int xq;
     int cases;
+    longint power;
     lanes_quiet();
     start_run("rings", 6.0e5);
     for (int c = 0; c < 4; c++) begin
       write_ok(chan(c, CH_LOOP), RING_LOOP);
-      `LANE(c, constant_i = 0)
-      `LANE(c, constant_q = 0)
-      `LANE(c, source = SRC_CONSTANT)
       `LANE(c, check = CHK_MODEL)
       `LANE(c, set_phase(0))
       set_policy(c, ACCEPT_NONE);
     end
+    hold_point(POWER_RESET >>> 12);
+    for (int c = 0; c < 4; c++) `LANE(c, source = SRC_CONSTANT)
     enable_channels(4'hf, 32'h0910);
+    cases = 0;
 
-    // order 1, where every valid symbol is a corner
-    xi = 100;
-    xq = 37;
-    positive_point(1, xi, xq);
-    ring_case(1, xi, xq);
-    xi = 300;
-    xq = 211;
-    positive_point(1, xi, xq);
-    ring_case(1, xi, xq);
-    cases = 2;
-
-    // both thresholds of orders 2 to 5, near a corner's angle
-    for (int order = 2; order <= 5; order++) begin
-      for (int c = 0; c < 4; c++) write_ok(chan(c, CH_CTRL), 32'h0901 | 32'(order << 4));
-      for (int corner = 1; corner >= 0; corner--) begin
-        longint levels [0:15];
-        int count;
-        count = edge_levels(ring_threshold(order, corner[0]) >>> 9, levels);
-        for (int n = 0; n < count; n++) begin
-          if (!ring_point(order, levels[n], 0.733, xi, xq))
-            fail($sformatf("%s: no symbol with m >>> 9 = %0d", qam_name(order), levels[n]));
-          ring_case(order, xi, xq);
+    // The limits move only with p >>> 2. A timed probe is taken where its own update steps
+    // p >>> 2 across to a value that moves its limit past it, and the symbol ahead of it steps
+    // back, so only p as it stands at the probe's edge gives the probe's ring. A probe above p
+    // sits at the limit of p = 1367 and one below p just under the limit of p = 1364. These
+    // come first, while an estimate that started from another reset value is still most of a
+    // unit away from the lanes'.
+    for (int rising = 1; rising >= 0; rising--) begin
+      power = rising ? RING_RISING_POWER : RING_FALLING_POWER;
+      jump_power(power);
+      for (int order = 2; order <= 5; order++) begin
+        set_order(order);
+        for (int corner = 1; corner >= 0; corner--) begin
+          longint limit;
+          limit = ring_limit(order, power, corner[0]);
+          if ((limit > power) != rising[0]) continue;
+          ring_case(order, rising ? limit : limit - 1, 0.733, 1'b1);
           cases++;
         end
       end
+    end
+
+    // order 1, where every valid symbol is a corner
+    common_power(power);
+    power = power >>> 12;
+    if (power != POWER_RESET >>> 12) fail($sformatf("rings: p = %0d before the first limit", power));
+    set_order(1);
+    ring_case(1, 88, 0.35, 1'b0);
+    ring_case(1, 1050, 0.61, 1'b0);
+    cases += 2;
+
+    // both limits of orders 2 to 5 at the reset power
+    for (int order = 2; order <= 5; order++) begin
+      set_order(order);
+      for (int corner = 1; corner >= 0; corner--) begin
+        longint levels [0:15];
+        int count;
+        count = edge_levels(ring_limit(order, power, corner[0]), levels);
+        for (int n = 0; n < count; n++) begin
+          ring_case(order, levels[n], 0.733, 1'b0);
+          cases++;
+        end
+      end
+    end
+
+    // rings that follow p, a ring lower above the reset power and a ring higher below it, and
+    // the limits of the new p
+    move_power(RING_HIGH_POWER);
+    for (int order = 2; order <= 5; order++) begin
+      set_order(order);
+      ring_follows(order, ring_limit(order, power, 1'b1), RING_CORNER, RING_NEIGHBOUR);
+      ring_follows(order, ring_limit(order, power, 1'b0), RING_NEIGHBOUR, RING_NONE);
+      moved_limits(order);
+      cases += 6;
+    end
+    move_power(RING_LOW_POWER);
+    for (int order = 2; order <= 5; order++) begin
+      set_order(order);
+      ring_follows(order, ring_limit(order, power, 1'b1) - 1, RING_NEIGHBOUR, RING_CORNER);
+      ring_follows(order, ring_limit(order, power, 1'b0) - 1, RING_NONE, RING_NEIGHBOUR);
+      moved_limits(order);
+      cases += 6;
     end
     disable_all("rings");
     $display("rings: %0d symbols across the ring edges", cases);
@@ -3298,4 +3655,353 @@
     end
     write_ok(ENG_CTRL, 32'h0);
     disable_all("engaged");
+  endtask
+
+  // Carrier recovery away from the boot's nominal settings. Each run collects its failed checks
+  // and fails once at its end, so that one channel's fault does not hide another's.
+  string findings = "";
+
+  function automatic void finding(input string what);
+    findings = findings == "" ? what : {findings, "; ", what};
+  endfunction
+
+  task automatic report_findings(input string what);
+    string found;
+    found = findings;
+    findings = "";
+    if (found != "") fail({what, ": ", found});
+  endtask
+
+  // boot of the integration notes with a level, a carrier offset and an echo for each lane
+  task automatic boot_carrier(input int order, input real phases [0:3], input real levels [0:3], input int offsets [0:3],
+                              input real echoes [0:3], input int mask, input int mu, input logic [31:0] ctrl,
+                              input logic inverse, input logic [31:0] seed, input int limit);
+    lanes_quiet();
+    start_run(test_name, 1.2 * real'(limit) * clk_period + 100000.0);
+    if (inverse) inverse_gain_taps();
+    lanes_carrier(order, phases, 0, seed);
+    for (int c = 0; c < 4; c++) begin
+      `LANE(c, carrier_scale = levels[c])
+      `LANE(c, carrier_freq = offsets[c])
+      `LANE(c, carrier_echo = echoes[c])
+      if (!mask[c]) begin
+        `LANE(c, source = SRC_IDLE)
+        `LANE(c, check = CHK_OFF)
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (!mask[c]) continue;
+      if (mu != 12) write_ok(chan(c, CH_MU), 32'(mu));
+      write_ok(chan(c, CH_CTRL), ctrl);
+    end
+    write_ok(ENG_CTRL, 32'(mask));
+    write_ok(TOP_IRQ_ENABLE, 32'(mask));
+  endtask
+
+  // what the poll that first saw each channel's LOCK found, cycles counted from the watch's start
+  int          watch_start;
+  logic        lock_seen [0:3];
+  int          lock_cycle [0:3];
+  logic [31:0] lock_phase [0:3];
+  logic [31:0] lock_tap [0:3];
+
+  // TAP_I[0] of a channel that runs with CTRL = running. The tap window refuses access while ADAPT
+  // is set, so ADAPT is cleared for the read and set again after it.
+  task automatic read_main_tap(input int c, input logic [31:0] running, output logic [31:0] tap);
+    if ((running & CTRL_ADAPT) != 0) write_ok(chan(c, CH_CTRL), running & ~CTRL_ADAPT);
+    read_ok(tap_i_addr(c, 0), tap);
+    if ((running & CTRL_ADAPT) != 0) write_ok(chan(c, CH_CTRL), running);
+  endtask
+
+  function automatic string lock_view(input int c, input real carrier);
+    return $sformatf("LOCK by cycle %0d, PHASE %0.4f rad off the carrier, TAP_I[0] %0d", lock_cycle[c],
+                     phase_offset(lock_phase[c], carrier), $signed(lock_tap[c]));
+  endfunction
+
+  // From the poll that first sees a channel's LOCK, a window of its symbols must be decided right
+  // when after_lock is set. With viewed set that poll reads CH_PHASE and TAP_I[0] first, with CTRL
+  // at running. A nonzero adapting is then written to CTRL.
+  task automatic watch_locks(input string labels [0:3], input int mask, input logic [31:0] adapting, input int limit,
+                             input logic must_lock, input logic after_lock, input logic viewed,
+                             input logic [31:0] running);
+    logic judged [0:3];
+    int waiting;
+    logic [31:0] status;
+    logic [31:0] events;
+    watch_start = now_tick();
+    waiting = 0;
+    for (int c = 0; c < 4; c++) begin
+      lock_seen[c] = 1'b0;
+      judged[c] = 1'b0;
+      if (mask[c]) waiting++;
+    end
+    while (waiting > 0 && now_tick() - watch_start < limit) begin
+      wait_clk(128);
+      read_ok(TOP_IRQ_STATUS, status);
+      for (int c = 0; c < 4; c++) begin
+        if (!mask[c] || judged[c]) continue;
+        if (!lock_seen[c] && status[IRQ_LOCK + c]) begin
+          lock_seen[c] = 1'b1;
+          lock_cycle[c] = now_tick() - watch_start;
+          if (viewed) begin
+            read_ok(chan(c, CH_PHASE), lock_phase[c]);
+            read_main_tap(c, running, lock_tap[c]);
+          end
+          if (adapting != 0) write_ok(chan(c, CH_CTRL), adapting);
+          `LANE(c, reset_decisions())
+          if (!after_lock) begin
+            judged[c] = 1'b1;
+            waiting--;
+          end
+        end else if (lock_seen[c] && lane_decisions(c) >= DECISION_WINDOW) begin
+          judged[c] = 1'b1;
+          waiting--;
+          read_ok(eng_channel(c, 20), events);
+          if (lane_right(c) != lane_decisions(c))
+            finding($sformatf("%s raised LOCK by cycle %0d with %s after it (CH_EVENTS 0x%06h)", labels[c],
+                              lock_cycle[c], decision_share(c), events[23:0]));
+          else
+            $display("%s: %s raised LOCK by cycle %0d, every symbol right after it", test_name, labels[c], lock_cycle[c]);
+        end
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (!mask[c] || judged[c]) continue;
+      if (must_lock || lock_seen[c])
+        finding($sformatf("%s: %s within %0d cycles, %s", labels[c],
+                          lock_seen[c] ? "no whole window after LOCK" : "no LOCK", limit, decision_share(c)));
+      else
+        $display("%s: %s never raised LOCK in %0d cycles, %s", test_name, labels[c], limit, decision_share(c));
+    end
+  endtask
+
+  // a last window of decisions and then TAP_I[0], every symbol right when judged is set
+  task automatic end_window(input string labels [0:3], input int mask, input logic [31:0] running, input logic judged);
+    int total [0:3];
+    int right [0:3];
+    string share [0:3];
+    logic [31:0] tap;
+    for (int c = 0; c < 4; c++) `LANE(c, reset_decisions())
+    wait_clk(DECISION_WINDOW + 64);
+    for (int c = 0; c < 4; c++) begin
+      total[c] = lane_decisions(c);
+      right[c] = lane_right(c);
+      share[c] = decision_share(c);
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (!mask[c]) continue;
+      read_main_tap(c, running, tap);
+      if (judged && (total[c] < DECISION_WINDOW || right[c] != total[c]))
+        finding($sformatf("%s: %s in the window at cycle %0d, TAP_I[0] %0d", labels[c], share[c],
+                          now_tick() - watch_start, $signed(tap)));
+      else
+        $display("%s: %s: %s in the window at cycle %0d, TAP_I[0] %0d", test_name, labels[c], share[c],
+                 now_tick() - watch_start, $signed(tap));
+    end
+  endtask
+
+  // 1024-QAM with the level 2% below the one that the loaded tap restores, ADAPT set once LOCK is
+  // read, then 2% and 4% above and 4% below from one phase. At 4% off the slicer decides the outer
+  // points wrong until the LMS has brought the gain in, so the second run judges PHASE at LOCK and
+  // a window LEVEL_SETTLE cycles after the last LOCK. The channel at 0.672 took about 40,000
+  // cycles from its LOCK to decide a whole window right.
+  localparam int LEVEL_LIMIT = 150000;
+  localparam int LEVEL_SETTLE = 100000;
+
+  task automatic run_level_1024();
+    real phases [0:3];
+    real levels [0:3];
+    int offsets [0:3];
+    real echoes [0:3];
+    string labels [0:3];
+    int last;
+    test_name = "level_1024";
+    echoes = '{0.0, 0.0, 0.0, 0.0};
+    offsets = '{0, 0, 0, 0};
+    phases = '{0.01, 0.26, 0.51, 0.76};
+    levels = '{0.686, 0.686, 0.686, 0.686};
+    for (int c = 0; c < 4; c++) labels[c] = $sformatf("ch%0d at %0.3f from %0.2f rad", c, levels[c], phases[c]);
+    boot_carrier(5, phases, levels, offsets, echoes, 4'hf, 12, 32'h0955, 1'b1, 32'h1e7e_0000, LEVEL_LIMIT);
+    watch_locks(labels, 4'hf, 32'h0957, LEVEL_LIMIT, 1'b1, 1'b1, 1'b0, 32'h0955);
+
+    phases = '{0.30, 0.30, 0.30, 0.30};
+    levels = '{0.714, 0.728, 0.672, 0.686};
+    for (int c = 0; c < 4; c++) labels[c] = $sformatf("ch%0d at %0.3f from %0.2f rad", c, levels[c], phases[c]);
+    boot_carrier(5, phases, levels, offsets, echoes, 4'hf, 12, 32'h0955, 1'b1, 32'h1e7e_1000,
+                 LEVEL_LIMIT + LEVEL_SETTLE);
+    watch_locks(labels, 4'hf, 32'h0957, LEVEL_LIMIT, 1'b1, 1'b0, 1'b1, 32'h0955);
+
+    // PHASE at LOCK within PHASE_TOLERANCE of the carrier, up to a quarter turn
+    last = 0;
+    for (int c = 0; c < 4; c++) begin
+      if (!lock_seen[c]) continue;
+      if (lock_cycle[c] > last) last = lock_cycle[c];
+      if (magnitude_of(phase_offset(lock_phase[c], phases[c])) >= PHASE_TOLERANCE)
+        finding($sformatf("%s: %s", labels[c], lock_view(c, phases[c])));
+      else
+        $display("%s: %s: %s", test_name, labels[c], lock_view(c, phases[c]));
+    end
+
+    while (now_tick() - watch_start < last + LEVEL_SETTLE) wait_clk(128);
+    end_window(labels, 4'hf, 32'h0957, 1'b1);
+    report_findings("1024-QAM off the nominal level");
+  endtask
+
+  // 1024-QAM at the nominal level with MU.SHIFT 10 and ADAPT from the enable, near the unstable
+  // point. A channel need not raise LOCK with this LMS, but one that does must be on its carrier.
+  // PHASE and TAP_I[0] at LOCK and a last window at FAST_RUN show whether the carrier was found
+  // and whether the LMS moved the gain from INVERSE_GAIN_TAP.
+  localparam int FAST_LIMIT = 150000;
+  localparam int FAST_RUN = 200000;
+
+  task automatic run_fast_lms();
+    real phases [0:3];
+    real levels [0:3];
+    int offsets [0:3];
+    real echoes [0:3];
+    string labels [0:3];
+    test_name = "fast_lms";
+    echoes = '{0.0, 0.0, 0.0, 0.0};
+    offsets = '{0, 0, 0, 0};
+    phases = '{0.78, 0.70, 0.74, 0.78};
+    levels = '{0.70, 0.70, 0.70, 0.70};
+    for (int c = 0; c < 4; c++) labels[c] = $sformatf("ch%0d from %0.2f rad", c, phases[c]);
+    boot_carrier(5, phases, levels, offsets, echoes, 4'hf, 10, 32'h0957, 1'b1, 32'hfa57_0000, FAST_RUN);
+    watch_locks(labels, 4'hf, 32'h0000, FAST_LIMIT, 1'b0, 1'b1, 1'b1, 32'h0957);
+    for (int c = 0; c < 4; c++)
+      if (lock_seen[c]) $display("%s: %s: %s", test_name, labels[c], lock_view(c, phases[c]));
+
+    while (now_tick() - watch_start < FAST_RUN) wait_clk(128);
+    end_window(labels, 4'hf, 32'h0957, 1'b0);
+    report_findings("1024-QAM with MU.SHIFT 10");
+  endtask
+
+  // 16-QAM at large carrier offsets, first with ADAPT from the enable, then with ADAPT set once
+  // LOCK is read
+  localparam int OFFSET_LIMIT = 250000;
+
+  task automatic run_offset_16();
+    real phases [0:3];
+    real levels [0:3];
+    int offsets [0:3];
+    real echoes [0:3];
+    string labels [0:3];
+    test_name = "offset_16";
+    echoes = '{0.0, 0.0, 0.0, 0.0};
+    phases = '{0.02, 0.20, 0.45, 0.70};
+    levels = '{0.70, 0.70, 0.70, 0.70};
+    offsets = '{80000, 95000, 110000, 130000};
+    for (int c = 0; c < 4; c++) labels[c] = $sformatf("ch%0d at %0d units a cycle, ADAPT from the enable", c, offsets[c]);
+    boot_carrier(2, phases, levels, offsets, echoes, 4'hf, 12, 32'h0927, 1'b1, 32'h0ff5_0000, OFFSET_LIMIT);
+    watch_locks(labels, 4'hf, 32'h0000, OFFSET_LIMIT, 1'b1, 1'b1, 1'b0, 32'h0927);
+
+    offsets = '{80000, 100000, 140000, 120000};
+    for (int c = 0; c < 4; c++) labels[c] = $sformatf("ch%0d at %0d units a cycle, ADAPT after LOCK", c, offsets[c]);
+    boot_carrier(2, phases, levels, offsets, echoes, 4'hf, 12, 32'h0925, 1'b1, 32'h0ff5_1000, OFFSET_LIMIT);
+    watch_locks(labels, 4'hf, 32'h0927, OFFSET_LIMIT, 1'b1, 1'b1, 1'b0, 32'h0925);
+    report_findings("16-QAM at large carrier offsets");
+  endtask
+
+  // Two 16-QAM channels at the unit tap's level with a carrier offset and a T-spaced echo, MU.SHIFT
+  // 14 and ADAPT from the enable. Each must lock once, retune its centre word to within 8% of the
+  // offset and narrow at least three times.
+  localparam int ECHO_CYCLES = 300000;
+  localparam int ECHO_NARROWINGS = 3;
+
+  task automatic run_echo_retune();
+    real phases [0:3];
+    real levels [0:3];
+    int offsets [0:3];
+    real echoes [0:3];
+    logic locked [0:1];
+    logic left [0:1];
+    int start;
+    logic [31:0] status;
+    logic [31:0] data;
+    test_name = "echo_retune";
+    phases = '{0.0, 0.0, 0.0, 0.0};
+    levels = '{1.0, 1.0, 1.0, 1.0};
+    offsets = '{62259, -37356, 0, 0};
+    echoes = '{0.06, 0.03, 0.0, 0.0};
+    boot_carrier(2, phases, levels, offsets, echoes, 4'h3, 14, 32'h0927, 1'b0, 32'hec40_0000, ECHO_CYCLES);
+    for (int c = 0; c < 2; c++) begin
+      locked[c] = 1'b0;
+      left[c] = 1'b0;
+    end
+
+    start = now_tick();
+    while (now_tick() - start < ECHO_CYCLES) begin
+      wait_clk(512);
+      read_ok(TOP_IRQ_STATUS, status);
+      for (int c = 0; c < 2; c++) begin
+        if (!locked[c] && status[IRQ_LOCK + c]) begin
+          longint centre;
+          locked[c] = 1'b1;
+          read_ok(eng_channel(c, 4), data);
+          centre = longint'($signed(data));
+          if (100 * magnitude(centre - offsets[c]) > 8 * magnitude(offsets[c]))
+            finding($sformatf("ch%0d at %0d units a cycle, echo %0.2f: the retune at LOCK (by cycle %0d) took the centre word to %0d, %0.0f%% of the offset",
+                              c, offsets[c], echoes[c], now_tick() - start, centre,
+                              100.0 * real'(centre) / real'(offsets[c])));
+          else
+            $display("%s: ch%0d LOCK by cycle %0d, centre word %0d for an offset of %0d", test_name, c,
+                     now_tick() - start, centre, offsets[c]);
+        end
+        if (!left[c] && status[IRQ_REACQ + c]) begin
+          left[c] = 1'b1;
+          read_ok(eng_channel(c, 20), data);
+          finding($sformatf("ch%0d returned to search by cycle %0d (CH_EVENTS 0x%06h)", c, now_tick() - start,
+                            data[23:0]));
+        end
+      end
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      logic [31:0] state;
+      logic [31:0] events;
+      logic [31:0] mean;
+      read_ok(eng_channel(c, 0), state);
+      read_ok(eng_channel(c, 20), events);
+      read_ok(eng_channel(c, 16), mean);
+      if (!locked[c]) finding($sformatf("ch%0d never raised LOCK", c));
+      if (state[1:0] != 2'(STATE_ADAPTIVE) || int'(events[15:8]) < ECHO_NARROWINGS)
+        finding($sformatf("ch%0d after %0d cycles: CH_STATE 0x%08h, CH_EVENTS 0x%06h, CH_MEAN 0x%08h, not in adaptive lock with %0d narrowings",
+                          c, ECHO_CYCLES, state, events[23:0], mean, ECHO_NARROWINGS));
+      else
+        $display("%s: ch%0d CH_STATE 0x%08h, CH_EVENTS 0x%06h, CH_MEAN 0x%08h", test_name, c, state, events[23:0], mean);
+    end
+    report_findings("16-QAM with echoes");
+  endtask
+
+  // 1024-QAM at the nominal level with ADAPT from the enable: at most one return to search in
+  // 300,000 cycles, and the last window of symbols right
+  localparam int CHURN_CYCLES = 300000;
+
+  task automatic run_churn_1024();
+    real phases [0:3];
+    real levels [0:3];
+    int offsets [0:3];
+    real echoes [0:3];
+    logic [31:0] events [0:3];
+    test_name = "churn_1024";
+    echoes = '{0.0, 0.0, 0.0, 0.0};
+    offsets = '{0, 0, 0, 0};
+    phases = '{0.01, 0.26, 0.51, 0.76};
+    levels = '{0.70, 0.70, 0.70, 0.70};
+    boot_carrier(5, phases, levels, offsets, echoes, 4'hf, 12, 32'h0957, 1'b1, 32'hc4a7_0000, CHURN_CYCLES);
+    wait_clk(CHURN_CYCLES);
+    for (int c = 0; c < 4; c++) begin
+      read_ok(eng_channel(c, 20), events[c]);
+      `LANE(c, reset_decisions())
+    end
+    wait_clk(DECISION_WINDOW + 64);
+    for (int c = 0; c < 4; c++) begin
+      if (events[c][23:16] > 8'd1)
+        finding($sformatf("ch%0d from %0.2f rad returned to search %0d times in %0d cycles (CH_EVENTS 0x%06h)", c,
+                          phases[c], events[c][23:16], CHURN_CYCLES, events[c][23:0]));
+      if (lane_decisions(c) < DECISION_WINDOW || lane_right(c) != lane_decisions(c))
+        finding($sformatf("ch%0d from %0.2f rad, %s in the last window", c, phases[c], decision_share(c)));
+      $display("%s: ch%0d CH_EVENTS 0x%06h, %s at the end", test_name, c, events[c][23:0], decision_share(c));
+    end
+    report_findings("1024-QAM in adaptive lock");
   endtask
