@@ -3141,29 +3141,50 @@
     return 1'b0;
   endfunction
 
-  // Quiet levels that take ps from one value to another, at most steps of them, with p at keep
-  // between them unless keep is negative. Every step but the last two is tried from a coarse set
-  // of levels only, to bound the search.
+  // Quiet levels that take ps from one value to another, at most steps (up to 3) of them, with p
+  // at keep between them unless keep is negative. The first of three steps is tried from a
+  // coarse set of levels only, to bound the search. The search is unrolled, since the
+  // sign-off's simulator can't build a recursive function.
+  function automatic logic settle_direct(input int order, input longint from, input longint to, output longint level);
+    level = to - from + (from >>> 12);
+    return quiet_level(order, from >>> 12, level);
+  endfunction
+
+  function automatic logic settle_keeps(input int order, input longint from, input longint level, input longint keep);
+    if (!quiet_level(order, from >>> 12, level)) return 1'b0;
+    return keep < 0 || (from + level - (from >>> 12)) >>> 12 == keep;
+  endfunction
+
   function automatic int settle(input int order, input longint from, input longint to, input int steps,
                                 input longint keep, output longint levels [0:2]);
-    longint target;
-    longint rest [0:2];
-    int count;
+    longint last;
     if (from == to) return 0;
-    target = to - from + (from >>> 12);
-    if (quiet_level(order, from >>> 12, target)) begin
-      levels[0] = target;
+    if (settle_direct(order, from, to, last)) begin
+      levels[0] = last;
       return 1;
     end
-    if (steps < 2) return -1;
-    for (longint level = 0; level < 4096; level += (steps > 2 ? 64 : 1)) begin
-      if (!quiet_level(order, from >>> 12, level)) continue;
-      if (keep >= 0 && (from + level - (from >>> 12)) >>> 12 != keep) continue;
-      count = settle(order, from + level - (from >>> 12), to, steps - 1, keep, rest);
-      if (count >= 0) begin
-        levels[0] = level;
-        for (int n = 0; n < count; n++) levels[n + 1] = rest[n];
-        return count + 1;
+    if (steps < 2 || steps > 3) return -1;
+    for (longint first = 0; first < 4096; first += (steps > 2 ? 64 : 1)) begin
+      longint after_first;
+      if (!settle_keeps(order, from, first, keep)) continue;
+      after_first = from + first - (from >>> 12);
+      levels[0] = first;
+      if (after_first == to) return 1;
+      if (settle_direct(order, after_first, to, last)) begin
+        levels[1] = last;
+        return 2;
+      end
+      if (steps < 3) continue;
+      for (longint second = 0; second < 4096; second++) begin
+        longint after_second;
+        if (!settle_keeps(order, after_first, second, keep)) continue;
+        after_second = after_first + second - (after_first >>> 12);
+        levels[1] = second;
+        if (after_second == to) return 2;
+        if (settle_direct(order, after_second, to, last)) begin
+          levels[2] = last;
+          return 3;
+        end
       end
     end
     return -1;
