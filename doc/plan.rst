@@ -850,7 +850,7 @@ Clock plan
 
 The partition's clock pin sits at the centre of its north edge. Its tree runs a trunk on M5 and M6 from the pin down to the leaf buffers. The SRAMs' clock pins stay on their gated branches and are taken by the tree builder as sinks of the register tree rather than a separate macro tree, so that the memories are clocked with the flip-flops around them (within 6 ps of the registers' mean on the routed partition). The clock tree stage fails if a memory lies more than 30 ps from that mean. The tree aims at 30 ps of skew, which the stage budget assumes.
 
-The top's root sits in the north block, below the ``clk`` pin. Its trunk runs on M7 down over the column and on M6 in the 8 um channels, to each partition's clock pin and to the top's leaf buffers. The top's tree allows for each partition's insertion delay, taken from the routed partition's timing views at each corner, so that the top's registers and the partitions' registers see nearly the same mean arrival; the partitions' port budgets hold the offset that remains, since they are set from the routed levels (finding DR-18). ``hclk`` has a small tree of its own in the north block under the same layer rule.
+The top's root sits in the north block, below the ``clk`` pin. Its trunk runs on M7 down over the column and on M6 in the 8 um channels, to each partition's clock pin and to the top's leaf buffers. The top's tree allows for each partition's insertion delay, taken from the routed partition's timing views at each corner, so that the top's registers and the partitions' registers see nearly the same mean arrival; the partitions' port budgets hold the offset that remains, since they are set from the routed levels (finding DR-18). ``hclk`` has a small tree of its own in the north block under the same layer rule. Its root buffer stands beside the ``hclk`` pin, so that the chip's driver sees a short wire, and its mean arrival at the top's registers is trimmed to release 1.3's reference arrival (128.0 ps at SS, 69.0 ps at FF) in the same way as ``clk``'s, by steps that leave its registers no more than 10 ps apart, or no further apart than the tree built them, so that the register nearest the mean, from which the AHB-Lite budgets count, stays at the mean.
 
 Most of the top's ``clk`` registers hold their value on nearly every cycle, so they are clocked through the kit's integrated clock gate (``ICGx1_ASAP7_75t_R``, behind the ``clock_gate`` wrapper) and take an edge only in a cycle where they may load. Each gate's enable includes the synchronous reset of its registers, and its test enable is ``scan_en``, so every gated register shifts. The gates below are added to the nine of the engine's working registers, banks and sequencers.
 

@@ -779,10 +779,54 @@ proc clock_buffer_sizes {master} {
     return $found
 }
 
+# the spread of a clock's registers at a corner, from the earliest arrival to
+# the latest, each the mean of its early and late arrival
+proc clock_spread {clock corner} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            continue
+        }
+        tee -variable text -quiet [list report_arrival -scene $corner -digits 3 [get_full_name $pin]]
+        if {[regexp "\\($clock \\^\\) r (-?\[\\d.\]+):(-?\[\\d.\]+)" $text -> early late]} {
+            lappend arrivals [expr {($early + $late) / 2}]
+        }
+    }
+    if {$arrivals eq {}} {
+        stage_failed "no register arrivals of $clock at $corner"
+    }
+    return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# the spread that a clock's trim may reach at each corner: its limit in the
+# settings, or the spread that the tree left where that is wider
+proc spread_limits {clock} {
+    set limits {}
+    if {![info exists ::clock_trim_spread($::level)] || ![dict exists $::clock_trim_spread($::level) $clock]} {
+        return $limits
+    }
+    foreach corner $::repair_corners {
+        set spread [clock_spread $clock $corner]
+        dict set limits $corner [expr {max([dict get $::clock_trim_spread($::level) $clock], $spread)}]
+        puts [format "arrival: %s's registers %.1f ps apart at %s before the trim" $clock $spread $corner]
+    }
+    return $limits
+}
+
+proc spread_within {clock limits} {
+    dict for {corner limit} $limits {
+        if {[clock_spread $clock $corner] > $limit} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # one step at a time, the one that leaves the least error at the worse
 # corner, until no step lessens it; a step that puts a pin over its slew or
-# load limit is not taken. On the routed layout a step is a flavour, which
-# keeps the cell's outline and wires; on global routes it may be a size too
+# load limit, or the clock's registers over their spread limit, is not taken.
+# On the routed layout a step is a flavour, which keeps the cell's outline and
+# wires; on global routes it may be a size too
 proc trim_arrival {clock targets {sizes 0}} {
     set chain [upper_tree $clock [root_waits $clock] 2]
     if {$chain eq {}} {
@@ -791,6 +835,7 @@ proc trim_arrival {clock targets {sizes 0}} {
     set errors [arrival_errors $clock $targets]
     set slew_misses [sta::max_slew_violation_count]
     set load_misses [sta::max_capacitance_violation_count]
+    set spread_limits [spread_limits $clock]
     set steps 0
     while {$steps < 4 * [llength $chain]} {
         set best ""
@@ -809,6 +854,9 @@ proc trim_arrival {clock targets {sizes 0}} {
                 set trial [arrival_errors $clock $targets]
                 set clean [expr {[sta::max_slew_violation_count] <= $slew_misses
                     && [sta::max_capacitance_violation_count] <= $load_misses}]
+                if {$clean && [worst_error $trial] < $best_error} {
+                    set clean [spread_within $clock $spread_limits]
+                }
                 replace_cell [get_cells [$inst getName]] [get_lib_cells */[$master getName]]
                 if {$clean && [worst_error $trial] < $best_error} {
                     set best [list $inst $other]
@@ -844,10 +892,11 @@ proc trim_arrivals {{routed 1}} {
     foreach {clock targets} $::clock_reference_arrival($::level) {
         set aims $targets
         if {!$routed} {
-            if {![info exists ::clock_estimate_bias($::level)]} {
-                stage_failed "no estimate bias for the reference arrivals of $::level"
+            if {![info exists ::clock_estimate_bias($::level)]
+                || ![dict exists $::clock_estimate_bias($::level) $clock]} {
+                stage_failed "no estimate bias for the reference arrival of $clock at $::level"
             }
-            dict for {corner bias} $::clock_estimate_bias($::level) {
+            dict for {corner bias} [dict get $::clock_estimate_bias($::level) $clock] {
                 dict set aims $corner [expr {[dict get $targets $corner] + $bias}]
             }
         }

@@ -100,6 +100,7 @@ if {$level eq "creq_top"} {
     set trunk_root [build_partition_trunk $detached_partitions]
     hold_clock_trunks
     balance_partitions $trunk_root $repair_corners
+    wait_for_reference clk [lindex $repair_corners 0]
     hold_clock_trunks
 }
 
@@ -139,6 +140,13 @@ repair_hold [expr {$hold_margin - $placement_hold_allowance}]
 
 # hold buffers leave a few slow edges
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# hclk's root moves beside its port once the repairs here are done, since
+# they hold only to placement estimates and the repairs on global routes see
+# the move; moved before them on release 1.5's top, it sent them another way,
+# and its setup on the budget view ended 16 ps short
+if {$level eq "creq_top"} {
+    root_beside_port hclk
+}
 connect_supplies
 detailed_placement
 check_placement -verbose

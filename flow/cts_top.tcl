@@ -124,6 +124,30 @@ proc beside_pin {iterm} {
     return [list $x $y]
 }
 
+# hclk's root
+# the tree builder puts a clock's root among its first branches, 39 um of wire
+# from hclk's port on release 1.5's top (27 um on release 1.3's), and the
+# port's driver then drives that wire into the root's input. The root stands
+# beside the port instead, where the chip's tree hands over: on release 1.5's
+# top that took 18 ps at SS and 10 at FF off hclk's arrival
+proc root_beside_port {clock} {
+    set net [[[ord::get_db_block] findBTerm $clock] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+        stage_failed "$clock drives [llength $loads] cells, not one root buffer"
+    }
+    set root [lindex $loads 0]
+    $root setLocation {*}[beside_pin [lindex [$net getBTerms] 0]]
+    $root setPlacementStatus PLACED
+    join_region $root
+    puts "[$root getName] moved beside the $clock port"
+}
+
 
 # memories
 # a memory's own buffer at its clock pin is fed by repeaters from the net of
@@ -361,6 +385,44 @@ proc balance_partitions {trunk_root corners} {
         }
     }
     puts "$count delay buffers balance the partitions"
+}
+
+# the chip's tree is balanced on the reference arrival, so the whole clk tree
+# waits behind buffers at its port until its registers' mean, on placement
+# estimates, stands within half a buffer's delay of its aim on global routes.
+# The partitions' balance moves the tree in steps of about 25 ps at SS, and a
+# step less than release 1.5's left the first top on the power-following
+# detector 33.7 ps early at SS and 20.5 at FF, beyond any trim
+proc wait_for_reference {clock corner} {
+    if {![info exists ::clock_reference_arrival($::level)]
+        || ![dict exists $::clock_reference_arrival($::level) $clock $corner]} {
+        return
+    }
+    set aim [expr {[dict get $::clock_reference_arrival($::level) $clock $corner]
+        + [dict get $::clock_estimate_bias($::level) $clock $corner]}]
+    set bterm [[ord::get_db_block] findBTerm $clock]
+    set count 0
+    estimate_parasitics -placement
+    while {[set short [expr {$aim - [mean_clock_arrival $clock $corner]}]] > 15.0} {
+        puts [format "%s's registers are %.1f ps short of their aim at %s" $clock $short $corner]
+        if {[incr count] > 4} {
+            stage_failed "$clock still $short ps short of its aim after [expr {$count - 1}] delay buffers"
+        }
+        set loads {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        set buffer [insert_buffer -buffer_cell [lindex $::clock_buffers 0] -load_pins [get_pins $loads] \
+            -location [lmap value [beside_pin $bterm] {um $value}] \
+            -buffer_name clkbuf_wait_port_$count -net_name clknet_wait_port_$count]
+        join_region [sta::sta_to_db_inst $buffer]
+        connect_supplies
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts "$count delay buffers at the $clock port"
 }
 
 proc report_partition_clocks {corners} {

@@ -257,20 +257,31 @@ set sizing_hold_allowance 0.5
 set budget_input_clock_allowance 36
 # the chip's clock tree is balanced against the block's insertion delay, the
 # arrival of each clock at the reference register that the hand-off's
-# stand-alone SDC names; the top's clk is brought back to release 1.3's at SS
-# and FF, in ps, within less than the 2 ps that a drop-in allows; hclk's tree
-# stays as built, since its flavour steps moved SS three times as far as FF
-# and left it 2.3 ps off at FF (top flow run 80)
-array set clock_reference_arrival {creq_top {clk {SS 493.3 FF 259.1}}}
+# stand-alone SDC names; each of the top's clocks is brought back to release
+# 1.3's at SS and FF, in ps, within less than the 2 ps that a drop-in allows.
+# hclk, left as built until release 1.5, moved with each new placement of the
+# top (+11.9, +4.5 and +13.1 ps at SS on releases 1.4, 1.4.1 and 1.5)
+array set clock_reference_arrival {creq_top {clk {SS 493.3 FF 259.1} hclk {SS 128.0 FF 69.0}}}
 set arrival_tolerance 1.8
-# on global routes the arrival is aimed this much later than the reference,
-# in ps, so that the routed trim, which has only flavour steps, is left with
-# steps that make it earlier: the routed clock came out earlier than its
-# estimate on every top layout that measured it, by 4.2 ps at SS and 2.1 at
-# FF on release 1.4's candidate, 1.1 and 0.8 on top flow run 85, and 6.5 and
-# 3.3 on the first top of the two-mode detector, whose routed tree stood 2.7
-# and 3.4 ps early with no step to slow it
-array set clock_estimate_bias {creq_top {SS 6.5 FF 3.4}}
+# on global routes each clock's arrival is aimed this much later than its
+# reference, in ps, so that the routed trim, which has only flavour steps, is
+# left with steps that make it earlier: the routed clock came out earlier than
+# its estimate on every top layout that measured it. For clk that was 4.2 ps
+# at SS and 2.1 at FF on release 1.4's candidate, 1.1 and 0.8 on top flow run
+# 85, and 6.5 and 3.3 on the first top of the two-mode detector, whose routed
+# tree stood 2.7 and 3.4 ps early with no step to slow it; for hclk, with its
+# root beside its port, 1.9 to 2.1 ps at SS and 0.9 to 1.1 at FF on release
+# 1.5's top
+array set clock_estimate_bias {creq_top {clk {SS 6.5 FF 3.4} hclk {SS 2.1 FF 1.1}}}
+# a trim step is not taken where it spreads the clock's registers further
+# apart than this, in ps, or than the tree left them, at a repair corner.
+# Without it hclk's trim took buffers of its small branches a size up or down
+# and left its registers 23 to 31 ps apart at SS (5 to 7 ps as the tree built
+# them); the register nearest the mean, from which the port delays and the
+# drop-in count, then stood 2.3 ps early at SS on release 1.4.1's partition,
+# and an AHB-Lite input kept 3.8 ps of hold at FF. clk, with no limit, keeps
+# its finer steps
+array set clock_trim_spread {creq_top {hclk 10}}
 # the top's logic power is in its clock tree and its registers' clock pins,
 # which its clock gates take, so the top is not sized: sizing its registers
 # gave 0.06 mW (top flow run 78), and the new routes of their 3,330 nets left
