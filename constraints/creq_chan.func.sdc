@@ -83,3 +83,10 @@ set_input_delay {*}$core -max 330 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 330 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# the top's scan-out wire
+# the scan ports' buffers stand in the corner rows of the top's south edge, so
+# a partition's scan_out drives up to 80 um of the top's wire along it: u_chan3's
+# scan_out[2] drove 8.4 fF over 60 um and read 80.6 ps at sign-off (top flow
+# run 101), against the 4 fF of the port rule
+set_load 12 [get_ports scan_out*]

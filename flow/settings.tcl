@@ -243,8 +243,10 @@ set sizing_hold_guard 4
 # slack before the route
 set sizing_route_margin 10
 # the sized cells' nets are most of the level's, so a path that sizing did
-# not touch can still lose this much to its neighbours' new routes
-set sizing_route_allowance 3
+# not touch can still lose this much to its neighbours' new routes; an FFE
+# path lost 3.3 ps below the recovery slack on the partition of the
+# power-following detector with its scan-out load (partition flow run 103)
+set sizing_route_allowance 4
 # and a hold path can lose this much at FF, where the sized registers' smaller
 # clock pins move the arrivals on their leaf nets by tenths of a picosecond
 set sizing_hold_allowance 0.5
