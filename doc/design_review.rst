@@ -276,10 +276,10 @@ The plan was checked before design work by working concrete cases through it and
    * - DR-53
      - Found by the review of the two-mode detector. Acquisition picks the rings by ``|z|^2`` against fixed thresholds, so it needs the equalizer's gain within about 1.6% at 1024-QAM, and the decision-directed LMS, which the boot sequence starts together with the loop, pulls the gain down while the constellation still turns. In the model, at 1024-QAM with ``MU.SHIFT`` 10 from 0.78 rad the gain fell to 0.959 within 12,000 cycles, the detector fell silent below 0.953, means of 0 or 1 passed the lock test and ``LOCK`` rose at -0.773 rad; at 16-QAM with ``MU.SHIFT`` 8 from 0.78 rad the gain settled near 0.85, where corners read as neighbours, and the loop locked near -pi/4. With a carrier offset of 25,000 units a cycle or more the loop cannot pull in at 1024-QAM and the same drift ends in a false lock.
      - serious
-     - Not mended in this release. At the reset ``MU.SHIFT`` of 12 the loop reaches the carrier before the gain moves (every channel right from 0.01 to 0.78 rad at 16- and 1024-QAM in the model, lowest gain 0.985), and at 1024-QAM it recovers carrier offsets up to 12,000 units a cycle. The integration notes' boot sequence keeps ``MU.SHIFT`` at 12 or more until ``LOCK`` and holds ``ADAPT`` until then where the offset may be larger. Thresholds that follow the measured power of the symbols would remove the dependence; they are open.
-     - ``lock_1024`` and ``pull_in`` at the reset ``MU``; the model's runs of the boot at ``MU.SHIFT`` 6 to 12 and offsets to 200,000 units a cycle (run record *Release 1.5: carrier recovery from any phase*)
+     - The ring thresholds follow an estimate of the symbols' mean power (specification, *Acquisition mode*), so the rings hold at any gain of the equalizer. What the LMS itself does to the equalizer while the constellation turns is DR-61.
+     - ``level_1024`` (1024-QAM at 0.686 of the level from four phases, and at 2% and 4% above and 4% below from 0.30 rad; fails on release 1.5's RTL), the model's ``test_rings_follow_the_gain``
    * - DR-54
-     - Found by the review of the two-mode detector. At the switch to adaptive lock the loop's gain changes with the detector's slope, from about 0.29, 0.33, 0.28 and 0.26 of the phase error in acquisition at b = 2 to 5 to 12/4^b engaged (0.75, 0.19, 0.047, 0.012), which the specification did not state: 22 times less at 1024-QAM.
+     - Found by the review of the two-mode detector. At the switch to adaptive lock the loop's gain changes with the detector's slope, from about 0.29 (now 0.79, DR-58), 0.33, 0.28 and 0.26 of the phase error in acquisition at b = 2 to 5 to 12/4^b engaged (0.75, 0.19, 0.047, 0.012), which the specification did not state: 22 times less at 1024-QAM.
      - medium
      - The specification states both slopes and the change at the switch. The engaged mode is the detector that the lock, rollback and narrowing tests were written for, and software chooses ``LOOP.GAIN`` with it.
      - the specification's detector section; ``lock``, ``restore``, ``limits`` and ``lock_1024``
@@ -298,5 +298,55 @@ The plan was checked before design work by working concrete cases through it and
      - medium
      - ``make checks``, ``make signoff`` and ``make release`` shift each level's hand-off netlist with the chain order traced in its final layout, the top with the partition's in its four instances, and the check also fails on a scan flop or partition chain left off every chain. CI shifts the placed partition.
      - ``make check-scan`` and ``make check-scan-selftest`` (the partition's chain 0 and the top's chain 16 each broken once)
+   * - DR-58
+     - Found after release 1.5 with legal input. At 16-QAM the acquisition mode had no corner scale and real constants that leave the neighbours' zero-mean error, so its mean slope was 0.29 of the phase error against 0.75 engaged. The loop pulled in 2.6 times slower, and the engine's 50 means averaged the pull-in: with a T-spaced echo of 0.06 and a carrier offset of 62,259 units a cycle the retune moved the centre word by 83% of the offset, the mean error in adaptive lock stayed above ``2 Nth``, and the channel left adaptive lock. At 80,000 to 130,000 units a cycle ``LOCK`` rose with 70% to 99% of the symbols right.
+     - serious
+     - A corner at 16-QAM in acquisition takes three times the engaged constant, so the mean slope in acquisition is 0.79, within 5% of the engaged 0.75.
+     - ``echo_retune`` and ``offset_16`` (each fails on release 1.5's RTL), the model's ``test_rotated_corner`` and ``test_mean_error_has_one_zero_per_quarter_turn``
+   * - DR-59
+     - Found with DR-58. The 50-step lock test passes while the loop still pulls in, since a pull-in moves the mean by far less than 100 dL a step, and the retune turns the pull-in's phase over the averaged window into a lasting frequency error: from 0.01 rad at 1024-QAM the average came to 1 dL (256 units a cycle at ``GAIN`` 8), from 0.26 rad to 10 dL, while the engaged detector holds about 1 dL. Each channel left adaptive lock two to four times in 300,000 cycles.
+     - serious
+     - The engine still declares lock after 50 stable steps but averages only the last 25 of those means, so the first 25 let the loop settle (specification, *Lock and limit-estimation engine*).
+     - ``churn_1024`` (at most one return to search in 300,000 cycles; fails on release 1.5's RTL), ``search_window``, ``retune``, ``lock``, the model's ``test_lock_average_takes_the_last_25_means``
+   * - DR-60
+     - Found by the review of the power-following rings. The estimate counts every valid symbol, so data that is not uniform moves the limits: with one valid zero symbol in ten at ``GAIN`` 11 the 1024-QAM loop decided only 82% right, and a corner pilot in 32 symbols raised the estimate 6%, after which a re-acquisition locked while still pulling in, 3,600 to 10,000 units a cycle off. Fixed thresholds gave 100% in these cases.
+     - serious
+     - The specification and the integration notes require that ``smp_valid`` marks scrambled data symbols only. A register to read, load or hold the estimate is not added in this release.
+     - none: a rule of the integration notes; open in the README
+   * - DR-61
+     - Found by the same review and by ``fast_lms``. The decision-directed LMS misadjusts the equalizer while the constellation turns: at 1024-QAM with ``MU.SHIFT`` 10 from the enable and a start 0.005 rad from the unstable phase, the main tap fell 7% before the loop reached the carrier, and with the carrier found the symbols stayed about 18% right. At ``MU.SHIFT`` 9 the model locked 0.1 rad off.
+     - medium
+     - Not mended. The integration notes keep ``MU.SHIFT`` at 12 or more until ``LOCK`` (11 and 12 worked in the model); holding the LMS while the engine searches would mend it.
+     - ``fast_lms``, a listed miss outside the sign-off bench (``make bench-misses``); ``lock_1024`` and ``level_1024`` at the reset ``MU``
+   * - DR-62
+     - Found by the same review. The tripled 16-QAM corner takes one step of loop gain: at an SNR of 32 dB and an offset of 1/3000 turn a cycle the loop lost the carrier at ``GAIN`` plus ``ENG_BOOST.SHIFT`` of 15, where the single corner lost it only at 16.
+     - medium
+     - The specification bounds the sum at 14 at 16-QAM. The orders vectors' 16-QAM channel runs at ``GAIN`` 14, and the model's engine test at 13 plus a boost of 1.
+     - ``orders``, the model's ``test_engine_locks_on_carrier_offset``
+   * - DR-63
+     - Found by the same review. The detector's slope goes with the fourth power of the gain, and while the estimate converges from its start the detector can be silent: at a gain of 0.6 with 75% of the pairs valid it was silent for about 20,000 cycles and ``LOCK`` rose 0.48 rad off. Fixed thresholds fail there too.
+     - medium
+     - The specification states the fourth-power slope. Gains within 10% to 15% of nominal locked on the carrier in the review; loading the estimate at the enable is not added.
+     - ``level_1024`` at 0.672 to 0.728 of the level
+   * - DR-64
+     - Found by the same review. The offsets that the specification gave as pulled in are offsets at which the loop's frequency follows, with a static phase error; the engine declared lock at 1024-QAM up to 12,000 units a cycle but not at 16,000, because the scaled corners move the step means by 100 dL or more in 41% of steps.
+     - medium
+     - The specification gives the offsets at which the engine locks and the settings that lock larger ones (``GAIN`` 9 or 10, ``NMC`` 10 to 12), and the integration notes' boot sequence uses them.
+     - ``offset_16`` (16-QAM to 140,000 units a cycle at ``GAIN`` 8)
+   * - DR-65
+     - Found by the same review. With 50% or fewer of the pairs valid the last 25 means still hold the tail of the pull-in, 1.3 to 1.8 dL, and the average's step of 1 dL is 256 units a cycle at ``GAIN`` 8, about what the engaged loop holds: in 8 of 10 such runs the channel left adaptive lock within 35,000 cycles and then locked again on its carrier.
+     - medium
+     - Not mended. A retune with the average's fractional bits and a settling test between the two halves of the window would narrow it.
+     - none; open in the README
+   * - DR-66
+     - Found by the same review. No document gave the input level that leaves room for rotation: at the level of the unit tap a turn of 0.1 rad clips the corners, the corner ring empties and ``LOCK`` rose at the starting phase. Fixed thresholds behave the same.
+     - medium
+     - The integration notes keep the outer level at about 0.7 of full scale or less, with the taps making up the level, as every lock run of the bench does.
+     - ``lock_1024``, ``level_1024``, ``fast_lms`` (input at 0.70 with the tap of 1/0.70)
+   * - DR-67
+     - Found by the same review. The specification left the form of the 25-mean sum open, and a sum that subtracts the mean 25 back could read history words from before a reset or a cleared ``EN``; it also gave 290 where 1 dL at ``GAIN`` 8 is 256 units a cycle, and a signed 27-bit estimate would overflow at the largest symbols.
+     - minor
+     - The specification defines the sum over the means since the channel last entered search (the engine clears it there) and gives 256; the estimate is unsigned and holds at most 2^26.
+     - ``search_window``, ``rings``
 
 The phase loop's stage table sums to 11 cycles, which leaves two spare against the bound of 13.

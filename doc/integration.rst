@@ -348,7 +348,7 @@ Reset leaves the sine tables and the engine's memories as they were. After power
 Scan
 ====
 
-There are 18 chains, each with its own port pair and each in one clock domain, so no lockup latch is needed. The lengths below are those of the project's scan shift check on the set's own netlists, ``creq_top.v`` with ``creq_chan.v`` in each of its four partitions, shifted through every chain with the chain order traced in the final layouts of release 1.5 (partition flow run 94, top flow run 96). These netlists hold 2,365 scan flip-flops in each partition and 2,815 at the top, 12,275 in all, the spare flip-flops among them (64 in each partition, 48 at the top).
+There are 18 chains, each with its own port pair and each in one clock domain, so no lockup latch is needed. The lengths below are those of the project's scan shift check on the set's own netlists, ``creq_top.v`` with ``creq_chan.v`` in each of its four partitions, shifted through every chain with the chain order traced in the final layouts of release 1.6 (partition flow run 104, top flow run 105). These netlists hold 2,394 scan flip-flops in each partition and 2,806 at the top, 12,382 in all, the spare flip-flops among them (64 in each partition, 48 at the top).
 
 .. list-table::
    :header-rows: 1
@@ -361,20 +361,20 @@ There are 18 chains, each with its own port pair and each in one clock domain, s
    * - 4 C to 4 C + 3
      - partition C
      - ``clk``
-     - 591, 591, 591, 592
-     - all but 4 C + 3
+     - 598, 599, 598, 599
+     - 4 C + 1 and 4 C + 3
    * - 16
      - top
      - ``clk``
-     - 2,668
-     - no
+     - 2,659
+     - yes
    * - 17
      - top
      - ``hclk``
      - 147
      - yes
 
-In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns, with 3.0 ns each way on every port against the clock of its chain or bus. Chain 16 sets the load at 2,668 shift cycles. In the ``func`` mode both are 0, and the scan ports keep 94 ps each way on ``clk`` (400 ps on ``hclk`` for chain 17) as the test controller's budget.
+In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns, with 3.0 ns each way on every port against the clock of its chain or bus. Chain 16 sets the load at 2,659 shift cycles. In the ``func`` mode both are 0, and the scan ports keep 94 ps each way on ``clk`` (400 ps on ``hclk`` for chain 17) as the test controller's budget.
 
 The reset synchronizers hold the only asynchronous flip-flops and stay out of the chains. The clock gates take ``scan_en`` as their test enable, so every gated register shifts. The kit's scan flip-flop has only an inverted output, so the chains of odd length invert. The constraints cover the ``func`` and ``shift`` modes only, so capture with ``scan_mode`` at 1 has not been timed.
 
@@ -456,7 +456,9 @@ After power-up and core-ready, software sets the block up in this order. The reg
 #. Enable each channel by writing ``CTRL`` with ``ENABLE``, ``ADAPT`` and ``LOOP`` set and its ``ORDER`` and ``NMC`` (0x957 for 1024-QAM and 512-cycle steps).
 #. Set the ``ENG_CTRL.EN`` bit of each channel that is to lock, then ``IRQ_ENABLE``.
 
-The loop acquires with the equalizer's gain as loaded, and the LMS, which runs from the enable, must not move that gain by more than about 1.6% at 1024-QAM before the loop reaches the carrier (the specification's *Fourth-power phase detector*). Keep ``MU.SHIFT`` at 12 or more until the channel's ``LOCK`` rises, and where the carrier may be offset by more than 12,000 units a cycle (about 3.0 kHz) at 1024-QAM, enable the channel with ``ADAPT`` clear, and once ``LOCK`` has risen set it by a write of ``CTRL`` with the other fields unchanged. The engine's sequences own the channel's ``cfg_`` port while they run, so that write lands between them, and each sequence writes ``CTRL`` back as it read it.
+The phase detector acquires at any equalizer gain, since its rings follow the symbols' mean power (the specification's *Fourth-power phase detector*). That power estimate counts every symbol of a pair taken with ``smp_valid``, so the front end marks only scrambled data symbols valid, never idle symbols or pilots, and it keeps the outer level at about 0.7 of the 10-bit full scale or less, with the taps making up the level, because a turned constellation with its corners at full scale is clipped and empties the corner ring.
+
+The decision-directed LMS still misadjusts the equalizer while the constellation turns. At 1024-QAM with ``MU.SHIFT`` 10 from the enable and a start within 0.01 rad of the unstable phase (a quarter of pi from the carrier), the main tap fell by about 7% before the loop reached the carrier, and the symbols stayed wrong after ``LOCK``. Keep ``MU.SHIFT`` at 12 or more until the channel's ``LOCK`` rises. The loop with the engine locks 1024-QAM carrier offsets up to about 12,000 units a cycle (about 3.0 kHz) at the reset ``LOOP`` and ``NMC`` 9. Where the offset may be larger, raise ``LOOP.GAIN`` to 9 or 10 or ``NMC`` to 10 to 12 for the acquisition, which brought 20,000 to 40,000 units a cycle into lock in the reference model, and keep ``LOOP.GAIN`` plus ``ENG_BOOST.SHIFT`` within the specification's bounds (12 at 1024-QAM, 14 at 16-QAM). Software may enable the channel with ``ADAPT`` clear and set it by a write of ``CTRL`` with the other fields unchanged once ``LOCK`` has risen. The engine's sequences own the channel's ``cfg_`` port while they run, so that write lands between them, and each sequence writes ``CTRL`` back as it read it.
 
 A sine table can be rewritten only while its channel is disabled and drained (``STATUS.IDLE``), and taps only while ``CTRL.ADAPT`` is 0. The engine rewrites ``CTRL`` and the taps of a channel at each save and restore, so software clears the channel's ``ENG_CTRL.EN`` bit before it changes them, the setting of ``ADAPT`` above aside.
 
@@ -614,14 +616,28 @@ Release 1.5 mends two faults of release 1.4.1's RTL, and both levels are laid ou
 - Power on the workload is 71.77 mW at the top and 14.85 mW in a partition (71.89 and 14.89 mW on release 1.4.1), of which the logic draws 1.40 and 4.59 mW.
 - Every view of both levels is new: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC. Each partition holds 2,365 scan flip-flops in chains of 591, 591, 591 and 592 (2,347 in chains of 586 and 587 on release 1.4.1), so the test program must be set up again from the lengths under `Scan`_.
 
+Release 1.6
+===========
+
+Release 1.6 mends release 1.5's acquisition at a gain off the nominal, its 16-QAM pull-in and the engine's first retune, and both levels are laid out again from that RTL (run record *Release 1.6: acquisition at any gain and the retune*). The register map is release 1.5's (``CONFIG`` reads 0x00000144), and the outlines, pins, bumps, spare plan and port budgets are unchanged. For an integrator:
+
+- The detector's rings follow the symbols' mean power, so a channel locks on its carrier whatever the equalizer's gain, provided ``smp_valid`` marks scrambled data symbols only (the boot sequence above). At 16-QAM the loop pulls in as on release 1.4.1, and ``LOOP.GAIN`` plus ``ENG_BOOST.SHIFT`` stays at 14 or less there.
+- At initial lock the engine retunes the centre word by the average of the last 25 of the 50 stable means, so a driver that compares ``CH_CENTRE`` with its own average of ``CH_MEAN`` over 50 steps sees another value.
+- ``CH_NTH`` reads 0 outside adaptive lock, as on release 1.5; the specification now says so.
+- ``clk`` reaches the top's reference register within 1.0 ps, and ``hclk`` within 0.6 ps, of release 1.3's arrivals at SS, TT and FF, so the chip's trees stand as balanced for release 1.3 (the drop-in check of run record *Release 1.6: acquisition at any gain and the retune*).
+- Inside the block the partition's ``clk`` arrives 12.0, 9.9 and 8.5 ps earlier than on release 1.3 at SS, TT and FF and 230 of its pin shapes moved along their edges; the top takes both up, and a chip that places only ``creq_top`` sees neither.
+- Power on the workload is 72.05 mW at the top and 14.89 mW in a partition (71.77 and 14.85 mW on release 1.5), of which the logic draws 1.52 and 4.62 mW.
+- Every view of both levels is new. Each partition holds 2,394 scan flip-flops in chains of 598, 599, 598 and 599, and the top's own chains hold 2,659 and 147, so the test program must be set up again from the lengths under `Scan`_.
+
 Open items
 ==========
 
-Whether release 1.5 is signed off, and so whether it replaces release 1.4.1 as the release to integrate, the table of releases in the README says. The partition's leakage stays in ``signoff/pending``, a recovery target that the memories set.
+Whether release 1.6 is signed off, and so whether it replaces release 1.5 as the release to integrate, the table of releases in the README says. The partition's leakage stays in ``signoff/pending``, a recovery target that the memories set.
 
-- The loop acquires with the equalizer's gain as loaded, so the boot sequence above bounds ``MU.SHIFT`` until ``LOCK`` and holds ``ADAPT`` where the carrier offset may exceed the loop's pull-in range (design review DR-53).
-- At 1024-QAM a channel in adaptive lock can leave it and lock again on its carrier a few times in 300,000 cycles, raising ``REACQ`` each time, while its symbols stay right (run record *Release 1.5: carrier recovery from any phase*).
-- The top's hold margin at FF is +7.6 ps and the partition's +6.7 ps (whole sign-off runs of top flow run 96 and partition flow run 94). The chip's AHB-Lite fabric must give the block's inputs no less than the 0 ps minimum delay of the constraints.
+- The LMS misadjusts the equalizer while the constellation turns, so the boot sequence above keeps ``MU.SHIFT`` at 12 or more until ``LOCK`` (design review DR-61).
+- The detector's power estimate counts every valid symbol, so ``smp_valid`` must mark scrambled data symbols only; software can't read, load or hold the estimate (DR-60).
+- At 1024-QAM a channel in adaptive lock can leave it and lock again on its carrier about once in 300,000 cycles, raising ``REACQ``, while its symbols stay right; with half the pairs valid or fewer the first retune can still leave enough of the pull-in to do so within 35,000 cycles (DR-65, run record *Release 1.6: acquisition at any gain and the retune*).
+- The top's hold margin at FF is +8.9 ps and the partition's +7.4 ps (whole sign-off runs of top flow run 105 and partition flow run 104). The top's side of ``lck_mean`` keeps 0.6 ps of its port budget. The chip's AHB-Lite fabric must give the block's inputs no less than the 0 ps minimum delay of the constraints.
 - Inside the block the partitions' port and hold budgets (physical plan, *Port budgets* and *Hold budgets*) are set per group from the routed levels, and the top's layout holds its own side to them. They are the block's own and touch none of its ports.
 - A metal-only change on a path with less setup margin than its spare gates and their wire add must be timed before it is made; the partition's ``cfg_rdata`` bits are such paths.
 - Two mutants of a second draw survive with no test, and five mutants of the sign-off's draws survive with a stated reason (run records *East channel review, the top's added cells and sign-off* and *Release 1.3: area and power recovery*); the gated top's draws leave the same survivors.

@@ -1110,7 +1110,7 @@ The partition keeps the rest of the cycle for its own side of each path. The min
      - 941 - 28 - 580
      - 333
 
-The top's budgets outside the block are 376 ps on the samples and 424 ps on the symbols in ``clk``, 2.0 ns each way on the AHB-Lite ports and ``irq`` in ``hclk``, and 3.0 ns each way on every port in the shift mode. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
+The top's budgets outside the block are 376 ps on the samples and 424 ps on the symbols in ``clk``, 2.0 ns each way on the AHB-Lite ports and ``irq`` in ``hclk``, and 3.0 ns each way on every port in the shift mode. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF, except the partition's ``scan_out`` ports, which carry 12 fF: the scan ports' buffers stand in the corner rows of the top's south edge, so a partition's scan-out drives up to 80 um of the top's wire along it (8.4 fF over 60 um from ``u_chan3``).
 
 The routed top did not hold the first budgets (finding DR-18). Its side of the link paths reached 459 to 597 ps in and 640 to 683 ps out at SS (top flow run 32, counted from the top's own mean arrival): the estimate had left out the clock of the north block's registers, their run across the north block to the channel's mouth, the bridge's read multiplexer behind the output pins and the small repeaters that repair puts every 35 to 50 um. The samples and symbols carry the top's port buffer and, on the samples, the hold buffers that the 0 ps minimum input delay then called for (70 to 130 ps together, where 30 and 45 were planned), and their budgets count from the top's reference register, whose early and late arrivals differ by about 95 ps at SS under the grade's derates. The partitions register their link pins, and their own side took 172 to 240 ps on partition flow run 33.
 

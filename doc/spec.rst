@@ -146,7 +146,7 @@ The detector has two modes, chosen by the limits that the limiter holds (see *Li
      - ``UL = 32767`` and ``LL = -32768``
      - by the magnitude of ``z``
      - real ``Dr`` of the ring
-     - ``2^(2b-4)`` for b >= 2, 1 for b = 1
+     - ``2^(2b-4)`` for b >= 3, 3 for b = 2, 1 for b = 1
 
 The engine holds the limits engaged only in adaptive lock, so the detector acquires in search and boost and whenever the engine is off. Other symbols, and invalid ones, give ``ep = 0`` in both modes.
 
@@ -198,61 +198,107 @@ Once a turned constellation is decided wrong, the decided points give the detect
 Acquisition mode
 ~~~~~~~~~~~~~~~~
 
-The ring is chosen by ``m = zi^2 + zq^2`` in codes, which a residual rotation leaves unchanged. The thresholds lie halfway between the rings. The ring below the neighbours is ``A^2 + C^2``, or ``2 B^2`` for b = 2.
+The ring is chosen by ``m = zi^2 + zq^2`` in codes, which a residual rotation leaves unchanged, against thresholds that follow the symbols' mean power, so that the rings hold at any gain of the equalizer. The thresholds lie halfway between the rings of the nominal constellation. The ring below the neighbours is ``A^2 + C^2``, or ``2 B^2`` for b = 2.
 
-- A symbol is a corner when ``m >= T1``, with ``T1 = (3 A^2 + B^2) / 2``.
-- It is a neighbour when ``T2 <= m < T1``, with ``T2 = (2 A^2 + B^2 + C^2) / 2``, or ``T2 = (A^2 + 3 B^2) / 2`` for b = 2.
-- For b = 1 every valid symbol is a corner.
+- ``T1 = (3 A^2 + B^2) / 2`` lies between the corners and the neighbours.
+- ``T2 = (2 A^2 + B^2 + C^2) / 2``, or ``T2 = (A^2 + 3 B^2) / 2`` for b = 2, lies between the neighbours and the ring below.
+- ``Pd = 2 (4^b - 1) D^2 / 3`` is the nominal constellation's mean ``|d|^2``.
 
-``Di`` is 0, and ``Dr`` is the real part of the engaged mode's constant for the ring, which both neighbour families share. Every threshold is a multiple of 512, so ``m >>> 9`` decides exactly.
+Each threshold is kept as its ratio to ``Pd`` at scale 2^-6, ``R = floor(64 T / Pd + 1/2)``. The power estimate ``p`` is the mean of ``m >>> 9`` over about 4096 valid symbols, held at scale 2^-12 in a 27-bit unsigned register ``ps`` with ``p = ps >>> 12``. Reset loads ``ps = 1364 * 2^12``, the mean power of the nominal 1024-QAM constellation, and every valid symbol in P1 (see *Phase loop timing*) updates it at the next edge:
+
+.. math::
+
+   ps \leftarrow ps + (m \ggg 9) - (ps \ggg 12)
+
+The estimate holds while the channel is disabled and is not changed by ``ORDER``. A symbol in P1 is compared with ``p`` as it stands at that edge, before its own update, so the symbols ahead of it are in the estimate:
+
+- it is a corner when ``m >>> 9 >= ((p >>> 2) R1) >>> 4``;
+- it is a neighbour when it is no corner and ``m >>> 9 >= ((p >>> 2) R2) >>> 4``;
+- for b = 1 every valid symbol is a corner.
+
+``Di`` is 0, and ``Dr`` is the real part of the engaged mode's constant for the ring, which both neighbour families share, except that a corner at b = 2 takes three times the engaged constant.
 
 .. list-table::
    :header-rows: 1
 
    * - b
-     - T1
-     - T2
+     - R1
+     - R2
      - corner Dr
      - neighbour Dr
      - corner k
    * - 1
      - 0
-     -
+     - 0
      - -65536
      -
      - 0
    * - 2
-     - 917,504
-     - 393,216
-     - -12945
+     - 90
+     - 38
+     - -38835
      - 11744
      - 0
    * - 3
-     - 1,409,024
-     - 1,081,344
+     - 131
+     - 101
      - -6988
      - -9677
      - 2
    * - 4
-     - 1,728,512
-     - 1,515,520
+     - 159
+     - 139
      - -5302
      - -6637
      - 4
    * - 5
-     - 1,906,688
-     - 1,787,904
+     - 175
+     - 164
      - -4651
      - -5244
      - 6
 
+At 1024-QAM and its nominal power (p = 1364) the limits are 3729 and 3495, against the midpoints ``T1 >>> 9`` = 3724 and ``T2 >>> 9`` = 3492, and at every order each limit keeps at least 40% of the gap to the rings on either side. The estimate assumes that every point of the constellation is equally likely, as scrambled data gives, and it counts every valid symbol: idle symbols or pilots marked valid move the limits (with one valid zero symbol in ten the 1024-QAM loop decided only 82% right at ``GAIN`` 11 in the reference model), so ``smp_valid`` marks data symbols only. Its error over 4096 symbols is about 0.7% at 1024-QAM, against the 3.1% to 3.4% that separate each limit from its rings.
+
 A point at angle theta on a selected ring, turned by a residual phase phi, gives ``cos(4 theta) sin(4 theta + 4 phi) / 4`` rad before the corner's scale. Because the ring and the constant do not depend on phi, and each ring's constant has the sign of ``cos(4 theta)``, the mean over a square constellation has the sign of ``sin(4 phi)``. The loop therefore has one stable point in each quarter turn, on the carrier. A neighbour gives ``cos^2(4 theta)`` of the phase error on average, with a zero-mean error of ``sin(4 theta) cos(4 theta) / 4`` rad on top, which adds phase jitter in proportion to the loop gain.
 
-The corners are 4 of the ``4^b`` points, and their scale of ``4^b / 16`` makes them give a quarter of the mean slope at every order from 16-QAM up, so pull-in takes about as long at 1024-QAM as at 16-QAM. At 1024-QAM a scaled corner saturates beyond about 0.13 rad, which bounds the mean there but leaves its sign. The scale also multiplies the corners' noise, and with it the jitter.
+The limits follow the gain, but the detector's slope goes with its fourth power, so a gain 10% low gives the loop 0.66 of its gain. From 64-QAM up the corners are 4 of the ``4^b`` points, and their scale of ``4^b / 16`` makes them give a quarter of the mean slope, so pull-in takes about as long at 1024-QAM as at 64-QAM. At 16-QAM the scale of 3 makes them give three quarters, as the 12 outer points do in engaged mode. At 1024-QAM a scaled corner saturates beyond about 0.13 rad, which bounds the mean there but leaves its sign. The scale also multiplies the corners' noise, and with it the jitter.
 
-Over all symbols the mean slope is about 0.29, 0.33, 0.28 and 0.26 of the phase error in acquisition at b = 2 to 5, and 12/4^b of it in engaged mode (0.75, 0.19, 0.047 and 0.012). At the switch to adaptive lock the loop's gain therefore rises 2.6 times at 16-QAM and falls 1.7, 6 and 22 times at b = 3, 4 and 5. At b = 1 the two modes are the same.
+Over all symbols the mean slope is about 0.79, 0.33, 0.28 and 0.26 of the phase error in acquisition at b = 2 to 5, and 12/4^b of it in engaged mode (0.75, 0.19, 0.047 and 0.012). At the switch to adaptive lock the loop's gain therefore stays within 5% at 16-QAM and falls 1.7, 6 and 22 times at b = 3, 4 and 5. At b = 1 the two modes are the same.
 
-The ring of a symbol is that of its decided point only while the equalizer's gain is right. At 1024-QAM the corner and neighbour bands are each about 1.6% wide in ``|z|``, so a gain error of 1.6% moves the corners out of their band. The decision-directed LMS pulls the gain down while the constellation still turns. At the reset ``MU.SHIFT`` of 12 the loop reaches the carrier first, and in the reference model the gain stayed above 0.985 from every starting phase at 16- and 1024-QAM. A faster LMS, or a carrier offset beyond the loop's pull-in range (12,000 units a cycle at 1024-QAM in the reference model), lets the gain leave the bands, and the detector then falls silent or finds a false stable point, where the engine declares lock (design review, DR-53).
+With the engine off, the reset ``LOOP`` settings (``GAIN`` 8, ``POLE`` 4) and a channel at its nominal level, the loop pulls in these carrier offsets from 0.3 rad in the reference model, noise-free, with ``ADAPT`` clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - b
+     - mean slope S
+     - 1024 S 2^8
+     - offset pulled in (units a cycle)
+   * - 1
+     - 1
+     - 262,000
+     - 260,000
+   * - 2
+     - 0.79
+     - 207,000
+     - 200,000
+   * - 3
+     - 0.33
+     - 86,000
+     - 80,000
+   * - 4
+     - 0.28
+     - 73,000
+     - 70,000
+   * - 5
+     - 0.26
+     - 68,000
+     - 35,000
+
+A loop that holds an offset carries a mean error of offset / 2^g, and the largest mean that the detector gives is about S times the 0.25 rad peak of ``sin(4 phi) / 4``, or ``1024 S`` in dL. Up to 256-QAM the offset pulled in follows ``1024 S 2^g``. At 1024-QAM the scaled corners saturate beyond 0.13 rad and hold it to about half. One step of ``LOOP.GAIN`` doubles the offset (about 100,000 units a cycle at 16-QAM with ``GAIN`` 7, 160,000 at 64-QAM and 60,000 at 1024-QAM with ``GAIN`` 9) as far as the loop stays stable (see *Lock and limit-estimation engine*). With ``ADAPT`` set from the enable at the reset ``MU.SHIFT`` of 12, 1024-QAM pulls in about 30,000 units a cycle.
+
+These are offsets at which the loop's frequency follows the carrier, with a static phase error that only the engine's retune removes. For the engine to declare lock the step means must also stay within 100 dL of each other, which the scaled corners break at larger offsets: with ``NMC`` 9 and ``GAIN`` 8 the reference model locked 1024-QAM at 12,000 units a cycle but not at 16,000, 64-QAM at 80,000 and 16-QAM at 120,000 but not at 150,000. A ``GAIN`` of 9 or 10, or an ``NMC`` of 10 to 12, brought 1024-QAM to lock at 20,000 to 40,000 units a cycle.
 
 Limiter, loop filter and NCO
 ----------------------------
@@ -354,13 +400,15 @@ Lock and limit-estimation engine
 
 The engine in the top serves the four channels in turn, following the two-state algorithm of *Adaptive phase error reduction in QAM carrier recovery*, section *Proposed CR architecture*. The equations for the limits, the new limit coefficient and the rollback are not in the copy of that document that is held here, so this specification states its own. A channel's engine state is cleared whenever its bit in ``ENG_CTRL.EN`` is 0.
 
-Each channel has a state (off, search, boost, adaptive), a stability count, the previous mean, a running sum of the last 50 means, the limit coefficient ``Nth`` and its previous value ``Nprev``, the iteration count and largest ``|mean|``, the saved flag and a start-failure flag. For every mean that it takes the engine writes the mean into the mean history (64 words for each channel, circular) and then acts by state.
+Each channel has a state (off, search, boost, adaptive), a stability count, the previous mean, a running sum of the last 25 means taken since the channel last entered search, the limit coefficient ``Nth`` and its previous value ``Nprev``, the iteration count and largest ``|mean|``, the saved flag and a start-failure flag. For every mean that it takes the engine writes the mean into the mean history (64 words for each channel, circular) and then acts by state.
 
-**Search.** Limits are released (``UL = 32767``, ``LL = -32768``) and ``lck_boost`` is 0. A mean that differs from the previous one by less than 100 dL increments the stability count, and any other mean clears it. The first mean after entering search only sets the previous mean. When the count reaches 50 the engine declares initial lock. It averages the last 50 means, ``avg = round(1311 sum, 16)``, reads the channel's ``LOOP.GAIN`` g through ``cfg_``, sets ``centre <- sat32(centre + avg 2^g)``, and writes ``avg 2^16`` to the channel's ``LF_ADJUST``, so that the NCO sees no frequency step. It then raises ``IRQ_STATUS.LOCK`` and enters boost.
+**Search.** Limits are released (``UL = 32767``, ``LL = -32768``) and ``lck_boost`` is 0. A mean that differs from the previous one by less than 100 dL increments the stability count, and any other mean clears it. The first mean after entering search only sets the previous mean. When the count reaches 50 the engine declares initial lock. It averages the last 25 of those means, ``avg = round(2621 sum, 16)``, reads the channel's ``LOOP.GAIN`` g through ``cfg_``, sets ``centre <- sat32(centre + avg 2^g)``, and writes ``avg 2^16`` to the channel's ``LF_ADJUST``, so that the NCO sees no frequency step. It then raises ``IRQ_STATUS.LOCK`` and enters boost.
+
+The stability test passes while the loop is still pulling in, because a pull-in changes the mean by far less than 100 dL a step. A loop that moves its phase by ``dphi`` over the averaged steps adds ``dphi / (2^g W)`` to ``avg``, where W is the number of cycles averaged, and the retune turns it into a lasting frequency error of ``dphi / W``. In adaptive lock at 1024-QAM the engaged detector holds only about 1 dL of mean, or about 256 units a cycle at ``LOOP.GAIN`` 8, which a pull-in of 0.01 rad over 50 steps of 512 cycles already uses up. The first 25 stable steps therefore give the loop time to settle, and only the last 25 are averaged.
 
 **Boost.** ``lck_boost`` is ``ENG_BOOST.SHIFT`` for ``ENG_BOOST.STEPS`` steps. It rises on the edge after the channel's retune sequence ends (A+3 in the loop filter's terms), so the NCO, which registers it at A+4, applies the boost only to a filter state that the retuned amount has already left; a boost that came earlier would scale the whole offset still held in the filter and step the NCO's frequency. When the boost ends, the NCO's step changes only by the part of the settled filter state that the boost added.
 
-The loop's stability depends on ``LOOP.GAIN`` plus ``ENG_BOOST.SHIFT`` and on the detector's mean slope and noise in acquisition. With the detector working on every symbol (b = 1), the reference model's loop oscillated at a sum of 15 or more. From 16-QAM up the corners' scale gives about a quarter of that slope, but it also scales their noise: at 1024-QAM with an SNR of 42 dB, echoes and adaptation, the reference model's loop lost the carrier at a sum of 13 and held it at 12. Software keeps the sum lower than these. The engine then enters adaptive lock with ``Nth = Nprev = ENG_NSTART``, sets ``UL = Nth`` and ``LL = -Nth``, saves the channel's taps and loop state into the last-locked memory, and sets the saved flag.
+The loop's stability depends on ``LOOP.GAIN`` plus ``ENG_BOOST.SHIFT`` and on the detector's mean slope and noise in acquisition. With the detector working on every symbol (b = 1), the reference model's loop oscillated at a sum of 15 or more. From 64-QAM up the corners' scale gives about a quarter of that slope and at 16-QAM about three quarters, but it also scales their noise: at 1024-QAM with an SNR of 42 dB, echoes and adaptation, the reference model's loop lost the carrier at a sum of 13 and held it at 12. At 16-QAM, where the corners give three quarters of the slope, the reference model's loop lost the carrier at a sum of 15 with an SNR of 32 dB and a carrier offset of 1/3000 turn a cycle. Software keeps the sum lower than these, at 14 or less at 16-QAM. The engine then enters adaptive lock with ``Nth = Nprev = ENG_NSTART``, sets ``UL = Nth`` and ``LL = -Nth``, saves the channel's taps and loop state into the last-locked memory, and sets the saved flag.
 
 **Adaptive lock.** Each iteration is 50 steps, over which the engine keeps the largest ``|mean|`` (``mvmax``). A mean with ``lck_sat`` set leaves adaptive lock at once. At the end of an iteration:
 
@@ -381,9 +429,9 @@ Engine details
 
 These details follow from the algorithm above and are given for verification.
 
-- Setting a channel's ``EN`` bit puts it in search at once. A mean from a channel whose ``EN`` bit is 0 is acknowledged and dropped. Clearing ``EN`` resets ``CH_STATE``, ``CH_NTH`` and ``CH_LIMITS``. ``CH_NTH`` is 0 after a cleared ``EN`` bit, and search and boost keep its last values. ``CH_MEAN`` and ``CH_EVENTS`` keep their values until reset.
+- Setting a channel's ``EN`` bit puts it in search at once. A mean from a channel whose ``EN`` bit is 0 is acknowledged and dropped. Clearing ``EN`` resets ``CH_STATE``, ``CH_NTH`` and ``CH_LIMITS``. ``CH_NTH`` is 0 outside adaptive lock. ``CH_MEAN`` and ``CH_EVENTS`` keep their values until reset.
 - ``ENG_BOOST.STEPS`` = 0 acts as 1.
-- The average is ``avg = sat16(round(1311 sum, 16))``, since it can reach 32,774.
+- The average ``avg = round(2621 sum, 16)`` of 25 means lies within -32,762 and 32,762, so it needs no saturation.
 - The limits are ``UL = min(Nth, 32767)`` and ``LL = -min(Nth, 32768)`` in adaptive lock. In every other state, and while the channel's ``EN`` bit is 0, they are released (``UL = 32767``, ``LL = -32768``). With ``Nth`` of 32768 or more they are released in adaptive lock too, so the detector acquires there until a narrowing takes ``Nth`` below 32768.
 - A rollback that leaves adaptive lock raises only ``REACQ`` and counts as a return to search, not as a rollback.
 - ``CH_STATE[31:16]`` is the number of means taken in boost, or in the current iteration of adaptive lock (0 on entry and after each iteration's end). The stability count stays at 50 after lock until the next search. ``CH_MEAN[31:16]`` is updated when an iteration reaches its 50th step, leaving or not, and a mean with ``lck_sat`` that leaves earlier keeps it.
