@@ -235,9 +235,13 @@ class Checker:
         target = self.number("utilization")
         problems = []
         if self.args.stage == "place":
+            # the routed level holds the target within 0.02, and sizing after
+            # the route can take it below the placed figure (0.524 placed,
+            # 0.521 routed on partition flow run 104), so the placed level
+            # may stand as far above it
             low = target / (1.0 + MOST_GROWTH)
-            if not low <= utilization <= target:
-                problems.append(f"placed utilization {utilization:.3f} outside {low:.3f} to {target:.3f}")
+            if not low <= utilization <= target + 0.02:
+                problems.append(f"placed utilization {utilization:.3f} outside {low:.3f} to {target + 0.02:.3f}")
         else:
             if abs(utilization - target) > 0.02:
                 problems.append(f"utilization {utilization:.3f} is not within 0.02 of {target:.2f}")
