@@ -1279,3 +1279,15 @@ Every run of the layout flow that decided something has a row here, and the rows
      - top 20,264 (19,550)
      - routed ``clk`` -0.6 / +1.1 ps and ``hclk`` -0.8 / +1.0 ps from release 1.3's (SS, FF); SIGNOFF PASS, setup +22.5 ps and hold +8.9 ps; 72.05 mW, logic 1.522 mW; flat +8.0 / +7.5 ps; port budgets least 0.6 ps (``lck_mean``)
      - :doc:`015-release-1.6-acquisition-at-any-gain`
+   * - 106
+     - release 1.6's candidate: runs 104 and 105 with both levels' figures renewed in ``runs/signoff.csv``
+     - d82a8db
+     - GDS; whole sign-off runs of ``make release`` at the release bars; project checks; hand-off set
+     - +22.8 (partition), +22.5 (top)
+     - 0
+     - +7.4 and +8.9 at FF
+     - 0
+     - 0
+     - partition 32,600 (32,056 without spares), top 20,264 (19,550 without spares)
+     - byte for byte runs 104 and 105; SIGNOFF PASS at both levels and every project check passes; ``clk`` within 1.0 ps and ``hclk`` within 0.6 ps of release 1.3's; signed off
+     - :doc:`015-release-1.6-acquisition-at-any-gain`

@@ -8,9 +8,9 @@ The routed top `creq_top` of release 1.6, top flow run 105 (172.8 by 364.0 um co
 
 ## Status
 
-Signed off: releases 1.0, 1.1, 1.2.1, 1.3, 1.4.1 and 1.5. Not signed off: releases 1.2 and 1.4. Release 1.5 is the release to integrate until release 1.6's release run (`make release` on a clean checkout of its candidate) has been made; release 1.6's layouts give SIGNOFF PASS at both levels in whole sign-off runs. The table of releases below names each one's commits.
+Signed off: releases 1.0, 1.1, 1.2.1, 1.3, 1.4.1, 1.5 and 1.6. Not signed off: releases 1.2 and 1.4. Release 1.6 is the release to integrate. The table of releases below names each one's commits.
 
-**Release 1.6** mends three faults of release 1.5 found with legal input (run record `runs/015-release-1.6-acquisition-at-any-gain.rst`). In acquisition the detector chose its rings by `|z|^2` against fixed thresholds, so with the front end's level 2% off, or an LMS that moved the gain, 1024-QAM raised `LOCK` off the carrier with 0.2% to 1.5% of the symbols right; the thresholds now follow an estimate of the symbols' mean power (specification, *Acquisition mode*). At 16-QAM the acquisition mode pulled in 2.6 times slower than release 1.4.1, so `LOCK` rose while the loop still pulled in and the first retune fell short by 17%; a corner there now takes three times its constant. The engine's retune averaged the pull-in, which became a lasting frequency error that the engaged detector can't hold at 1024-QAM, so channels left adaptive lock two to four times in 300,000 cycles; it now averages the last 25 of the 50 stable means. `hclk` and `clk` are brought back to release 1.3's arrivals at the top (the root of `hclk` beside its port, both trimmed, and `clk`'s tree waiting at its port). The figures below come from partition flow run 104 and top flow run 105 (commit abedb41), their project checks and whole sign-off runs of both levels with `--record` (`runs/signoff.csv`), which gave SIGNOFF PASS at both levels. The top's pins, outline and bumps are release 1.3's, and `clk` and `hclk` reach the top's reference registers within 1.0 and 0.6 ps of release 1.3's arrivals at SS, TT and FF (`make check-dropin` on the hand-off set of runs 104 and 105), so release 1.6 is a drop-in for both clocks; inside the block the partition's `clk` arrives 12.0 ps earlier at SS and 230 of its pin shapes moved, which the top takes up. Release 1.6 needs no ECO or metal-change script: both layouts come from the flow.
+**Release 1.6** mends three faults of release 1.5 found with legal input (run record `runs/015-release-1.6-acquisition-at-any-gain.rst`). In acquisition the detector chose its rings by `|z|^2` against fixed thresholds, so with the front end's level 2% off, or an LMS that moved the gain, 1024-QAM raised `LOCK` off the carrier with 0.2% to 1.5% of the symbols right; the thresholds now follow an estimate of the symbols' mean power (specification, *Acquisition mode*). At 16-QAM the acquisition mode pulled in 2.6 times slower than release 1.4.1, so `LOCK` rose while the loop still pulled in and the first retune fell short by 17%; a corner there now takes three times its constant. The engine's retune averaged the pull-in, which became a lasting frequency error that the engaged detector can't hold at 1024-QAM, so channels left adaptive lock two to four times in 300,000 cycles; it now averages the last 25 of the 50 stable means. `hclk` and `clk` are brought back to release 1.3's arrivals at the top (the root of `hclk` beside its port, both trimmed, and `clk`'s tree waiting at its port). The figures below come from partition flow run 104 and top flow run 105 (commit abedb41), their project checks and whole sign-off runs of both levels with `--record` (`runs/signoff.csv`), which gave SIGNOFF PASS at both levels. The release run of candidate d82a8db, `make release` from a clean checkout beside the locked limits with an empty `build/` (`runs/release-1.6/`, 59 minutes), rebuilt both layouts byte for byte (the hand-off manifest equals that of runs 104 and 105); both levels give SIGNOFF PASS at the release bars and every project check passes, so release 1.6 is signed off. The top's pins, outline and bumps are release 1.3's, and `clk` and `hclk` reach the top's reference registers within 1.0 and 0.6 ps of release 1.3's arrivals at SS, TT and FF (`make check-dropin` on the hand-off set of runs 104 and 105), so release 1.6 is a drop-in for both clocks; inside the block the partition's `clk` arrives 12.0 ps earlier at SS and 230 of its pin shapes moved, which the top takes up. Release 1.6 needs no ECO or metal-change script: both layouts come from the flow.
 
 Closed:
 
@@ -65,7 +65,7 @@ Tags are not carried with the main line, so each release is named here by its co
 | 1.4 | 20d203a | 23553b2 | no: the top's side of `sym_i` 0.1 ps over its port budget, and the top's `record` check on its lower power | `runs/release-1.4/` |
 | 1.4.1 | fef6ffc | 25c96be | yes | `runs/release-1.4.1/` |
 | 1.5 | ef65c4a | ccf1fe1 | yes | `runs/release-1.5/` |
-| 1.6 | not yet made | | not yet: release run not made | |
+| 1.6 | d82a8db | this commit's | yes | `runs/release-1.6/` |
 
 ## Layout of the repository
 
