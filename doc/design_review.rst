@@ -276,7 +276,7 @@ The plan was checked before design work by working concrete cases through it and
    * - DR-53
      - Found by the review of the two-mode detector. Acquisition picks the rings by ``|z|^2`` against fixed thresholds, so it needs the equalizer's gain within about 1.6% at 1024-QAM, and the decision-directed LMS, which the boot sequence starts together with the loop, pulls the gain down while the constellation still turns. In the model, at 1024-QAM with ``MU.SHIFT`` 10 from 0.78 rad the gain fell to 0.959 within 12,000 cycles, the detector fell silent below 0.953, means of 0 or 1 passed the lock test and ``LOCK`` rose at -0.773 rad; at 16-QAM with ``MU.SHIFT`` 8 from 0.78 rad the gain settled near 0.85, where corners read as neighbours, and the loop locked near -pi/4. With a carrier offset of 25,000 units a cycle or more the loop cannot pull in at 1024-QAM and the same drift ends in a false lock.
      - serious
-     - The ring thresholds follow an estimate of the symbols' mean power (specification, *Acquisition mode*), so the rings hold at any gain of the equalizer. What the LMS itself does to the equalizer while the constellation turns is DR-61.
+     - The ring thresholds follow an estimate of the symbols' mean power (specification, *Acquisition mode*), so the rings follow the gain. The slicer still bounds the gain that the taps must make good (integration notes, *Boot sequence*). What the LMS itself does to the equalizer while the constellation turns is DR-61.
      - ``level_1024`` (1024-QAM at 0.686 of the level from four phases, and at 2% and 4% above and 4% below from 0.30 rad; fails on release 1.5's RTL), the model's ``test_rings_follow_the_gain``
    * - DR-54
      - Found by the review of the two-mode detector. At the switch to adaptive lock the loop's gain changes with the detector's slope, from about 0.29 (now 0.79, DR-58), 0.33, 0.28 and 0.26 of the phase error in acquisition at b = 2 to 5 to 12/4^b engaged (0.75, 0.19, 0.047, 0.012), which the specification did not state: 22 times less at 1024-QAM.
@@ -326,7 +326,7 @@ The plan was checked before design work by working concrete cases through it and
    * - DR-63
      - Found by the same review. The detector's slope goes with the fourth power of the gain, and while the estimate converges from its start the detector can be silent: at a gain of 0.6 with 75% of the pairs valid it was silent for about 20,000 cycles and ``LOCK`` rose 0.48 rad off. Fixed thresholds fail there too.
      - medium
-     - The specification states the fourth-power slope. Gains within 10% to 15% of nominal locked on the carrier in the review; loading the estimate at the enable is not added.
+     - The specification states the fourth-power slope. Gains within 10% to 15% of nominal locked on the carrier in the review. The slicer decides the symbols right only within the bounds of the integration notes' boot sequence. Loading the estimate at the enable is not added.
      - ``level_1024`` at 0.672 to 0.728 of the level
    * - DR-64
      - Found by the same review. The offsets that the specification gave as pulled in are offsets at which the loop's frequency follows, with a static phase error; the engine declared lock at 1024-QAM up to 12,000 units a cycle but not at 16,000, because the scaled corners move the step means by 100 dL or more in 41% of steps.

@@ -456,7 +456,7 @@ After power-up and core-ready, software sets the block up in this order. The reg
 #. Enable each channel by writing ``CTRL`` with ``ENABLE``, ``ADAPT`` and ``LOOP`` set and its ``ORDER`` and ``NMC`` (0x957 for 1024-QAM and 512-cycle steps).
 #. Set the ``ENG_CTRL.EN`` bit of each channel that is to lock, then ``IRQ_ENABLE``.
 
-The phase detector acquires at any equalizer gain, since its rings follow the symbols' mean power (the specification's *Fourth-power phase detector*). That power estimate counts every symbol of a pair taken with ``smp_valid``, so the front end marks only scrambled data symbols valid, never idle symbols or pilots, and it keeps the outer level at about 0.7 of the 10-bit full scale or less, with the taps making up the level, because a turned constellation with its corners at full scale is clipped and empties the corner ring.
+The front end keeps the outer level at about 0.7 of the 10-bit full scale or less, with the taps making up the level, because a turned constellation with its corners at full scale is clipped and empties the corner ring. The taps must make good the gain to the nominal constellation within 3% at 1024-QAM, 5% at 256-QAM, 10% at 64-QAM and 25% at 16-QAM. Beyond that the slicer decides the outer levels wrong, and the decision-directed LMS has nothing that brings the gain back, so the symbols stay wrong although the loop may lock on its carrier. Within these bounds the detector's acquisition rings follow the gain, since they follow the symbols' mean power (the specification's *Acquisition mode*). That power estimate counts every symbol of a pair taken with ``smp_valid``, so the front end marks only scrambled data symbols valid, never idle symbols or pilots.
 
 The decision-directed LMS still misadjusts the equalizer while the constellation turns. At 1024-QAM with ``MU.SHIFT`` 10 from the enable and a start within 0.01 rad of the unstable phase (a quarter of pi from the carrier), the main tap fell by about 7% before the loop reached the carrier, and the symbols stayed wrong after ``LOCK``. Keep ``MU.SHIFT`` at 12 or more until the channel's ``LOCK`` rises. The loop with the engine locks 1024-QAM carrier offsets up to about 12,000 units a cycle (about 3.0 kHz) at the reset ``LOOP`` and ``NMC`` 9. Where the offset may be larger, raise ``LOOP.GAIN`` to 9 or 10 or ``NMC`` to 10 to 12 for the acquisition, which brought 20,000 to 40,000 units a cycle into lock in the reference model, and keep ``LOOP.GAIN`` plus ``ENG_BOOST.SHIFT`` within the specification's bounds (12 at 1024-QAM, 14 at 16-QAM). Software may enable the channel with ``ADAPT`` clear and set it by a write of ``CTRL`` with the other fields unchanged once ``LOCK`` has risen. The engine's sequences own the channel's ``cfg_`` port while they run, so that write lands between them, and each sequence writes ``CTRL`` back as it read it.
 
@@ -608,7 +608,7 @@ Release 1.5
 
 Release 1.5 mends two faults of release 1.4.1's RTL, and both levels are laid out again from it (run record *Release 1.5: carrier recovery from any phase*). The register map is release 1.4.1's (``CONFIG`` reads 0x00000144), and the outlines, pins, bumps, spare plan and port budgets are unchanged. For an integrator:
 
-- The phase detector acquires by the symbols' magnitude while the engine's limits are released and takes the decided point only in adaptive lock (the specification's *Fourth-power phase detector*), so a channel reaches its carrier from any starting phase, and ``LOCK`` rises only once it has. A driver that boots as above keeps working; the boot sequence now bounds ``MU.SHIFT`` until ``LOCK``, and holds ``ADAPT`` where the carrier offset may exceed the loop's pull-in range.
+- The phase detector acquires by the symbols' magnitude while the engine's limits are released and takes the decided point only in adaptive lock (the specification's *Fourth-power phase detector*), so a channel reaches its carrier from any starting phase. ``LOCK`` can rise while the loop still pulls in, mostly with few valid pairs. A driver that boots as above keeps working; the boot sequence now bounds ``MU.SHIFT`` until ``LOCK``, and holds ``ADAPT`` where the carrier offset may exceed the loop's pull-in range.
 - ``cfg_rdata`` inside the block is 0 while a partition is in reset; the chip sees no change.
 - ``CH_LIMITS`` is 0x7FFF8000 after reset and whenever the limits are released, as before; the interface specification now gives it.
 - The top's pins, outline, power pins and bumps are release 1.3's, and ``clk`` reaches the top's reference register within 1.8 ps of release 1.3's arrival at SS, TT and FF, so the chip's ``clk`` tree stands. ``hclk`` reaches the top's registers 13.1, 9.3 and 7.2 ps later than on release 1.3 at SS, TT and FF (4.5, 3.7 and 2.9 ps on release 1.4.1), so the chip's ``hclk`` tree must be balanced again against the arrival that the stand-alone SDC names (``runs/release-1.5/dropin.txt``).
@@ -619,12 +619,12 @@ Release 1.5 mends two faults of release 1.4.1's RTL, and both levels are laid ou
 Release 1.6
 ===========
 
-Release 1.6 mends release 1.5's acquisition at a gain off the nominal, its 16-QAM pull-in and the engine's first retune, and both levels are laid out again from that RTL (run record *Release 1.6: acquisition at any gain and the retune*). The register map is release 1.5's (``CONFIG`` reads 0x00000144), and the outlines, pins, bumps, spare plan and port budgets are unchanged. For an integrator:
+Release 1.6 mends release 1.5's acquisition at a gain off the nominal, its 16-QAM pull-in and the engine's first retune, and both levels are laid out again from that RTL (run record *Release 1.6: power-following acquisition and the retune*). The register map is release 1.5's (``CONFIG`` reads 0x00000144), and the outlines, pins, bumps, spare plan and port budgets are unchanged. For an integrator:
 
-- The detector's rings follow the symbols' mean power, so a channel locks on its carrier whatever the equalizer's gain, provided ``smp_valid`` marks scrambled data symbols only (the boot sequence above). At 16-QAM the loop pulls in as on release 1.4.1, and ``LOOP.GAIN`` plus ``ENG_BOOST.SHIFT`` stays at 14 or less there.
+- The detector's rings follow the symbols' mean power, so a channel locks on its carrier and decides its symbols right at any gain within the bounds that the boot sequence above gives for each order, provided ``smp_valid`` marks scrambled data symbols only. At 16-QAM the loop pulls in as on release 1.4.1, and ``LOOP.GAIN`` plus ``ENG_BOOST.SHIFT`` stays at 14 or less there.
 - At initial lock the engine retunes the centre word by the average of the last 25 of the 50 stable means, so a driver that compares ``CH_CENTRE`` with its own average of ``CH_MEAN`` over 50 steps sees another value.
 - ``CH_NTH`` reads 0 outside adaptive lock, as on release 1.5; the specification now says so.
-- ``clk`` reaches the top's reference register within 1.0 ps, and ``hclk`` within 0.6 ps, of release 1.3's arrivals at SS, TT and FF, so the chip's trees stand as balanced for release 1.3 (the drop-in check of run record *Release 1.6: acquisition at any gain and the retune*).
+- ``clk`` reaches the top's reference register within 1.0 ps, and ``hclk`` within 0.6 ps, of release 1.3's arrivals at SS, TT and FF, so the chip's trees stand as balanced for release 1.3 (the drop-in check of run record *Release 1.6: power-following acquisition and the retune*).
 - Inside the block the partition's ``clk`` arrives 12.0, 9.9 and 8.5 ps earlier than on release 1.3 at SS, TT and FF and 230 of its pin shapes moved along their edges; the top takes both up, and a chip that places only ``creq_top`` sees neither.
 - Power on the workload is 72.05 mW at the top and 14.89 mW in a partition (71.77 and 14.85 mW on release 1.5), of which the logic draws 1.52 and 4.62 mW.
 - Every view of both levels is new. Each partition holds 2,394 scan flip-flops in chains of 598, 599, 598 and 599, and the top's own chains hold 2,659 and 147, so the test program must be set up again from the lengths under `Scan`_.
@@ -636,7 +636,7 @@ Whether release 1.6 is signed off, and so whether it replaces release 1.5 as the
 
 - The LMS misadjusts the equalizer while the constellation turns, so the boot sequence above keeps ``MU.SHIFT`` at 12 or more until ``LOCK`` (design review DR-61).
 - The detector's power estimate counts every valid symbol, so ``smp_valid`` must mark scrambled data symbols only; software can't read, load or hold the estimate (DR-60).
-- At 1024-QAM a channel in adaptive lock can leave it and lock again on its carrier about once in 300,000 cycles, raising ``REACQ``, while its symbols stay right; with half the pairs valid or fewer the first retune can still leave enough of the pull-in to do so within 35,000 cycles (DR-65, run record *Release 1.6: acquisition at any gain and the retune*).
+- At 1024-QAM a channel in adaptive lock can leave it and lock again on its carrier, raising ``REACQ``, while its symbols stay right. It does so about once in 300,000 cycles with no carrier offset, and two to three times with an offset of 3,000 to 10,000 units a cycle, because the retune loads whole dL (256 units a cycle at ``LOOP.GAIN`` 8) and the engaged detector holds about 1 dL. With half the pairs valid or fewer the first retune can still leave enough of the pull-in to do so within 35,000 cycles (DR-65, run record *Release 1.6: power-following acquisition and the retune*).
 - The top's hold margin at FF is +8.9 ps and the partition's +7.4 ps (whole sign-off runs of top flow run 105 and partition flow run 104). The top's side of ``lck_mean`` keeps 0.6 ps of its port budget. The chip's AHB-Lite fabric must give the block's inputs no less than the 0 ps minimum delay of the constraints.
 - Inside the block the partitions' port and hold budgets (physical plan, *Port budgets* and *Hold budgets*) are set per group from the routed levels, and the top's layout holds its own side to them. They are the block's own and touch none of its ports.
 - A metal-only change on a path with less setup margin than its spare gates and their wire add must be timed before it is made; the partition's ``cfg_rdata`` bits are such paths.

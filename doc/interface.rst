@@ -84,7 +84,7 @@ Top ports
 Partition ports
 ===============
 
-All ``creq_chan`` ports are on ``clk``. ``rst_n`` is a synchronous reset.
+All ``creq_chan`` ports are on ``clk``. ``rst_n`` is a synchronous reset. A single low edge is too short, because a pair that was in the phase detector's first stage then updates the power estimate on the first edge after the reset, and the estimate does not start at its reset value. The top's registered reset is always low for two edges or more.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ All ``creq_chan`` ports are on ``clk``. ``rst_n`` is a synchronous reset.
      - in
      - 1, 1
      - north
-     - clock and synchronous reset
+     - clock and synchronous reset, low for at least two edges
    * - ``smp_valid``, ``smp_i0``, ``smp_q0``, ``smp_i1``, ``smp_q1``
      - in
      - 1, 10 each

@@ -198,7 +198,7 @@ Once a turned constellation is decided wrong, the decided points give the detect
 Acquisition mode
 ~~~~~~~~~~~~~~~~
 
-The ring is chosen by ``m = zi^2 + zq^2`` in codes, which a residual rotation leaves unchanged, against thresholds that follow the symbols' mean power, so that the rings hold at any gain of the equalizer. The thresholds lie halfway between the rings of the nominal constellation. The ring below the neighbours is ``A^2 + C^2``, or ``2 B^2`` for b = 2.
+The ring is chosen by ``m = zi^2 + zq^2`` in codes, which a residual rotation leaves unchanged, against thresholds that follow the symbols' mean power, so that the rings follow the equalizer's gain once the estimate has settled. The slicer still bounds the gain that the taps must make good (integration notes, *Boot sequence*). The thresholds lie halfway between the rings of the nominal constellation. The ring below the neighbours is ``A^2 + C^2``, or ``2 B^2`` for b = 2.
 
 - ``T1 = (3 A^2 + B^2) / 2`` lies between the corners and the neighbours.
 - ``T2 = (2 A^2 + B^2 + C^2) / 2``, or ``T2 = (A^2 + 3 B^2) / 2`` for b = 2, lies between the neighbours and the ring below.
@@ -299,6 +299,8 @@ With the engine off, the reset ``LOOP`` settings (``GAIN`` 8, ``POLE`` 4) and a 
 A loop that holds an offset carries a mean error of offset / 2^g, and the largest mean that the detector gives is about S times the 0.25 rad peak of ``sin(4 phi) / 4``, or ``1024 S`` in dL. Up to 256-QAM the offset pulled in follows ``1024 S 2^g``. At 1024-QAM the scaled corners saturate beyond 0.13 rad and hold it to about half. One step of ``LOOP.GAIN`` doubles the offset (about 100,000 units a cycle at 16-QAM with ``GAIN`` 7, 160,000 at 64-QAM and 60,000 at 1024-QAM with ``GAIN`` 9) as far as the loop stays stable (see *Lock and limit-estimation engine*). With ``ADAPT`` set from the enable at the reset ``MU.SHIFT`` of 12, 1024-QAM pulls in about 30,000 units a cycle.
 
 These are offsets at which the loop's frequency follows the carrier, with a static phase error that only the engine's retune removes. For the engine to declare lock the step means must also stay within 100 dL of each other, which the scaled corners break at larger offsets: with ``NMC`` 9 and ``GAIN`` 8 the reference model locked 1024-QAM at 12,000 units a cycle but not at 16,000, 64-QAM at 80,000 and 16-QAM at 120,000 but not at 150,000. A ``GAIN`` of 9 or 10, or an ``NMC`` of 10 to 12, brought 1024-QAM to lock at 20,000 to 40,000 units a cycle.
+
+These offsets, pulled in and locked, hold with every pair valid. In a cycle without a valid pair the detector gives 0, so the loop's largest mean error, and with it the offset pulled in, falls about in proportion to the share of valid pairs. A pull-in moves the step means by as much less, so the lock test can pass while the loop still pulls in, and near the smaller range the engine may not lock at all. At 256-QAM with half the pairs valid, ``LOCK`` rose 0.075 to 0.12 rad off the carrier at offsets of 10,000 to 20,000 units a cycle and every symbol was right 900 to 4,800 cycles later, and one channel at 20,000 did not raise ``LOCK`` in 300,000 cycles (run record *Release 1.6: power-following acquisition and the retune*, section *After the release*).
 
 Limiter, loop filter and NCO
 ----------------------------

@@ -1194,7 +1194,7 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 0
      - 33,524 after the ECO (27,825 synthesized)
      - utilization 55.1% after the ECO; sizing's new routes left an FFE path at +12.1 ps against the stage's floor of 17 ps; not taken
-     - :doc:`015-release-1.6-acquisition-at-any-gain`
+     - :doc:`015-release-1.6-power-following-acquisition`
    * - 99
      - partition, the product at 12 by 8 bits
      - 1bd820d
@@ -1206,7 +1206,7 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 0
      - partition 32,601 (32,057) (26,890 synthesized)
      - utilization 52.1% (51.3% without spares); SIGNOFF PASS, setup +21.2 ps and hold +6.2 ps; superseded by run 104 for the scan-out load
-     - :doc:`015-release-1.6-acquisition-at-any-gain`
+     - :doc:`015-release-1.6-power-following-acquisition`
    * - 100
      - top on run 99, ``hclk``'s root beside its port and its arrival trimmed
      - working tree on 10a6e35
@@ -1218,7 +1218,7 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 0
      - top 20,154
      - routed ``hclk`` -1.2 / +0.1 ps from release 1.3's, ``clk`` -33.7 / -20.5 ps (SS, FF) with no trim step left: one delay buffer fewer balanced the partitions; not taken
-     - :doc:`015-release-1.6-acquisition-at-any-gain`
+     - :doc:`015-release-1.6-power-following-acquisition`
    * - 101
      - top on run 99, ``clk``'s tree waiting at its port up to its aim
      - 4588dc0
@@ -1230,7 +1230,7 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 0
      - top 20,211 (19,497)
      - routed ``clk`` -0.2 / +0.2 ps and ``hclk`` -1.0 / +0.2 ps from release 1.3's (SS, FF); sign-off fails ``electrical`` alone: ``port_buffer_239/A`` 80.63 ps (72.3 ps in the flow's extraction), behind 60 um of wire from ``u_chan3/scan_out[2]``; not taken
-     - :doc:`015-release-1.6-acquisition-at-any-gain`
+     - :doc:`015-release-1.6-power-following-acquisition`
    * - 102
      - top on run 99, a buffer beside each partition output more than 45 um from its port buffer
      - working tree on 4588dc0
@@ -1242,7 +1242,7 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 0
      - top 20,077
      - the buffer was legalized beside the port buffer, 60 um from the pin (no row near the pin); ``pin_buffer_1/A`` 86.6 ps at sign-off; not taken
-     - :doc:`015-release-1.6-acquisition-at-any-gain`
+     - :doc:`015-release-1.6-power-following-acquisition`
    * - 103
      - partition with 12 fF on its ``scan_out`` ports
      - working tree on 4588dc0
@@ -1254,7 +1254,7 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 0
      -
      - sizing's new routes left setup 3.3 ps under the recovery slack, against an allowance of 3 ps; not taken
-     - :doc:`015-release-1.6-acquisition-at-any-gain`
+     - :doc:`015-release-1.6-power-following-acquisition`
    * - 104
      - partition with sizing's route allowance at 4 ps
      - abedb41
@@ -1266,7 +1266,7 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 0
      - partition 32,600 (32,056) (26,890 synthesized)
      - utilization 52.1%; SIGNOFF PASS, setup +22.8 ps and hold +7.4 ps; 14.89 mW, logic 4.624 mW; port budgets least 19.4 ps (``cfg_rdata``)
-     - :doc:`015-release-1.6-acquisition-at-any-gain`
+     - :doc:`015-release-1.6-power-following-acquisition`
    * - 105
      - top on run 104
      - abedb41
@@ -1278,7 +1278,7 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 0
      - top 20,264 (19,550)
      - routed ``clk`` -0.6 / +1.1 ps and ``hclk`` -0.8 / +1.0 ps from release 1.3's (SS, FF); SIGNOFF PASS, setup +22.5 ps and hold +8.9 ps; 72.05 mW, logic 1.522 mW; flat +8.0 / +7.5 ps; port budgets least 0.6 ps (``lck_mean``)
-     - :doc:`015-release-1.6-acquisition-at-any-gain`
+     - :doc:`015-release-1.6-power-following-acquisition`
    * - 106
      - release 1.6's candidate: runs 104 and 105 with both levels' figures renewed in ``runs/signoff.csv``
      - d82a8db
@@ -1290,4 +1290,4 @@ Every run of the layout flow that decided something has a row here, and the rows
      - 0
      - partition 32,600 (32,056 without spares), top 20,264 (19,550 without spares)
      - byte for byte runs 104 and 105; SIGNOFF PASS at both levels and every project check passes; ``clk`` within 1.0 ps and ``hclk`` within 0.6 ps of release 1.3's; signed off
-     - :doc:`015-release-1.6-acquisition-at-any-gain`
+     - :doc:`015-release-1.6-power-following-acquisition`

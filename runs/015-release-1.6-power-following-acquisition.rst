@@ -1,6 +1,6 @@
-====================================================
-Release 1.6: acquisition at any gain and the retune
-====================================================
+========================================================
+Release 1.6: power-following acquisition and the retune
+========================================================
 
 Release 1.6 mends two faults of release 1.5's two-mode detector and one of the engine's retune, found with legal input, and brings ``hclk``'s insertion delay back to release 1.3's. Both levels were laid out again from the mended RTL (partition flow run 104, top flow run 105).
 
@@ -158,3 +158,16 @@ Release
     CHECK dropin: FAIL 7 differences from release 1.3
 
 The drop-in check's seven differences are the partition's abstract and ``clk``, inside the block; the top's abstract, bumps, ``clk`` (within 1.0 ps) and ``hclk`` (within 0.6 ps) equal release 1.3's, so release 1.6 is a drop-in for an integration built on release 1.3.
+
+After the release
+=================
+
+Four statements of the documents were found false of release 1.6 with legal input. The RTL behaves as the specification's equations give, so only the documents changed. No flow, bench or model run was made for the change, and none of the inputs below is kept as a bench run.
+
+**Gain.** In the boot sequence at 1024-QAM (``CTRL`` 0x957, reset ``MU``, ``LOOP`` and ``ENG_`` settings), with the main tap at 1/0.70 of the unit tap, noise-free symbols from 0.30 rad and the front end's level at 0.6, 0.8, 0.9 and 0.95 of the 0.70 that the tap expects, the channels ended with 0.3%, 0.5%, 7% and 33% of the symbols right. At 0.6 ``LOCK`` rose at 26,700 cycles, the first step that can give it, 0.18 to 0.45 rad off the carrier, since the detector is silent while the estimate falls from its reset value (DR-63). At the other gains ``LOCK`` came on the carrier, but the slicer decides the outer levels wrong once the error passes half a level spacing at the outer point (1/31 at 1024-QAM), and the decision-directed LMS has no force that restores the gain. At gains of 0.75 to 1.25 at 16-QAM, 0.90 to 1.10 at 64-QAM, 0.95 to 1.05 at 256-QAM and 0.97 to 1.03 at 1024-QAM (a gain above 1 made by the tap, the level kept at 0.70), every channel locked on its carrier from 0.1 to 0.7 rad and ended with every symbol right. The integration notes' boot sequence now gives these bounds, and "at any gain" is bounded by them.
+
+**LOCK during pull-in.** At 256-QAM, nominal level, half the cycles with ``smp_valid`` and carrier offsets of 10,000, 20,000, -20,000 and 15,000 units a cycle from 0.3 to 0.7 rad, ``LOCK`` rose with the loop 0.075 to 0.12 rad off and 62% to 99% of the symbols of the next 8,000 cycles right, and every symbol was right 900 to 4,800 cycles later. On one draw the channel at 20,000 never raised ``LOCK`` in 300,000 cycles. At 64-QAM and half rate ``LOCK`` rose 0.1 rad off with 99% right, at 16-QAM with 30% of the cycles valid 0.31 and 0.51 rad off with 70% and 79% right. With every pair valid ``LOCK`` came with every symbol right in all but one run (1024-QAM at 10,000 units a cycle from 0.5 rad, 97% right). The release 1.5 notes had said that ``LOCK`` rises only once the carrier is reached; the specification now says what fewer valid pairs do to the offsets pulled in and locked.
+
+**Returns to search with an offset.** At 1024-QAM, nominal level, every pair valid, starts within 0.015 rad and offsets of 3,000, 6,000, 10,000 and -6,000 units a cycle, each channel returned to search two or three times in 300,000 cycles (nine or ten returns over four channels on each of four draws), every symbol staying right. The retune loads whole dL, 256 units a cycle at ``LOOP.GAIN`` 8 (``CH_CENTRE`` of 3,072 for 3,000, and 6,144 or 5,888 for 6,000), and the engaged detector holds about 1 dL. With no offset each channel returned once, as on release 1.4.1. The open item gives both figures.
+
+**Partition reset length.** With pairs streaming, ``CTRL.LOOP`` set and the partition's ``rst_n`` sampled low at exactly one edge while a pair is in the detector's first stage, that pair updates the power estimate on the first edge after the reset, so ``ps`` starts at the reset value plus that pair's ``m >>> 9`` less 1364 (up to 15,020 above it). The detector's first-stage valid is not cleared by the channel's reset, while the derotator's valid is. With ``rst_n`` low for two edges or more the estimate starts at its reset value, and the top's registered reset always gives two. The interface specification's partition ports now ask for two.

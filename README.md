@@ -10,12 +10,13 @@ The routed top `creq_top` of release 1.6, top flow run 105 (172.8 by 364.0 um co
 
 Signed off: releases 1.0, 1.1, 1.2.1, 1.3, 1.4.1, 1.5 and 1.6. Not signed off: releases 1.2 and 1.4. Release 1.6 is the release to integrate. The table of releases below names each one's commits.
 
-**Release 1.6** mends three faults of release 1.5 found with legal input (run record `runs/015-release-1.6-acquisition-at-any-gain.rst`). In acquisition the detector chose its rings by `|z|^2` against fixed thresholds, so with the front end's level 2% off, or an LMS that moved the gain, 1024-QAM raised `LOCK` off the carrier with 0.2% to 1.5% of the symbols right; the thresholds now follow an estimate of the symbols' mean power (specification, *Acquisition mode*). At 16-QAM the acquisition mode pulled in 2.6 times slower than release 1.4.1, so `LOCK` rose while the loop still pulled in and the first retune fell short by 17%; a corner there now takes three times its constant. The engine's retune averaged the pull-in, which became a lasting frequency error that the engaged detector can't hold at 1024-QAM, so channels left adaptive lock two to four times in 300,000 cycles; it now averages the last 25 of the 50 stable means. `hclk` and `clk` are brought back to release 1.3's arrivals at the top (the root of `hclk` beside its port, both trimmed, and `clk`'s tree waiting at its port). The figures below come from partition flow run 104 and top flow run 105 (commit abedb41), their project checks and whole sign-off runs of both levels with `--record` (`runs/signoff.csv`), which gave SIGNOFF PASS at both levels. The release run of candidate d82a8db, `make release` from a clean checkout beside the locked limits with an empty `build/` (`runs/release-1.6/`, 59 minutes), rebuilt both layouts byte for byte (the hand-off manifest equals that of runs 104 and 105); both levels give SIGNOFF PASS at the release bars and every project check passes, so release 1.6 is signed off. The top's pins, outline and bumps are release 1.3's, and `clk` and `hclk` reach the top's reference registers within 1.0 and 0.6 ps of release 1.3's arrivals at SS, TT and FF (`make check-dropin` on the hand-off set of runs 104 and 105), so release 1.6 is a drop-in for both clocks; inside the block the partition's `clk` arrives 12.0 ps earlier at SS and 230 of its pin shapes moved, which the top takes up. Release 1.6 needs no ECO or metal-change script: both layouts come from the flow.
+**Release 1.6** mends three faults of release 1.5 found with legal input (run record `runs/015-release-1.6-power-following-acquisition.rst`). In acquisition the detector chose its rings by `|z|^2` against fixed thresholds, so with the front end's level 2% off, or an LMS that moved the gain, 1024-QAM raised `LOCK` off the carrier with 0.2% to 1.5% of the symbols right; the thresholds now follow an estimate of the symbols' mean power (specification, *Acquisition mode*). At 16-QAM the acquisition mode pulled in 2.6 times slower than release 1.4.1, so `LOCK` rose while the loop still pulled in and the first retune fell short by 17%; a corner there now takes three times its constant. The engine's retune averaged the pull-in, which became a lasting frequency error that the engaged detector can't hold at 1024-QAM, so channels left adaptive lock two to four times in 300,000 cycles; it now averages the last 25 of the 50 stable means. `hclk` and `clk` are brought back to release 1.3's arrivals at the top (the root of `hclk` beside its port, both trimmed, and `clk`'s tree waiting at its port). The figures below come from partition flow run 104 and top flow run 105 (commit abedb41), their project checks and whole sign-off runs of both levels with `--record` (`runs/signoff.csv`), which gave SIGNOFF PASS at both levels. The release run of candidate d82a8db, `make release` from a clean checkout beside the locked limits with an empty `build/` (`runs/release-1.6/`, 59 minutes), rebuilt both layouts byte for byte (the hand-off manifest equals that of runs 104 and 105); both levels give SIGNOFF PASS at the release bars and every project check passes, so release 1.6 is signed off. The top's pins, outline and bumps are release 1.3's, and `clk` and `hclk` reach the top's reference registers within 1.0 and 0.6 ps of release 1.3's arrivals at SS, TT and FF (`make check-dropin` on the hand-off set of runs 104 and 105), so release 1.6 is a drop-in for both clocks; inside the block the partition's `clk` arrives 12.0 ps earlier at SS and 230 of its pin shapes moved, which the top takes up. Release 1.6 needs no ECO or metal-change script: both layouts come from the flow.
 
 Closed:
 
-- Acquisition at any gain, 16-QAM pull-in and the retune: the bench's `level_1024`, `offset_16`, `echo_retune` and `churn_1024` each fail on release 1.5's RTL and pass; every existing run still passes, with `search_window`, `retune` and `lock` holding the 25-mean average and `rings` the power-following limits.
+- Acquisition off the nominal gain, 16-QAM pull-in and the retune: the bench's `level_1024`, `offset_16`, `echo_retune` and `churn_1024` each fail on release 1.5's RTL and pass; every existing run still passes, with `search_window`, `retune` and `lock` holding the 25-mean average and `rings` the power-following limits.
 - `CH_NTH` outside adaptive lock and the offset that each order pulls in are given in the specification (*Engine details*, *Fourth-power phase detector*).
+- Four statements of the documents found false of release 1.6 with legal input are mended, with no change to the RTL (run record 015, *After the release*): the integration notes' boot sequence gives the gain that the taps must make good at each order, `LOCK` can rise while the loop still pulls in, mostly with few valid pairs, the specification gives what fewer valid pairs do to the offsets pulled in and locked, and the partition's `rst_n` is held low for at least two edges (interface specification).
 - Every project check passes on runs 104 and 105: scan shift of the hand-off netlists through all 18 chains (598, 599, 598 and 599 flops in each partition's chains, 2,659 and 147 in the top's, 12,382 in all), four-state simulation, the partition's bench, clock wiring, skew and slew, the SLVT share, every port and hold budget (least 19.4 ps in the partition's `cfg_rdata` and 0.6 ps on the top's side of `lck_mean`), flat timing (setup +8.0 ps, hold +7.5 ps) and the floorplan and spare check of both routed levels.
 - Logic power on the workload is 4.624 mW in the partition and 1.522 mW at the top, against the targets of 4.647 and 2.291 mW, and the top has 19,550 cells without spares (target 19,600).
 - Bench, coverage and mutant draws: 100% of lines and branches at both levels; mutants 29 of 30 and 17 of 20 in the partition, 29 of 30 and 20 of 20 at the top.
@@ -24,7 +25,7 @@ Open:
 
 - `fast_lms` fails and stands outside the sign-off bench (`make bench-misses`): at 1024-QAM with `MU.SHIFT` 10 from the enable and a start 0.005 rad from the unstable phase, the LMS takes the main tap 7% low before the loop finds the carrier, and with the carrier found the symbols stay about 18% right. Holding the LMS while the engine searches would mend it; the integration notes keep `MU.SHIFT` at 12 until `LOCK` (design review DR-61).
 - The power estimate counts every valid symbol, so idle symbols or pilots marked valid move the limits (one valid zero symbol in ten left 82% of 1024-QAM decisions right in the model); the integration notes require data symbols only, and no register reads, loads or holds the estimate (DR-60).
-- With half the pairs valid or fewer the last 25 means can still hold the tail of a pull-in, and a channel then leaves adaptive lock once and locks again on its carrier; at full rate each 1024-QAM channel of `churn_1024` left it once in 300,000 cycles, which is the run's bound (DR-65). No bench run checks a window of symbols in adaptive lock at 16-QAM with a carrier offset.
+- With half the pairs valid or fewer the last 25 means can still hold the tail of a pull-in, and a channel then leaves adaptive lock once and locks again on its carrier; at full rate each 1024-QAM channel of `churn_1024` left it once in 300,000 cycles, which is the run's bound (DR-65). With a carrier offset of 3,000 to 10,000 units a cycle each channel leaves it two or three times in 300,000 cycles, since the retune loads whole dL (256 units a cycle at `LOOP.GAIN` 8) and the engaged detector holds about 1 dL. No bench run has such an offset in adaptive lock at 1024-QAM. No bench run checks a window of symbols in adaptive lock at 16-QAM with a carrier offset.
 - The partition's leakage is 0.416 mW against 25% below release 1.2.1's 0.467 mW, a project row in `signoff/pending`: its memories leak 0.387 mW of it (DR-38); the cells' own leakage is 29.5 uW.
 - The top's side of `lck_mean` keeps 0.6 ps of its port budget (8.1 ps least on release 1.5).
 - The top is not sized after routing, hold buffers are neither taken out nor made smaller beyond what sizing's guard allows in the partition, and the clock tree's buffers are resized only by the arrival and trunk trims.
