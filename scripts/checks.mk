@@ -117,7 +117,8 @@ bench-misses:
 	$(RUN_CHECK) --name fast-lms --bench --timeout $(CHECK_TIMEOUT) --log $(CHECKS)/misses/fast_lms.log -- \
 		$(SIM) -f models/files.f -f rtl/chan/files.f -f rtl/top/files.f $(TOP_BENCH) +test=fast_lms
 
-# the bench must fail on a copy of the channel registers whose cfg_rdata has no reset
+# the bench must fail on a copy of the channel registers whose cfg_rdata has no reset, and its
+# lck_link run on a copy of the mean accumulator whose lck_valid is set by reset
 check-partition-bench-selftest:
 	@mkdir -p $(PARTITION_BENCH_BAD)
 	sed "/cfg_rdata <= 32'd0;/d" rtl/chan/chan_regs.sv > $(PARTITION_BENCH_BAD)/chan_regs.sv
@@ -127,6 +128,13 @@ check-partition-bench-selftest:
 	! $(PARTITION_BENCH_RUN) --log $(PARTITION_BENCH_BAD)/sim.log -- $(SIM) -f models/files.f \
 		-f $(PARTITION_BENCH_BAD)/chan.f $(PARTITION_BENCH) > $(PARTITION_BENCH_BAD)/run.log 2>&1
 	grep -q "^CHECK partition-bench: FAIL .*read data outside an acknowledge" $(PARTITION_BENCH_BAD)/run.log
+	sed "0,/lck_valid <= 1'b0;/s//lck_valid <= 1'b1;/" rtl/chan/mean_acc.sv > $(PARTITION_BENCH_BAD)/mean_acc.sv
+	! cmp -s rtl/chan/mean_acc.sv $(PARTITION_BENCH_BAD)/mean_acc.sv
+	sed "s|^rtl/chan/mean_acc.sv$$|$(PARTITION_BENCH_BAD)/mean_acc.sv|" rtl/chan/files.f > $(PARTITION_BENCH_BAD)/chan_lck.f
+	! cmp -s rtl/chan/files.f $(PARTITION_BENCH_BAD)/chan_lck.f
+	! $(PARTITION_BENCH_RUN) --log $(PARTITION_BENCH_BAD)/sim_lck.log -- $(SIM) -f models/files.f \
+		-f $(PARTITION_BENCH_BAD)/chan_lck.f $(PARTITION_BENCH) +test=lck_link > $(PARTITION_BENCH_BAD)/run_lck.log 2>&1
+	grep -q "^CHECK partition-bench: FAIL .*lck_valid high and no mean made" $(PARTITION_BENCH_BAD)/run_lck.log
 	@echo "check-partition-bench-selftest: PASS"
 
 # clock trees: wiring by layer, skew and insertion delay

@@ -124,12 +124,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
 
-# the partition's own bench drives its cfg_ and rst_n pins directly, for a
-# read cut by reset, which the top's ports can't show
+# the partition's own bench drives its cfg_, lck_ack and rst_n pins directly:
+# a read cut by reset, which the top's ports can't show, and the lock link
+# after reset, through a step and across a reset while a mean is held
 [[extra_bench]]
 top = "creq_chan_tb"
 files = ["tb/creq_chan_tb.sv"]
-plusargs = ["+test=rdata_reset"]
+plusargs = ["+test=rdata_reset", "+test=lck_link"]
 
 # code that no input of the top reaches
 [[coverage.exclude]]

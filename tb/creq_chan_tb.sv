@@ -2,6 +2,7 @@
 
 module creq_chan_tb;
 
+  localparam logic [9:0] CTRL_WORD = 10'h000;
   localparam logic [9:0] STATUS_WORD = 10'h001;
   localparam logic [9:0] TAP_I0_WORD = 10'h040;
   localparam logic [9:0] SINE_WORD = 10'h100;
@@ -30,6 +31,7 @@ module creq_chan_tb;
   logic        lck_valid;
   logic [15:0] lck_mean;
   logic        lck_sat;
+  logic        lck_ack = 1'b0;
   logic [3:0]  scan_out;
 
   creq_chan dut (
@@ -53,7 +55,7 @@ module creq_chan_tb;
     .lck_valid  (lck_valid),
     .lck_mean   (lck_mean),
     .lck_sat    (lck_sat),
-    .lck_ack    (1'b0),
+    .lck_ack    (lck_ack),
     .lck_centre (32'd0),
     .lck_boost  (2'd0),
     .lck_ul     (16'h7fff),
@@ -178,12 +180,64 @@ module creq_chan_tb;
     wait_walk();
   endtask
 
-  initial begin
-    rst_n = 1'b0;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
+  // The lock link: lck_valid rises only with a new mean, which a channel makes only at the end of
+  // a step while it is enabled and its walk has ended, so it stays low while lck_quiet is set. Judged
+  // mid-cycle on every edge from the second edge with rst_n low, when the partition's registered
+  // reset has acted.
+  logic  lck_quiet = 1'b0;
+  int    lck_noise = 0;
+  string lck_seen = "";
+
+  always @(negedge clk) begin
+    if (lck_quiet && lck_valid !== 1'b0) begin
+      lck_noise++;
+      if (lck_noise <= 4)
+        lck_seen = {lck_seen, $sformatf("; lck_valid %b at edge %0d, %s", lck_valid, edges, trial)};
+    end
+  end
+
+  task automatic check_quiet();
+    if (lck_noise != 0) fail($sformatf("%0d edges with lck_valid high and no mean made%s", lck_noise, lck_seen));
+  endtask
+
+  // waits for lck_valid to rise, which must happen between edges earliest and latest
+  task automatic wait_mean(input int earliest, input int latest, output int at, input string what);
+    forever begin
+      @(negedge clk);
+      if (lck_valid === 1'b1) break;
+      if (lck_valid !== 1'b0) fail($sformatf("%s: lck_valid %b at edge %0d", what, lck_valid, edges));
+      if (edges >= latest) fail($sformatf("%s: no mean by edge %0d", what, latest));
+    end
+    at = edges;
+    if (at < earliest) fail($sformatf("%s: mean at edge %0d, before edge %0d", what, at, earliest));
+  endtask
+
+  // holds lck_valid with the mean for n edges, as the link must while lck_ack is low
+  task automatic hold_mean(input int n, input string what);
+    logic [15:0] mean = lck_mean;
+    logic        sat = lck_sat;
+    repeat (n) begin
+      @(negedge clk);
+      if (lck_valid !== 1'b1 || lck_mean !== mean || lck_sat !== sat)
+        fail($sformatf("%s: lck_valid %b, lck_mean 0x%04h, lck_sat %b at edge %0d while held as 0x%04h, %b",
+                       what, lck_valid, lck_mean, lck_sat, edges, mean, sat));
+    end
+  endtask
+
+  // rst_n low for width edges; the partition's own reset acts from the second
+  task automatic reset_partition(input int width);
     @(negedge clk);
+    rst_n = 1'b0;
+    repeat (width) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // A read cut by reset: every trial reads across rst_n; the data may show only with its acknowledge.
+  task automatic test_rdata_reset();
+    trial = "rdata_reset";
+    reset_partition(4);
     watching = 1'b1;
+    lck_quiet = 1'b1;
     wait_walk();
 
     // ordinary reads of a tap and the table
@@ -203,7 +257,88 @@ module creq_chan_tb;
     expect_read(SINE_WORD + 10'd3, table_word(3), "SINE[3] after the resets");
 
     if (violations != 0) fail($sformatf("%0d edges with read data outside an acknowledge%s", violations, seen));
-    $display("creq_chan_tb: 16 reads across rst_n, done at %0.3f ns", $realtime);
+    check_quiet();
+    watching = 1'b0;
+    lck_quiet = 1'b0;
+    $display("creq_chan_tb: rdata_reset, 16 reads across rst_n, no mean while disabled, done at %0.3f ns",
+             $realtime);
+  endtask
+
+  // The lock link after reset, through a step, the hold and the acknowledge, and a reset while a
+  // mean is held. No sample pair arrives, so every ep is 0 and each mean is 0 with lck_sat 0. With
+  // CTRL.NMC at its reset value of 9, a step lasts 512 cycles.
+  task automatic test_lck_link();
+    int enabled;
+    int first;
+    int second;
+    int delay;
+    int again;
+
+    trial = "lck_link after reset";
+    reset_partition(2);
+    lck_quiet = 1'b1;
+    wait_walk();
+    repeat (1100) @(negedge clk);
+    check_quiet();
+
+    // enable: a CTRL write first sampled at edge X takes effect at X+1 and, with ADAPT 0 and no LMS
+    // update in flight, is acknowledged at X+2; the first step covers the 512 cycles from X+1
+    trial = "lck_link enabled";
+    write_ok(CTRL_WORD, 32'h0000_0951);
+    enabled = edges;
+    lck_quiet = 1'b0;
+    wait_mean(enabled + 511, enabled + 511, first, "first mean after the enable");
+    delay = first - enabled;
+    if (lck_mean !== 16'h0000 || lck_sat !== 1'b0)
+      fail($sformatf("mean of a step without samples: lck_mean 0x%04h, lck_sat %b", lck_mean, lck_sat));
+
+    // held without an acknowledge, then taken: low in the cycle after the edge that sees lck_ack
+    hold_mean(200, "first mean");
+    lck_ack = 1'b1;
+    @(negedge clk);
+    lck_ack = 1'b0;
+    if (lck_valid !== 1'b0) fail($sformatf("lck_valid %b in the cycle after lck_ack", lck_valid));
+
+    // the next step ends 512 cycles after the first
+    wait_mean(first + 512, first + 512, second, "second mean");
+    hold_mean(100, "second mean");
+
+    // a reset while the mean is held ends it; the channel is disabled again, so no mean follows
+    trial = "lck_link reset while a mean is held";
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    if (lck_valid !== 1'b0) fail($sformatf("lck_valid %b after reset acted on a held mean", lck_valid));
+    lck_quiet = 1'b1;
+    rst_n = 1'b1;
+    wait_walk();
+    repeat (1100) @(negedge clk);
+    check_quiet();
+
+    // enabled again, the steps restart from the write
+    trial = "lck_link enabled again";
+    write_ok(CTRL_WORD, 32'h0000_0951);
+    enabled = edges;
+    lck_quiet = 1'b0;
+    wait_mean(enabled + delay, enabled + delay, again, "first mean after the second enable");
+    lck_ack = 1'b1;
+    @(negedge clk);
+    lck_ack = 1'b0;
+    if (lck_valid !== 1'b0) fail($sformatf("lck_valid %b in the cycle after lck_ack", lck_valid));
+    $display("creq_chan_tb: lck_link, first mean %0d edges after the enable's acknowledge, done at %0.3f ns", delay,
+             $realtime);
+  endtask
+
+  // +test=rdata_reset or +test=lck_link; without it, both
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test)) test = "";
+    if (test == "rdata_reset") test_rdata_reset();
+    else if (test == "lck_link") test_lck_link();
+    else if (test == "") begin
+      test_rdata_reset();
+      test_lck_link();
+    end else fail($sformatf("unknown test %s", test));
     $display("BENCH PASS");
     $finish;
   end
