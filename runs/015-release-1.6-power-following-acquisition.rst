@@ -171,3 +171,19 @@ Four statements of the documents were found false of release 1.6 with legal inpu
 **Returns to search with an offset.** At 1024-QAM, nominal level, every pair valid, starts within 0.015 rad and offsets of 3,000, 6,000, 10,000 and -6,000 units a cycle, each channel returned to search two or three times in 300,000 cycles (nine or ten returns over four channels on each of four draws), every symbol staying right. The retune loads whole dL, 256 units a cycle at ``LOOP.GAIN`` 8 (``CH_CENTRE`` of 3,072 for 3,000, and 6,144 or 5,888 for 6,000), and the engaged detector holds about 1 dL. With no offset each channel returned once, as on release 1.4.1. The open item gives both figures.
 
 **Partition reset length.** With pairs streaming, ``CTRL.LOOP`` set and the partition's ``rst_n`` sampled low at exactly one edge while a pair is in the detector's first stage, that pair updates the power estimate on the first edge after the reset, so ``ps`` starts at the reset value plus that pair's ``m >>> 9`` less 1364 (up to 15,020 above it). The detector's first-stage valid is not cleared by the channel's reset, while the derotator's valid is. With ``rst_n`` low for two edges or more the estimate starts at its reset value, and the top's registered reset always gives two. The interface specification's partition ports now ask for two.
+
+The lock link at the partition's pins
+=====================================
+
+A mean accumulator whose reset sets ``lck_valid`` instead of clearing it (``rtl/chan/mean_acc.sv``, the reset arm of ``lck_valid``) passed every test of release 1.6. Such a partition presents a mean of 0 from reset on without a step having ended, against the interface specification (*Lock link*: ``lck_valid`` rises with a new mean) and the specification (*Mean accumulator*: steps run while the channel is enabled and its walk has ended). The top's ports don't show it, by a reading of the lock engine's RTL: the engine takes each channel's held mean within a few cycles of reset and drops it, since every ``ENG_CTRL.EN`` bit is 0 after reset and every access gets ERROR until core-ready, and the ``lck_ack`` that takes it clears ``lck_valid`` before any step ends, so no ``OVERRUN`` follows. The partition's pins show it, so the partition's bench (``tb/creq_chan_tb.sv``) gains run ``lck_link``, which drives ``lck_ack`` and judges the link mid-cycle on every edge:
+
+- ``lck_valid`` low from the second edge of reset, when the partition's registered reset has acted, through the walk and 1,100 cycles with the channel disabled;
+- after a ``CTRL`` write with ``ENABLE`` and ``NMC`` 9, the first mean 512 cycles from the edge at which the write takes effect (511 edges after its acknowledge), with ``lck_mean`` 0 and ``lck_sat`` 0, since no sample pair arrives and every ``ep`` is 0;
+- the mean held for 200 cycles without ``lck_ack``, with ``lck_mean`` and ``lck_sat`` stable, and ``lck_valid`` low in the cycle after ``lck_ack``;
+- the next mean exactly 512 edges after the first;
+- a reset while that mean is held ends it, and ``lck_valid`` stays low through the walk and 1,100 cycles more;
+- enabled again, the first mean at the same delay as after the first enable.
+
+Run ``rdata_reset``, whose channel is never enabled, now also requires ``lck_valid`` low on every edge after its first reset; its reads and resets are those of release 1.6. Both runs are the partition's extra bench under sign-off (``+test=rdata_reset``, ``+test=lck_link``), and ``make check-partition-bench`` runs both in one run.
+
+On commit 9d59622 a copy of ``mean_acc.sv`` with the reset arm setting ``lck_valid`` failed both runs, in the project's simulator and in a Verilator build with the sign-off's options (``lck_link``: "1166 edges with lck_valid high and no mean made"); a copy whose reset arm holds ``lck_valid`` failed ``lck_link`` ("lck_valid 1 after reset acted on a held mean") and passed ``rdata_reset``. ``make check-partition-bench-selftest`` runs the first copy and requires that failure. ``make bench`` on the same commit passed bench, coverage and mutants at both levels; the partition's draws are unchanged (29 of 30 and 17 of 20, survivors 12, 97, 98 and 105). No RTL changed, and no flow run was made.

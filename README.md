@@ -17,6 +17,7 @@ Closed:
 - Acquisition off the nominal gain, 16-QAM pull-in and the retune: the bench's `level_1024`, `offset_16`, `echo_retune` and `churn_1024` each fail on release 1.5's RTL and pass; every existing run still passes, with `search_window`, `retune` and `lock` holding the 25-mean average and `rings` the power-following limits.
 - `CH_NTH` outside adaptive lock and the offset that each order pulls in are given in the specification (*Engine details*, *Fourth-power phase detector*).
 - Four statements of the documents found false of release 1.6 with legal input are mended, with no change to the RTL (run record 015, *After the release*): the integration notes' boot sequence gives the gain that the taps must make good at each order, `LOCK` can rise while the loop still pulls in, mostly with few valid pairs, the specification gives what fewer valid pairs do to the offsets pulled in and locked, and the partition's `rst_n` is held low for at least two edges (interface specification).
+- The lock link at the partition's pins: the partition's bench has run `lck_link`, which judges `lck_valid`, `lck_mean` and `lck_sat` on every edge after reset, through steps, the hold and `lck_ack`, and across a reset while a mean is held; a mean accumulator whose reset sets `lck_valid` fails it and `rdata_reset`, where it had passed every test. The top's ports can't show that fault, since the engine takes and drops the mean within a few cycles of reset (run record 015, *The lock link at the partition's pins*; `make bench` on commit 9d59622).
 - Every project check passes on runs 104 and 105: scan shift of the hand-off netlists through all 18 chains (598, 599, 598 and 599 flops in each partition's chains, 2,659 and 147 in the top's, 12,382 in all), four-state simulation, the partition's bench, clock wiring, skew and slew, the SLVT share, every port and hold budget (least 19.4 ps in the partition's `cfg_rdata` and 0.6 ps on the top's side of `lck_mean`), flat timing (setup +8.0 ps, hold +7.5 ps) and the floorplan and spare check of both routed levels.
 - Logic power on the workload is 4.624 mW in the partition and 1.522 mW at the top, against the targets of 4.647 and 2.291 mW, and the top has 19,550 cells without spares (target 19,600).
 - Bench, coverage and mutant draws: 100% of lines and branches at both levels; mutants 29 of 30 and 17 of 20 in the partition, 29 of 30 and 20 of 20 at the top.
@@ -94,6 +95,6 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the grade script's self-test, the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with the floorplan, spare cell and scan check, the equivalence of the partition's placed netlist with the RTL, the top's synthesis, `signoff run --early` at both levels, the scan shift of the placed partition, the four-state simulation and the partition's own bench (`tb/creq_chan_tb.sv`, for a read cut by reset) with their self-tests, and the self-tests of the port and hold budget check and of the drop-in check.
+It runs the grade script's self-test, the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with the floorplan, spare cell and scan check, the equivalence of the partition's placed netlist with the RTL, the top's synthesis, `signoff run --early` at both levels, the scan shift of the placed partition, the four-state simulation and the partition's own bench (`tb/creq_chan_tb.sv`, for a read cut by reset and the lock link) with their self-tests, and the self-tests of the port and hold budget check and of the drop-in check.
 
 Other targets: `make place` (both levels through placement), `make signoff` (both levels built to GDS, whole sign-off runs of the partition and then the top, then the project's checks and the floorplan and spare cell check of both routed levels), `make release` (`make signoff` at the sign-off command's release bars, then `make handoff` and `make check-dropin`; every step runs even where one fails, and the target then fails unless only the drop-in check failed, which it reports as not a drop-in), `make handoff` (the hand-off set of both levels in `build/handoff/`, with its manifest) and `make handoff-selftest`, `make checks` (the project's own checks on the latest databases, among them the scan shift of both levels' hand-off netlists with the chain order of their final layouts, the partition's bench and `make check-port-budgets`), `make check-flat-timing-annotation-selftest` (after `make checks`), `make check-floorplan-routed`, `make link-report` and `make cell-account` (reports on a routed level, `ACCOUNT_LEVEL=creq_chan` for the partition), `make power-account POWER_RUN=FOLDER` (the sign-off's per-instance power of a `--only power` run summed by role, drive and flavour, with the clock gates and the registers clocked while their data holds) and `make power-account-selftest`, `make check-dropin` (a hand-off set's pins, outline, power pins, bumps and clock reference arrivals against release 1.3's, `runs/release-1.3/dropin/`) and `make check-dropin-selftest`, `make pictures-final` (pictures of both routed levels), `make mutant-proofs` and `make mutant-proofs-selftest` (the proofs of the mutants argued equivalent and their twins, about 30 minutes), `make gating-proofs` and `make gating-proofs-selftest` (the proofs that each top module with gated registers keeps release 1.3's outputs cycle for cycle, and their twins, each with one enable term missing), `make vectors` (the model's vectors), `make bench-misses` (the bench runs that stand as listed misses, outside the sign-off bench; it fails while one does).
